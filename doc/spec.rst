@@ -1,0 +1,282 @@
+==========================================
+agalega-smp specification
+==========================================
+
+1 Function
+==========
+
+The spectral metrics processor (SMP) takes one coherently sampled record of N
+16-bit samples, computes its power spectrum and reports SNR, THD, SINAD and
+SFDR. N is 1,024, 2,048 or 4,096, and the record holds M cycles of the test
+tone, with M odd and 1 <= M < N/2, so the tone falls exactly on bin M. The
+block is one flat ASAP7 hard macro clocked at 1.5 GHz. Ports, packets, status
+codes and ordering are given in the interface document (agalega-smp interface).
+
+A record is processed in five phases:
+
+1. The loader packs sample pairs into C = N/2 complex words in bank set A.
+2. Four butterfly lanes run n = log2 C radix-2 decimation-in-frequency passes,
+   each reading one bank set and writing the other.
+3. The last pass writes the complex spectrum Z in natural order.
+4. The split pass forms the N-point real spectrum X from Z and writes the exact
+   power of bins 0 to N/2 back to the banks, while the metrics unit reads the
+   same power stream.
+5. The metrics unit takes four logarithms and sends the result packet.
+
+The reference model (model/) is bit-exact to this document and generates every
+test vector and expected result.
+
+2 Clock, reset and modes
+========================
+
+The block has one clock, clk, and one reset, rst_n.
+
+============  ============================================================
+Mode          Clock and test inputs
+============  ============================================================
+func          clk at 666.6 ps (1.5 GHz), scan_en = 0
+shift         clk at 10 ns (100 MHz), scan_en a timed input
+============  ============================================================
+
+Capture runs at the functional clock with scan_en = 0, so mode func covers it.
+
+rst_n is sampled by a two-flop synchronizer (smp_reset_sync). Its output
+feeds a register tree of one level that gives each unit its own synchronous
+reset. Every control register has a synchronous reset. Datapath registers have
+none and are qualified by reset valid bits. The ports go quiet four edges
+after rst_n is sampled low. The minimum assertion of 16 cycles covers the
+synchronizer (2), the tree (1), the clock-gate override (1), and the deepest
+pipeline whose valid bits must clear (the lane, 8), with margin.
+
+A closed clock gate would hide a synchronous reset, so every clock-gate
+enable is ORed with a reset-active signal taken from an ungated register of the
+reset tree. The effect of a reset on each unit is as follows.
+
+===============  ============================================================
+Unit             State after reset
+===============  ============================================================
+Ingress          not in a packet, dropping beats until a first beat
+Config           every site unset, twiddle table EMPTY, powers invalid
+Sequencer        idle, no pass or split in progress
+Lanes, power     pipeline valid bits cleared; data registers keep values
+Metrics          idle, accumulators cleared at the next record
+Egress           skid buffer empty, no packet in progress
+SRAMs            contents kept
+===============  ============================================================
+
+3 Number formats
+================
+
+Samples x are 16-bit two's complement. The loader forms z[i] = x[2i] + j x[2i+1]
+and scales each part by 2^7 into 24 bits, so that a full-scale pair of
+magnitude sqrt(2) 2^22 leaves one bit of headroom. Complex words hold
+re[23:0] in bits 47:24 and im[23:0] in bits 23:0 of a bank row. Bits 63:48 of
+a bank row are written as zero.
+
+Every rounding in the datapath is round half to even, written rhe(v, k) for
+v / 2^k rounded to the nearest integer, ties to the even one. Sums and
+products are formed exactly before the one rounding.
+
+Twiddle factors are held in the lanes as 17-bit two's complement values with
+15 fraction bits, so that +1.0 (32,768) and the negation of -32,768 can be
+held. Table entries are Q1.15.
+
+4 Bank maps
+===========
+
+Each bank set holds C = 2,048 words in eight SRAMs of 256 rows. A complex word
+address a (11 bits) maps to bank b(a) and row r(a) = a[10:3]:
+
+    b(a) = a[2:0] ^ a[5:3] ^ a[8:6] ^ {1'b0, a[10:9]}
+
+So bank bit i is the XOR of the address bits j with j mod 3 = i, and flipping
+address bit j flips bank bit j mod 3. Shorter records use the same map with the
+unused address bits zero.
+
+The output of the last pass, the split reads, the power writes and READBACK use
+the modified map
+
+    b'(a) = b(a) ^ (a[n-1] << ((n+1) mod 3)),   n = log2 C
+
+with the same row r(a). The model enumerates every cycle's accesses and finds
+no bank conflict under these maps (section 6).
+
+5 Radix-2 passes
+================
+
+5.1 Schedule
+------------
+
+Pass p (p = 0 to n-1) pairs addresses that differ in bit s = n-1-p. Pass 0
+reads set A and writes set B, and the sets alternate. For the pair (a, a + 2^s)
+with bit s of a zero, inputs u and v, the pass writes
+
+    u' = rhe(u + v, 1)
+    v' = rhe((u - v) W, 16)     (W with 15 fraction bits, halving included)
+
+to the same addresses of the other set, with real and imaginary parts rounded
+separately after the exact complex product. The twiddle is W = W_4096^e with
+
+    e = (a mod 2^s) << (11 - s)
+
+which is independent of N and lies in [0, 2,048). In the last pass (s = 0)
+e = 0 and W = 1.
+
+5.2 Lanes and cycles
+--------------------
+
+In a pass with span bit s, let r = s mod 3 and let t1 < t2 be the two bits of
+{0, 1, 2} other than r. Each cycle takes the eight words whose addresses share
+all bits except s, t1 and t2. Cycle c (0 to C/8 - 1) deposits c, low bit first,
+into the address bits other than s, t1 and t2 to give the base address. The
+eight words lie in eight different banks, as do the eight writes.
+
+Each of the four pairs of a cycle lies in two banks that differ in bank bit r.
+Lane l takes the pair whose banks, apart from bit r, equal l (bit r removed and
+the two remaining bits read in order). The word with bit s zero (u) sits in the
+bank whose bit r equals bit r of b(base); the lane swaps its operands when that
+bit is one. Each lane operand therefore chooses among three banks (one for each
+residue r), a set, and a swap. In a regular pass the outputs return to the same
+two banks of the other set, in place.
+
+The last pass (s = 0) writes output word a to address bitrev_n(a) under b', so
+that Z is stored in natural order. Its write crossbar can route any lane output
+to any bank.
+
+5.3 Timing
+----------
+
+A pass issues C/8 read cycles. The lane takes 8 cycles from the bank read
+address register to the SRAM write edge, the bank write register included, and
+10 at most. Each pass drains before the next begins, and one cycle of turnaround
+separates them. The twiddle for each butterfly is read from the lane's own
+twiddle RAM ahead of the data.
+
+6 Twiddle table
+===============
+
+The table holds entries k = 0 to 511 of W^k = exp(-2 pi i k / 4,096) in Q1.15,
+as written by TWIDDLE_WRITE, identical in the four lane RAMs. Row r holds
+entries 2r and 2r+1. A lane forms W_4096^e for any e in [0, 2,048] as follows,
+with q = e[10], e1 = e mod 1,024 and T[k] = (re, im) the table entry.
+
+=====================  ================================================
+Range of e1            W' = W_4096^e1
+=====================  ================================================
+e1 = 0                 (+32,768, 0), exactly 1; entry 0 is not read
+1 <= e1 <= 511         T[e1]
+e1 = 512               (+23,170, -23,170), a constant of the lane
+513 <= e1 <= 1,023     (-T[m].im, -T[m].re), m = 1,024 - e1
+=====================  ================================================
+
+If q = 1, W = -j W' = (W'.im, -W'.re); otherwise W = W'. The value e = 2,048
+does not occur. The table written by the model's vector generator has
+re = min(round(32,768 cos(2 pi k/4,096)), 32,767) and
+im = max(round(-32,768 sin(2 pi k/4,096)), -32,768), but the block uses
+whatever was written.
+
+7 Split pass and powers
+=======================
+
+After the last pass Z = FFT_C(z) / C sits in natural order under b' in the
+set that pass wrote (set B for n odd, set A for n even). The split pass takes
+pairs k = 0 to C/2 in order, one pair a cycle. It reads Z[k] and Z[(C-k) mod C]
+(one read for k = 0 and k = C/2) through the split read selects into lane 0,
+and forms
+
+    A = Z[k],  B = conj(Z[(C-k) mod C])
+    S = A + B,  D = A - B
+    T = D (W.im - j W.re),  W = W_4096^(k << (12 - log2 N))
+    X1 = rhe(2^15 S + T, 16),  X2 = rhe(2^15 S - T, 16)
+
+X1 is bin k of the N-point spectrum of the record scaled by 1/C, and X2 is the
+conjugate of bin C-k (for k = 0, bin N/2). Their parts keep 25 bits. The two
+power units compute the exact powers P = re^2 + im^2 (48 bits, below 2^47).
+
+======  ==========================================================
+Pair    Writes
+======  ==========================================================
+k = 0   P[0] = |X1|^2 to address 0; P[N/2] = |X2|^2 held
+0<k<C/2 P[k] = |X1|^2 to address k, P[C-k] = |X2|^2 to address C-k
+k = C/2 P[C/2] = |X1|^2 to address C/2; the second power unit idles
+======  ==========================================================
+
+Powers of bins 0 to N/2 - 1 go to the other set at their natural addresses
+under b'. P[N/2] goes to the source set at address 0 (bank b'(0) = 0, row 0),
+which Z[0] leaves free, after the last split read. READBACK reads bin k < N/2
+from the power set at address k and bin N/2 from that row.
+
+8 Metrics
+=========
+
+8.1 Bin classes
+---------------
+
+The metrics unit reads the powers as the split pass produces them. Bins 1 to
+N/2 - 1 hold half of their tone's power and bin N/2 holds all of it, so the
+sums use weighted powers Q[k] = 2 P[k] for 1 <= k < N/2 and Q[N/2] = P[N/2].
+Bin 0 (DC) is excluded from every sum and from the spur search.
+
+Harmonic h (h = 2 to HARM+1) folds into the first Nyquist zone at
+f_h = (h M) mod N, replaced by N - f_h if it exceeds N/2. With M odd and
+h <= 10 the harmonic bins are distinct and never 0, N/2 or M.
+
+================  ============================================================
+Quantity          Definition (64-bit unsigned)
+================  ============================================================
+Ps                Q[M]
+Ph                sum of Q[f_h] over the harmonics
+Pn                sum of Q[k], 1 <= k <= N/2, k not M and not a harmonic
+Pspur             max of Q[k], 1 <= k <= N/2, k not M (harmonics included)
+SPUR              the smallest k at which Pspur is reached
+================  ============================================================
+
+8.2 Logarithm
+-------------
+
+For an integer x >= 1 let e = floor(log2 x) and m = floor(x 2^(8-e)) - 256,
+the eight bits below the leading one. Then
+
+    L(x) = 4,096 e + T2[m],  T2[m] = floor(4,096 log2(1 + m/256) + 1/2)
+
+T2 has 256 entries from 0 to 4,085 and is generated by model/log2_table.py,
+which writes both the model's copy and the RTL table.
+
+8.3 Decibels
+------------
+
+A ratio num/den is reported in 1/256 dB as
+
+    D = L(num) - L(den)
+    dB(num, den) = (12,330 D + 32,768) >> 16     (arithmetic shift)
+
+saturated to [-32,768, +32,767]. 12,330 is 2^16 (10 log10 2) 256 / 4,096,
+rounded. If num = 0 the value is -32,768, else if den = 0 it is +32,767.
+The metric's flag is set whenever its value is saturated, for any cause.
+
+========  =======================
+Metric    Value
+========  =======================
+SNR       dB(Ps, Pn)
+THD       dB(Ph, Ps)
+SINAD     dB(Ps, Pn + Ph)
+SFDR      dB(Ps, Pspur)
+========  =======================
+
+9 Throughput
+============
+
+With L lanes a record takes at most N/4 + (log2 N - 1) N/(4L) + N/4 + 150
+cycles, from its first sample beat accepted to its last result beat accepted
+with m_axis_tready high. For N = 4,096 and four lanes this is 5,014 cycles. The
+budget below gives the planned count.
+
+=========================================  ========
+Phase                                      Cycles
+=========================================  ========
+Load, 1,024 beats, and last bank write     1,028
+11 passes of 256 cycles, drain and turn    2,915
+Split pass, 1,025 pairs, and its latency   1,037
+Metrics finish and two result beats        18
+Total                                      4,998
+=========================================  ========

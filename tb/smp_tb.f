@@ -1,0 +1,4 @@
+-y rtl
+-y tb/models
++libext+.v+.sv
+tb/smp_tb.sv

@@ -249,10 +249,12 @@ class Engine:
                 read_cycle = cycle0 + cycle
                 write_cycle = read_cycle + LANE_LATENCY
                 for lane, u, v in pairs:
-                    word_u = self.read(read_cycle, source, self.bank_map(u), u, "pass%d" % p)
-                    word_v = self.read(read_cycle, source, self.bank_map(v), v, "pass%d" % p)
-                    if (self.bank_map(u) >> r & 1) != swap:
-                        raise ModelError("swap disagrees with the bank of u")
+                    low, high = (v, u) if swap else (u, v)
+                    if self.bank_map(low) >> r & 1 or not self.bank_map(high) >> r & 1:
+                        raise ModelError("lane %d operands not in banks with bit %d clear and set" % (lane, r))
+                    port0 = self.read(read_cycle, source, self.bank_map(low), low, "pass%d" % p)
+                    port1 = self.read(read_cycle, source, self.bank_map(high), high, "pass%d" % p)
+                    word_u, word_v = (port1, port0) if swap else (port0, port1)
 
                     w = twiddle((u & ((1 << s) - 1)) << (11 - s), table)
                     out_u, out_v = butterfly(word_u, word_v, w)
@@ -588,7 +590,7 @@ class Block:
                 | SITES << 24 | IDENTITY_TAG << 48)
 
     # Stream of a case
-    def run_items(self, items):
+    def run_items(self, items, end=True):
         for kind, data, tid, last, user in items:
             if kind == KIND_BEAT:
                 self.accept(data, tid, last, user)
@@ -606,7 +608,8 @@ class Block:
                 break
             else:
                 raise ModelError("unknown input kind 0x%02X" % kind)
-        self.marker(KIND_END)
+        if end:
+            self.marker(KIND_END)
         return self.output
 
 

@@ -1,0 +1,512 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# gen_cases.py    Test vectors and expected results for the testbench
+# ==============================================================================
+
+import argparse
+import math
+import pathlib
+import random
+import sys
+import tempfile
+
+import smp_model as model
+from smp_model import (KIND_BEAT, KIND_IDLE, KIND_RESET, KIND_DRAIN, KIND_RESET_AFTER, KIND_END,
+                       OP_SITE_SET, OP_TWIDDLE_WRITE, OP_READBACK, OP_IDENTITY)
+
+CASE_DIR   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+FULL_RATE  = 4998
+RESET_WAKE = 8
+
+# ------------------------------------------------------------------------------
+# Packets
+# ------------------------------------------------------------------------------
+
+def packet(words, tid, command, gaps=None):
+    items = []
+    for index, data in enumerate(words):
+        if gaps and index:
+            pause = gaps(index)
+            if pause:
+                items.append(idle(pause))
+        user = (2 if index == 0 else 0) | command
+        items.append((KIND_BEAT, data, tid, int(index == len(words) - 1), user))
+    return items
+
+
+def idle(cycles):
+    return (KIND_IDLE, cycles, 0, 0, 0)
+
+
+def reset(cycles=16):
+    return (KIND_RESET, cycles, 0, 0, 0)
+
+
+def drain():
+    return (KIND_DRAIN, 0, 0, 0, 0)
+
+
+def reset_after(beats, cycles=16):
+    return (KIND_RESET_AFTER, beats | cycles << 32, 0, 0, 0)
+
+
+def site_set(tid, log2n, m, harm, reserved=0):
+    return packet([OP_SITE_SET | log2n << 16 | m << 32 | harm << 48 | reserved], tid, 1)
+
+
+def twiddle_write(rows=None, data_beats=model.TWIDDLE_ROWS, tid=0, gaps=None):
+    rows = rows or model.table_rows(model.standard_table())
+    data = [rows[index % len(rows)] for index in range(data_beats)]
+    return packet([OP_TWIDDLE_WRITE] + data, tid, 1, gaps)
+
+
+def readback(first, count, tid=0):
+    return packet([OP_READBACK | first << 16 | count << 32], tid, 1)
+
+
+def identity(tid=0):
+    return packet([OP_IDENTITY], tid, 1)
+
+
+def record_beats(samples):
+    return [sum((samples[4 * j + i] & 0xFFFF) << (16 * i) for i in range(4)) for j in range(len(samples) // 4)]
+
+
+def record(samples, tid, gaps=None):
+    return packet(record_beats(samples), tid, 0, gaps)
+
+
+def random_gaps(seed, chance, longest):
+    generator = random.Random(seed)
+    return lambda index: generator.randint(1, longest) if generator.random() < chance else 0
+
+
+# ------------------------------------------------------------------------------
+# Signals
+# ------------------------------------------------------------------------------
+
+def clip(value):
+    return max(-32768, min(32767, value))
+
+
+def tone(size, m, amplitude, phase=0.0, harmonics=(), noise=0.0, seed=0, offset=0.0):
+    generator = random.Random(seed)
+    samples = []
+    for i in range(size):
+        value = offset + amplitude * math.cos(2 * math.pi * m * i / size + phase)
+        for h, level_dbc, harmonic_phase in harmonics:
+            value += amplitude * 10 ** (level_dbc / 20) * math.cos(2 * math.pi * h * m * i / size + harmonic_phase)
+        if noise:
+            value += generator.gauss(0.0, noise)
+        samples.append(clip(round(value)))
+    return samples
+
+
+def nyquist_spur(size, m, phase=0.3):
+    base = tone(size, m, 16384, phase)
+    return [clip(value + (16 if i % 2 == 0 else -16)) for i, value in enumerate(base)]
+
+
+def full_scale_pattern(size):
+    return [(32767, 0, 32767, -16384)[i % 4] for i in range(size)]
+
+
+def run_record(samples, log2n, m, harm):
+    engine = model.Engine()
+    engine.twiddle_rows = model.table_rows(model.standard_table())
+    stream, _ = engine.run(record_beats(samples), log2n)
+    powers = model.stream_powers(stream, 1 << log2n)
+    return powers, model.metrics(powers, 1 << log2n, m, harm)
+
+
+def clipped_thd_tone(log2n, m):
+    """A full-scale tone with a second harmonic of 1 or 2 LSB of power, so THD clips."""
+    # Rounding a pure cosine gives odd harmonics only, so bin 2M would hold exactly zero.
+    for level in range(-130, -100, 2):
+        for step in range(12):
+            harmonic = (2, level, 0.5 * step)
+            samples = tone(1 << log2n, m, 32767, 0.25, (harmonic,))
+            _, result = run_record(samples, log2n, m, 1)
+            if result["Ph"] > 0 and result["FLAGS"] & 2:
+                return samples, harmonic
+    raise model.ModelError("no second harmonic gives a clipped THD")
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+WORKLOAD_SITES = [
+    # site, LOG2N, M, HARM, amplitude, harmonics, noise, offset
+    (0, 12, 401,  9, 29000, ((2, -72, 0.4), (3, -80, 1.1), (5, -90, 2.0)), 3.0, 0),
+    (1, 12, 1,    3, 20000, ((2, -60, 0.0),), 30.0, 0),
+    (2, 12, 2047, 9, 32000, ((2, -65, 0.7), (3, -75, 0.2)), 1.5, 0),
+    (3, 12, 1365, 5, 12000, (), 10.0, 200),
+]
+
+
+def setup(sites):
+    items = twiddle_write()
+    for site in sites:
+        items += site_set(*site[:4])
+    return items
+
+
+def workload_records(seed):
+    items, notes = [], []
+    for tid, log2n, m, harm, amplitude, harmonics, noise, offset in WORKLOAD_SITES:
+        samples = tone(1 << log2n, m, amplitude, 0.1 * tid + seed, harmonics, noise, seed * 16 + tid, offset)
+        items += record(samples, tid)
+        notes.append("site %d: N = %d, M = %d, HARM = %d, amplitude %d, noise %.1f LSB rms%s"
+                     % (tid, 1 << log2n, m, harm, amplitude, noise,
+                        ", DC offset %d" % offset if offset else ""))
+    return items, notes
+
+
+def case_workload():
+    items, notes = workload_records(1)
+    text = ("The twiddle table and sites 0 to 3 are set, then four N = 4,096 records are sent back to back. "
+            "Each record is a coherent tone with harmonics and Gaussian noise. The testbench measures "
+            "the record cycles and the lane count here.")
+    return setup(WORKLOAD_SITES) + items, text, notes
+
+
+def case_quarter():
+    records, notes = workload_records(2)
+    gap = 4 * FULL_RATE - 1024
+    items = setup(WORKLOAD_SITES)
+    items += records[:1024] + [idle(gap)] + records[1024:2048] + [idle(gap)]
+    text = ("The set-up of the workload case, then two N = 4,096 records (sites 0 and 1), each followed by "
+            "%d idle cycles so that a record starts every %d cycles, a quarter of the full record rate."
+            % (gap, 4 * FULL_RATE))
+    return items, text, notes[:2]
+
+
+def case_idle():
+    items = setup(WORKLOAD_SITES) + [drain(), idle(20000)]
+    text = ("The set-up of the workload case, a drain, then 20,000 idle cycles with both streams quiet.")
+    return items, text, []
+
+
+SIZES_SITES = [
+    # site, LOG2N, M, HARM, amplitude, harmonics, noise
+    (4, 10, 1,    9, 25000, ((2, -50, 0.3), (3, -60, 0.9), (10, -70, 0.1)), 2.0),
+    (5, 10, 511,  9, 30000, ((2, -55, 1.3), (3, -65, 0.5), (4, -70, 2.2)), 2.0),
+    (6, 10, 171,  0, 8000,  ((2, -40, 0.0),), 50.0),
+    (7, 11, 3,    2, 31000, ((2, -58, 0.6), (3, -66, 0.1)), 1.0),
+    (8, 11, 1023, 9, 27000, ((2, -62, 0.2), (7, -70, 1.7)), 4.0),
+]
+
+
+def case_sizes():
+    items = setup(SIZES_SITES)
+    notes = []
+    for tid, log2n, m, harm, amplitude, harmonics, noise in SIZES_SITES:
+        size = 1 << log2n
+        items += record(tone(size, m, amplitude, 0.2 * tid, harmonics, noise, 100 + tid), tid)
+        items += readback(0, 100, tid) + readback(100, size // 2 + 1 - 100, tid)
+        notes.append("site %d: N = %d, M = %d, HARM = %d, amplitude %d, noise %.1f LSB rms, "
+                     "READBACK of bins 0 to 99 and 100 to %d" % (tid, size, m, harm, amplitude, noise, size // 2))
+    text = ("The twiddle table and sites 4 to 8 are set, then N = 1,024 and N = 2,048 records with tones at "
+            "the lowest and highest M, with and without harmonics. Every bin 0 to N/2 is read back after "
+            "each record in two READBACK commands.")
+    return items, text, notes
+
+
+def case_commands():
+    tone_1024 = tone(1024, 511, 20000, 0.5, ((2, -60, 0.0),), 5.0, 300)
+    other_1024 = tone(1024, 3, 15000, 1.0, ((3, -50, 0.0),), 8.0, 301)
+    zeros = [0] * 1024
+
+    items = []
+    items += identity(0)
+    items += readback(0, 1)
+    items += record(zeros, 5)
+
+    # SITE_SET field checks
+    items += site_set(1, 9, 3, 0) + site_set(1, 13, 3, 0) + site_set(1, 0, 2, 12)
+    items += site_set(1, 10, 2, 0) + site_set(1, 10, 0, 0) + site_set(1, 10, 512, 0)
+    items += site_set(1, 10, 1023, 0) + site_set(1, 10, 4, 10)
+    items += site_set(1, 10, 3, 10) + site_set(1, 10, 3, 15)
+    items += site_set(1, 10, 511, 9, reserved=0x5A50_A000_A5A0_3C00)
+    items += site_set(1, 10, 4, 0)
+    items += identity(3)
+
+    # Records against an EMPTY and a PARTIAL table
+    items += record(tone_1024, 1)
+    items += twiddle_write(data_beats=100) + identity(0)
+    items += record(tone_1024, 1)
+    items += twiddle_write(data_beats=0)
+    items += twiddle_write(data_beats=266) + identity(0)
+    cut = twiddle_write(data_beats=256)[:51]
+    items += cut + identity(0)[:1]
+    items += [(KIND_BEAT, 0x1234_5678_9ABC_DEF0 + i, 0, int(i == 4), 1) for i in range(5)]
+    items += identity(0)
+    items += twiddle_write() + identity(0)
+
+    # Record and READBACK ranges
+    items += record(tone_1024, 1) + identity(0)
+    items += readback(0, 0) + readback(513, 1) + readback(500, 14) + readback(4095, 4095)
+    items += readback(512, 1) + readback(500, 13, 2)
+
+    # Unknown opcodes and wrong lengths
+    items += packet([0x00], 0, 1) + packet([0x05], 9, 1) + packet([0xFF | 0xDEAD << 16], 0, 1)
+    items += packet([0x85 | 1 << 32], 0, 1)
+    items += packet([OP_SITE_SET | 10 << 16 | 3 << 32, 0], 1, 1)
+    items += packet([OP_READBACK | 7 << 16 | 2 << 32, 0], 0, 1)
+    items += packet([OP_IDENTITY, 0, 0], 0, 1)
+    items += readback(0, 4)
+
+    # Beats outside a packet
+    items += [(KIND_BEAT, 0xFFFF_0000_FFFF_0000, 1, 0, 0), (KIND_BEAT, 0x1, 1, 1, 1), (KIND_BEAT, 0x2, 0, 1, 0)]
+    items += identity(0)
+
+    # Records of the wrong length
+    items += packet(record_beats(tone_1024)[:100], 1, 0)
+    items += readback(0, 1)
+    items += packet(record_beats(tone_1024) + [0] * 5, 1, 0)
+
+    # A first beat inside a record
+    items += record(tone_1024, 1)[:50]
+    items += site_set(1, 11, 5, 1)
+    items += [(KIND_BEAT, i, 1, 0, 0) for i in range(20)]
+    items += identity(0)
+
+    # SITE_SET and TWIDDLE_WRITE after a record
+    items += site_set(1, 10, 3, 2)
+    later = record(other_1024, 1)
+    items += later[:1] + [(kind, data, 6, last, user | (index & 1))
+                          for index, (kind, data, _, last, user) in enumerate(later) if index]
+    items += twiddle_write() + readback(1, 4, 1)
+
+    text = ("Command and error handling from reset on sites 1 and 5 with N = 1,024: IDENTITY in each "
+            "twiddle state, READBACK before any record (NO_POWERS), a record for an unset site, SITE_SET "
+            "with each invalid field and field order, a rejected SITE_SET that leaves the site as it was, "
+            "records against an EMPTY and a PARTIAL table, short, empty, long and cut TWIDDLE_WRITE "
+            "packets, READBACK ranges including bin N/2, unknown opcodes, commands and records of the "
+            "wrong length, beats outside a packet, a first beat inside a record (FRAMING), and SITE_SET "
+            "and TWIDDLE_WRITE after a record. The last record has other s_axis_tid and s_axis_tuser[0] "
+            "values on its later beats, which must be ignored.")
+    return items, text, []
+
+
+def case_backpressure():
+    sites = [(0, 10, 101, 4), (1, 11, 333, 2)]
+    items = twiddle_write(gaps=random_gaps(500, 0.3, 3))
+    for site in sites:
+        items += site_set(*site)
+    items += record(tone(1024, 101, 24000, 0.7, ((2, -55, 0.0),), 4.0, 501), 0, random_gaps(502, 0.2, 4))
+    items += readback(0, 513) + identity(0)
+    items += record(tone(2048, 333, 28000, 1.9, ((3, -63, 0.0),), 2.0, 503), 1, random_gaps(504, 0.1, 6))
+    items += readback(900, 125, 1) + identity(1)
+    text = ("A TWIDDLE_WRITE and records of N = 1,024 and N = 2,048 with idle cycles inside the packets "
+            "(s_axis_tvalid low between beats), READBACK of 513 and 125 bins and IDENTITY. The testbench "
+            "also drives m_axis_tready at random in this case.")
+    return items, text, ["site 0: N = 1,024, M = 101, HARM = 4", "site 1: N = 2,048, M = 333, HARM = 2"]
+
+
+def case_resets():
+    site = (0, 10, 77, 3)
+    samples = tone(1024, 77, 26000, 0.4, ((2, -60, 0.5),), 3.0, 600)
+    beats = record(samples, 0)
+
+    items = setup([site]) + identity(0)
+
+    # Reset inside a TWIDDLE_WRITE, later rows arrive after it
+    cut = twiddle_write()
+    items += cut[:101] + [reset(16)] + cut[101:]
+    items += identity(0)
+    items += record(samples, 0)
+
+    # Reset inside a record
+    items += setup([site]) + beats + readback(0, 10)
+    items += beats[:100] + [reset(16)] + beats[100:]
+    items += readback(0, 1) + identity(0)
+
+    # Reset in the middle of a READBACK response
+    items += setup([site]) + beats
+    items += readback(0, 101)
+    received = model.Block().run_items(items)
+    items += [reset_after(sum(1 for item in received if item[0] == KIND_BEAT) - 101 + 40, 20)]
+    items += identity(0)
+
+    # Reset while the record is computed
+    items += setup([site]) + beats + [reset(40)]
+    items += identity(0) + readback(0, 1)
+
+    # Recovery, and a long reset between packets
+    items += setup([site]) + beats + readback(0, 3)
+    items += [drain(), reset(100)] + identity(0)
+
+    text = ("Resets of 16 to 100 cycles on site 0 with N = 1,024: inside a TWIDDLE_WRITE (its remaining "
+            "rows follow the reset and must be dropped), inside a record, in the middle of a 101-beat "
+            "READBACK response (after 40 of its data beats were received), while a record is being "
+            "computed, and between packets. The packet after each reset starts in the first cycle after "
+            "rst_n rises. The state after each reset is read with IDENTITY, READBACK and records.")
+    return items, text, ["site 0: N = 1,024, M = 77, HARM = 3"]
+
+
+def case_extremes():
+    sites = [(9, 10, 3, 2), (10, 10, 77, 0), (11, 10, 155, 1),
+             (12, 10, 1, 1), (13, 11, 1, 1), (14, 12, 1, 1),
+             (15, 12, 1023, 9), (0, 12, 1001, 5)]
+    items = setup(sites)
+    pure, harmonic = clipped_thd_tone(10, 155)
+
+    items += record([0] * 1024, 9)
+    items += record([-32768] * 1024, 9)
+    items += readback(0, 1, 9) + readback(256, 1, 9) + readback(512, 1, 9)
+    items += record(tone(1024, 77, 32767, 0.25), 10)
+    items += record(pure, 11)
+
+    for tid, log2n in ((12, 10), (13, 11), (14, 12)):
+        size = 1 << log2n
+        items += record(full_scale_pattern(size), tid)
+        items += readback(0, 1, tid) + readback(size // 4, 1, tid) + readback(size // 2, 1, tid)
+
+    items += record(tone(4096, 1023, 32767, 0.05), 15)
+    items += record(nyquist_spur(4096, 1001), 0)
+
+    text = ("Records at the limits of the number formats: all zero and all -32768 (N = 1,024), a "
+            "full-scale pure tone with HARM = 0 (THD from a zero harmonic power), a full-scale tone with "
+            "HARM = 1 and a second harmonic at %d dBc, whose THD is below -128 dB and clipped, a full-scale period-4 pattern with "
+            "power in bins 0, N/4 and N/2 for each N with READBACK of those three bins, a full-scale sine "
+            "at N = 4,096, and a tone of amplitude 16,384 with +16/-16 alternating at fs/2 "
+            "(SFDR 57.2 dB with bin N/2 weighted once)." % harmonic[1])
+    notes = ["site %d: N = %d, M = %d, HARM = %d" % (tid, 1 << log2n, m, harm) for tid, log2n, m, harm in sites]
+    return items, text, notes
+
+
+CASES = {
+    "workload":     case_workload,
+    "quarter":      case_quarter,
+    "idle":         case_idle,
+    "sizes":        case_sizes,
+    "commands":     case_commands,
+    "backpressure": case_backpressure,
+    "resets":       case_resets,
+    "extremes":     case_extremes,
+}
+
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+def cycle_estimate(items):
+    """Walk the input at one beat a cycle, with s_axis_tready low until each response has left."""
+    block = model.Block()
+    now = ready = 0
+    for item in items:
+        kind, data = item[0], item[1]
+        if kind == KIND_BEAT:
+            now = max(now, ready) + 1
+            sent, records = len(block.output), len(block.records)
+            block.run_items([item], end=False)
+            if len(block.output) > sent:
+                ready = now + 6 + len(block.output) - sent
+                if len(block.records) > records:
+                    n = block.records[-1]["log2n"] - 1
+                    ready += 4 + n * ((1 << n) // 8 + 9) + (1 << n) // 2 + 13 + 16
+        elif kind == KIND_IDLE:
+            now += data & 0xFFFFFFFF
+        elif kind == KIND_DRAIN:
+            now = max(now, ready)
+        elif kind == KIND_RESET:
+            now += (data & 0xFFFFFFFF) + RESET_WAKE
+            ready = now
+            block.run_items([item], end=False)
+        elif kind == KIND_RESET_AFTER:
+            now = max(now, ready) + (data >> 32) + RESET_WAKE
+            ready = now
+            block.run_items([item], end=False)
+    return max(now, ready)
+
+
+def describe(name, items, output, block, text, notes):
+    lines = [name, "=" * len(name), "",
+             "Generated by model/gen_cases.py from fixed seeds. Do not edit.", ""]
+    lines += wrap(text) + [""]
+    if notes:
+        lines += ["Sites:", ""] + ["- " + note for note in notes] + [""]
+    if block.records:
+        lines += ["Completed records (dB):", "",
+                  "  site   N      M     SPUR  SNR       THD       SINAD     SFDR      FLAGS"]
+        for entry in block.records:
+            result = entry["metrics"]
+            lines.append("  %-5d  %-5d  %-4d  %-4d  %-8.3f  %-8.3f  %-8.3f  %-8.3f  0x%X"
+                         % (entry["tid"], 1 << entry["log2n"], entry["m"], result["SPUR"],
+                            result["SNR"] / 256, result["THD"] / 256, result["SINAD"] / 256,
+                            result["SFDR"] / 256, result["FLAGS"]))
+        lines.append("")
+    beats_in = sum(1 for item in items if item[0] == KIND_BEAT)
+    beats_out = sum(1 for item in output if item[0] == KIND_BEAT)
+    lines.append("Input beats %d, expected output beats %d, about %d cycles with m_axis_tready high."
+                 % (beats_in, beats_out, cycle_estimate(items)))
+    return "\n".join(lines) + "\n"
+
+
+def wrap(text, width=78):
+    lines, line = [], ""
+    for word in text.split():
+        if line and len(line) + 1 + len(word) > width:
+            lines.append(line)
+            line = word
+        else:
+            line = word if not line else line + " " + word
+    return lines + [line] if line else lines
+
+
+def hex_text(items):
+    return "".join("%020x\n" % model.pack_item(item) for item in items)
+
+
+def build(name):
+    items, text, notes = CASES[name]()
+    items = items + [(KIND_END, 0, 0, 0, 0)]
+    block = model.Block()
+    output = block.run_items(items)
+    return {
+        name + ".in.hex":  hex_text(items),
+        name + ".out.hex": hex_text(output),
+        name + ".txt":     describe(name, items, output, block, text, notes),
+    }, cycle_estimate(items)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test vectors and expected results.")
+    parser.add_argument("--out", default=str(CASE_DIR), help="directory for the case files")
+    parser.add_argument("--check", action="store_true", help="compare the directory with fresh vectors")
+    parser.add_argument("cases", nargs="*", metavar="CASE", help="cases to build (default all)")
+    args = parser.parse_args()
+    unknown = [name for name in args.cases if name not in CASES]
+    if unknown:
+        parser.error("unknown case %s (cases: %s)" % (", ".join(unknown), ", ".join(CASES)))
+
+    directory = pathlib.Path(args.out)
+    different = []
+    total = 0
+    for name in args.cases or list(CASES):
+        files, cycles = build(name)
+        total += cycles
+        for file_name, text in files.items():
+            path = directory / file_name
+            if args.check:
+                if not path.is_file() or path.read_text() != text:
+                    different.append(file_name)
+            else:
+                directory.mkdir(parents=True, exist_ok=True)
+                path.write_text(text)
+        print("gen_cases: %-12s about %6d cycles" % (name, cycles))
+
+    print("gen_cases: about %d cycles in all" % total)
+    if args.check:
+        if different:
+            print("gen_cases: out of date in %s: %s" % (directory, ", ".join(different)))
+            return 1
+        print("gen_cases: %s matches the generator" % directory)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

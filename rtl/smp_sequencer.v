@@ -134,7 +134,8 @@ module smp_sequencer (
     reg  [10:0] pair_w;
     reg  [3:0]  gap;
 
-    reg  [SPLIT_WRITE:0] issued;
+    reg  [PASS_WRITE-1:0] pass_issued;
+    reg  [SPLIT_WRITE-1:0] split_issued;
     reg  [PASS_WRITE-1:0] last_pair;
     reg  [1:0]  finishing;
 
@@ -142,8 +143,9 @@ module smp_sequencer (
     wire        split_mode = (phase == SPLIT) | (phase == DRAIN);
     wire        pass_read = (phase == PASS);
     wire        split_read = (phase == SPLIT);
-    wire        pass_write = issued[PASS_WRITE-1] & ~split_mode;
-    wire        split_write = issued[SPLIT_WRITE-1] & split_mode;
+    wire        pass_write = pass_issued[PASS_WRITE-1];
+    wire        split_write = split_issued[SPLIT_WRITE-1];
+    wire [2:0]  issued = pass_issued[2:0] | split_issued[2:0];
 
     // ------------------------------------------------------------------------
     // Pass parameters
@@ -257,13 +259,15 @@ module smp_sequencer (
 
     always @(posedge clk) begin
         if (rst) begin
-            issued <= {(SPLIT_WRITE+1){1'b0}};
+            pass_issued <= {PASS_WRITE{1'b0}};
+            split_issued <= {SPLIT_WRITE{1'b0}};
             last_pair <= {PASS_WRITE{1'b0}};
             finishing <= 2'd0;
             run_busy <= 1'b0;
             run_done <= 1'b0;
         end else begin
-            issued <= {issued[SPLIT_WRITE-1:0], pass_read | split_read};
+            pass_issued <= {pass_issued[PASS_WRITE-2:0], pass_read};
+            split_issued <= {split_issued[SPLIT_WRITE-2:0], split_read};
             last_pair <= {last_pair[PASS_WRITE-2:0], split_read & (pair == half)};
             finishing <= {finishing[0], split_write & (pair_w == half)};
             run_done <= finishing[1];
@@ -545,8 +549,7 @@ module smp_sequencer (
             lane_valid <= issued[2] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
             lane_split <= issued[2] & split_mode;
             xr_rb <= rb_pipe[2];
-            power_valid <= {issued[PASS_WRITE-1] & split_mode & ~last_pair[PASS_WRITE-1],
-                            issued[PASS_WRITE-1] & split_mode};
+            power_valid <= {split_issued[PASS_WRITE-1] & ~last_pair[PASS_WRITE-1], split_issued[PASS_WRITE-1]};
             pw_valid <= split_write;
             pw_last <= split_write & (pair_w == half);
             pw1_valid <= split_write & (pair_w != half);

@@ -165,10 +165,10 @@ def workload_records(seed):
 
 def case_workload():
     items, notes = workload_records(1)
-    text = ("The twiddle table and sites 0 to 3 are set, then four N = 4,096 records are sent back to back. "
-            "Each record is a coherent tone with harmonics and Gaussian noise. The testbench measures "
-            "the record cycles and the lane count here.")
-    return setup(WORKLOAD_SITES) + items, text, notes
+    text = ("The twiddle table and sites 0 to 3 are set and the identity word is read, then four "
+            "N = 4,096 records are sent back to back. Each record is a coherent tone with harmonics and "
+            "Gaussian noise. The testbench takes the record cycles and the lane count from this case.")
+    return setup(WORKLOAD_SITES) + identity(0) + items, text, notes
 
 
 def case_quarter():

@@ -133,7 +133,8 @@ s_axis_tid. m_axis_tuser[1] marks the first beat and m_axis_tlast the last.
 
 A record is answered by a result packet of two beats with m_axis_tuser[0] low.
 A rejected record gets the same two beats, with a nonzero status and the
-second beat zero.
+second beat zero. Its LOG2N and M come from the site, or are zero when the site
+is unset, and its FLAGS and SPUR are zero.
 
 ==========  =======  ===========================================================
 Beat        Bits     Content
@@ -153,8 +154,8 @@ Beat        Bits     Content
 3.2 Command response
 --------------------
 
-A command is answered by a header beat with m_axis_tuser[0] high, followed by
-its data beats.
+A command is answered by a header beat followed by its data beats.
+m_axis_tuser[0] and m_axis_tid are set on every beat of the response.
 
 ==========  ==========================================================
 Bits        Content of the response header
@@ -218,7 +219,13 @@ TWIDDLE_INCOMPLETE. A rejected record is consumed to its last beat and
 dropped. A record whose last beat comes before beat N/4, or is not beat N/4, is
 answered with LENGTH once its last beat arrives. A command with a wrong number
 of beats is not carried out (TWIDDLE_WRITE keeps the rows that it wrote) and is
-answered with LENGTH. READBACK is checked for NO_POWERS before RANGE.
+answered with LENGTH. READBACK is checked for NO_POWERS before RANGE, and its header echoes FIRST
+whatever the status.
+
+Where several causes meet, the status is chosen in this order: a first beat
+inside any packet gives FRAMING; for a record, SITE_UNSET and
+TWIDDLE_INCOMPLETE win over LENGTH; an unknown opcode gives BAD_OPCODE at any
+length; for a known opcode LENGTH wins over the field checks.
 
 5 Flow control and ordering
 ===========================

@@ -1,0 +1,138 @@
+==========================================
+agalega-smp design review
+==========================================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the timing,
+area and cycle budgets. Each finding below was shown with a failing case and
+is fixed in the specification. The last column names the test or run that
+covers the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Split pass, N = 4,096, pair k = 2: Z[2046] sits in a bank that lane 0's
+       3:1 operand choices (banks 0, 1, 2, 4) cannot reach, as do most pairs,
+       and the power of bin 2046 must go to a bank outside lane 0's write path.
+     - high
+     - The split pass has two 8:1 read selects into lane 0 and two write paths
+       from the power units to any bank (specification, section 7).
+     - model bank_check; bench runs sizes and workload (readback of every bin
+       for N = 1,024 and 2,048; all powers through the metrics for 4,096)
+   * - DR-2
+     - Under b, words k and C-k share a bank in 32 of C/2 pairs for every C;
+       a stall on each gives 5,022 cycles against the bound of 5,014.
+     - high
+     - The last pass writes natural order under b', and the split reads and
+       power writes use b' (section 4).
+     - model bank_check for N = 1,024, 2,048, 4,096; bench workload figure
+       record_cycles against the goal record_cycles_over_bound
+   * - DR-3
+     - Bins 0 to N/2 are N/2 + 1 powers and a set holds N/2 rows; bin N/2
+       overwrites bin 0 (all -32768 gives P[0] = 2^46 and P[N/2] = 0).
+     - high
+     - P[N/2] is written to address 0 of the source set after the last split
+       read; READBACK of bin N/2 reads that row (section 7).
+     - bench run extremes (full scale, readback of bins 0, N/4 and N/2 for
+       each N); model bank_check
+   * - DR-4
+     - LANES = 3 leaves bank 7 without a lane and C/6 is not whole.
+     - medium
+     - LANES is 4 or 2, both modelled; the RTL builds 4.
+     - model bank_check for LANES = 4 and 2; first synthesis count in runs/
+   * - DR-5
+     - From a random start with rst_n low for 16 cycles, a clock gate whose
+       enable starts at 0 keeps its registers from seeing the reset, and
+       m_axis_tvalid leaves reset high.
+     - high
+     - Every clock-gate enable is ORed with the unit's reset from an ungated
+       register of the reset tree (section 2).
+     - bench run resets from a random start; sign-off gate simulation from
+       random starts; the four-state reset simulation
+   * - DR-6
+     - A result beat held by m_axis_tready low past the schedule's end, or an
+       IDENTITY between records, finds the egress gated off and hangs.
+     - high
+     - Units with a handshake gate on their own state; a command opens the
+       gates it needs.
+     - bench runs backpressure and commands
+   * - DR-7
+     - A reset inside a TWIDDLE_WRITE packet makes the next row beat decode
+       as a header and run an invented command.
+     - high
+     - Every packet marks its first beat (tuser bit 1); after reset the input
+       drops beats until a first beat; a first beat inside a packet ends it
+       with FRAMING (interface, sections 5 and 6).
+     - bench run resets (mid-record, mid-command, mid-result, a beat in the
+       first cycle after reset)
+   * - DR-8
+     - scan_en held constant in both modes leaves its tree to every scan and
+       clock-gate test pin untimed.
+     - medium
+     - scan_en is held at 0 in mode func only and is a timed input in mode
+       shift.
+     - sign-off timing in mode shift; the early run in CI
+   * - DR-9
+     - Utilization counted with the keep-out as used area, and pin channels
+       of 10 um in the south row, do not fit the core at a true 63%.
+     - medium
+     - Core = (cells + SRAMs) / 0.63 with a 1.25:1 die, pin channels of about
+       8 um, T1 and T3 to the edges if the south row leaves under 10 um.
+     - the floorplan check in CI
+   * - DR-10
+     - A bank write register as a ninth lane cycle and ten cycles for the
+       metrics finish, with the split stalls, give 5,034 cycles.
+     - high
+     - Lane latency 8 cycles including the write register; metrics finish
+       budgeted at 16 cycles plus 2 beats.
+     - bench workload figure record_cycles
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan gave three more cases, each entered in the
+specification and covered as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-11
+     - Bins 1 to N/2 - 1 hold half of their tone's power and bin N/2 all of
+       it, so an fs/2 spur of 16 on a tone of 16,384 reads SFDR 54.2 dB
+       instead of 57.2 dB.
+     - medium
+     - The metrics weight bins 1 to N/2 - 1 twice and bin N/2 once; stored
+       powers stay exact (section 8.1).
+     - model test of the fs/2 case; bench run extremes
+   * - DR-12
+     - With tready high after a record's last beat, the capture starts the
+       next record and is then stalled inside it for about 3,970 cycles.
+     - high
+     - tready drops in the cycle after a last beat and rises only after the
+       response has left; inside a packet it stays high (interface,
+       section 5).
+     - bench checks in every run; bench run workload
+   * - DR-13
+     - A reset during a load leaves packed samples in the power set, and
+       READBACK returns them as powers with status OK.
+     - medium
+     - A powers-valid flag, kept with the record's LOG2N, is cleared at a
+       record's first beat and by reset, and set when a record completes
+       with OK; READBACK without it answers NO_POWERS.
+     - bench runs resets and commands

@@ -1,0 +1,55 @@
+# ==============================================================
+# smp.toml  sign-off configuration of the smp macro
+# ==============================================================
+
+include = "signoff/smp.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/smp/1_synth.v"
+def   = "build/smp/6_final.def"
+gds   = "build/smp/6_final.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/smp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smp_shift.sdc"]
+
+# ----------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the reset is asynchronous to clk and enters through a two-flop synchronizer"
+
+# ----------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"

@@ -23,7 +23,7 @@ module smp_lane #(
     localparam WIDTH = 42;
     localparam DIGITS = 9;
     localparam ROWS = 2 * DIGITS + 1;
-    localparam LEVELS = 5;
+    localparam LEVELS = 4;
 
     // Each Booth row carries -2^25 from its inverted sign bit
     localparam [WIDTH-1:0] ROW_CONSTANT = {WIDTH{1'b0}} - ({{(WIDTH-17){1'b0}}, 17'd87381} << 26);
@@ -277,19 +277,23 @@ module smp_lane #(
                 end
             end
 
-            // Three rows cross into the second multiply stage
+            // Four rows cross into the second multiply stage
             reg  [WIDTH-1:0] kept_a;
             reg  [WIDTH-1:0] kept_b;
             reg  [WIDTH-1:0] kept_c;
+            reg  [WIDTH-1:0] kept_d;
 
             always @(posedge stage3_clk) begin
                 kept_a <= tree[LEVELS].row[0];
                 kept_b <= tree[LEVELS].row[1];
                 kept_c <= tree[LEVELS].row[2];
+                kept_d <= tree[LEVELS].row[3];
             end
 
             // Final add, kept as the part above bit 15 and a sticky bit
-            wire [WIDTH-1:0] total = (kept_a ^ kept_b ^ kept_c) + majority(kept_a, kept_b, kept_c);
+            wire [WIDTH-1:0] three_sum = kept_a ^ kept_b ^ kept_c;
+            wire [WIDTH-1:0] three_carry = majority(kept_a, kept_b, kept_c);
+            wire [WIDTH-1:0] total = (three_sum ^ three_carry ^ kept_d) + majority(three_sum, three_carry, kept_d);
 
             reg  [26:0] high4;
             reg         sticky4;

@@ -59,27 +59,27 @@ module smp_engine #(
     wire [127:0] bank_row;
     wire [767:0] bank_rdata;
     wire [383:0] bank_wdata;
-    wire [31:0]  wr_select;
+    wire [31:0]  write_select;
     wire         hold_capture;
 
-    wire         xr_set;
-    wire [1:0]   xr_span;
-    wire         xr_swap;
-    wire         xr_split;
-    wire         xr_select_set;
-    wire [2:0]   xr_bank0;
-    wire [2:0]   xr_bank1;
-    wire         xr_rb;
+    wire         xbar_set;
+    wire [1:0]   xbar_span;
+    wire         xbar_swap;
+    wire         xbar_split;
+    wire         xbar_select_set;
+    wire [2:0]   xbar_bank0;
+    wire [2:0]   xbar_bank1;
+    wire         xbar_rb;
     wire [191:0] lane_u;
     wire [191:0] lane_v;
 
     wire [3:0]   lane_valid;
     wire         lane_split;
     wire [399:0] lane_y;
-    wire [3:0]   tw_valid;
-    wire [47:0]  tw_exp;
-    wire [67:0]  tw_w_re;
-    wire [67:0]  tw_w_im;
+    wire [3:0]   twiddle_valid;
+    wire [47:0]  twiddle_exponent;
+    wire [67:0]  twiddle_re;
+    wire [67:0]  twiddle_im;
     wire [1:0]   power_valid;
 
     // ------------------------------------------------------------------------
@@ -105,20 +105,20 @@ module smp_engine #(
         .bank_ce       (bank_ce),
         .bank_we       (bank_we),
         .bank_row      (bank_row),
-        .wr_select     (wr_select),
+        .write_select     (write_select),
         .hold_capture  (hold_capture),
-        .xr_set        (xr_set),
-        .xr_span       (xr_span),
-        .xr_swap       (xr_swap),
-        .xr_split      (xr_split),
-        .xr_select_set (xr_select_set),
-        .xr_bank0      (xr_bank0),
-        .xr_bank1      (xr_bank1),
-        .xr_rb         (xr_rb),
+        .xbar_set        (xbar_set),
+        .xbar_span       (xbar_span),
+        .xbar_swap       (xbar_swap),
+        .xbar_split      (xbar_split),
+        .xbar_select_set (xbar_select_set),
+        .xbar_bank0      (xbar_bank0),
+        .xbar_bank1      (xbar_bank1),
+        .xbar_rb         (xbar_rb),
         .lane_valid    (lane_valid),
         .lane_split    (lane_split),
-        .tw_valid      (tw_valid),
-        .tw_exp        (tw_exp),
+        .twiddle_valid      (twiddle_valid),
+        .twiddle_exponent        (twiddle_exponent),
         .power_valid   (power_valid),
         .pw_valid      (pw_valid),
         .pw_last       (pw_last),
@@ -169,14 +169,14 @@ module smp_engine #(
         .rst          (rst),
         .scan_en      (scan_en),
         .bank_data    (bank_rdata),
-        .pass_set     (xr_set),
-        .pass_span    (xr_span),
-        .pass_swap    (xr_swap),
-        .split_mode   (xr_split),
-        .select_set   (xr_select_set),
-        .select_bank0 (xr_bank0),
-        .select_bank1 (xr_bank1),
-        .rb_capture   (xr_rb),
+        .pass_set     (xbar_set),
+        .pass_span    (xbar_span),
+        .pass_swap    (xbar_swap),
+        .split_mode   (xbar_split),
+        .select_set   (xbar_select_set),
+        .select_bank0 (xbar_bank0),
+        .select_bank1 (xbar_bank1),
+        .rb_capture   (xbar_rb),
         .lane_u       (lane_u),
         .lane_v       (lane_v),
         .rb_power     (rbd_power)
@@ -191,7 +191,7 @@ module smp_engine #(
         .power1       (pw1),
         .load_even    (load_even),
         .load_odd     (load_odd),
-        .select       (wr_select),
+        .select       (write_select),
         .hold_capture (hold_capture),
         .bank_wdata   (bank_wdata)
     );
@@ -206,13 +206,13 @@ module smp_engine #(
                 .clk       (clk),
                 .rst       (rst),
                 .scan_en   (scan_en),
-                .exp_valid (tw_valid[lane]),
-                .exp       (tw_exp[12*lane+:12]),
+                .exponent_valid (twiddle_valid[lane]),
+                .exponent       (twiddle_exponent[12*lane+:12]),
                 .tw_we     (tw_we),
                 .tw_row    (tw_row),
                 .tw_data   (tw_data),
-                .w_re      (tw_w_re[17*lane+:17]),
-                .w_im      (tw_w_im[17*lane+:17])
+                .w_re      (twiddle_re[17*lane+:17]),
+                .w_im      (twiddle_im[17*lane+:17])
             );
 
             smp_lane #(
@@ -225,8 +225,8 @@ module smp_engine #(
                 .in_split (lane_split),
                 .in_u     (lane_u[48*lane+:48]),
                 .in_v     (lane_v[48*lane+:48]),
-                .w_re     (tw_w_re[17*lane+:17]),
-                .w_im     (tw_w_im[17*lane+:17]),
+                .w_re     (twiddle_re[17*lane+:17]),
+                .w_im     (twiddle_im[17*lane+:17]),
                 .y0       (lane_y[100*lane+:50]),
                 .y1       (lane_y[100*lane+50+:50])
             );

@@ -25,7 +25,9 @@ module smp_lane #(
     localparam ROWS = 2 * DIGITS + 1;
     localparam LEVELS = 4;
 
-    // Each Booth row carries -2^25 from its inverted sign bit
+    // Every Booth row holds its sign bit inverted, which adds 2^25 at the
+    // row's place. The constant takes that back: 87,381 is the sum of 4^i for
+    // i = 0 to 8, once for each product.
     localparam [WIDTH-1:0] ROW_CONSTANT = {WIDTH{1'b0}} - ({{(WIDTH-17){1'b0}}, 17'd87381} << 26);
 
     genvar part;
@@ -259,7 +261,7 @@ module smp_lane #(
                         end
                     end
 
-                    // ROW_CONSTANT is zero below bit 26, so the last two negate bits fit beside it
+                    // The top negate bits sit below bit 26, where ROW_CONSTANT is zero
                     assign row[2*DIGITS] = ROW_CONSTANT
                                          | ({{(WIDTH-1){1'b0}}, last_first ^ last_second} << (2 * DIGITS - 2))
                                          | ({{(WIDTH-1){1'b0}}, last_first & last_second} << (2 * DIGITS - 1));
@@ -318,63 +320,64 @@ module smp_lane #(
     // ------------------------------------------------------------------------
 
     // u' = rhe(u + v, 1)
-    wire [23:0] half_re = sum_re4[24:1] + {23'd0, sum_re4[0] & sum_re4[1]};
-    wire [23:0] half_im = sum_im4[24:1] + {23'd0, sum_im4[0] & sum_im4[1]};
+    wire [23:0] u_out_re = sum_re4[24:1] + {23'd0, sum_re4[0] & sum_re4[1]};
+    wire [23:0] u_out_im = sum_im4[24:1] + {23'd0, sum_im4[0] & sum_im4[1]};
 
     // v' = rhe(T, 16), or X1 = rhe(2^15 S + T, 16) in the split
-    wire [24:0] s_re = (SPLIT != 0 && split4) ? sum_re4 : 25'd0;
-    wire [24:0] s_im = (SPLIT != 0 && split4) ? sum_im4 : 25'd0;
+    wire [24:0] s_or_zero_re = (SPLIT != 0 && split4) ? sum_re4 : 25'd0;
+    wire [24:0] s_or_zero_im = (SPLIT != 0 && split4) ? sum_im4 : 25'd0;
 
-    wire [1:0]  low1_re = s_re[1:0] + t_re4[1:0];
-    wire [1:0]  low1_im = s_im[1:0] + t_im4[1:0];
-    wire        up1_re = low1_re[0] & (sticky_re4 | low1_re[1]);
-    wire        up1_im = low1_im[0] & (sticky_im4 | low1_im[1]);
-    wire [27:0] h1_re = {{3{s_re[24]}}, s_re} + {t_re4[26], t_re4} + {26'd0, up1_re, 1'b0};
-    wire [27:0] h1_im = {{3{s_im[24]}}, s_im} + {t_im4[26], t_im4} + {26'd0, up1_im, 1'b0};
+    wire [1:0]  low_x1_re = s_or_zero_re[1:0] + t_re4[1:0];
+    wire [1:0]  low_x1_im = s_or_zero_im[1:0] + t_im4[1:0];
+    wire        up_x1_re = low_x1_re[0] & (sticky_re4 | low_x1_re[1]);
+    wire        up_x1_im = low_x1_im[0] & (sticky_im4 | low_x1_im[1]);
+    wire [27:0] x1_sum_re = {{3{s_or_zero_re[24]}}, s_or_zero_re} + {t_re4[26], t_re4} + {26'd0, up_x1_re, 1'b0};
+    wire [27:0] x1_sum_im = {{3{s_or_zero_im[24]}}, s_or_zero_im} + {t_im4[26], t_im4} + {26'd0, up_x1_im, 1'b0};
 
     generate
         if (SPLIT != 0) begin : split_round
-            // X2 = rhe(2^15 S - T, 16); -T keeps the sticky bit and borrows when it is zero
-            wire [26:0] nt_re = ~t_re4;
-            wire [26:0] nt_im = ~t_im4;
-            wire [1:0]  low2_re = sum_re4[1:0] + nt_re[1:0] + {1'b0, ~sticky_re4};
-            wire [1:0]  low2_im = sum_im4[1:0] + nt_im[1:0] + {1'b0, ~sticky_im4};
-            wire        up2_re = low2_re[0] & (sticky_re4 | low2_re[1]);
-            wire        up2_im = low2_im[0] & (sticky_im4 | low2_im[1]);
-            wire [27:0] h2_re = {{3{sum_re4[24]}}, sum_re4} + {nt_re[26], nt_re} + {27'd0, ~sticky_re4} + {26'd0, up2_re, 1'b0};
-            wire [27:0] h2_im = {{3{sum_im4[24]}}, sum_im4} + {nt_im[26], nt_im} + {27'd0, ~sticky_im4} + {26'd0, up2_im, 1'b0};
+            // X2 = rhe(2^15 S - T, 16). Negating T keeps the sticky bit and carries
+            // into bit 15 only when the sticky bit is clear
+            wire [26:0] t_re_inverted = ~t_re4;
+            wire [26:0] t_im_inverted = ~t_im4;
+            wire [1:0]  low_x2_re = sum_re4[1:0] + t_re_inverted[1:0] + {1'b0, ~sticky_re4};
+            wire [1:0]  low_x2_im = sum_im4[1:0] + t_im_inverted[1:0] + {1'b0, ~sticky_im4};
+            wire        up_x2_re = low_x2_re[0] & (sticky_re4 | low_x2_re[1]);
+            wire        up_x2_im = low_x2_im[0] & (sticky_im4 | low_x2_im[1]);
+            wire [27:0] x2_sum_re = {{3{sum_re4[24]}}, sum_re4} + {t_re_inverted[26], t_re_inverted} + {27'd0, ~sticky_re4} + {26'd0, up_x2_re, 1'b0};
+            wire [27:0] x2_sum_im = {{3{sum_im4[24]}}, sum_im4} + {t_im_inverted[26], t_im_inverted} + {27'd0, ~sticky_im4} + {26'd0, up_x2_im, 1'b0};
 
             reg  [49:0] y0_q;
             reg  [49:0] y1_q;
 
             always @(posedge stage5_clk) begin
                 if (split4) begin
-                    y0_q <= {h1_re[25:1], h1_im[25:1]};
-                    y1_q <= {h2_re[25:1], h2_im[25:1]};
+                    y0_q <= {x1_sum_re[25:1], x1_sum_im[25:1]};
+                    y1_q <= {x2_sum_re[25:1], x2_sum_im[25:1]};
                 end else begin
-                    y0_q <= {half_re[23], half_re, half_im[23], half_im};
-                    y1_q <= {h1_re[25:1], h1_im[25:1]};
+                    y0_q <= {u_out_re[23], u_out_re, u_out_im[23], u_out_im};
+                    y1_q <= {x1_sum_re[25:1], x1_sum_im[25:1]};
                 end
             end
 
             assign y0 = y0_q;
             assign y1 = y1_q;
 
-            wire unused_round = h1_re[27] ^ h1_re[26] ^ h1_re[0] ^ h1_im[27] ^ h1_im[26] ^ h1_im[0]
-                              ^ h2_re[27] ^ h2_re[26] ^ h2_re[0] ^ h2_im[27] ^ h2_im[26] ^ h2_im[0];
+            wire unused_round = x1_sum_re[27] ^ x1_sum_re[26] ^ x1_sum_re[0] ^ x1_sum_im[27] ^ x1_sum_im[26] ^ x1_sum_im[0]
+                              ^ x2_sum_re[27] ^ x2_sum_re[26] ^ x2_sum_re[0] ^ x2_sum_im[27] ^ x2_sum_im[26] ^ x2_sum_im[0];
         end else begin : pass_round
             reg  [47:0] y0_q;
             reg  [47:0] y1_q;
 
             always @(posedge stage5_clk) begin
-                y0_q <= {half_re, half_im};
-                y1_q <= {h1_re[24:1], h1_im[24:1]};
+                y0_q <= {u_out_re, u_out_im};
+                y1_q <= {x1_sum_re[24:1], x1_sum_im[24:1]};
             end
 
             assign y0 = {y0_q[47], y0_q[47:24], y0_q[23], y0_q[23:0]};
             assign y1 = {y1_q[47], y1_q[47:24], y1_q[23], y1_q[23:0]};
 
-            wire unused_round = h1_re[27] ^ h1_re[26] ^ h1_re[25] ^ h1_re[0] ^ h1_im[27] ^ h1_im[26] ^ h1_im[25] ^ h1_im[0]
+            wire unused_round = x1_sum_re[27] ^ x1_sum_re[26] ^ x1_sum_re[25] ^ x1_sum_re[0] ^ x1_sum_im[27] ^ x1_sum_im[26] ^ x1_sum_im[25] ^ x1_sum_im[0]
                               ^ split4 ^ in_split;
         end
     endgenerate

@@ -16,9 +16,11 @@ module smp_power (
     localparam WIDTH = 48;
     localparam DIGITS = 13;
     localparam ROWS = 2 * DIGITS + 1;
-    localparam LEVELS = 5;
+    localparam LEVELS = 4;
 
-    // Each Booth row carries -2^25 from its inverted sign bit
+    // Every Booth row holds its sign bit inverted, which adds 2^25 at the
+    // row's place. The constant takes that back: 22,369,621 is the sum of 4^i
+    // for i = 0 to 12, once for each square.
     localparam [WIDTH-1:0] ROW_CONSTANT = {WIDTH{1'b0}} - ({{(WIDTH-25){1'b0}}, 25'd22369621} << 26);
 
     genvar part;
@@ -121,7 +123,7 @@ module smp_power (
     wire last_im = pp[2*DIGITS-1][26];
 
     // ------------------------------------------------------------------------
-    // Carry-save tree, 27 rows to 4
+    // Carry-save tree, 27 rows to 6
     // ------------------------------------------------------------------------
 
     generate
@@ -141,7 +143,7 @@ module smp_power (
                     end
                 end
 
-                // ROW_CONSTANT is zero below bit 26, so the last two negate bits fit beside it
+                // The top negate bits sit below bit 26, where ROW_CONSTANT is zero
                 assign row[2*DIGITS] = ROW_CONSTANT
                                      | ({{(WIDTH-1){1'b0}}, last_re ^ last_im} << (2 * DIGITS - 2))
                                      | ({{(WIDTH-1){1'b0}}, last_re & last_im} << (2 * DIGITS - 1));
@@ -160,26 +162,29 @@ module smp_power (
         end
     endgenerate
 
-    reg [WIDTH-1:0] kept_a;
-    reg [WIDTH-1:0] kept_b;
-    reg [WIDTH-1:0] kept_c;
-    reg [WIDTH-1:0] kept_d;
+    reg [WIDTH-1:0] kept [0:5];
 
     always @(posedge stage1_clk) begin
-        kept_a <= tree[LEVELS].row[0];
-        kept_b <= tree[LEVELS].row[1];
-        kept_c <= tree[LEVELS].row[2];
-        kept_d <= tree[LEVELS].row[3];
+        kept[0] <= tree[LEVELS].row[0];
+        kept[1] <= tree[LEVELS].row[1];
+        kept[2] <= tree[LEVELS].row[2];
+        kept[3] <= tree[LEVELS].row[3];
+        kept[4] <= tree[LEVELS].row[4];
+        kept[5] <= tree[LEVELS].row[5];
     end
 
     // ------------------------------------------------------------------------
-    // Four rows to two, final add
+    // Six rows to two, final add
     // ------------------------------------------------------------------------
 
-    wire [WIDTH-1:0] three_sum = kept_a ^ kept_b ^ kept_c;
-    wire [WIDTH-1:0] three_carry = majority(kept_a, kept_b, kept_c);
-    wire [WIDTH-1:0] two_sum = three_sum ^ three_carry ^ kept_d;
-    wire [WIDTH-1:0] two_carry = majority(three_sum, three_carry, kept_d);
+    wire [WIDTH-1:0] first_sum = kept[0] ^ kept[1] ^ kept[2];
+    wire [WIDTH-1:0] first_carry = majority(kept[0], kept[1], kept[2]);
+    wire [WIDTH-1:0] second_sum = kept[3] ^ kept[4] ^ kept[5];
+    wire [WIDTH-1:0] second_carry = majority(kept[3], kept[4], kept[5]);
+    wire [WIDTH-1:0] third_sum = first_sum ^ first_carry ^ second_sum;
+    wire [WIDTH-1:0] third_carry = majority(first_sum, first_carry, second_sum);
+    wire [WIDTH-1:0] two_sum = third_sum ^ third_carry ^ second_carry;
+    wire [WIDTH-1:0] two_carry = majority(third_sum, third_carry, second_carry);
 
     always @(posedge stage2_clk) begin
         power <= two_sum + two_carry;

@@ -22,20 +22,20 @@ module smp_sequencer (
     output reg  [15:0]  bank_ce,
     output reg  [15:0]  bank_we,
     output reg  [127:0] bank_row,
-    output reg  [31:0]  wr_select,
+    output reg  [31:0]  write_select,
     output reg          hold_capture,
-    output reg          xr_set,
-    output reg  [1:0]   xr_span,
-    output reg          xr_swap,
-    output reg          xr_split,
-    output reg          xr_select_set,
-    output reg  [2:0]   xr_bank0,
-    output reg  [2:0]   xr_bank1,
-    output reg          xr_rb,
+    output reg          xbar_set,
+    output reg  [1:0]   xbar_span,
+    output reg          xbar_swap,
+    output reg          xbar_split,
+    output reg          xbar_select_set,
+    output reg  [2:0]   xbar_bank0,
+    output reg  [2:0]   xbar_bank1,
+    output reg          xbar_rb,
     output reg  [3:0]   lane_valid,
     output reg          lane_split,
-    output reg  [3:0]   tw_valid,
-    output reg  [47:0]  tw_exp,
+    output reg  [3:0]   twiddle_valid,
+    output reg  [47:0]  twiddle_exponent,
     output reg  [1:0]   power_valid,
     output reg          pw_valid,
     output reg          pw_last,
@@ -129,9 +129,9 @@ module smp_sequencer (
     reg  [3:0]  span;
     reg         read_set;
     reg  [10:0] base;
-    reg  [10:0] base_w;
+    reg  [10:0] write_base;
     reg  [10:0] pair;
-    reg  [10:0] pair_w;
+    reg  [10:0] write_pair;
     reg  [3:0]  gap;
 
     reg  [PASS_WRITE-1:0] pass_issued;
@@ -166,7 +166,7 @@ module smp_sequencer (
 
     // Free address bits count the cycle, low bit first
     wire [10:0] base_next = ((base | fixed) + 11'd1) & ~fixed;
-    wire [10:0] base_w_next = ((base_w | fixed) + 11'd1) & ~fixed;
+    wire [10:0] write_base_next = ((write_base | fixed) + 11'd1) & ~fixed;
     wire        base_last = &(base | fixed);
 
     // ------------------------------------------------------------------------
@@ -189,16 +189,16 @@ module smp_sequencer (
             span <= 4'd0;
             read_set <= 1'b0;
             base <= 11'd0;
-            base_w <= 11'd0;
+            write_base <= 11'd0;
             pair <= 11'd0;
-            pair_w <= 11'd0;
+            write_pair <= 11'd0;
             gap <= 4'd0;
         end else begin
             if (pass_write) begin
-                base_w <= base_w_next;
+                write_base <= write_base_next;
             end
             if (split_write) begin
-                pair_w <= pair_w + 11'd1;
+                write_pair <= write_pair + 11'd1;
             end
 
             case (phase)
@@ -209,7 +209,7 @@ module smp_sequencer (
                         span <= run_log2n - 4'd2;
                         read_set <= 1'b0;
                         base <= 11'd0;
-                        base_w <= 11'd0;
+                        write_base <= 11'd0;
                     end
                 end
 
@@ -227,13 +227,13 @@ module smp_sequencer (
                     end else if (last_pass) begin
                         phase <= SPLIT;
                         pair <= 11'd0;
-                        pair_w <= 11'd0;
+                        write_pair <= 11'd0;
                     end else begin
                         phase <= PASS;
                         span <= span - 4'd1;
                         read_set <= ~read_set;
                         base <= 11'd0;
-                        base_w <= 11'd0;
+                        write_base <= 11'd0;
                     end
                 end
 
@@ -269,7 +269,7 @@ module smp_sequencer (
             pass_issued <= {pass_issued[PASS_WRITE-2:0], pass_read};
             split_issued <= {split_issued[SPLIT_WRITE-2:0], split_read};
             last_pair <= {last_pair[PASS_WRITE-2:0], split_read & (pair == half)};
-            finishing <= {finishing[0], split_write & (pair_w == half)};
+            finishing <= {finishing[0], split_write & (write_pair == half)};
             run_done <= finishing[1];
             if (run_start) begin
                 run_busy <= 1'b1;
@@ -284,15 +284,15 @@ module smp_sequencer (
     // ------------------------------------------------------------------------
 
     wire [2:0]  read_bank = bank_of(base);
-    wire [2:0]  write_bank = bank_of(base_w);
+    wire [2:0]  write_bank = bank_of(write_base);
 
     wire [10:0] mirror = (words[10:0] - pair) & word_mask;
-    wire [10:0] mirror_w = (words[10:0] - pair_w) & word_mask;
+    wire [10:0] write_mirror = (words[10:0] - write_pair) & word_mask;
     wire [2:0]  split_bank0 = bank_last(pair, n);
     wire [2:0]  split_bank1 = bank_last(mirror, n);
-    wire [2:0]  power_bank0 = bank_last(pair_w, n);
-    wire [2:0]  power_bank1 = bank_last(mirror_w, n);
-    wire        power_both = (pair_w != 11'd0) & (pair_w != half);
+    wire [2:0]  power_bank0 = bank_last(write_pair, n);
+    wire [2:0]  power_bank1 = bank_last(write_mirror, n);
+    wire        power_both = (write_pair != 11'd0) & (write_pair != half);
 
     // Readback: bin N/2 sits in row 0 of the source set, every other bin
     // at its address in the power set
@@ -327,7 +327,7 @@ module smp_sequencer (
 
         // Last pass: lane l output h goes to bitrev(address) under the modified map
         for (source = 0; source < 8; source = source + 1) begin
-            address = base_w | {8'd0, source[2] ^ write_bank[2], source[1] ^ write_bank[1], source[0]};
+            address = write_base | {8'd0, source[2] ^ write_bank[2], source[1] ^ write_bank[1], source[0]};
             natural = bit_reverse(address, n);
             last_bank[source] = bank_last(natural, n);
             last_row[source] = natural[10:3];
@@ -356,7 +356,7 @@ module smp_sequencer (
                         end
                     end
                 end else begin
-                    next_row[64*write_set+8*bank+:8] = base_w[10:3] | (write_stride ? row_bit : 8'd0);
+                    next_row[64*write_set+8*bank+:8] = write_base[10:3] | (write_stride ? row_bit : 8'd0);
                     case (span_mod)
                         2'd0:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[1], write_stride};
                         2'd1:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[0], write_stride};
@@ -375,18 +375,18 @@ module smp_sequencer (
             if (split_write & (power_bank0 == bank_id)) begin
                 next_ce[8*read_set+bank] = 1'b1;
                 next_we[8*read_set+bank] = 1'b1;
-                next_row[64*read_set+8*bank+:8] = pair_w[10:3];
+                next_row[64*read_set+8*bank+:8] = write_pair[10:3];
                 next_select[4*bank+:4] = FROM_POWER0;
             end
             if (split_write & power_both & (power_bank1 == bank_id)) begin
                 next_ce[8*read_set+bank] = 1'b1;
                 next_we[8*read_set+bank] = 1'b1;
-                next_row[64*read_set+8*bank+:8] = mirror_w[10:3];
+                next_row[64*read_set+8*bank+:8] = write_mirror[10:3];
                 next_select[4*bank+:4] = FROM_POWER1;
             end
 
             // Bin N/2 to row 0 of the source set, after the last split read
-            if (split_write & (pair_w == half) & (bank == 0)) begin
+            if (split_write & (write_pair == half) & (bank == 0)) begin
                 next_ce[8*write_set] = 1'b1;
                 next_we[8*write_set] = 1'b1;
                 next_row[64*write_set+:8] = 8'd0;
@@ -436,7 +436,7 @@ module smp_sequencer (
         end else begin
             bank_ce <= next_ce;
             bank_we <= next_we;
-            hold_capture <= split_write & (pair_w == 11'd0);
+            hold_capture <= split_write & (write_pair == 11'd0);
         end
     end
 
@@ -445,7 +445,7 @@ module smp_sequencer (
     end
 
     always @(posedge select_clk) begin
-        wr_select <= next_select;
+        write_select <= next_select;
     end
 
     // ------------------------------------------------------------------------
@@ -456,12 +456,12 @@ module smp_sequencer (
     reg  [2:0]  issue_bank;
     reg  [10:0] issue_pair;
     reg  [7:0]  select_meta [0:2];
-    reg  [11:0] rb_pipe_bin [0:3];
-    reg  [3:0]  rb_pipe;
+    reg  [11:0] rb_stage_bin [0:3];
+    reg  [3:0]  rb_stage;
 
     wire issue_clk;
     wire meta_clk;
-    wire exp_clk;
+    wire exponent_clk;
     wire rb_clk;
 
     smp_clock_gate u_issue_gate (
@@ -483,7 +483,7 @@ module smp_sequencer (
 
     smp_clock_gate u_meta_gate (
         .clk     (clk),
-        .enable  (pass_read | split_read | rb_valid | issued[0] | issued[1] | rb_pipe[0] | rb_pipe[1] | rst),
+        .enable  (pass_read | split_read | rb_valid | issued[0] | issued[1] | rb_stage[0] | rb_stage[1] | rst),
         .scan_en (scan_en),
         .gclk    (meta_clk)
     );
@@ -496,8 +496,8 @@ module smp_sequencer (
 
     // Exponent of lane l: u address below the span bit, scaled to 2^11
     wire [3:0]  shift = 4'd11 - span;
-    wire [11:0] split_exp = ({1'b0, issue_pair} << (4'd11 - n)) + 12'd1024;
-    reg  [47:0] next_exp;
+    wire [11:0] split_exponent = ({1'b0, issue_pair} << (4'd11 - n)) + 12'd1024;
+    reg  [47:0] next_exponent;
     integer     lane;
     reg  [1:0]  lane_id;
     reg  [10:0] lane_address;
@@ -510,10 +510,10 @@ module smp_sequencer (
                 2'd1:    lane_address = issue_base | {8'd0, lane_id[1] ^ issue_bank[2], 1'b0, lane_id[0] ^ issue_bank[0]};
                 default: lane_address = issue_base | {8'd0, 1'b0, lane_id[1] ^ issue_bank[1], lane_id[0] ^ issue_bank[0]};
             endcase
-            next_exp[12*lane+:12] = {1'b0, (lane_address & below_span) << shift};
+            next_exponent[12*lane+:12] = {1'b0, (lane_address & below_span) << shift};
         end
         if (split_mode) begin
-            next_exp[11:0] = split_exp;
+            next_exponent[11:0] = split_exponent;
         end
     end
 
@@ -521,11 +521,11 @@ module smp_sequencer (
         .clk     (clk),
         .enable  (issued[0] | rst),
         .scan_en (scan_en),
-        .gclk    (exp_clk)
+        .gclk    (exponent_clk)
     );
 
-    always @(posedge exp_clk) begin
-        tw_exp <= next_exp;
+    always @(posedge exponent_clk) begin
+        twiddle_exponent <= next_exponent;
     end
 
     // ------------------------------------------------------------------------
@@ -534,38 +534,38 @@ module smp_sequencer (
 
     always @(posedge clk) begin
         if (rst) begin
-            tw_valid <= 4'd0;
+            twiddle_valid <= 4'd0;
             lane_valid <= 4'd0;
             lane_split <= 1'b0;
-            xr_rb <= 1'b0;
+            xbar_rb <= 1'b0;
             power_valid <= 2'd0;
             pw_valid <= 1'b0;
             pw_last <= 1'b0;
             pw1_valid <= 1'b0;
-            rb_pipe <= 4'd0;
+            rb_stage <= 4'd0;
             rbd_valid <= 1'b0;
         end else begin
-            tw_valid <= issued[0] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
+            twiddle_valid <= issued[0] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
             lane_valid <= issued[2] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
             lane_split <= issued[2] & split_mode;
-            xr_rb <= rb_pipe[2];
+            xbar_rb <= rb_stage[2];
             power_valid <= {split_issued[PASS_WRITE-1] & ~last_pair[PASS_WRITE-1], split_issued[PASS_WRITE-1]};
             pw_valid <= split_write;
-            pw_last <= split_write & (pair_w == half);
-            pw1_valid <= split_write & (pair_w != half);
-            rb_pipe <= {rb_pipe[2:0], rb_valid};
-            rbd_valid <= rb_pipe[3];
+            pw_last <= split_write & (write_pair == half);
+            pw1_valid <= split_write & (write_pair != half);
+            rb_stage <= {rb_stage[2:0], rb_valid};
+            rbd_valid <= rb_stage[3];
         end
     end
 
     always @(posedge clk) begin
-        xr_set <= read_set;
-        xr_span <= span_mod;
-        xr_split <= split_mode;
-        xr_swap <= select_meta[2][7];
-        xr_select_set <= select_meta[2][6];
-        xr_bank0 <= select_meta[2][5:3];
-        xr_bank1 <= select_meta[2][2:0];
+        xbar_set <= read_set;
+        xbar_span <= span_mod;
+        xbar_split <= split_mode;
+        xbar_swap <= select_meta[2][7];
+        xbar_select_set <= select_meta[2][6];
+        xbar_bank0 <= select_meta[2][5:3];
+        xbar_bank1 <= select_meta[2][2:0];
     end
 
     wire stream_clk;
@@ -578,23 +578,23 @@ module smp_sequencer (
     );
 
     always @(posedge stream_clk) begin
-        pw0_bin <= {1'b0, pair_w};
-        pw1_bin <= words - {1'b0, pair_w};
+        pw0_bin <= {1'b0, write_pair};
+        pw1_bin <= words - {1'b0, write_pair};
     end
 
     smp_clock_gate u_rb_gate (
         .clk     (clk),
-        .enable  (rb_valid | (|rb_pipe) | rst),
+        .enable  (rb_valid | (|rb_stage) | rst),
         .scan_en (scan_en),
         .gclk    (rb_clk)
     );
 
     always @(posedge rb_clk) begin
-        rb_pipe_bin[0] <= rb_bin;
-        rb_pipe_bin[1] <= rb_pipe_bin[0];
-        rb_pipe_bin[2] <= rb_pipe_bin[1];
-        rb_pipe_bin[3] <= rb_pipe_bin[2];
-        rbd_bin <= rb_pipe_bin[3];
+        rb_stage_bin[0] <= rb_bin;
+        rb_stage_bin[1] <= rb_stage_bin[0];
+        rb_stage_bin[2] <= rb_stage_bin[1];
+        rb_stage_bin[3] <= rb_stage_bin[2];
+        rbd_bin <= rb_stage_bin[3];
     end
 
 endmodule

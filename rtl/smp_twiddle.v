@@ -7,8 +7,8 @@ module smp_twiddle (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
-    input  wire        exp_valid,
-    input  wire [11:0] exp,
+    input  wire        exponent_valid,
+    input  wire [11:0] exponent,
     input  wire        tw_we,
     input  wire [7:0]  tw_row,
     input  wire [63:0] tw_data,
@@ -23,14 +23,14 @@ module smp_twiddle (
     reg             ram_we;
     reg  [7:0]      ram_row;
     reg  [63:0]     ram_wdata;
-    reg             a_valid;
-    reg  [META-1:0] a_meta;
-    reg             b_valid;
-    reg             b_read;
-    reg  [META-1:0] b_meta;
-    reg             c_valid;
-    reg  [META-1:0] c_meta;
-    reg  [63:0]     c_entry;
+    reg             address_valid;
+    reg  [META-1:0] address_meta;
+    reg             read_valid;
+    reg             read_pending;
+    reg  [META-1:0] read_meta;
+    reg             entry_valid;
+    reg  [META-1:0] entry_meta;
+    reg  [63:0]     entry;
     wire [63:0]     ram_rdata;
 
     wire row_clk;
@@ -43,15 +43,15 @@ module smp_twiddle (
     // Exponent decode
     // ------------------------------------------------------------------------
 
-    wire [1:0] quadrant = exp[11:10];
-    wire [9:0] e1 = exp[9:0];
+    wire [1:0] quadrant = exponent[11:10];
+    wire [9:0] e1 = exponent[9:0];
     wire       is_one = (e1 == 10'd0);
     wire       is_half = (e1 == 10'd512);
     wire       mirror = e1[9] & ~is_half;
 
     // Mirrored entries read m = 1024 - e1, which has the same low bit as e1
-    wire [8:0] entry = mirror ? (9'd0 - e1[8:0]) : e1[8:0];
-    wire       read_needed = exp_valid & ~is_one & ~is_half;
+    wire [8:0] table_index = mirror ? (9'd0 - e1[8:0]) : e1[8:0];
+    wire       read_needed = exponent_valid & ~is_one & ~is_half;
 
     // ------------------------------------------------------------------------
     // Address and write registers
@@ -59,7 +59,7 @@ module smp_twiddle (
 
     smp_clock_gate u_row_gate (
         .clk     (clk),
-        .enable  (exp_valid | tw_we | rst),
+        .enable  (exponent_valid | tw_we | rst),
         .scan_en (scan_en),
         .gclk    (row_clk)
     );
@@ -75,17 +75,17 @@ module smp_twiddle (
         if (rst) begin
             ram_ce <= 1'b0;
             ram_we <= 1'b0;
-            a_valid <= 1'b0;
+            address_valid <= 1'b0;
         end else begin
             ram_ce <= read_needed | tw_we;
             ram_we <= tw_we;
-            a_valid <= exp_valid;
+            address_valid <= exponent_valid;
         end
     end
 
     always @(posedge row_clk) begin
-        ram_row <= tw_we ? tw_row : entry[8:1];
-        a_meta <= {quadrant, is_one, is_half, mirror, entry[0]};
+        ram_row <= tw_we ? tw_row : table_index[8:1];
+        address_meta <= {quadrant, is_one, is_half, mirror, table_index[0]};
     end
 
     always @(posedge wdata_clk) begin
@@ -114,58 +114,58 @@ module smp_twiddle (
 
     always @(posedge clk) begin
         if (rst) begin
-            b_valid <= 1'b0;
-            b_read <= 1'b0;
-            c_valid <= 1'b0;
+            read_valid <= 1'b0;
+            read_pending <= 1'b0;
+            entry_valid <= 1'b0;
         end else begin
-            b_valid <= a_valid;
-            b_read <= ram_ce & ~ram_we;
-            c_valid <= b_valid;
+            read_valid <= address_valid;
+            read_pending <= ram_ce & ~ram_we;
+            entry_valid <= read_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (a_valid) begin
-            b_meta <= a_meta;
+        if (address_valid) begin
+            read_meta <= address_meta;
         end
-        if (b_valid) begin
-            c_meta <= b_meta;
+        if (read_valid) begin
+            entry_meta <= read_meta;
         end
     end
 
     smp_clock_gate u_entry_gate (
         .clk     (clk),
-        .enable  (b_read | rst),
+        .enable  (read_pending | rst),
         .scan_en (scan_en),
         .gclk    (entry_clk)
     );
 
     always @(posedge entry_clk) begin
-        c_entry <= ram_rdata;
+        entry <= ram_rdata;
     end
 
     // ------------------------------------------------------------------------
     // Octant expansion
     // ------------------------------------------------------------------------
 
-    wire [1:0]  c_quadrant = c_meta[5:4];
-    wire        c_one = c_meta[3];
-    wire        c_half = c_meta[2];
-    wire        c_mirror = c_meta[1];
-    wire        c_odd = c_meta[0];
+    wire [1:0]  entry_quadrant = entry_meta[5:4];
+    wire        entry_one = entry_meta[3];
+    wire        entry_half = entry_meta[2];
+    wire        entry_mirror = entry_meta[1];
+    wire        entry_odd = entry_meta[0];
 
-    wire [15:0] table_re = c_odd ? c_entry[47:32] : c_entry[15:0];
-    wire [15:0] table_im = c_odd ? c_entry[63:48] : c_entry[31:16];
+    wire [15:0] table_re = entry_odd ? entry[47:32] : entry[15:0];
+    wire [15:0] table_im = entry_odd ? entry[63:48] : entry[31:16];
 
     // W^0 = +32768 and W^512 = 23170 - j 23170 are constants of the lane
     reg  [16:0] octant_re;
     reg  [16:0] octant_im;
 
     always @(*) begin
-        if (c_one) begin
+        if (entry_one) begin
             octant_re = 17'd32768;
             octant_im = 17'd0;
-        end else if (c_half) begin
+        end else if (entry_half) begin
             octant_re = 17'd23170;
             octant_im = 17'h1A57E;
         end else begin
@@ -175,15 +175,15 @@ module smp_twiddle (
     end
 
     // Mirror gives (-im, -re), each quadrant step multiplies by -j
-    wire        swap = c_quadrant[0] ^ c_mirror;
-    wire        negate_re = c_mirror ^ c_quadrant[1];
-    wire        negate_im = c_mirror ^ c_quadrant[1] ^ c_quadrant[0];
+    wire        swap = entry_quadrant[0] ^ entry_mirror;
+    wire        negate_re = entry_mirror ^ entry_quadrant[1];
+    wire        negate_im = entry_mirror ^ entry_quadrant[1] ^ entry_quadrant[0];
     wire [16:0] pick_re = swap ? octant_im : octant_re;
     wire [16:0] pick_im = swap ? octant_re : octant_im;
 
     smp_clock_gate u_w_gate (
         .clk     (clk),
-        .enable  (c_valid | rst),
+        .enable  (entry_valid | rst),
         .scan_en (scan_en),
         .gclk    (w_clk)
     );

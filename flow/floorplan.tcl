@@ -1,0 +1,281 @@
+# ==============================================================
+# floorplan.tcl  outline, SRAM ring, pins, taps and grid
+# ==============================================================
+
+set kit $::env(FLOW_HOME)/platforms/asap7
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $kit/lef/fakeram_256x64.lef
+source flow/kit.tcl
+
+read_verilog $::env(NETLIST)
+link_design smp
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+
+# --------------------------------------------------------------
+# Areas
+# --------------------------------------------------------------
+# Every flop becomes its scan twin after the floorplan, so the cell area
+# counts the twin's area.
+set scan_twin {DFFHQN SDFH DFFLQN SDFL}
+set cell_area 0.0
+set scan_growth 0.0
+set sram_area 0.0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set sram_area [expr {$sram_area + $area}]
+        lappend srams $inst
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^(DFFHQN|DFFLQN)(x\d+_ASAP7_75t_\w+)$} [$master getName] -> kind rest]} {
+        set twin [[ord::get_db] findMaster "[dict get $scan_twin $kind]$rest"]
+        set growth [expr {[um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+        set scan_growth [expr {$scan_growth + $growth}]
+    }
+}
+set cell_area [expr {$cell_area + $scan_growth}]
+
+# --------------------------------------------------------------
+# Outline
+# --------------------------------------------------------------
+# The core holds cells and SRAMs at 63% and is 1.25 times as wide as
+# tall, in whole rows (0.27 um) and sites (0.054 um). Its height puts the
+# north SRAM row 0.12 um under the core's top on a 2.16 um step from its
+# foot, where rows and the M4 tracks of the SRAM pins (0.048 um) meet.
+set ram_width   16.72
+set ram_height  42.0
+set ram_rows    42.12
+set row_step    2.16
+set site_step   0.054
+set utilization 0.63
+set aspect      1.25
+set margin_y    $row_step
+
+set core_target [expr {($cell_area + $sram_area) / $utilization}]
+set core_height [expr {$ram_rows + [snap_up [expr {sqrt($core_target / $aspect) - $ram_rows}] $row_step]}]
+set core_width  [snap_up [expr {$core_target / $core_height}] $site_step]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set die_width   [expr {round($aspect * $die_height * 1000) / 1000.0}]
+set margin_x    [snap [expr {($die_width - $core_width) / 2}] $site_step]
+
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $kit/openRoad/make_tracks.tcl
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# --------------------------------------------------------------
+# SRAM roles
+# --------------------------------------------------------------
+# Bank ports 0 to 7 hold set A and 8 to 15 set B; each lane has one
+# twiddle RAM.
+set role {}
+foreach inst $srams {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {u_engine\.banks\[(\d+)\]\.u_bank\.} $name -> index]} {
+        dict set role [expr {$index < 8 ? "A$index" : "B[expr {$index - 8}]"}] $inst
+    } elseif {[regexp {u_engine\.lanes\[(\d+)\]\.u_twiddle\.} $name -> index]} {
+        dict set role T$index $inst
+    } else {
+        error "SRAM $name has no known role"
+    }
+}
+if {[dict size $role] != 20} {
+    error "found [dict size $role] SRAM roles of 20"
+}
+
+# --------------------------------------------------------------
+# SRAM rows
+# --------------------------------------------------------------
+# A pair faces one pin channel: the left SRAM is mirrored so that its pins
+# face east, the right one keeps them facing west. Pairs stand back to back.
+set channel    [expr {[snap_up [expr {$ram_width + 8.0}] $site_step] - $ram_width}]
+set pair_width [expr {2 * $ram_width + $channel}]
+set pair_pitch [snap_up $pair_width $site_step]
+
+proc place_ram {name x y orient} {
+    upvar #0 role role
+    place_macro -macro_name [[dict get $role $name] getName] -location [list $x $y] -orientation $orient
+}
+
+# Returns the pin channels of the row as {x0 x1 y}.
+proc place_pairs {names x y} {
+    upvar #0 ram_width ram_width channel channel pair_pitch pair_pitch
+    set mouths {}
+    foreach {left right} $names {
+        place_ram $left $x $y MY
+        place_ram $right [expr {$x + $ram_width + $channel}] $y R0
+        lappend mouths [list [expr {$x + $ram_width}] [expr {$x + $ram_width + $channel}] $y]
+        set x [expr {$x + $pair_pitch}]
+    }
+    return $mouths
+}
+
+proc row_width {pairs} {
+    upvar #0 pair_pitch pair_pitch pair_width pair_width
+    return [expr {($pairs - 1) * $pair_pitch + $pair_width}]
+}
+
+set keepout   40.0
+set keepout_x [expr {$die_width - $keepout}]
+set keepout_y [expr {$die_height - $keepout}]
+
+set north_y        [expr {$core_y1 - $ram_rows}]
+set north_channels [place_pairs {A0 A1 A2 A3 A4 A5 A6 A7} $core_x0 $north_y]
+set north_end      [expr {$core_x0 + [row_width 4]}]
+if {$north_end > $keepout_x} {
+    error "north row ends at $north_end um, inside the keep-out from $keepout_x um"
+}
+
+# The south row holds set B and two twiddle RAMs as five pairs, flush with
+# the east edge. With under 10 um left over, T1 and T3 go to the west and
+# east edges and set B alone is centred.
+set east_x      [expr {$core_x0 + floor(($core_width - $ram_width) / $site_step) * $site_step}]
+set above_south [expr {$core_y0 + [snap_up $ram_height $row_step]}]
+set below_north [expr {$core_y0 + floor(($north_y - $core_y0 - $ram_height) / $row_step) * $row_step}]
+set south_spare [expr {$core_width - [row_width 5]}]
+
+if {$south_spare >= 10.0} {
+    set south_x        [expr {$core_x0 + floor($south_spare / $site_step) * $site_step}]
+    set south_channels [place_pairs {T1 B0 B1 B2 B3 B4 B5 B6 B7 T3} $south_x $core_y0]
+    place_ram T2 $east_x $above_south R0
+    set west_low [expr {$core_y0 + $ram_height}]
+    set east_low [expr {$above_south + $ram_height}]
+} else {
+    set south_x        [expr {$core_x0 + floor(($core_width - [row_width 4]) / 2 / $site_step) * $site_step}]
+    set south_channels [place_pairs {B0 B1 B2 B3 B4 B5 B6 B7} $south_x $core_y0]
+    set t2_y [expr {$above_south + [snap_up $ram_height $row_step]}]
+    place_ram T1 $core_x0 $above_south MY
+    place_ram T3 $east_x $above_south R0
+    place_ram T2 $east_x $t2_y R0
+    set west_low [expr {$above_south + $ram_height}]
+    set east_low [expr {$t2_y + $ram_height}]
+}
+place_ram T0 $core_x0 $below_north MY
+foreach inst $srams { $inst setPlacementStatus FIRM }
+
+# --------------------------------------------------------------
+# Keep-out and pin channels
+# --------------------------------------------------------------
+# No cell, wire or strap on M1 to M7 in the keep-out.
+create_blockage -region [list $keepout_x $keepout_y $die_width $die_height]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+        [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+
+# Rows that reach into the keep-out end short of it.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMax]] <= $keepout_y || [um [$box xMax]] <= $keepout_x} continue
+    set site [$row getSite]
+    set origin [$row getOrigin]
+    set sites [expr {int(floor((round($keepout_x * $dbu) - [lindex $origin 0]) / double([$site getWidth])))}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+
+# The channels carry the SRAM pins, so they hold no cells.
+foreach mouth [concat $north_channels $south_channels] {
+    lassign $mouth x0 x1 y
+    create_blockage -region [list $x0 $y $x1 [expr {$y + $ram_height}]]
+}
+
+# --------------------------------------------------------------
+# Taps
+# --------------------------------------------------------------
+tapcell -distance 25 \
+    -tapcell_master TAPCELL_ASAP7_75t_L \
+    -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 4.0 \
+    -halo_width_y 2.16
+
+# --------------------------------------------------------------
+# Pins
+# --------------------------------------------------------------
+# Clock, reset and scan pins stand at the south mouths of the pin
+# channels, spread west to east in chain order; clock and reset take
+# the middle channel.
+set count    [llength $south_channels]
+set by_channel [lrepeat $count {}]
+for {set index 0} {$index < 16} {incr index} {
+    set mouth [expr {$index * $count / 16}]
+    lset by_channel $mouth [concat [lindex $by_channel $mouth] scan_in\[$index\] scan_out\[$index\]]
+}
+set middle [expr {$count / 2}]
+lset by_channel $middle [concat clk rst_n scan_en [lindex $by_channel $middle]]
+foreach mouth $south_channels names $by_channel {
+    lassign $mouth x0 x1
+    set step [expr {($x1 - $x0) / ([llength $names] + 1)}]
+    set x [expr {$x0 + $step}]
+    foreach name $names {
+        place_pin -pin_name $name -layer M5 -location [list [snap $x 0.048] 0] -force_to_die_boundary
+        set x [expr {$x + $step}]
+    }
+}
+
+# Samples enter west below T0; results leave east between T2 and the
+# keep-out.
+set west_high [expr {$below_north}]
+set east_high [expr {$keepout_y}]
+set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
+    -region left:[expr {$west_low + 2}]-[expr {$west_high - 2}]
+set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
+    -region right:[expr {$east_low + 2}]-[expr {$east_high - 2}]
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+
+# --------------------------------------------------------------
+# Power grid and scan flops
+# --------------------------------------------------------------
+source flow/pdn.tcl
+source flow/scan_swap.tcl
+
+# --------------------------------------------------------------
+# Record
+# --------------------------------------------------------------
+set record [open $::env(RESULTS)/2_floorplan.txt w]
+puts $record [format "%-28s %12s" "item" "value"]
+foreach {label value} [list \
+    "cell area, synthesis (um2)"    [format %.1f [expr {$cell_area - $scan_growth}]] \
+    "scan growth (um2)"             [format %.1f $scan_growth] \
+    "cell area A_cells (um2)"       [format %.1f $cell_area] \
+    "SRAM area (um2)"               [format %.1f $sram_area] \
+    "core target (um2)"             [format %.1f $core_target] \
+    "core width (um)"               [format %.3f $core_width] \
+    "core height (um)"              [format %.3f $core_height] \
+    "core area (um2)"               [format %.1f [expr {$core_width * $core_height}]] \
+    "utilization (%)"               [format %.2f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] \
+    "margin x (um)"                 [format %.3f $margin_x] \
+    "margin y (um)"                 [format %.3f $margin_y] \
+    "die width (um)"                [format %.3f $die_width] \
+    "die height (um)"               [format %.3f $die_height] \
+    "die ratio"                     [format %.5f [expr {$die_width / $die_height}]] \
+    "pin channel (um)"              [format %.3f $channel] \
+    "south row spare (um)"          [format %.3f $south_spare] \
+    "north row end to keep-out (um)" [format %.3f [expr {$keepout_x - $north_end}]]] {
+    puts $record [format "%-28s %12s" $label $value]
+}
+close $record
+puts [exec cat $::env(RESULTS)/2_floorplan.txt]
+
+write_db  $::env(RESULTS)/2_floorplan.odb
+write_def $::env(RESULTS)/2_floorplan.def

@@ -1,0 +1,40 @@
+# ==============================================================
+# kit.tcl  ASAP7 timing views, barred cells and wires
+# ==============================================================
+
+set kit    $::env(FLOW_HOME)/platforms/asap7
+set libdir $kit/lib/NLDM
+
+# --------------------------------------------------------------
+# Timing views, slow corner
+# --------------------------------------------------------------
+foreach flavour {LVT SLVT} {
+    read_liberty $libdir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+        read_liberty $libdir/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+    }
+    read_liberty $libdir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+}
+# RVT is read for the port drivers that the constraints name, and never placed.
+read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+read_liberty $libdir/fakeram_256x64.lib
+
+# --------------------------------------------------------------
+# Cells barred from repair
+# --------------------------------------------------------------
+# Plain flops are barred too: every register is a scan flop after the
+# swap, and repair must not bring back a cell without a scan input.
+set_dont_use {
+    *_ASAP7_75t_R
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFF*
+    DHLx*
+    DLLx*
+    ICG*
+}
+
+# --------------------------------------------------------------
+# Wires
+# --------------------------------------------------------------
+source $kit/setRC.tcl

@@ -1,0 +1,69 @@
+# ==============================================================
+# place.tcl  timing-driven placement, scan chains and repair
+# ==============================================================
+
+read_db $::env(RESULTS)/2_floorplan.odb
+source flow/kit.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# --------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------
+global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
+
+# --------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# --------------------------------------------------------------
+# Ports and electrical repair
+# --------------------------------------------------------------
+# scan_en is held by case analysis here, so its net is named for repair.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design -case_ports
+
+# --------------------------------------------------------------
+# Detailed placement
+# --------------------------------------------------------------
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(RESULTS)
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+
+set flavours {L 0 SL 0}
+set cells 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
+        dict incr flavours $flavour
+    }
+}
+set summary [open $reports/3_place_summary.txt w]
+puts $summary [format "%-24s %12s" item value]
+puts $summary [format "%-24s %12.1f" "setup WNS (ps)" [sta::worst_slack -max]]
+puts $summary [format "%-24s %12.1f" "setup TNS (ps)" [sta::total_negative_slack -max]]
+puts $summary [format "%-24s %12.1f" "hold WNS (ps)" [sta::worst_slack -min]]
+puts $summary [format "%-24s %12d" "cells" $cells]
+puts $summary [format "%-24s %12.1f" "cell area (um2)" $area]
+puts $summary [format "%-24s %12d" "SLVT cells" [dict get $flavours SL]]
+puts $summary [format "%-24s %12.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours SL] / $cells}]]
+close $summary
+puts [exec cat $reports/3_place_summary.txt]
+
+write_db  $::env(RESULTS)/3_place.odb
+write_def $::env(RESULTS)/3_place.def

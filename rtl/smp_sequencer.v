@@ -54,7 +54,7 @@ module smp_sequencer (
     localparam [2:0] SPLIT = 3'd3;
     localparam [2:0] DRAIN = 3'd4;
 
-    // Idle issue cycles between passes: lane drain and one turnaround
+    // Idle issue cycles between passes, for the lane drain and one turnaround
     localparam [3:0] GAP_CYCLES = 4'd9;
 
     // Edges from the read command to the write command
@@ -294,8 +294,8 @@ module smp_sequencer (
     wire [2:0]  power_bank1 = bank_last(write_mirror, n);
     wire        power_both = (write_pair != 11'd0) & (write_pair != half);
 
-    // Readback: bin N/2 sits in row 0 of the source set, every other bin
-    // at its address in the power set
+    // Readback finds bin N/2 in row 0 of the source set and every other bin
+    // at its own address in the power set
     wire [3:0]  rb_n = rb_log2n - 4'd1;
     wire [11:0] rb_words = 12'd1 << rb_n;
     wire        rb_top = (rb_bin == rb_words);
@@ -325,7 +325,7 @@ module smp_sequencer (
         next_row = 128'd0;
         next_select = 32'd0;
 
-        // Last pass: lane l output h goes to bitrev(address) under the modified map
+        // The last pass writes lane l output h to bitrev(address) under the modified map
         for (source = 0; source < 8; source = source + 1) begin
             address = write_base | {8'd0, source[2] ^ write_bank[2], source[1] ^ write_bank[1], source[0]};
             natural = bit_reverse(address, n);
@@ -385,14 +385,6 @@ module smp_sequencer (
                 next_select[4*bank+:4] = FROM_POWER1;
             end
 
-            // Bin N/2 to row 0 of the source set, after the last split read
-            if (split_write & (write_pair == half) & (bank == 0)) begin
-                next_ce[8*write_set] = 1'b1;
-                next_we[8*write_set] = 1'b1;
-                next_row[64*write_set+:8] = 8'd0;
-                next_select[3:0] = FROM_HELD;
-            end
-
             // Readback
             if (rb_valid & (rb_bank == bank_id)) begin
                 next_ce[8*rb_set+bank] = 1'b1;
@@ -406,6 +398,14 @@ module smp_sequencer (
                 next_row[8*bank+:8] = load_row;
                 next_select[4*bank+:4] = (load_bank == bank_id) ? FROM_LOAD_EVEN : FROM_LOAD_ODD;
             end
+        end
+
+        // Bin N/2 to row 0 of the source set, after the last split read
+        if (split_write & (write_pair == half)) begin
+            next_ce[8*write_set] = 1'b1;
+            next_we[8*write_set] = 1'b1;
+            next_row[64*write_set+:8] = 8'd0;
+            next_select[3:0] = FROM_HELD;
         end
     end
 
@@ -494,7 +494,7 @@ module smp_sequencer (
         select_meta[2] <= select_meta[1];
     end
 
-    // Exponent of lane l: u address below the span bit, scaled to 2^11
+    // The exponent of lane l is its u address below the span bit, scaled to 2^11
     wire [3:0]  shift = 4'd11 - span;
     wire [11:0] split_exponent = ({1'b0, issue_pair} << (4'd11 - n)) + 12'd1024;
     reg  [47:0] next_exponent;
@@ -517,7 +517,7 @@ module smp_sequencer (
         end
     end
 
-    smp_clock_gate u_exp_gate (
+    smp_clock_gate u_exponent_gate (
         .clk     (clk),
         .enable  (issued[0] | rst),
         .scan_en (scan_en),

@@ -76,17 +76,21 @@ module smp_power (
     // ------------------------------------------------------------------------
 
     reg valid1;
+    reg valid2;
 
     always @(posedge clk) begin
         if (rst) begin
             valid1 <= 1'b0;
+            valid2 <= 1'b0;
         end else begin
             valid1 <= in_valid;
+            valid2 <= valid1;
         end
     end
 
     wire stage1_clk;
     wire stage2_clk;
+    wire stage3_clk;
 
     smp_clock_gate u_stage1_gate (
         .clk     (clk),
@@ -100,6 +104,13 @@ module smp_power (
         .enable  (valid1 | rst),
         .scan_en (scan_en),
         .gclk    (stage2_clk)
+    );
+
+    smp_clock_gate u_stage3_gate (
+        .clk     (clk),
+        .enable  (valid2 | rst),
+        .scan_en (scan_en),
+        .gclk    (stage3_clk)
     );
 
     // ------------------------------------------------------------------------
@@ -174,7 +185,7 @@ module smp_power (
     end
 
     // ------------------------------------------------------------------------
-    // Six rows to two, final add
+    // Six rows to two
     // ------------------------------------------------------------------------
 
     wire [WIDTH-1:0] first_sum = kept[0] ^ kept[1] ^ kept[2];
@@ -186,8 +197,20 @@ module smp_power (
     wire [WIDTH-1:0] two_sum = third_sum ^ third_carry ^ second_carry;
     wire [WIDTH-1:0] two_carry = majority(third_sum, third_carry, second_carry);
 
+    reg  [WIDTH-1:0] pair_sum;
+    reg  [WIDTH-1:0] pair_carry;
+
     always @(posedge stage2_clk) begin
-        power <= two_sum + two_carry;
+        pair_sum <= two_sum;
+        pair_carry <= two_carry;
+    end
+
+    // ------------------------------------------------------------------------
+    // Final add
+    // ------------------------------------------------------------------------
+
+    always @(posedge stage3_clk) begin
+        power <= pair_sum + pair_carry;
     end
 
 endmodule

@@ -57,9 +57,10 @@ module smp_sequencer (
     // Idle issue cycles between passes, for the lane drain and one turnaround
     localparam [3:0] GAP_CYCLES = 4'd9;
 
-    // Edges from the read command to the write command
-    localparam PASS_WRITE = 8;
-    localparam SPLIT_WRITE = 10;
+    // Edges from the read command to the lane output and to the write command
+    localparam LANE_OUTPUT = 8;
+    localparam PASS_WRITE = LANE_OUTPUT;
+    localparam SPLIT_WRITE = LANE_OUTPUT + 3;
 
     // Write crossbar codes
     localparam [3:0] FROM_POWER0 = 4'd8;
@@ -136,7 +137,7 @@ module smp_sequencer (
 
     reg  [PASS_WRITE-1:0] pass_issued;
     reg  [SPLIT_WRITE-1:0] split_issued;
-    reg  [PASS_WRITE-1:0] last_pair;
+    reg  [LANE_OUTPUT-1:0] last_pair;
     reg  [1:0]  finishing;
 
     wire        write_set = ~read_set;
@@ -261,14 +262,14 @@ module smp_sequencer (
         if (rst) begin
             pass_issued <= {PASS_WRITE{1'b0}};
             split_issued <= {SPLIT_WRITE{1'b0}};
-            last_pair <= {PASS_WRITE{1'b0}};
+            last_pair <= {LANE_OUTPUT{1'b0}};
             finishing <= 2'd0;
             run_busy <= 1'b0;
             run_done <= 1'b0;
         end else begin
             pass_issued <= {pass_issued[PASS_WRITE-2:0], pass_read};
             split_issued <= {split_issued[SPLIT_WRITE-2:0], split_read};
-            last_pair <= {last_pair[PASS_WRITE-2:0], split_read & (pair == half)};
+            last_pair <= {last_pair[LANE_OUTPUT-2:0], split_read & (pair == half)};
             finishing <= {finishing[0], split_write & (write_pair == half)};
             run_done <= finishing[1];
             if (run_start) begin
@@ -549,7 +550,7 @@ module smp_sequencer (
             lane_valid <= issued[2] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
             lane_split <= issued[2] & split_mode;
             xbar_rb <= rb_stage[2];
-            power_valid <= {split_issued[PASS_WRITE-1] & ~last_pair[PASS_WRITE-1], split_issued[PASS_WRITE-1]};
+            power_valid <= {split_issued[LANE_OUTPUT-1] & ~last_pair[LANE_OUTPUT-1], split_issued[LANE_OUTPUT-1]};
             pw_valid <= split_write;
             pw_last <= split_write & (write_pair == half);
             pw1_valid <= split_write & (write_pair != half);

@@ -314,6 +314,7 @@ def check_pins(report, layout):
         signal, counts, ("; " + "; ".join(wrong[:6]) + ("; ..." if len(wrong) > 6 else "")) if wrong else ""))
 
     supply = {}
+    found = []
     wrong = []
     for name, pin in sorted(layout.pins.items()):
         if not (pin["special"] or pin["use"] in ("POWER", "GROUND")):
@@ -322,16 +323,19 @@ def check_pins(report, layout):
         if not shapes:
             wrong.append("%s has no placed shapes" % name)
             continue
-        layers = sorted({layer for layer, _ in shapes})
+        layers = {}
+        for layer, _ in shapes:
+            layers[layer] = layers.get(layer, 0) + 1
         supply[pin["use"]] = supply.get(pin["use"], 0) + len(shapes)
-        if layers != [SUPPLY_PIN_LAYER]:
-            wrong.append("%s on %s" % (name, " ".join(layers)))
+        text = " and ".join("%d on %s" % (layers[layer], layer) for layer in sorted(layers))
+        found.append("%s %s" % (name, text))
+        if list(layers) != [SUPPLY_PIN_LAYER]:
+            wrong.append("%s has shapes off %s" % (name, SUPPLY_PIN_LAYER))
     for use in ("POWER", "GROUND"):
         if not supply.get(use):
             wrong.append("no %s pin" % use.lower())
-    report.add("supply pins", not wrong, "%d power and %d ground shapes on %s%s" % (
-        supply.get("POWER", 0), supply.get("GROUND", 0), SUPPLY_PIN_LAYER,
-        ("; " + "; ".join(wrong)) if wrong else ""))
+    report.add("supply pins", not wrong, "%s%s" % (", ".join(found) or "none",
+                                                   ("; " + "; ".join(wrong)) if wrong else ""))
 
 
 def check_macros(report, layout, lef):

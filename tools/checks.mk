@@ -5,14 +5,15 @@
 # The check scripts call these rules with make -f tools/checks.mk.
 # Every rule fails when the simulator exits nonzero or is missing.
 
-POPPY      ?= poppy
-SIM_FILES  ?=
-SIM_TOP    ?=
-SIM_SEED   ?= 1
-SIM_LOG    ?= simulation.log
-SIM_VCD    ?=
-SIM_SCOPE  ?=
-SIM_FROM   ?=
+POPPY        ?= poppy
+SIM_FILES    ?=
+SIM_TOP      ?=
+SIM_SEED     ?= 1
+SIM_ARGS     ?=
+SIM_LOG      ?= simulation.log
+SIM_ACTIVITY ?=
+SIM_SCOPE    ?=
+SIM_FROM_PS  ?= 0
 
 SIM_OPTIONS = -nospecify --threads 3 --stop-after-errors 20
 
@@ -23,18 +24,17 @@ SIM_OPTIONS = -nospecify --threads 3 --stop-after-errors 20
 simulate:
 	@test -n "$(SIM_FILES)" -a -n "$(SIM_TOP)" || { echo "FAIL simulate: SIM_FILES and SIM_TOP must be set"; exit 2; }
 	@command -v $(POPPY) >/dev/null || { echo "FAIL simulate: $(POPPY) not found"; exit 2; }
-	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_OPTIONS) \
-	    $(if $(SIM_VCD),-vcd $(SIM_VCD)) \
+	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_OPTIONS) $(SIM_ARGS) \
 	    > $(SIM_LOG) 2>&1
 
 # ----------------------------------------------------------------
-# Switching activity of one scope, for power
+# Run with switching activity of one scope, written as SAIF
 # ----------------------------------------------------------------
 .PHONY: activity
 activity:
-	@test -n "$(SIM_FILES)" -a -n "$(SIM_TOP)" -a -n "$(SIM_VCD)" -a -n "$(SIM_SCOPE)" || \
-	    { echo "FAIL activity: SIM_FILES, SIM_TOP, SIM_VCD and SIM_SCOPE must be set"; exit 2; }
+	@test -n "$(SIM_FILES)" -a -n "$(SIM_TOP)" -a -n "$(SIM_ACTIVITY)" -a -n "$(SIM_SCOPE)" || \
+	    { echo "FAIL activity: SIM_FILES, SIM_TOP, SIM_ACTIVITY and SIM_SCOPE must be set"; exit 2; }
 	@command -v $(POPPY) >/dev/null || { echo "FAIL activity: $(POPPY) not found"; exit 2; }
-	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_OPTIONS) \
-	    --activity $(SIM_VCD) --activity-scope $(SIM_SCOPE) $(if $(SIM_FROM),--activity-from $(SIM_FROM)) \
+	$(POPPY) sim -f $(SIM_FILES) --top $(SIM_TOP) --seed $(SIM_SEED) $(SIM_OPTIONS) $(SIM_ARGS) \
+	    --activity $(SIM_ACTIVITY) --activity-scope $(SIM_SCOPE) --activity-from $(SIM_FROM_PS) \
 	    > $(SIM_LOG) 2>&1

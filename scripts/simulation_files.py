@@ -126,4 +126,17 @@ def simulate(file_list, top, seed, log, extra=None):
                "simulate", "SIM_FILES=%s" % file_list, "SIM_TOP=%s" % top,
                "SIM_SEED=%d" % seed, "SIM_LOG=%s" % log]
     command += extra or []
-    return subprocess.call(command, cwd=ROOT)
+    return subprocess.call(command, cwd=ROOT, stderr=subprocess.DEVNULL)
+
+
+def first_errors(log, count=3):
+    """The first lines of a simulation log that report an error."""
+    found = []
+    if os.path.exists(log):
+        with open(log, errors="replace") as handle:
+            for line in handle:
+                if re.search(r"\berror\b|\$error|\bfatal\b", line, re.I):
+                    found.append(line.strip()[:200])
+                    if len(found) == count:
+                        break
+    return found

@@ -146,10 +146,14 @@ to any bank.
 5.3 Timing
 ----------
 
-A pass issues C/8 read cycles. The lane takes 8 cycles from the bank read
-address register to the SRAM write edge, the bank write register included, and
-10 at most. Each pass drains before the next begins, and one cycle of turnaround
-separates them. The twiddle for each butterfly is read from the lane's own
+A pass issues C/8 read cycles. The bank write register loads 8 cycles after
+the bank read address register, and the SRAM writes at the next edge, so the
+lane latency is 9 cycles against a limit of 10. The stages are the address to
+the SRAM, the SRAM read into the bank output register, the read crossbar, add
+and subtract, two multiply stages with the final carry-propagate add in the
+second, round and halve, and the write crossbar into the bank write register.
+Each pass drains before the next begins, so a pass takes C/8 + 9 cycles
+(265 for N = 4,096). The twiddle for each butterfly is read from the lane's own
 twiddle RAM ahead of the data.
 
 6 Twiddle table

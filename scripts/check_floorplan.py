@@ -233,7 +233,7 @@ def check_utilization(report, layout, lef, stage, floorplan_path):
         if not os.path.exists(floorplan_path):
             report.add("utilization", False, "floorplan DEF %s is missing" % floorplan_path)
             return
-        start = utilization(Def(floorplan_path, lef), lef)[0]
+        start = utilization(Def(floorplan_path, lef, wiring=False), lef)[0]
     passed = abs(start - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE
     text = "%.1f%% at the floorplan (target %.1f +- %.1f)" % (start, UTILIZATION_PCT, UTILIZATION_TOLERANCE)
     if stage != "floorplan":

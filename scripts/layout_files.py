@@ -19,6 +19,8 @@ def open_text(path):
 
 
 def unescape(name):
+    if "\\" not in name:
+        return name
     return re.sub(r"\\(.)", r"\1", name)
 
 
@@ -187,8 +189,9 @@ class Def:
     SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "REGIONS", "GROUPS", "SCANCHAINS", "STYLES",
                         "PINPROPERTIES"}
 
-    def __init__(self, path, lef, on_net=None, on_special=None):
+    def __init__(self, path, lef, on_net=None, on_special=None, wiring=True):
         self.path = path
+        self.wiring = wiring
         self.lef = lef
         self.on_net = on_net
         self.on_special = on_special
@@ -244,9 +247,9 @@ class Def:
             elif key == "FILLS":
                 self._section(stream, key, self._fill)
             elif key == "SPECIALNETS":
-                self._section(stream, key, self._special_net)
+                self._section(stream, key, self._special_net if self.wiring else None)
             elif key == "NETS":
-                self._section(stream, key, self._net)
+                self._section(stream, key, self._net if self.wiring else None)
             else:
                 raise ParseError("unknown statement %s" % " ".join(words[:6]))
         if "END DESIGN" not in self.sections:

@@ -30,15 +30,51 @@ module smp_metrics (
     output reg  [15:0] sfdr
 );
 
+    // ------------------------------------------------------------------------
+    // Record settings
+    // ------------------------------------------------------------------------
+
+    // The controller sits at the far side of the block, so its settings are
+    // copied here at the start of the record and only the copies fan out.
+    reg [3:0]  size_log2n;
+    reg [11:0] fundamental;
+    reg [3:0]  harmonics;
+
+    wire settings_clk;
+
+    smp_clock_gate u_settings_gate (
+        .clk     (clk),
+        .enable  (start | rst),
+        .scan_en (scan_en),
+        .gclk    (settings_clk)
+    );
+
+    always @(posedge settings_clk) begin
+        size_log2n  <= log2n;
+        fundamental <= m;
+        harmonics   <= harm;
+    end
+
+    // Clears run one cycle after start, from a local register
+    reg begin_record;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            begin_record <= 1'b0;
+        end else begin
+            begin_record <= start;
+        end
+    end
+
     // Bin N/2 and the bin mask N - 1
-    wire [11:0] half = {log2n == 4'd12, log2n == 4'd11, log2n == 4'd10, 9'd0};
-    wire [11:0] mask = {log2n == 4'd12, log2n != 4'd10, 10'h3FF};
+    wire [11:0] half = {size_log2n == 4'd12, size_log2n == 4'd11, size_log2n == 4'd10, 9'd0};
+    wire [11:0] mask = {size_log2n == 4'd12, size_log2n != 4'd10, 10'h3FF};
 
     // ------------------------------------------------------------------------
     // Harmonic bins
     // ------------------------------------------------------------------------
 
-    // Nine steps after start give the folded bins of harmonics 2 to 10, the
+    // Nine steps after the start give the folded bins of harmonics 2 to 10, the
     // lowest in bits 11:0. Entries past HARM are masked at the compare.
     reg  [3:0]   harmonic_step;
     reg  [11:0]  harmonic_sum;
@@ -46,7 +82,7 @@ module smp_metrics (
 
     wire harmonic_busy = (harmonic_step != 4'd9);
 
-    wire [11:0] harmonic_next      = harmonic_sum + m;
+    wire [11:0] harmonic_next      = harmonic_sum + fundamental;
     wire [11:0] harmonic_wrapped   = harmonic_next & mask;
     wire [11:0] harmonic_reflected = {half[10:0], 1'b0} - harmonic_wrapped;
     wire [11:0] harmonic_folded    = (harmonic_wrapped > half) ? harmonic_reflected
@@ -56,7 +92,7 @@ module smp_metrics (
 
     smp_clock_gate u_harmonic_gate (
         .clk     (clk),
-        .enable  (start | harmonic_busy | rst),
+        .enable  (begin_record | harmonic_busy | rst),
         .scan_en (scan_en),
         .gclk    (harmonic_clk)
     );
@@ -64,14 +100,14 @@ module smp_metrics (
     always @(posedge harmonic_clk) begin
         if (rst) begin
             harmonic_step <= 4'd9;
-        end else if (start) begin
+        end else if (begin_record) begin
             harmonic_step <= 4'd0;
         end else begin
             harmonic_step <= harmonic_step + 4'd1;
         end
 
-        if (start) begin
-            harmonic_sum <= m;
+        if (begin_record) begin
+            harmonic_sum <= fundamental;
         end else begin
             harmonic_sum  <= harmonic_wrapped;
             harmonic_bins <= {harmonic_folded, harmonic_bins[107:12]};
@@ -82,7 +118,7 @@ module smp_metrics (
     integer h;
     always @* begin
         for (h = 0; h < 9; h = h + 1) begin
-            harmonic_mask[h] = (harm > h[3:0]);
+            harmonic_mask[h] = (harmonics > h[3:0]);
         end
     end
 
@@ -141,10 +177,10 @@ module smp_metrics (
     wire valid0 = s1_valid;
     wire valid1 = s1_valid & s1_second;
 
-    wire signal0  = valid0 & (s1_bin0 == m);
-    wire signal1  = valid1 & (s1_bin1 == m);
-    wire in_band0 = valid0 & (s1_bin0 != 12'd0) & (s1_bin0 != m);
-    wire in_band1 = valid1 & (s1_bin1 != 12'd0) & (s1_bin1 != m);
+    wire signal0  = valid0 & (s1_bin0 == fundamental);
+    wire signal1  = valid1 & (s1_bin1 == fundamental);
+    wire in_band0 = valid0 & (s1_bin0 != 12'd0) & (s1_bin0 != fundamental);
+    wire in_band1 = valid1 & (s1_bin1 != 12'd0) & (s1_bin1 != fundamental);
     wire harmful0 = in_band0 & (|harmonic_hit0);
     wire harmful1 = in_band1 & (|harmonic_hit1);
 
@@ -248,13 +284,13 @@ module smp_metrics (
 
     smp_clock_gate u_signal_gate (
         .clk     (clk),
-        .enable  (start | (s2_valid & (s2_signal0 | s2_signal1)) | rst),
+        .enable  (begin_record | (s2_valid & (s2_signal0 | s2_signal1)) | rst),
         .scan_en (scan_en),
         .gclk    (signal_clk)
     );
 
     always @(posedge signal_clk) begin
-        if (start) begin
+        if (begin_record) begin
             signal_power <= 49'd0;
         end else if (s2_signal0) begin
             signal_power <= s2_q0;
@@ -277,7 +313,7 @@ module smp_metrics (
     wire take1 = s2_valid & s2_spur1 & (~have1 | (s2_q1 >= max1));
 
     always @(posedge clk) begin
-        if (rst | start) begin
+        if (rst | begin_record) begin
             have0 <= 1'b0;
             have1 <= 1'b0;
         end else begin
@@ -346,13 +382,13 @@ module smp_metrics (
 
     smp_clock_gate u_sum_gate (
         .clk     (clk),
-        .enable  (start | s3_valid | s4_valid | rst),
+        .enable  (begin_record | s3_valid | s4_valid | rst),
         .scan_en (scan_en),
         .gclk    (sum_clk)
     );
 
     always @(posedge sum_clk) begin
-        if (start) begin
+        if (begin_record) begin
             harmonic_low   <= 32'd0;
             noise_low      <= 32'd0;
             other_low      <= 32'd0;
@@ -372,13 +408,22 @@ module smp_metrics (
             harmonic_top   <= s3_harmonic[49:32];
             noise_top      <= s3_noise[49:32];
             other_top      <= s3_other[49:32];
+        end else begin
+            harmonic_carry <= 1'b0;
+            noise_carry    <= 1'b0;
+            other_carry    <= 1'b0;
+            harmonic_top   <= 18'd0;
+            noise_top      <= 18'd0;
+            other_top      <= 18'd0;
         end
 
-        if (start) begin
+        // The carry and top bits are zero when no pair went in, so the high
+        // words add without a valid select
+        if (begin_record) begin
             harmonic_high <= 32'd0;
             noise_high    <= 32'd0;
             other_high    <= 32'd0;
-        end else if (s4_valid) begin
+        end else begin
             harmonic_high <= harmonic_high + {14'd0, harmonic_top} + {31'd0, harmonic_carry};
             noise_high    <= noise_high + {14'd0, noise_top} + {31'd0, noise_carry};
             other_high    <= other_high + {14'd0, other_top} + {31'd0, other_carry};
@@ -608,10 +653,10 @@ module smp_metrics (
         end
     end
 
-    // 12,330 = 3 * 4,096 + 42, with 32,768 added for rounding
-    wire [33:0] wide       = {{15{d_difference[18]}}, d_difference};
-    wire [33:0] product    = (wide << 13) + (wide << 12) + (wide << 5) + (wide << 3) + (wide << 1)
-                           + 34'd32768;
+    // 12,330 = 3 * 4,096 + 42, with 32,768 added for the rounding
+    wire [33:0] wide    = {{15{d_difference[18]}}, d_difference};
+    wire [33:0] product = (wide << 13) + (wide << 12) + (wide << 5) + (wide << 3) + (wide << 1)
+                        + 34'd32768;
 
     wire unused_fraction = ^product[15:0];
 
@@ -662,7 +707,7 @@ module smp_metrics (
     end
 
     always @(posedge clk) begin
-        if (rst | start) begin
+        if (rst | begin_record) begin
             ready <= 1'b0;
         end else if (p_valid & (p_metric == SINAD)) begin
             ready <= 1'b1;

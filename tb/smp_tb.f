@@ -1,3 +1,4 @@
+--timescale 1ns/1ps
 -y rtl
 -y tb/models
 +libext+.v+.sv

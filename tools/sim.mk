@@ -12,7 +12,7 @@ SIM_PLUSARGS    ?=
 SIM_DIR         ?= build/tb/poppy
 
 SIM_RUNS        := workload quarter idle sizes commands backpressure \
-                   resets resets_random extremes
+                   resets resets_random extremes commands_stall resets_stall
 
 # ----------------------------------------------------------------------------
 # Plusargs and options of each run
@@ -20,6 +20,8 @@ SIM_RUNS        := workload quarter idle sizes commands backpressure \
 
 sim_args_backpressure     := +test=backpressure +seed=1
 sim_args_resets_random    := +test=resets
+sim_args_commands_stall   := +test=commands +stall +seed=2
+sim_args_resets_stall     := +test=resets +stall +seed=3
 sim_options_resets_random := --two-state=random:3 --two-state-module smp
 
 # ----------------------------------------------------------------------------

@@ -21,13 +21,27 @@
     "rtl/smp.v"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.6666, "target_ns": 0.6666}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "smp_tb",
-    "files": ["tb/smp_tb.sv"],
+    "files": [
+      "tb/smp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -38,14 +52,30 @@
       "+test=commands",
       "+test=backpressure +seed=1",
       "+test=resets",
-      "+test=extremes"
+      "+test=resets +verilator+rand+reset+2",
+      "+test=extremes",
+      "+test=commands +stall +seed=2",
+      "+test=resets +stall +seed=3"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/smp_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/smp_func.sdc"]},
-  "goal": {"figure": "record_cycles_over_bound", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/smp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "record_cycles_over_bound",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,77 @@
+# ==============================================================
+# Makefile  build, test and sign-off of the smp macro
+# ==============================================================
+
+DESIGN  := smp
+BUILD   := build/$(DESIGN)
+THREADS ?= 8
+PYTHON  ?= python3
+
+.PHONY: all test model-check bench lint signoff signoff-early ci
+
+all: test
+
+include flow/flow.mk
+include tools/sim.mk
+
+# --------------------------------------------------------------
+# Reference model
+# --------------------------------------------------------------
+# The bad map must make the enumeration fail, which shows that the check
+# can see a conflict at all.
+model-check:
+	mkdir -p build/model
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/bank_check.py
+	$(PYTHON) model/log2_table.py --check
+	$(PYTHON) model/gen_cases.py --check
+	! $(PYTHON) model/bank_check.py --bad-map no-top > build/model/bad_map.log 2>&1
+
+# --------------------------------------------------------------
+# Testbench in Verilator
+# --------------------------------------------------------------
+BENCH_DIR   := build/tb/verilator
+BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+PERIOD_NS   := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+$(BENCH_DIR)/smp_tb: $(BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module smp_tb -Mdir $(BENCH_DIR) -o smp_tb \
+	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v $(BENCH_FILES) \
+	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
+
+# Every run passes only when its last line is BENCH PASS. Lines that the
+# simulator itself adds after $$finish begin with a dash and are skipped.
+bench: $(BENCH_DIR)/smp_tb
+	@fail=0; for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(BENCH_DIR)/$$(echo $$run | tr ',=+' '_-_').log; \
+	    start=$$(date +%s%N); \
+	    $(BENCH_DIR)/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    end=$$(date +%s%N); \
+	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
+	    printf '%-28s %-12s %6d ms\n' "$$args" "$$last" $$(( (end - start) / 1000000 )); \
+	    grep -h '^FIGURE' $$log || true; \
+	    test "$$last" = "BENCH PASS" || fail=1; \
+	done; exit $$fail
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
+	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v \
+	    $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# --------------------------------------------------------------
+# Tests run at every landing
+# --------------------------------------------------------------
+test: model-check bench
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+signoff-early: $(BUILD)/3_place.def
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
+
+signoff:
+	signoff run signoff/$(DESIGN).toml

@@ -32,7 +32,7 @@ module smp_config (
 
     output reg         metrics_start,
     output reg  [3:0]  record_log2n,
-    output reg  [11:0] record_m,
+    output wire [11:0] record_m,
     output reg  [3:0]  record_harm,
 
     output reg         reply_valid,
@@ -89,6 +89,7 @@ module smp_config (
     reg  [11:0] header_first;
     reg  [11:0] readback_left;
     reg  [3:0]  credits;
+    reg  [10:0] record_fundamental;
 
     wire [7:0]  opcode = beat_data[7:0];
     wire [10:0] index  = beat_first ? 11'd0 : beats;
@@ -430,10 +431,12 @@ module smp_config (
         end else begin
             record_ok <= record_accept;
         end
-        record_log2n <= lookup_set ? lookup[18:15] : 4'd0;
-        record_m     <= lookup_set ? {1'b0, lookup[14:4]} : 12'd0;
-        record_harm  <= lookup_set ? lookup[3:0] : 4'd0;
+        record_log2n       <= lookup_set ? lookup[18:15] : 4'd0;
+        record_fundamental <= lookup_set ? lookup[14:4] : 11'd0;
+        record_harm        <= lookup_set ? lookup[3:0] : 4'd0;
     end
+
+    assign record_m = {1'b0, record_fundamental};
 
     assign reply_first = (reply_command & (reply_opcode == OP_READBACK)) ? header_first : 12'd0;
 

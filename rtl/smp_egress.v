@@ -178,17 +178,23 @@ module smp_egress (
     // Skid buffer
     // ------------------------------------------------------------------------
 
-    // m_axis_tready only selects between values prepared from registers,
-    // which keeps it to one gate level ahead of the flops.
+    // m_axis_tready drives only the valid flags, the done pulse and the
+    // enable of the output gate, one gate level each, so that its fan-out
+    // stays small after the 360 ps spent outside the block.
     wire [70:0] next_beat = skid_valid ? skid_beat : in_beat;
-    wire [70:0] idle_beat = out_valid ? out_beat : next_beat;
 
     wire ready_valid = ~rst & (skid_valid | in_fire);
     wire stall_valid = ~rst & (out_valid | skid_valid | in_fire);
     wire skid_hold   = ~rst & out_valid & (skid_valid | in_fire);
+    wire load_out    = (m_axis_tready | ~out_valid) & (skid_valid | in_valid);
+
+    // port_valid copies out_valid for the port alone, to keep the output
+    // flop lightly loaded against the 360 ps outside the block
+    reg port_valid;
 
     always @(posedge clk) begin
         out_valid     <= m_axis_tready ? ready_valid : stall_valid;
+        port_valid    <= m_axis_tready ? ready_valid : stall_valid;
         skid_valid    <= m_axis_tready ? 1'b0 : skid_hold;
         response_done <= m_axis_tready & out_valid & out_beat[64] & ~rst;
     end
@@ -210,19 +216,26 @@ module smp_egress (
 
     smp_clock_gate u_out_gate (
         .clk     (clk),
-        .enable  (out_valid | in_valid | rst),
+        .enable  (load_out | rst),
         .scan_en (scan_en),
         .gclk    (out_clk)
     );
 
+    // The flag fields are reset so that tlast, tuser and tid are known
+    // while m_axis_tvalid is low
     always @(posedge out_clk) begin
-        out_beat <= m_axis_tready ? next_beat : idle_beat;
+        if (rst) begin
+            out_beat[70:64] <= 7'd0;
+        end else begin
+            out_beat[70:64] <= next_beat[70:64];
+        end
+        out_beat[63:0] <= next_beat[63:0];
     end
 
     assign m_axis_tdata  = out_beat[63:0];
     assign m_axis_tlast  = out_beat[64];
     assign m_axis_tid    = out_beat[68:65];
     assign m_axis_tuser  = out_beat[70:69];
-    assign m_axis_tvalid = out_valid;
+    assign m_axis_tvalid = port_valid;
 
 endmodule

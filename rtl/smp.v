@@ -25,6 +25,8 @@ module smp (
     output wire [1:0]  m_axis_tuser
 );
 
+    localparam LANES = 4;
+
     // Scan chains are stitched after placement
     assign scan_out = 16'd0;
 
@@ -127,7 +129,9 @@ module smp (
     wire [63:0] identity;
     wire        credit_return;
 
-    smp_config u_config (
+    smp_config #(
+        .LANES (LANES)
+    ) u_config (
         .clk            (clk),
         .rst            (rst_config),
         .scan_en        (scan_en),
@@ -185,7 +189,9 @@ module smp (
     wire [47:0] rbd_power;
     wire [11:0] rbd_bin;
 
-    smp_engine u_engine (
+    smp_engine #(
+        .LANES (LANES)
+    ) u_engine (
         .clk        (clk),
         .rst        (rst_engine),
         .scan_en    (scan_en),

@@ -3,7 +3,9 @@
 // Site table, packet controller and command handling
 // ============================================================================
 
-module smp_config (
+module smp_config #(
+    parameter LANES = 4
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        scan_en,
@@ -78,6 +80,8 @@ module smp_config (
     localparam [1:0] TW_COMPLETE = 2'd2;
 
     localparam [3:0] CREDITS = 4'd8;
+
+    localparam [7:0] LANE_COUNT = LANES;
 
     reg  [2:0]  state;
     reg  [1:0]  twiddle_state;
@@ -547,6 +551,6 @@ module smp_config (
     // Identity word
     // ------------------------------------------------------------------------
 
-    assign identity = {16'h534D, 16'h0000, 8'd16, 5'd0, powers_valid, twiddle_state, 8'h01, 8'h04};
+    assign identity = {16'h534D, 16'h0000, 8'd16, 5'd0, powers_valid, twiddle_state, 8'h01, LANE_COUNT};
 
 endmodule

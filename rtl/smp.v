@@ -238,7 +238,7 @@ module smp (
         .scan_en   (scan_en),
         .start     (metrics_start),
         .log2n     (record_log2n),
-        .m         (record_m),
+        .m         (record_m[10:0]),
         .harm      (record_harm),
         .pw_valid  (pw_valid),
         .pw_last   (pw_last),

@@ -10,7 +10,7 @@ module smp_metrics (
 
     input  wire        start,
     input  wire [3:0]  log2n,
-    input  wire [11:0] m,
+    input  wire [10:0] m,
     input  wire [3:0]  harm,
 
     input  wire        pw_valid,
@@ -37,7 +37,7 @@ module smp_metrics (
     // The controller sits at the far side of the block, so its settings are
     // copied here at the start of the record and only the copies fan out.
     reg [3:0]  size_log2n;
-    reg [11:0] fundamental;
+    reg [10:0] fundamental;
     reg [3:0]  harmonics;
 
     wire settings_clk;
@@ -82,7 +82,7 @@ module smp_metrics (
 
     wire harmonic_busy = (harmonic_step != 4'd9);
 
-    wire [11:0] harmonic_next      = harmonic_sum + fundamental;
+    wire [11:0] harmonic_next      = harmonic_sum + {1'b0, fundamental};
     wire [11:0] harmonic_wrapped   = harmonic_next & mask;
     wire [11:0] harmonic_reflected = {half[10:0], 1'b0} - harmonic_wrapped;
     wire [11:0] harmonic_folded    = (harmonic_wrapped > half) ? harmonic_reflected
@@ -107,7 +107,7 @@ module smp_metrics (
         end
 
         if (begin_record) begin
-            harmonic_sum <= fundamental;
+            harmonic_sum <= {1'b0, fundamental};
         end else begin
             harmonic_sum  <= harmonic_wrapped;
             harmonic_bins <= {harmonic_folded, harmonic_bins[107:12]};
@@ -177,10 +177,10 @@ module smp_metrics (
     wire valid0 = s1_valid;
     wire valid1 = s1_valid & s1_second;
 
-    wire signal0  = valid0 & (s1_bin0 == fundamental);
-    wire signal1  = valid1 & (s1_bin1 == fundamental);
-    wire in_band0 = valid0 & (s1_bin0 != 12'd0) & (s1_bin0 != fundamental);
-    wire in_band1 = valid1 & (s1_bin1 != 12'd0) & (s1_bin1 != fundamental);
+    wire signal0  = valid0 & (s1_bin0 == {1'b0, fundamental});
+    wire signal1  = valid1 & (s1_bin1 == {1'b0, fundamental});
+    wire in_band0 = valid0 & (s1_bin0 != 12'd0) & (s1_bin0 != {1'b0, fundamental});
+    wire in_band1 = valid1 & (s1_bin1 != 12'd0) & (s1_bin1 != {1'b0, fundamental});
     wire harmful0 = in_band0 & (|harmonic_hit0);
     wire harmful1 = in_band1 & (|harmonic_hit1);
 

@@ -145,7 +145,8 @@ if {$north_end > $keepout_x} {
 
 # The south row holds set B and two twiddle RAMs as five pairs, flush with
 # the east edge. With under 10 um left over, T1 and T3 go to the west and
-# east edges and set B alone is centred.
+# east edges and set B alone is centred; the stream pins then stand beside
+# the edge SRAMs and take M6 alone, which passes over them.
 set east_x      [expr {$core_x0 + floor(($core_width - $ram_width) / $site_step) * $site_step}]
 set above_south [expr {$core_y0 + [snap_up $ram_height $row_step]}]
 set below_north [expr {$core_y0 + floor(($north_y - $core_y0 - $ram_height) / $row_step) * $row_step}]
@@ -155,8 +156,8 @@ if {$south_spare >= 10.0} {
     set south_x        [expr {$core_x0 + floor($south_spare / $site_step) * $site_step}]
     set south_channels [place_pairs {T1 B0 B1 B2 B3 B4 B5 B6 B7 T3} $south_x $core_y0]
     place_ram T2 $east_x $above_south R0
-    set west_low [expr {$core_y0 + $ram_height}]
-    set east_low [expr {$above_south + $ram_height}]
+    set east_low      [expr {$above_south + $ram_height}]
+    set stream_layers {M4 M6}
 } else {
     set south_x        [expr {$core_x0 + floor(($core_width - [row_width 4]) / 2 / $site_step) * $site_step}]
     set south_channels [place_pairs {B0 B1 B2 B3 B4 B5 B6 B7} $south_x $core_y0]
@@ -164,8 +165,8 @@ if {$south_spare >= 10.0} {
     place_ram T1 $core_x0 $above_south MY
     place_ram T3 $east_x $above_south R0
     place_ram T2 $east_x $t2_y R0
-    set west_low [expr {$above_south + $ram_height}]
-    set east_low [expr {$t2_y + $ram_height}]
+    set east_low      $core_y0
+    set stream_layers {M6}
 }
 place_ram T0 $core_x0 $below_north MY
 foreach inst $srams { $inst setPlacementStatus FIRM }
@@ -233,15 +234,13 @@ foreach mouth $south_channels names $by_channel {
     }
 }
 
-# Samples enter west below T0; results leave east between T2 and the
-# keep-out.
-set west_high [expr {$below_north}]
-set east_high [expr {$keepout_y}]
+# Samples enter west below T0; results leave east below the keep-out,
+# above T2 where the south row holds T3.
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-    -region left:[expr {$west_low + 2}]-[expr {$west_high - 2}]
+    -region left:[expr {$core_y0 + 2}]-[expr {$below_north - 2}]
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-    -region right:[expr {$east_low + 2}]-[expr {$east_high - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+    -region right:[expr {$east_low + 2}]-[expr {$keepout_y - 2}]
+place_pins -hor_layers $stream_layers -ver_layers {M5 M7}
 
 # --------------------------------------------------------------
 # Power grid and scan flops

@@ -8,7 +8,7 @@ SDC_FUNC  ?= constraints/smp_func.sdc
 SDC_SHIFT ?= constraints/smp_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place images FORCE
+.PHONY: synth floorplan place congestion images FORCE
 FORCE:
 
 $(BUILD):
@@ -56,6 +56,12 @@ $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
 	cat $(BUILD)/3_place_summary.txt
 
 place: $(BUILD)/3_place.def
+
+$(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
+	$(STAGE_ENV) $(ROUTER) flow/congestion.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	grep -A12 "Final congestion report" $@
+
+congestion: $(BUILD)/3_place_congestion.log
 
 # --------------------------------------------------------------
 # Pictures

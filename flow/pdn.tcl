@@ -14,7 +14,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------
 # M8 and M9 are the chip's grid and cover the whole block, the keep-out
-# included; the keep-out's obstructions stop everything below.
+# included; the keep-out's obstructions stop everything below. Only the M9
+# straps run out to the die's edge, so that they alone become pins.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -22,7 +23,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 21.6 -offset 2.0 -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -26,11 +26,18 @@ buffer_ports -inputs -outputs
 repair_design -case_ports
 
 # --------------------------------------------------------------
-# Detailed placement
+# Legalization and timing repair
 # --------------------------------------------------------------
+# The south port buffers cannot stand at their pins, which lie below the
+# SRAM row, so timing is repaired once the cells are legal.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 
 # --------------------------------------------------------------
 # Reports
@@ -65,5 +72,6 @@ puts $summary [format "%-24s %12.1f" "SLVT share (%)" [expr {100.0 * [dict get $
 close $summary
 puts [exec cat $reports/3_place_summary.txt]
 
-write_db  $::env(RESULTS)/3_place.odb
-write_def $::env(RESULTS)/3_place.def
+write_db      $::env(RESULTS)/3_place.odb
+write_def     $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v

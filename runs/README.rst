@@ -1,0 +1,47 @@
+==========================================
+agalega-smp runs
+==========================================
+
+1 Runs
+======
+
+Every run below was made at full size from the committed RTL, named by its
+last RTL commit. Timing is setup and hold at the slow corner (SS, 0.63 V,
+100 C) in mode func, with the scan flops and clock gates in place, 5% derates
+(10% on the SRAMs), 20 ps setup and 8 ps hold uncertainty and ideal clocks.
+Wires are estimated from the placement. The SRAM timing rests on the
+typical-only fakeram model, so all slacks are estimates. Overflow comes from a
+global route of the placed design that is not kept (make congestion). Area is
+the standard-cell area without taps; the SRAMs add 14,045 um2.
+
+The table lists each run and how far it went.
+
+=======  ========  ==============  ========  ========  ========  ========  ==========  =========
+Run      RTL       Stage reached   WNS (ps)  TNS (ps)  Hold      Overflow  DRC         Area (um2)
+=======  ========  ==============  ========  ========  ========  ========  ==========  =========
+synth-1  613dd0d   synthesis       +2 [#]_   n/a       n/a       n/a       not routed  8,155
+place-1  613dd0d   placement       -124.7    -4,097.4  +16.6     0         not routed  9,110
+place-2  613dd0d   placement       +32.7     0         +21.9     0         not routed  9,111
+place-3  c982b55   placement       +17.2     0         +20.7     0         not routed  9,092
+=======  ========  ==============  ========  ========  ========  ========  ==========  =========
+
+.. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
+   fan-out wires reads -248 ps, mostly on port paths.
+
+2 Records
+=========
+
+The runs that decided something are described in records of their own.
+
+=====================  ===================================================
+Record                 Decision
+=====================  ===================================================
+first_synthesis.rst    cell count and LANES, outline, edge twiddle RAMs
+placement_repair.rst   setup repair once the placement is legal
+=====================  ===================================================
+
+3 Pictures
+==========
+
+smp_floorplan.png shows the floorplan of place-3 and smp_place.png its
+placed cells. The power grid is left out of both.

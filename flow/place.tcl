@@ -48,18 +48,7 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
 
-set flavours {L 0 SL 0}
-set cells 0
-set area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} continue
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-    if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
-        dict incr flavours $flavour
-    }
-}
+source flow/flavours.tcl
 set summary [open $reports/3_place_summary.txt w]
 puts $summary [format "%-24s %12s" item value]
 puts $summary [format "%-24s %12.1f" "setup WNS (ps)" [sta::worst_slack -max]]
@@ -68,7 +57,7 @@ puts $summary [format "%-24s %12.1f" "hold WNS (ps)" [sta::worst_slack -min]]
 puts $summary [format "%-24s %12d" "cells" $cells]
 puts $summary [format "%-24s %12.1f" "cell area (um2)" $area]
 puts $summary [format "%-24s %12d" "SLVT cells" [dict get $flavours SL]]
-puts $summary [format "%-24s %12.1f" "SLVT share (%)" [expr {100.0 * [dict get $flavours SL] / $cells}]]
+puts $summary [format "%-24s %12.1f" "SLVT share (%)" $slvt_share]
 close $summary
 puts [exec cat $reports/3_place_summary.txt]
 

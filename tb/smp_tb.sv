@@ -160,7 +160,10 @@ module smp_tb;
   // Helpers
   // ==========================================================================
 
-  function automatic logic [31:0] next_random(inout logic [31:0] state);
+  // Callers store the returned state themselves. Passed as an inout
+  // argument, the state was taken for a write-only variable by one simulator
+  // build, which then kept it in a temporary and drew zero forever.
+  function automatic logic [31:0] next_random(logic [31:0] state);
     state ^= state << 13;
     state ^= state >> 17;
     state ^= state << 5;
@@ -518,7 +521,8 @@ module smp_tb;
       ready_burst--;
       m_axis_tready = 1'b0;
     end else begin
-      draw = next_random(ready_random);
+      ready_random = next_random(ready_random);
+      draw         = ready_random;
       if (draw[7:0] < 8'd20) begin
         ready_burst   = 4 + int'(draw[13:8]) % 37;
         m_axis_tready = 1'b0;
@@ -545,7 +549,8 @@ module smp_tb;
     logic [31:0] draw;
 
     if (stall_mode && driver_in_packet && !word[70]) begin
-      draw = next_random(gap_random);
+      gap_random = next_random(gap_random);
+      draw       = gap_random;
       if (draw[7:0] < 8'd64) begin
         s_axis_tvalid = 1'b0;
         repeat (1 + int'(draw[11:8]) % 6) @(negedge clk);

@@ -10,7 +10,7 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # --------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------
-global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # --------------------------------------------------------------
 # Scan chains
@@ -20,10 +20,13 @@ source flow/scan_stitch.tcl
 # --------------------------------------------------------------
 # Ports and electrical repair
 # --------------------------------------------------------------
-# scan_en is held by case analysis here, so its net is named for repair.
+# Repair leaves alone the nets of ports under case analysis, so scan_en
+# is freed while repair builds its buffer tree.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design -case_ports
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # --------------------------------------------------------------
 # Legalization and timing repair

@@ -23,6 +23,7 @@ synth-1  613dd0d   synthesis       +2 [#]_   n/a       n/a       n/a       not r
 place-1  613dd0d   placement       -124.7    -4,097.4  +16.6     0         not routed  9,110
 place-2  613dd0d   placement       +32.7     0         +21.9     0         not routed  9,111
 place-3  c982b55   placement       +17.2     0         +20.7     0         not routed  9,092
+place-4  c982b55   placement       +37.6     0         +22.5     0         not routed  9,134
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -38,10 +39,11 @@ Record                 Decision
 =====================  ===================================================
 first_synthesis.rst    cell count and LANES, outline, edge twiddle RAMs
 placement_repair.rst   setup repair once the placement is legal
+scan_enable_tree.rst   OpenROAD's options alone, and the scan_en tree
 =====================  ===================================================
 
 3 Pictures
 ==========
 
-smp_floorplan.png shows the floorplan of place-3 and smp_place.png its
+smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
 placed cells. The power grid is left out of both.

@@ -286,3 +286,69 @@ Split pass, 1,025 pairs, and its latency   1,037
 Metrics finish and two result beats        18
 Total                                      4,998
 =========================================  ========
+
+10 Size and floorplan
+=====================
+
+10.1 Size
+---------
+
+The block has four lanes (LANES = 4), which the bank map allows with two. The
+first synthesis gave 55,947 cells, of which 9,683 are registers, against the
+85,000 cells estimated by hand before the RTL existed. The planned size is
+therefore about 56,000 cells. Two lanes would remove about 10,000 cells of
+lanes and crossbars and move the count further from the estimate, so four
+lanes are kept. The lanes take about 21,000 cells, the power units 6,200 and
+the metrics unit 6,000.
+
+10.2 Outline
+------------
+
+Utilization is counted as the sign-off counts it, standard cells and SRAMs
+over the core. The core follows from the synthesized area after scan
+replacement, A_cells, and the twenty SRAMs of 16.72 x 42.0 um:
+
+    core area = (A_cells + 14,044.8 um2) / 0.63
+
+The core height is 42.12 um plus whole rows of 2.16 um, which puts the north
+SRAMs on both the row grid and the M4 pin tracks, and the die keeps a ratio
+of 1.25:1 with its long side east-west. The figures of the first synthesis
+are listed below. The outline is frozen with the RTL.
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+Standard cells after synthesis         8,155.1 um2
+Growth by scan flops                   705.9 um2
+A_cells                                8,861.0 um2
+Core                                   211.734 x 171.720 um
+Die                                    220.050 x 176.040 um
+Pin channel between paired SRAMs       8.0 um
+=====================================  ==================
+
+10.3 Placement of the SRAMs
+---------------------------
+
+Each SRAM has its pins on its west edge, so the SRAMs of a row stand in pairs
+that face a shared pin channel (left SRAM mirrored, MY, right SRAM R0), and
+no SRAM is rotated. Set A fills the north row as four pairs, ending 10 um
+short of the 40 x 40 um keep-out at the north-east corner. Set B fills the
+south row as four pairs. Five pairs in the south row would leave 4.4 um, under
+the 10 um needed, so twiddle RAMs T1 and T3 stand on the west and east edges
+above the south row, beside T0 (west, below A0) and T2 (east), all with their
+pins facing the core. The lanes, crossbars and bank-port registers lie between
+the two rows, and the sample stream flows west to east.
+
+The stream pins sit where the edge SRAMs leave the edges free: s_axis on the
+west edge below T0 and m_axis on the east edge below the keep-out, on M6, so
+that their wires pass over the edge SRAMs. clk, rst_n and the scan pins sit on
+the south edge at the ends of the pin channels.
+
+10.4 Clocking
+-------------
+
+clk drives one tree for the registers, the clock gates and the SRAMs. Every
+register group of 16 flops or more is behind a clock gate, each SRAM has its
+own gate, and the pass schedule registers the gate enables one cycle ahead.
+The SRAM clock pins are tapped about 50 ps ahead of the register tree, which
+covers the SRAM's 50 ps input hold and gives the read path 50 ps more.

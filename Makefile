@@ -43,7 +43,7 @@ $(BENCH_DIR)/smp_tb: $(BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_A
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }
 
 # Every run passes only when its last line is BENCH PASS. Lines that the
-# simulator itself adds after $$finish begin with a dash and are skipped.
+# simulator itself adds after $finish begin with a dash and are skipped.
 bench: $(BENCH_DIR)/smp_tb
 	@fail=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
@@ -75,3 +75,10 @@ signoff-early: $(BUILD)/3_place.def
 
 signoff:
 	signoff run signoff/$(DESIGN).toml
+
+# --------------------------------------------------------------
+# The project's own checks
+# --------------------------------------------------------------
+.PHONY: check-floorplan
+check-floorplan: $(BUILD)/3_place.def
+	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def

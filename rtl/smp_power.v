@@ -16,7 +16,9 @@ module smp_power (
     localparam WIDTH = 48;
     localparam DIGITS = 13;
     localparam ROWS = 2 * DIGITS + 1;
-    localparam LEVELS = 4;
+    localparam LEVELS = 3;
+    localparam KEPT = 8;
+    localparam FINAL_LEVELS = 4;
 
     // Every Booth row holds its sign bit inverted, which adds 2^25 at the
     // row's place. The constant takes that back: 22,369,621 is the sum of 4^i
@@ -68,8 +70,6 @@ module smp_power (
             end
         end
     endfunction
-
-
 
     // ------------------------------------------------------------------------
     // Pipeline control
@@ -134,7 +134,7 @@ module smp_power (
     wire last_im = pp[2*DIGITS-1][26];
 
     // ------------------------------------------------------------------------
-    // Carry-save tree, 27 rows to 6
+    // Carry-save tree, 27 rows to 8
     // ------------------------------------------------------------------------
 
     generate
@@ -173,7 +173,7 @@ module smp_power (
         end
     endgenerate
 
-    reg [WIDTH-1:0] kept [0:5];
+    reg [WIDTH-1:0] kept [0:KEPT-1];
 
     always @(posedge stage1_clk) begin
         kept[0] <= tree[LEVELS].row[0];
@@ -182,20 +182,41 @@ module smp_power (
         kept[3] <= tree[LEVELS].row[3];
         kept[4] <= tree[LEVELS].row[4];
         kept[5] <= tree[LEVELS].row[5];
+        kept[6] <= tree[LEVELS].row[6];
+        kept[7] <= tree[LEVELS].row[7];
     end
 
     // ------------------------------------------------------------------------
-    // Six rows to two
+    // Eight rows to two
     // ------------------------------------------------------------------------
 
-    wire [WIDTH-1:0] first_sum = kept[0] ^ kept[1] ^ kept[2];
-    wire [WIDTH-1:0] first_carry = majority(kept[0], kept[1], kept[2]);
-    wire [WIDTH-1:0] second_sum = kept[3] ^ kept[4] ^ kept[5];
-    wire [WIDTH-1:0] second_carry = majority(kept[3], kept[4], kept[5]);
-    wire [WIDTH-1:0] third_sum = first_sum ^ first_carry ^ second_sum;
-    wire [WIDTH-1:0] third_carry = majority(first_sum, first_carry, second_sum);
-    wire [WIDTH-1:0] two_sum = third_sum ^ third_carry ^ second_carry;
-    wire [WIDTH-1:0] two_carry = majority(third_sum, third_carry, second_carry);
+    generate
+        for (level = 0; level <= FINAL_LEVELS; level = level + 1) begin : final_tree
+            localparam COUNT = rows_after(KEPT, level);
+
+            wire [WIDTH-1:0] row [0:COUNT-1];
+
+            if (level == 0) begin : leaves
+                for (group = 0; group < KEPT; group = group + 1) begin : kept_rows
+                    assign row[group] = kept[group];
+                end
+            end else begin : reduce
+                localparam PREVIOUS = rows_after(KEPT, level - 1);
+
+                for (group = 0; group < PREVIOUS / 3; group = group + 1) begin : adder
+                    assign row[2*group] = final_tree[level-1].row[3*group] ^ final_tree[level-1].row[3*group+1] ^ final_tree[level-1].row[3*group+2];
+                    assign row[2*group+1] = majority(final_tree[level-1].row[3*group], final_tree[level-1].row[3*group+1], final_tree[level-1].row[3*group+2]);
+                end
+
+                for (group = 0; group < PREVIOUS % 3; group = group + 1) begin : carry_on
+                    assign row[2*(PREVIOUS/3)+group] = final_tree[level-1].row[3*(PREVIOUS/3)+group];
+                end
+            end
+        end
+    endgenerate
+
+    wire [WIDTH-1:0] two_sum = final_tree[FINAL_LEVELS].row[0];
+    wire [WIDTH-1:0] two_carry = final_tree[FINAL_LEVELS].row[1];
 
     reg  [WIDTH-1:0] pair_sum;
     reg  [WIDTH-1:0] pair_carry;

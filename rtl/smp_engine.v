@@ -78,8 +78,8 @@ module smp_engine #(
     wire [399:0] lane_y;
     wire [3:0]   twiddle_valid;
     wire [47:0]  twiddle_exponent;
-    wire [67:0]  twiddle_re;
-    wire [67:0]  twiddle_im;
+    wire [107:0] twiddle_re;
+    wire [107:0] twiddle_im;
     wire [1:0]   power_valid;
 
     // ------------------------------------------------------------------------
@@ -211,8 +211,8 @@ module smp_engine #(
                 .tw_we     (tw_we),
                 .tw_row    (tw_row),
                 .tw_data   (tw_data),
-                .w_re      (twiddle_re[17*lane+:17]),
-                .w_im      (twiddle_im[17*lane+:17])
+                .w_re      (twiddle_re[27*lane+:27]),
+                .w_im      (twiddle_im[27*lane+:27])
             );
 
             smp_lane #(
@@ -225,8 +225,8 @@ module smp_engine #(
                 .in_split (lane_split),
                 .in_u     (lane_u[48*lane+:48]),
                 .in_v     (lane_v[48*lane+:48]),
-                .w_re     (twiddle_re[17*lane+:17]),
-                .w_im     (twiddle_im[17*lane+:17]),
+                .w_re     (twiddle_re[27*lane+:27]),
+                .w_im     (twiddle_im[27*lane+:27]),
                 .y0       (lane_y[100*lane+:50]),
                 .y1       (lane_y[100*lane+50+:50])
             );

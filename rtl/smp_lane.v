@@ -13,8 +13,8 @@ module smp_lane #(
     input  wire        in_split,
     input  wire [47:0] in_u,
     input  wire [47:0] in_v,
-    input  wire [16:0] w_re,
-    input  wire [16:0] w_im,
+    input  wire [26:0] w_re,
+    input  wire [26:0] w_im,
     output wire [49:0] y0,
     output wire [49:0] y1
 );
@@ -39,19 +39,16 @@ module smp_lane #(
     // Helpers
     // ------------------------------------------------------------------------
 
+    // Digits come from the twiddle unit as one, two and negative
     function [26:0] booth;
-        input [2:0]  bits;
+        input [2:0]  digit_code;
         input [24:0] value;
         input        flip;
-        reg          one;
-        reg          two;
         reg          negative;
         reg   [25:0] magnitude;
         begin
-            one = bits[1] ^ bits[0];
-            two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
-            negative = bits[2] ^ flip;
-            magnitude = one ? {value[24], value} : (two ? {value, 1'b0} : 26'd0);
+            negative = digit_code[2] ^ flip;
+            magnitude = digit_code[0] ? {value[24], value} : (digit_code[1] ? {value, 1'b0} : 26'd0);
             booth = {negative, magnitude ^ {26{negative}}};
         end
     endfunction
@@ -205,9 +202,6 @@ module smp_lane #(
     // Complex multiply, Booth rows and carry-save tree
     // ------------------------------------------------------------------------
 
-    wire [18:0] wre_bits = {w_re[16], w_re, 1'b0};
-    wire [18:0] wim_bits = {w_im[16], w_im, 1'b0};
-
     reg  [24:0] sum_re3;
     reg  [24:0] sum_im3;
     reg  [24:0] sum_re4;
@@ -228,15 +222,15 @@ module smp_lane #(
     // Part 0 is re = dr wr - di wi, part 1 is im = dr wi + di wr
     generate
         for (part = 0; part < 2; part = part + 1) begin : product
-            wire [18:0]      first_bits = (part == 0) ? wre_bits : wim_bits;
-            wire [18:0]      second_bits = (part == 0) ? wim_bits : wre_bits;
+            wire [26:0]      first_digits = (part == 0) ? w_re : w_im;
+            wire [26:0]      second_digits = (part == 0) ? w_im : w_re;
             wire             second_flip = (part == 0);
             wire [26:0]      first_pp [0:DIGITS-1];
             wire [26:0]      second_pp [0:DIGITS-1];
 
             for (digit = 0; digit < DIGITS; digit = digit + 1) begin : rows
-                assign first_pp[digit] = booth(first_bits[2*digit+2:2*digit], diff_re2, 1'b0);
-                assign second_pp[digit] = booth(second_bits[2*digit+2:2*digit], diff_im2, second_flip);
+                assign first_pp[digit] = booth(first_digits[3*digit+2:3*digit], diff_re2, 1'b0);
+                assign second_pp[digit] = booth(second_digits[3*digit+2:3*digit], diff_im2, second_flip);
             end
 
             wire last_first = first_pp[DIGITS-1][26];

@@ -12,12 +12,15 @@ module smp_twiddle (
     input  wire        tw_we,
     input  wire [7:0]  tw_row,
     input  wire [63:0] tw_data,
-    output reg  [16:0] w_re,
-    output reg  [16:0] w_im
+    output reg  [26:0] w_re,
+    output reg  [26:0] w_im
 );
 
     // Meta bits: quadrant (2), W^0, W^512, mirror, odd entry
     localparam META = 6;
+    localparam DIGITS = 9;
+
+    genvar digit;
 
     reg             ram_ce;
     reg             ram_we;
@@ -188,9 +191,36 @@ module smp_twiddle (
         .gclk    (w_clk)
     );
 
+    // ------------------------------------------------------------------------
+    // Booth digits of the twiddle
+    // ------------------------------------------------------------------------
+
+    // The lane takes each twiddle as radix-4 Booth digits, one, two and
+    // negative for each. Negating every digit negates the twiddle, so the
+    // quadrant sign costs no adder here.
+    wire [18:0] re_bits = {pick_re[16], pick_re, 1'b0};
+    wire [18:0] im_bits = {pick_im[16], pick_im, 1'b0};
+    wire [26:0] re_digits;
+    wire [26:0] im_digits;
+
+    generate
+        for (digit = 0; digit < DIGITS; digit = digit + 1) begin : booth
+            wire [2:0] re_group = re_bits[2*digit+2:2*digit];
+            wire [2:0] im_group = im_bits[2*digit+2:2*digit];
+
+            assign re_digits[3*digit] = re_group[1] ^ re_group[0];
+            assign re_digits[3*digit+1] = (re_group[2] & ~re_group[1] & ~re_group[0]) | (~re_group[2] & re_group[1] & re_group[0]);
+            assign re_digits[3*digit+2] = re_group[2] ^ negate_re;
+
+            assign im_digits[3*digit] = im_group[1] ^ im_group[0];
+            assign im_digits[3*digit+1] = (im_group[2] & ~im_group[1] & ~im_group[0]) | (~im_group[2] & im_group[1] & im_group[0]);
+            assign im_digits[3*digit+2] = im_group[2] ^ negate_im;
+        end
+    endgenerate
+
     always @(posedge w_clk) begin
-        w_re <= negate_re ? (17'd0 - pick_re) : pick_re;
-        w_im <= negate_im ? (17'd0 - pick_im) : pick_im;
+        w_re <= re_digits;
+        w_im <= im_digits;
     end
 
 endmodule

@@ -7,8 +7,13 @@ THREADS   ?= 8
 SYNTH     := gatesyn
 ROUTER    := laypnr -exit -no_splash -threads $(THREADS)
 VIEWER    := QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS)
+STREAM    := klayout -zz
 POPPY     ?= poppy
 EQCHECK   ?= eqcheck
+
+# The router's tree builder spends skew on data paths unless it is
+# bounded; the clock checks allow registers on port paths 30 ps.
+CTS_ARGS  ?= -max_skew 25
 
 # Versions join the stage stamps, so a new tool redoes its stages.
 SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null)

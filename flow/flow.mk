@@ -1,5 +1,5 @@
 # ==============================================================
-# flow.mk  stages from synthesis to detailed placement
+# flow.mk  stages from synthesis to the final layout
 # ==============================================================
 
 DESIGN    ?= smp
@@ -8,7 +8,7 @@ SDC_FUNC  ?= constraints/smp_func.sdc
 SDC_SHIFT ?= constraints/smp_shift.sdc
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place congestion images FORCE
+.PHONY: synth floorplan place congestion images cts grt route eco final views flow FORCE
 FORCE:
 
 $(BUILD):
@@ -63,10 +63,67 @@ $(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
 
 congestion: $(BUILD)/3_place_congestion.log
 
+cts_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(CTS_ARGS)
+$(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/cts.tcl flow/flavours.tcl
+
+$(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
+	$(STAGE_ENV) CTS_ARGS='$(CTS_ARGS)' $(ROUTER) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
+	    || { tail -20 $(BUILD)/4_cts.log; exit 1; }
+	cat $(BUILD)/4_cts_summary.txt
+
+cts: $(BUILD)/4_cts.def
+
+grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/global_route.tcl flow/flavours.tcl
+
+$(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
+	$(STAGE_ENV) $(ROUTER) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
+	    || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }
+	cat $(BUILD)/5_1_grt_summary.txt
+
+grt: $(BUILD)/5_1_grt.def
+
+route_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+$(BUILD)/route.sha: $(BUILD)/5_1_grt.odb $(SDC_FUNC) flow/corners.tcl flow/route.tcl
+
+$(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
+	$(STAGE_ENV) $(ROUTER) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
+	    || { tail -20 $(BUILD)/5_route.log; exit 1; }
+	cat $(BUILD)/5_route_summary.txt
+
+route: $(BUILD)/5_route.def
+
+eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+$(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/eco.tcl
+
+$(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
+	$(STAGE_ENV) $(ROUTER) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
+	    || { tail -20 $(BUILD)/5_eco.log; exit 1; }
+	cat $(BUILD)/5_eco_summary.txt
+
+eco: $(BUILD)/5_eco.def
+
+final_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+$(BUILD)/final.sha: $(BUILD)/5_eco.odb $(SDC_FUNC) flow/corners.tcl flow/final.tcl flow/flavours.tcl
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.sha
+	$(STAGE_ENV) $(ROUTER) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_final.log; exit 1; }
+	cat $(BUILD)/6_final_summary.txt
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(STREAM) -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/6_final_gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
+	tail -1 $(BUILD)/6_final_gds.log
+
+final: $(BUILD)/6_final.gds
+
+flow: final
+
 # --------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	DEF=$< IMAGE=$@ $(VIEWER) flow/image.tcl > $(BUILD)/$*_image.log 2>&1
 
-images: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png
+images: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png $(BUILD)/6_final.png

@@ -1,0 +1,42 @@
+# ==============================================================
+# corners.tcl  slow and fast timing views, barred cells, wires
+# ==============================================================
+
+set kit    $::env(FLOW_HOME)/platforms/asap7
+set libdir $kit/lib/NLDM
+
+# --------------------------------------------------------------
+# Timing views
+# --------------------------------------------------------------
+# The SRAM has a typical view only, which both corners take; the
+# constraints derate it.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+    foreach flavour {LVT SLVT} {
+        read_liberty -corner $corner $libdir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+        foreach group {AO OA SIMPLE} {
+            read_liberty -corner $corner $libdir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+        }
+        read_liberty -corner $corner $libdir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+    }
+    read_liberty -corner $corner $libdir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libdir/fakeram_256x64.lib
+}
+
+# --------------------------------------------------------------
+# Cells barred from repair
+# --------------------------------------------------------------
+set_dont_use {
+    *_ASAP7_75t_R
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFF*
+    DHLx*
+    DLLx*
+    ICG*
+}
+
+# --------------------------------------------------------------
+# Wires
+# --------------------------------------------------------------
+source $kit/setRC.tcl

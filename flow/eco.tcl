@@ -1,0 +1,105 @@
+# ==============================================================
+# eco.tcl  last repairs on the routed design
+# ==============================================================
+
+read_db $::env(RESULTS)/5_route.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set kit     $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(RESULTS)
+set block   [ord::get_db_block]
+
+# --------------------------------------------------------------
+# Violations on extracted wires
+# --------------------------------------------------------------
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $reports/5_eco_start.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $reports/5_eco_start.spef
+}
+
+proc violations {} {
+    unset_case_analysis [get_ports scan_en]
+    set hold [sta::worst_slack -min]
+    set_case_analysis 0 [get_ports scan_en]
+    return [list \
+        setup [sta::worst_slack -max] \
+        hold  $hold \
+        slew  [sta::max_slew_violation_count] \
+        cap   [sta::max_capacitance_violation_count]]
+}
+set before [violations]
+puts "eco before: $before"
+
+# --------------------------------------------------------------
+# Repairs
+# --------------------------------------------------------------
+# Each net's pins and their places are noted before the edit. A net
+# whose pins changed loses its wires, so that the router lays it anew
+# from its new guides; the others keep theirs.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+        }]]
+    }
+    return $pins
+}
+
+if {[dict get $before setup] < 0 || [dict get $before hold] < 0
+        || [dict get $before slew] > 0 || [dict get $before cap] > 0} {
+    set start [net_pins]
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 2
+    repair_timing -hold -hold_margin 2
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0
+    set_case_analysis 0 [get_ports scan_en]
+    detailed_placement
+
+    set touched 0
+    dict for {name pins} [net_pins] {
+        if {[dict exists $start $name] && [dict get $start $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "eco: wires of $touched nets taken out"
+    global_route -end_incremental
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $reports/5_eco_drc.rpt \
+        -verbose 1
+
+    extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+    write_spef $reports/5_eco_end.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $reports/5_eco_end.spef
+    }
+}
+set after [violations]
+puts "eco after: $after"
+
+# --------------------------------------------------------------
+# Record
+# --------------------------------------------------------------
+set record [open $reports/5_eco_summary.txt w]
+puts $record [format "%-28s %12s %12s" item before after]
+foreach {key label} {setup "setup WNS (ps)" hold "hold WNS, scan free (ps)" slew "slew misses" cap "load misses"} {
+    puts $record [format "%-28s %12.1f %12.1f" $label [dict get $before $key] [dict get $after $key]]
+}
+close $record
+puts [exec cat $reports/5_eco_summary.txt]
+
+write_db  $reports/5_eco.odb
+write_def $reports/5_eco.def

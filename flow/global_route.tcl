@@ -1,0 +1,60 @@
+# ==============================================================
+# global_route.tcl  global route and repair on its wires
+# ==============================================================
+
+read_db $::env(RESULTS)/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_max_transition 60 [get_clocks clk] -clock_path
+set_wire_rc -clock -layer M5
+
+set reports $::env(RESULTS)
+
+# --------------------------------------------------------------
+# Global route
+# --------------------------------------------------------------
+# Signals take M2 to M7; M1 is left to the cells' pins and M8 and M9 to
+# the grid. Clocks start at M4, on the layers that their estimate used.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_iterations 30 -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1 > $reports/5_1_grt_before_repair.txt
+
+# --------------------------------------------------------------
+# Repair on global routes
+# --------------------------------------------------------------
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_1_grt_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
+
+source flow/flavours.tcl
+set summary [open $reports/5_1_grt_summary.txt w]
+puts $summary [format "%-28s %12s" item value]
+puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
+puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
+puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
+puts $summary [format "%-28s %12d" "cells" $cells]
+puts $summary [format "%-28s %12.1f" "cell area (um2)" $area]
+puts $summary [format "%-28s %12.1f" "SLVT share (%)" $slvt_share]
+close $summary
+puts [exec cat $reports/5_1_grt_summary.txt]
+
+write_db  $reports/5_1_grt.odb
+write_def $reports/5_1_grt.def

@@ -1,0 +1,46 @@
+# ==============================================================
+# route.tcl  detailed route of the globally routed design
+# ==============================================================
+
+read_db $::env(RESULTS)/5_1_grt.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+set kit     $::env(FLOW_HOME)/platforms/asap7
+set reports $::env(RESULTS)
+
+# --------------------------------------------------------------
+# Detailed route
+# --------------------------------------------------------------
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $reports/5_route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+check_antennas -report_file $reports/5_route_antenna.rpt
+
+write_db  $reports/5_route.odb
+write_def $reports/5_route.def
+
+# --------------------------------------------------------------
+# Timing on extracted wires
+# --------------------------------------------------------------
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $reports/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $reports/5_route.spef
+}
+report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_route_setup.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_route_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.txt
+
+set summary [open $reports/5_route_summary.txt w]
+puts $summary [format "%-28s %12s" item value]
+puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
+puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
+puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
+close $summary
+puts [exec cat $reports/5_route_summary.txt]

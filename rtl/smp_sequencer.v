@@ -315,16 +315,22 @@ module smp_sequencer (
     integer      bank;
     integer      source;
     reg  [2:0]   bank_id;
+    reg  [7:0]   row_value;
     reg  [10:0]  address;
     reg  [10:0]  natural;
     reg          read_stride;
     reg          write_stride;
 
+    // Every part-select of next_row has a constant base, and the set is chosen
+    // by a branch. Synthesis reads a base that depends on the set as a shift of
+    // the row into all 128 bits, and the netlist written from it simulates that
+    // shift as zero for every bank but bank 0.
     always @(*) begin
         next_ce = 16'd0;
         next_we = 16'd0;
         next_row = 128'd0;
         next_select = 32'd0;
+        row_value = 8'd0;
 
         // The last pass writes lane l output h to bitrev(address) under the modified map
         for (source = 0; source < 8; source = source + 1) begin
@@ -341,7 +347,12 @@ module smp_sequencer (
             read_stride = bank_id[span_mod] ^ read_bank[span_mod];
             if (pass_read) begin
                 next_ce[8*read_set+bank] = 1'b1;
-                next_row[64*read_set+8*bank+:8] = base[10:3] | (read_stride ? row_bit : 8'd0);
+                row_value = base[10:3] | (read_stride ? row_bit : 8'd0);
+                if (read_set) begin
+                    next_row[64+8*bank+:8] = row_value;
+                end else begin
+                    next_row[8*bank+:8] = row_value;
+                end
             end
 
             // Pass writes, in place or to natural order
@@ -352,12 +363,22 @@ module smp_sequencer (
                 if (last_pass) begin
                     for (source = 0; source < 8; source = source + 1) begin
                         if (last_bank[source] == bank_id) begin
-                            next_row[64*write_set+8*bank+:8] = last_row[source];
+                            row_value = last_row[source];
+                            if (write_set) begin
+                                next_row[64+8*bank+:8] = row_value;
+                            end else begin
+                                next_row[8*bank+:8] = row_value;
+                            end
                             next_select[4*bank+:4] = source[3:0];
                         end
                     end
                 end else begin
-                    next_row[64*write_set+8*bank+:8] = write_base[10:3] | (write_stride ? row_bit : 8'd0);
+                    row_value = write_base[10:3] | (write_stride ? row_bit : 8'd0);
+                    if (write_set) begin
+                        next_row[64+8*bank+:8] = row_value;
+                    end else begin
+                        next_row[8*bank+:8] = row_value;
+                    end
                     case (span_mod)
                         2'd0:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[1], write_stride};
                         2'd1:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[0], write_stride};
@@ -369,27 +390,47 @@ module smp_sequencer (
             // Split reads of Z[k] and Z[C-k] from the source set
             if (split_read & ((split_bank0 == bank_id) | (split_bank1 == bank_id))) begin
                 next_ce[8*write_set+bank] = 1'b1;
-                next_row[64*write_set+8*bank+:8] = (split_bank0 == bank_id) ? pair[10:3] : mirror[10:3];
+                row_value = (split_bank0 == bank_id) ? pair[10:3] : mirror[10:3];
+                if (write_set) begin
+                    next_row[64+8*bank+:8] = row_value;
+                end else begin
+                    next_row[8*bank+:8] = row_value;
+                end
             end
 
             // Power writes to the other set
             if (split_write & (power_bank0 == bank_id)) begin
                 next_ce[8*read_set+bank] = 1'b1;
                 next_we[8*read_set+bank] = 1'b1;
-                next_row[64*read_set+8*bank+:8] = write_pair[10:3];
+                row_value = write_pair[10:3];
+                if (read_set) begin
+                    next_row[64+8*bank+:8] = row_value;
+                end else begin
+                    next_row[8*bank+:8] = row_value;
+                end
                 next_select[4*bank+:4] = FROM_POWER0;
             end
             if (split_write & power_both & (power_bank1 == bank_id)) begin
                 next_ce[8*read_set+bank] = 1'b1;
                 next_we[8*read_set+bank] = 1'b1;
-                next_row[64*read_set+8*bank+:8] = write_mirror[10:3];
+                row_value = write_mirror[10:3];
+                if (read_set) begin
+                    next_row[64+8*bank+:8] = row_value;
+                end else begin
+                    next_row[8*bank+:8] = row_value;
+                end
                 next_select[4*bank+:4] = FROM_POWER1;
             end
 
             // Readback
             if (rb_valid & (rb_bank == bank_id)) begin
                 next_ce[8*rb_set+bank] = 1'b1;
-                next_row[64*rb_set+8*bank+:8] = rb_row;
+                row_value = rb_row;
+                if (rb_set) begin
+                    next_row[64+8*bank+:8] = row_value;
+                end else begin
+                    next_row[8*bank+:8] = row_value;
+                end
             end
 
             // Loader, two words of one row in set A
@@ -405,7 +446,11 @@ module smp_sequencer (
         if (split_write & (write_pair == half)) begin
             next_ce[8*write_set] = 1'b1;
             next_we[8*write_set] = 1'b1;
-            next_row[64*write_set+:8] = 8'd0;
+            if (write_set) begin
+                next_row[71:64] = 8'd0;
+            end else begin
+                next_row[7:0] = 8'd0;
+            end
             next_select[3:0] = FROM_HELD;
         end
     end

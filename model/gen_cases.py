@@ -102,6 +102,15 @@ def tone(size, m, amplitude, phase=0.0, harmonics=(), noise=0.0, seed=0, offset=
     return samples
 
 
+def tones(size, parts):
+    parts = list(parts)
+    samples = []
+    for i in range(size):
+        value = sum(amplitude * math.cos(2 * math.pi * k * i / size + phase) for k, amplitude, phase in parts)
+        samples.append(clip(round(value)))
+    return samples
+
+
 def nyquist_spur(size, m, phase=0.3):
     base = tone(size, m, 16384, phase)
     return [clip(value + (16 if i % 2 == 0 else -16)) for i, value in enumerate(base)]
@@ -265,6 +274,12 @@ def case_commands():
     items += packet(record_beats(tone_1024)[:100], 1, 0)
     items += readback(0, 1)
     items += packet(record_beats(tone_1024) + [0] * 5, 1, 0)
+    items += packet(record_beats(tone_1024)[:1], 1, 0) + packet(record_beats(tone_1024)[:1], 7, 0)
+
+    # Unknown and known opcodes over several beats, with idle cycles between them
+    items += packet([0x85, 0, 0], 0, 1)
+    items += packet([OP_IDENTITY, 0, 0, 0], 0, 1, lambda index: 2)
+    items += packet([OP_IDENTITY, 0, 0], 0, 1)[:2] + identity(0) + identity(0)
 
     # A first beat inside a record
     items += record(tone_1024, 1)[:50]
@@ -284,9 +299,11 @@ def case_commands():
             "with each invalid field and field order, a rejected SITE_SET that leaves the site as it was, "
             "records against an EMPTY and a PARTIAL table, short, empty, long and cut TWIDDLE_WRITE "
             "packets, READBACK ranges including bin N/2, unknown opcodes, commands and records of the "
-            "wrong length, beats outside a packet, a first beat inside a record (FRAMING), and SITE_SET "
-            "and TWIDDLE_WRITE after a record. The last record has other s_axis_tid and s_axis_tuser[0] "
-            "values on its later beats, which must be ignored.")
+            "wrong length (one-beat records for a set and an unset site among them), commands of "
+            "several beats with idle cycles between them, a first beat inside a command, beats outside "
+            "a packet, a first beat inside a record (FRAMING), and SITE_SET and TWIDDLE_WRITE after a "
+            "record. The last record has other s_axis_tid and s_axis_tuser[0] values on its later "
+            "beats, which must be ignored.")
     return items, text, []
 
 
@@ -346,10 +363,60 @@ def case_resets():
     return items, text, ["site 0: N = 1,024, M = 77, HARM = 3"]
 
 
+# Log operand records: N = 1,024, M = 37, HARM = 2, with the tone, both
+# harmonics and a spur at bin 300. The amplitudes were searched with the model
+# so that the five log operands of these records reach every mantissa of the
+# log2 table that the other cases leave out.
+LOG_SITE   = (1, 10, 37, 2)
+LOG_BINS   = (37, 74, 111, 300)
+LOG_PHASES = (0.3, 1.1, 2.0, 0.7)
+LOG_RECORDS = [
+    # tone, second harmonic, third harmonic, spur
+    (15838.937, 844.802, 275.253, 126.535),
+    (16085.259, 962.656, 395.820, 234.745),
+    (19143.600, 715.201, 258.976, 201.601),
+    (17927.333, 914.682, 267.721, 300.832),
+    (20822.729, 984.767, 526.787, 124.410),
+    (19442.506, 730.430, 414.768, 233.621),
+    (19921.991, 827.671, 431.698, 144.982),
+    (17483.136, 810.135, 529.680, 142.090),
+    (19388.519, 831.397, 344.616, 322.572),
+    (19198.280, 720.897, 454.256, 209.402),
+    (19307.221, 961.604, 874.589, 129.879),
+    (15351.479, 983.691, 650.326, 581.749),
+    (18417.755, 751.141, 367.646, 206.300),
+    (17119.484, 838.758, 226.261, 124.654),
+    (19170.950, 916.905, 344.627, 150.202),
+    (15970.799, 881.576, 509.980, 157.670),
+    (16559.047, 951.953, 350.519, 160.106),
+    (20157.452, 901.126, 362.056, 183.308),
+    (21172.310, 761.969, 668.185, 401.252),
+    (16036.316, 818.975, 761.984, 148.718),
+    (15368.530, 921.350, 320.003, 163.456),
+    (15789.198, 873.433, 422.108, 277.822),
+    (15419.619, 779.227, 300.189, 463.471),
+    (16134.073, 946.590, 642.391, 165.608),
+    (21073.021, 832.610, 716.232, 145.221),
+    (15689.267, 974.301, 729.002, 159.692),
+    (17839.379, 704.366, 252.984, 269.886),
+    (19683.706, 718.754, 668.552, 158.874),
+    (19816.445, 947.668, 341.656, 164.824),
+    (18072.960, 759.288, 683.332, 130.842),
+    (20948.249, 985.790, 830.124, 161.888),
+    (20131.429, 885.089, 478.921, 137.052),
+    (16068.985, 826.442, 320.018, 168.660),
+    (18644.097, 957.345, 775.286, 243.044),
+    (15470.543, 719.456, 669.329, 201.284),
+    (18360.762, 977.460, 907.932, 141.621),
+    (17956.531, 737.385, 221.716, 542.589),
+    (17332.532, 773.986, 468.135, 135.173),
+]
+
+
 def case_extremes():
     sites = [(9, 10, 3, 2), (10, 10, 77, 0), (11, 10, 155, 1),
              (12, 10, 1, 1), (13, 11, 1, 1), (14, 12, 1, 1),
-             (15, 12, 1023, 9), (0, 12, 1001, 5)]
+             (15, 12, 1023, 9), (0, 12, 1001, 5), LOG_SITE]
     items = setup(sites)
     pure, harmonic = clipped_thd_tone(10, 155)
 
@@ -367,12 +434,17 @@ def case_extremes():
     items += record(tone(4096, 1023, 32767, 0.05), 15)
     items += record(nyquist_spur(4096, 1001), 0)
 
+    for amplitudes in LOG_RECORDS:
+        items += record(tones(1024, zip(LOG_BINS, amplitudes, LOG_PHASES)), LOG_SITE[0])
+
     text = ("Records at the limits of the number formats: all zero and all -32768 (N = 1,024), a "
             "full-scale pure tone with HARM = 0 (THD from a zero harmonic power), a full-scale tone with "
             "HARM = 1 and a second harmonic at %d dBc, whose THD is below -128 dB and clipped, a full-scale period-4 pattern with "
             "power in bins 0, N/4 and N/2 for each N with READBACK of those three bins, a full-scale sine "
             "at N = 4,096, and a tone of amplitude 16,384 with +16/-16 alternating at fs/2 "
-            "(SFDR 57.2 dB with bin N/2 weighted once)." % harmonic[1])
+            "(SFDR 57.2 dB with bin N/2 weighted once). %d N = 1,024 records with a tone, two "
+            "harmonics and a spur at chosen levels follow, whose five log operands between them reach "
+            "every entry of the log2 fraction table." % (harmonic[1], len(LOG_RECORDS)))
     notes = ["site %d: N = %d, M = %d, HARM = %d" % (tid, 1 << log2n, m, harm) for tid, log2n, m, harm in sites]
     return items, text, notes
 

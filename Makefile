@@ -73,12 +73,39 @@ test: model-check bench
 signoff-early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
-signoff:
-	signoff run signoff/$(DESIGN).toml
+# The whole sign-off: every stage from a clean checkout to GDS and the views,
+# the sign-off command, then the project's own checks. The checks run even
+# when the sign-off command fails, and either failure fails the target.
+signoff: flow views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 # --------------------------------------------------------------
 # The project's own checks
 # --------------------------------------------------------------
-.PHONY: check-floorplan
+# Each check covers a target that the sign-off command does not measure, and
+# fails with a FAIL line on a miss.
+.PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power
+
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def
+
+check-layout: $(BUILD)/6_final.gds
+	$(PYTHON) scripts/check_floorplan.py --stage route --flow flow $(BUILD)/6_final.def
+
+check-cells: $(BUILD)/6_final.gds
+	$(PYTHON) scripts/check_cells.py $(BUILD)/6_final.v
+
+check-scan: $(BUILD)/6_final.gds
+	scripts/scan_flush --netlist $(BUILD)/6_final.v
+
+check-reset: $(BUILD)/6_final.gds
+	scripts/reset_x
+	scripts/reset_x --netlist $(BUILD)/6_final.v --out build/checks/reset_x/final
+
+check-power: $(BUILD)/6_final.gds
+	scripts/power_check
+
+checks: check-layout check-cells check-scan check-reset check-power

@@ -61,7 +61,7 @@ read_sdc -read_dir /opt/signoff $sdc
 # enable synthesis could prove constant too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+synthesize -stages $reports/1_synth_stages
 report_results
 report_cell_usage -flat > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt

@@ -127,3 +127,4 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl
 	DEF=$< IMAGE=$@ $(VIEWER) flow/image.tcl > $(BUILD)/$*_image.log 2>&1
 
 images: $(BUILD)/2_floorplan.png $(BUILD)/3_place.png $(BUILD)/6_final.png
+include tools/equiv.mk

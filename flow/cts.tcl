@@ -172,15 +172,10 @@ estimate_parasitics -placement
 # --------------------------------------------------------------
 # Timing repair at both corners
 # --------------------------------------------------------------
-# Hold is repaired a second time with scan_en free, so that the scan
-# links between neighbouring flops, which shift mode times, get their
-# hold cells too.
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
-unset_case_analysis [get_ports scan_en]
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $reports/4_cts_hold_shift.txt
-repair_timing -hold -hold_margin 0
-set_case_analysis 0 [get_ports scan_en]
+source flow/shift_hold.tcl
+repair_shift_hold 0
 
 detailed_placement
 optimize_mirroring

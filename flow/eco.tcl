@@ -21,13 +21,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner $reports/5_eco_start.spef
 }
 
+source flow/shift_hold.tcl
 proc violations {} {
-    unset_case_analysis [get_ports scan_en]
-    set hold [sta::worst_slack -min]
-    set_case_analysis 0 [get_ports scan_en]
     return [list \
         setup [sta::worst_slack -max] \
-        hold  $hold \
+        hold  [shift_hold_slack] \
         slew  [sta::max_slew_violation_count] \
         cap   [sta::max_capacitance_violation_count]]
 }
@@ -59,9 +57,7 @@ if {[dict get $before setup] < 0 || [dict get $before hold] < 0
     repair_design
     repair_timing -setup -setup_margin 2
     repair_timing -hold -hold_margin 2
-    unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 0
-    set_case_analysis 0 [get_ports scan_en]
+    repair_shift_hold 0
     detailed_placement
 
     set touched 0

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_max_transition 60 [get_clocks clk] -clock_path
 set_wire_rc -clock -layer M5
+source flow/shift_hold.tcl
 
 set reports $::env(RESULTS)
 
@@ -30,9 +31,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0
-set_case_analysis 0 [get_ports scan_en]
+repair_shift_hold 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing

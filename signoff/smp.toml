@@ -47,6 +47,13 @@ from   = ["rst_n"]
 modes  = ["func"]
 reason = "the reset is asynchronous to clk and enters through a two-flop synchronizer"
 
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "in scan shift the reset is still asynchronous to clk and enters through the same two-flop synchronizer"
+
 # ----------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------

@@ -9,9 +9,12 @@ set libdir $kit/lib/NLDM
 # Timing views
 # --------------------------------------------------------------
 # The SRAM has a typical view only, which both corners take; the
-# constraints derate it.
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
+# constraints derate it. A session that writes a corner's views loads
+# that corner alone (CORNERS).
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow fast"}]
+define_corners {*}$corners
+foreach corner $corners {
+    set tag [dict get {slow SS fast FF} $corner]
     foreach flavour {LVT SLVT} {
         read_liberty -corner $corner $libdir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
         foreach group {AO OA SIMPLE} {

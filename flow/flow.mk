@@ -121,6 +121,36 @@ final: $(BUILD)/6_final.gds
 flow: final
 
 # --------------------------------------------------------------
+# Hand-off views
+# --------------------------------------------------------------
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/smp_func_undriven.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS)/smp_ss.lib $(VIEWS)/smp.lef &: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/views.tcl
+	RESULTS=$(BUILD) CORNERS=slow $(ROUTER) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
+
+$(VIEWS)/smp_ff.lib: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/views.tcl
+	RESULTS=$(BUILD) CORNERS=fast $(ROUTER) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 \
+	    || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+
+$(VIEWS)/smp.v: $(BUILD)/6_final.v
+	cp $< $@
+
+$(VIEWS)/smp_%.spef: $(BUILD)/6_final_%.spef
+	cp $< $@
+
+$(VIEWS)/%.sdc: constraints/%.sdc
+	cp $< $@
+
+views: $(VIEWS)/smp_ss.lib $(VIEWS)/smp_ff.lib $(VIEWS)/smp.lef $(VIEWS)/smp.v \
+       $(VIEWS)/smp_slow.spef $(VIEWS)/smp_fast.spef \
+       $(VIEWS)/smp_func.sdc $(VIEWS)/smp_shift.sdc
+
+# --------------------------------------------------------------
 # Pictures
 # --------------------------------------------------------------
 $(BUILD)/%.png: $(BUILD)/%.def flow/image.tcl

@@ -107,7 +107,9 @@ if {[dict size $role] != 20} {
 # face east, the right one keeps them facing west. Pairs stand back to back.
 set channel    [expr {[snap_up [expr {$ram_width + 8.0}] $site_step] - $ram_width}]
 set pair_width [expr {2 * $ram_width + $channel}]
-set pair_pitch [snap_up $pair_width $site_step]
+# Back-to-back pairs stand at least 0.072 um apart, the wide-metal
+# spacing that the SRAMs' full-size obstructions need on M4 and M5.
+set pair_pitch [snap_up [expr {$pair_width + 0.072}] $site_step]
 
 proc place_ram {name x y orient} {
     upvar #0 role role

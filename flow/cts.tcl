@@ -106,11 +106,11 @@ while {[llength $nets]} {
 }
 puts "SRAM clocks: register mean [format %.1f $register_mean] ps, target [format %.1f $ram_target] ps, [llength $taps] taps"
 
-# Each gate tries the taps near it whose arrival, with the gate's own
-# delay as last measured, comes nearest the target. A far tap would load
-# the upper tree and slow every register, so the search widens only
-# where fewer than four taps lie near.
-set gate_delay 40.0
+# Each gate tries the taps within 60 um whose arrival, with the wire to
+# the gate and the gate's own delay as last measured, comes nearest the
+# target. Leaves near the gates come too late, and the upper levels are
+# sparse, so the reach is wide; each try is timed.
+set wire_rate 0.5
 set dbu [$block getDbUnitsPerMicron]
 set record [open $reports/4_cts_sram_clocks.txt w]
 puts $record [format "%-48s %-28s %9s %9s %9s" SRAM tap "tap (ps)" "SRAM (ps)" "away (um)"]
@@ -119,7 +119,7 @@ foreach pair $ram_gates {
     set clock_pin [get_pins [$ram getName]/clk]
     lassign [$gate getLocation] gate_x gate_y
     set near {}
-    for {set radius 25.0} {[llength $near] < 4} {set radius [expr {2 * $radius}]} {
+    for {set radius 60.0} {[llength $near] < 4} {set radius [expr {2 * $radius}]} {
         set near {}
         foreach tap $taps {
             lassign $tap net arrival x y
@@ -127,20 +127,21 @@ foreach pair $ram_gates {
             if {$distance <= $radius} { lappend near [list $net $arrival $distance] }
         }
     }
+    set own_delay 60.0
     set best {}
-    for {set try 0} {$try < 6 && $try < [llength $near]} {incr try} {
+    for {set try 0} {$try < 8 && $try < [llength $near]} {incr try} {
         set tried [lmap item $best { lindex $item 1 }]
         set ranked [lsort -real -index 0 [lmap tap $near {
             lassign $tap net arrival distance
             if {$net in $tried} continue
-            list [expr {abs($arrival + $gate_delay - $ram_target)}] $net $arrival $distance
+            list [expr {abs($arrival + $wire_rate * $distance + $own_delay - $ram_target)}] $net $arrival $distance
         }]]
         lassign [lindex $ranked 0] -> net tap_arrival distance
         [$gate findITerm CLK] connect $net
         estimate_parasitics -placement
         set arrival [rise_arrival $clock_pin]
         lappend best [list [expr {abs($arrival - $ram_target)}] $net $tap_arrival $arrival $distance]
-        set gate_delay [expr {$arrival - $tap_arrival}]
+        set own_delay [expr {$arrival - $tap_arrival - $wire_rate * $distance}]
         if {abs($arrival - $ram_target) <= $ram_tolerance} break
         [$gate findITerm CLK] disconnect
     }

@@ -7,6 +7,10 @@ BUILD   := build/$(DESIGN)
 THREADS ?= 8
 PYTHON  ?= python3
 
+# The kit's platform folder of the installed flow
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .PHONY: all test model-check bench lint signoff signoff-early ci
 
 all: test

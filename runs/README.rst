@@ -24,10 +24,18 @@ place-1  613dd0d   placement       -124.7    -4,097.4  +16.6     0         not r
 place-2  613dd0d   placement       +32.7     0         +21.9     0         not routed  9,111
 place-3  c982b55   placement       +17.2     0         +20.7     0         not routed  9,092
 place-4  c982b55   placement       +37.6     0         +22.5     0         not routed  9,134
+route-1  358fdc7   sign-off [#]_   +29.9     0         -18.7     1         6           9,904
+route-2  431e921   sign-off        +29.8     0         +7.5      5         6           9,897
+route-3  431e921   sign-off        +32.0     0         +5.9      6         0           9,948
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
    fan-out wires reads -248 ps, mostly on port paths.
+.. [#] Routed runs give the whole sign-off run's figures instead: the worst
+   setup and hold slack over both modes at SS, TT and FF, on propagated
+   clocks and extracted wires. DRC counts the router's own markers, and
+   overflow the global route's gcell edges over the capacity that the 25%
+   layer adjustment leaves, by one track each and each with free tracks. Route-3 passed sign-off.
 
 2 Records
 =========
@@ -40,10 +48,13 @@ Record                 Decision
 first_synthesis.rst    cell count and LANES, outline, edge twiddle RAMs
 placement_repair.rst   setup repair once the placement is legal
 scan_enable_tree.rst   OpenROAD's options alone, and the scan_en tree
+sram_clock_taps.rst    where the SRAM clock gates join the clock tree
+first_signoff.rst      shift hold of scan_en, SRAM pair spacing, sign-off
 =====================  ===================================================
 
 3 Pictures
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. The power grid is left out of both.
+placed cells. smp_route.png shows the routed layout of route-3. The power
+grid is left out of all three.

@@ -35,27 +35,31 @@ puts "eco before: $before"
 # --------------------------------------------------------------
 # Repairs
 # --------------------------------------------------------------
-# Each net's pins and their places are noted before the edit. A net
-# whose pins changed loses its wires, so that the router lays it anew
-# from its new guides; the others keep theirs.
+# Each net's pins, their cells and places are noted before the edit. A
+# net whose pins changed, moved or were resized loses its wires, so that
+# the router lays it anew from its new guides; the others keep theirs.
 proc net_pins {} {
     set pins {}
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} continue
         dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[[$iterm getInst] getLocation] [[$iterm getInst] getOrient]
+            set inst [$iterm getInst]
+            list [$inst getName] [[$inst getMaster] getName] [[$iterm getMTerm] getName] {*}[$inst getLocation] [$inst getOrient]
         }]]
     }
     return $pins
 }
 
-if {[dict get $before setup] < 0 || [dict get $before hold] < 0
+# ECO_MARGIN raises the slack that counts as met, to rehearse the stage
+# on a layout that meets timing.
+set margin [expr {[info exists ::env(ECO_MARGIN)] ? $::env(ECO_MARGIN) : 0.0}]
+if {[dict get $before setup] < $margin || [dict get $before hold] < 0
         || [dict get $before slew] > 0 || [dict get $before cap] > 0} {
     set start [net_pins]
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 2
+    repair_timing -setup -setup_margin [expr {$margin + 2}]
     repair_timing -hold -hold_margin 2
     repair_shift_hold 0
     detailed_placement

@@ -32,6 +32,7 @@ STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 # Settings by stage
 # --------------------------------------------------------------
 PLACE_DENSITY ?= 0.65
+ECO_MARGIN    ?= 0
 
 # --------------------------------------------------------------
 # Stages
@@ -93,11 +94,11 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
 
 route: $(BUILD)/5_route.def
 
-eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) margin=$(ECO_MARGIN)
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/eco.tcl
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
-	$(STAGE_ENV) $(ROUTER) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
+	$(STAGE_ENV) ECO_MARGIN=$(ECO_MARGIN) $(ROUTER) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
 	    || { tail -20 $(BUILD)/5_eco.log; exit 1; }
 	cat $(BUILD)/5_eco_summary.txt
 

@@ -82,7 +82,7 @@ signoff-early: $(BUILD)/3_place.def
 # when the sign-off command fails, and either failure fails the target.
 signoff: flow views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 

@@ -69,6 +69,13 @@ set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [expr {round($aspect * $die_height * 1000) / 1000.0}]
 set margin_x    [snap [expr {($die_width - $core_width) / 2}] $site_step]
 
+# The die was frozen with the RTL (431e921). A netlist whose area would move
+# it stops here, because the outline may change only for a written reason.
+set frozen_die {220.050 176.040}
+if {abs($die_width - [lindex $frozen_die 0]) > 0.0005 || abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
+    error "die [format %.3f $die_width] x [format %.3f $die_height] um differs from the frozen outline $frozen_die"
+}
+
 set core_x0 $margin_x
 set core_y0 $margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

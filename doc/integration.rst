@@ -14,19 +14,20 @@ function in the specification (agalega-smp specification).
 2 Views
 =======
 
-The hand-off views are built by ``make views`` from the routed database. The
-files are listed below.
+The hand-off views are built by ``make views`` from the routed database into
+build/smp/views/. The files are listed below.
 
-==========================  ===============================================
-File                        Content
-==========================  ===============================================
-smp.gds                     layout, with the SRAM and standard cells merged
-smp.lef                     abstract: outline, pins, obstructions on M1 to M7
-smp_ss.lib, smp_ff.lib      timing views at SS 0.63 V 100 C and FF
-smp.v                       routed netlist
-smp.spef                    parasitics of the routed netlist
-smp_func.sdc, smp_shift.sdc the block's constraints by mode
-==========================  ===============================================
+============================  =============================================
+File                          Content
+============================  =============================================
+smp.gds                       layout, with the SRAM and standard cells merged
+smp.lef                       abstract: outline, pins, obstructions on M1 to M7
+smp_ss.lib, smp_ff.lib        timing views at SS 0.63 V 100 C and FF
+smp.v                         routed netlist
+smp_slow.spef                 parasitics of the routed netlist, slow RC
+smp_fast.spef                 parasitics of the routed netlist, fast RC
+smp_func.sdc, smp_shift.sdc   the block's constraints by mode
+============================  =============================================
 
 The Liberty views are written one corner per session, from constraints
 without the driving cells of the outside ports, because a view written with

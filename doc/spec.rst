@@ -197,13 +197,13 @@ X1 is bin k of the N-point spectrum of the record scaled by 1/C, and X2 is the
 conjugate of bin C-k (for k = 0, bin N/2). Their parts keep 25 bits. The two
 power units compute the exact powers P = re^2 + im^2 (48 bits, below 2^47).
 
-======  ==========================================================
-Pair    Writes
-======  ==========================================================
-k = 0   P[0] = |X1|^2 to address 0; P[N/2] = |X2|^2 held
-0<k<C/2 P[k] = |X1|^2 to address k, P[C-k] = |X2|^2 to address C-k
-k = C/2 P[C/2] = |X1|^2 to address C/2; the second power unit idles
-======  ==========================================================
+===========  =====================================================================
+Pair         Writes
+===========  =====================================================================
+k = 0        P[0] = abs(X1)^2 to address 0, and P[N/2] = abs(X2)^2 is held
+0 < k < C/2  P[k] = abs(X1)^2 to address k, P[C-k] = abs(X2)^2 to address C-k
+k = C/2      P[C/2] = abs(X1)^2 to address C/2, and the second power unit idles
+===========  =====================================================================
 
 Powers of bins 0 to N/2 - 1 go to the other set at their natural addresses
 under b'. P[N/2] goes to the source set at address 0 (bank b'(0) = 0, row 0),

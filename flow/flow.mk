@@ -147,7 +147,11 @@ $(VIEWS)/smp_%.spef: $(BUILD)/6_final_%.spef
 $(VIEWS)/%.sdc: constraints/%.sdc
 	cp $< $@
 
-views: $(VIEWS)/smp_ss.lib $(VIEWS)/smp_ff.lib $(VIEWS)/smp.lef $(VIEWS)/smp.v \
+$(VIEWS)/smp.gds: $(BUILD)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+views: $(VIEWS)/smp.gds $(VIEWS)/smp_ss.lib $(VIEWS)/smp_ff.lib $(VIEWS)/smp.lef $(VIEWS)/smp.v \
        $(VIEWS)/smp_slow.spef $(VIEWS)/smp_fast.spef \
        $(VIEWS)/smp_func.sdc $(VIEWS)/smp_shift.sdc
 

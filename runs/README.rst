@@ -27,6 +27,7 @@ place-4  c982b55   placement       +37.6     0         +22.5     0         not r
 route-1  358fdc7   sign-off [#]_   +29.9     0         -18.7     1         6           9,904
 route-2  431e921   sign-off        +29.8     0         +7.5      5         6           9,897
 route-3  431e921   sign-off        +32.0     0         +5.9      6         0           9,948
+rel-1    431e921   sign-off        +32.0     0         +5.9      6         0           9,948
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -47,9 +48,11 @@ Record                 Decision
 =====================  ===================================================
 first_synthesis.rst    cell count and LANES, outline, edge twiddle RAMs
 placement_repair.rst   setup repair once the placement is legal
+rtl_margin.rst         RTL changes for margin at placement, kept as they are
 scan_enable_tree.rst   OpenROAD's options alone, and the scan_en tree
 sram_clock_taps.rst    where the SRAM clock gates join the clock tree
 first_signoff.rst      shift hold of scan_en, SRAM pair spacing, sign-off
+release_1.rst          the whole rebuild from a clean checkout passes
 =====================  ===================================================
 
 3 Pictures

@@ -5,33 +5,65 @@ card: one flat ASAP7 hard macro, clocked at 1.5 GHz, that takes a record of
 1,024 to 4,096 16-bit samples on a 64-bit AXI4-Stream, computes its power
 spectrum with four radix-2 butterfly lanes over sixteen bank SRAMs, and
 reports SNR, THD, SINAD and SFDR on a second stream. It holds twenty 256x64
-SRAMs and about 56,000 standard cells.
+SRAMs and 66,000 standard cells after layout (54,900 after synthesis).
 
-![placed layout](runs/smp_place.png)
+<img src="runs/smp_route.png" alt="routed macro" width="360">
 
-The layout above is the placed design of run place-4 (RTL c982b55).
+The picture is the routed macro of run route-3.
+
+## State
+
+The macro is signed off. A rebuild from a clean checkout of 95f5d4d (RTL
+431e921) by `make signoff`, run rel-1, gave SIGNOFF PASS in a whole sign-off
+run, in modes func and shift at SS, TT and FF, and every check of the
+project's own passed on the routed netlist and layout. The layout is the same
+as that of run route-3. The RTL is frozen at 431e921, with the outline of
+220.05 x 176.04 um (38,738 um2) and a core of 211.90 x 171.72 um, derived from
+63% starting utilization of cells and SRAMs. The figures that rest on the
+SRAM's typical-only timing model are estimates.
+
+The items below remain open or weak.
+
+- The global route's last pass leaves seven gcell edges one track over the
+  capacity that the 25% layer adjustment keeps free. Each of them still has
+  free tracks, and the detailed route ends with no marker.
+- The north-row SRAM clocks arrive 21 to 31 ps ahead of the registers, short
+  of the 50 ps planned, and their clock-pin slew is 71 ps at SS. The
+  sign-off's clock-slew check covers register clock pins only.
+- Three of the thirty drawn mutants survive, and three of the twenty in
+  control logic, within the bars. Each was compared with the RTL through
+  every run with no difference at any output, and no test was found that
+  tells them apart.
+- The RTL builds four lanes only. Two lanes are modelled and enumerated, not
+  built.
+- About 7,500 hold buffers sit mostly on scan links, because the chains are
+  stitched by location before the clock tree exists.
 
 ## Targets and results
 
-The targets of the specification are listed with the latest measured figure,
-the run that made it, and whether the item is closed. Figures that rest on the
-SRAM's typical-only timing model are estimates.
+The targets of the specification are listed with the measured figure and the
+run that made it. Every figure below comes from run rel-1 (commit 95f5d4d).
 
-| Target | Limit | Measured | Run (commit) | State |
-|---|---|---|---|---|
-| Clock, SS 0.63 V 100 C, 5% OCV | 666.6 ps | WNS +37.6 ps at placement, ideal clocks (estimate) | place-4 (c982b55) | open: not routed |
-| Hold, SS and FF | 8 ps uncertainty | +22.5 ps at SS, ideal clocks; FF not run | place-4 (c982b55) | open |
-| Record time, N = 4,096, four lanes | 5,014 cycles | 4,992 cycles | bench workload (2ce6c17) | closed |
-| SLVT share | 25% | 14.6% | place-4 (c982b55) | open: final netlist not measured |
-| Flops behind clock gates | 92% | 96.7% | synthesis (c982b55) | open: final netlist not measured |
-| Utilization at the floorplan | 63% | 63.2% | place-4 (c982b55) | closed |
-| Outline | 1.25:1 | 220.05 x 176.04 um | place-4 (c982b55) | open: frozen at RTL freeze |
-| Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear at placement | place-4 (c982b55) | open: not routed |
-| Scan | 16 chains, within one flop | 16 chains of 605 to 606 | place-4 (c982b55) | closed |
-| Static IR drop | 2% per rail | not run | | open |
-| Idle power / sustained | 15% | not run | | open |
-| Quarter-rate power / sustained | 40% | not run | | open |
-| Sign-off | SIGNOFF PASS | not run on a layout | | open |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closed |
+| Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +32.0 ps (estimate) | closed |
+| Hold, SS and FF, 8 ps | 0 ps | +5.9 ps at FF (estimate) | closed |
+| Scan shift, 100 MHz | 10 ns | setup +419.5 ps, hold +5.9 ps | closed |
+| Record time, N = 4,096, four lanes | 5,014 cycles | 4,992 cycles | closed |
+| Static IR drop, 6 mW per SRAM | 2% per rail | 1.79% | closed |
+| SLVT share | 25% | 12.8% | closed |
+| Flops behind clock gates | 92% | 96.8% | closed |
+| Idle power / sustained, TT | 15% | 8.3% (3.00 of 36.19 mW) | closed |
+| Quarter-rate power / sustained, TT | 40% | 31.8% (11.49 of 36.19 mW) | closed |
+| Utilization at the floorplan | 63% | 63.2% | closed |
+| Outline | 1.25:1 | 220.05 x 176.04 um | closed, frozen |
+| Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | closed |
+| Signal layers | M2 to M7 | M2 to M7 | closed |
+| Scan | 16 chains, within one flop | 16 chains of 622 to 623 | closed |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | closed |
+| Equivalence, routed netlist and RTL | proved | proved, scan held off | closed |
 
 ## Building and testing
 
@@ -40,19 +72,21 @@ The test command is
     make test
 
 which runs the reference model's checks (bit-exact tests, the bank conflict
-enumeration and its failure on a bad map) and every testbench run in
-Verilator. `make place` builds the design through placement under build/,
-and `make signoff` runs the sign-off command. CI runs .ci/run.
+enumeration and its failure on a bad map, the generated files) and every
+testbench run in Verilator. `make final` builds the macro from synthesis to
+GDS under build/, `make views` writes the hand-off views, `make equiv` proves
+the last netlist equal to the RTL, and `make signoff` rebuilds everything and
+runs the sign-off command and the project's own checks. CI runs .ci/run.
 
 The project needs the installed sign-off command `signoff`, which is the
-project's sign-off, and the four tools listed with their versions and steps in
-tools/README.rst (synthesis, layout, simulation and equivalence). Verilator,
-OpenROAD, KLayout and Python 3 with NumPy serve the rest.
+project's sign-off, and the tools for synthesis, layout, simulation and
+equivalence listed with their versions and steps in tools/README.rst.
+Verilator, OpenROAD, KLayout and Python 3 with NumPy serve the rest.
 
 ## Documents
 
-- doc/spec.rst: the specification, with the floorplan and clocking
-- doc/interface.rst: ports, packets, status codes and ordering
-- doc/integration.rst: notes for chip integration
-- doc/design_review.rst: the review findings and the tests that cover them
-- runs/README.rst: the table of runs and their records
+The folder doc/ holds the specification (with the floorplan and clocking),
+the interface (ports, packets, status codes and ordering), the integration
+notes and the design review with the tests that cover each finding. The
+folder runs/ holds the table of runs and a record of each run that decided
+something, and tools/ names the tools and their versions.

@@ -249,7 +249,11 @@ set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
     -region left:[expr {$core_y0 + 2}]-[expr {$below_north - 2}]
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
     -region right:[expr {$east_low + 2}]-[expr {$keepout_y - 2}]
-place_pins -hor_layers $stream_layers -ver_layers {M5 M7}
+# The stream pins stand four M6 tracks apart. At the default of two the
+# sample pins packed into 9 um of the west edge, and the horizontal wires
+# they fed overflowed the global route where the M5 straps' via stacks
+# cross the middle of the die.
+place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
 
 # --------------------------------------------------------------
 # Power grid and scan flops

@@ -28,6 +28,7 @@ route-1  358fdc7   sign-off [#]_   +29.9     0         -18.7     1         6    
 route-2  431e921   sign-off        +29.8     0         +7.5      5         6           9,897
 route-3  431e921   sign-off        +32.0     0         +5.9      6         0           9,948
 rel-1    431e921   sign-off        +32.0     0         +5.9      6         0           9,948
+route-4  431e921   GDS [#]_        +35.7     0         +5.8      0         0           9,880
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -37,23 +38,26 @@ rel-1    431e921   sign-off        +32.0     0         +5.9      6         0    
    clocks and extracted wires. DRC counts the router's own markers, and
    overflow the global route's gcell edges over the capacity that the 25%
    layer adjustment leaves, by one track each and each with free tracks. Route-3 passed sign-off.
+.. [#] Route-4 ran only the slack, clocks, electrical and routing checks of
+   sign-off, which passed.
 
 2 Records
 =========
 
 The runs that decided something are described in records of their own.
 
-=====================  ===================================================
-Record                 Decision
-=====================  ===================================================
-first_synthesis.rst    cell count and LANES, outline, edge twiddle RAMs
-placement_repair.rst   setup repair once the placement is legal
-rtl_margin.rst         RTL changes for margin at placement, kept as they are
-scan_enable_tree.rst   OpenROAD's options alone, and the scan_en tree
-sram_clock_taps.rst    where the SRAM clock gates join the clock tree
-first_signoff.rst      shift hold of scan_en, SRAM pair spacing, sign-off
-release_1.rst          the whole rebuild from a clean checkout passes
-=====================  ===================================================
+=========================  ===================================================
+Record                     Decision
+=========================  ===================================================
+first_synthesis.rst        cell count and LANES, outline, edge twiddle RAMs
+placement_repair.rst       setup repair once the placement is legal
+rtl_margin.rst             RTL changes for margin at placement, kept as they are
+scan_enable_tree.rst       OpenROAD's options alone, and the scan_en tree
+sram_clock_taps.rst        where the SRAM clock gates join the clock tree
+first_signoff.rst          shift hold of scan_en, SRAM pair spacing, sign-off
+release_1.rst              the whole rebuild from a clean checkout passes
+global_route_overflow.rst  stream pin spacing, global route without overflow
+=========================  ===================================================
 
 3 Pictures
 ==========

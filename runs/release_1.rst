@@ -1,5 +1,5 @@
 =============================================
-Whole rebuild from a clean checkout (rel-1)
+Whole rebuilds from a clean checkout
 =============================================
 
 1 Run
@@ -75,3 +75,44 @@ entries in its congestion report), each one track over the capacity that the
 route closed with no marker. The north-row SRAM clocks arrive 21 to
 31 ps ahead of the registers, short of the planned 50 ps, and their clock-pin
 slew of 71 ps at SS is judged by no check.
+
+5 Rel-2
+=======
+
+Rel-2 repeated the rebuild on commit 57c72ce, which places the stream pins
+four M6 tracks apart (route-4), with ``make flow views`` and a whole sign-off
+run with ``--record``, then ``make checks``. It took 31 minutes and gave the
+following lines.
+
+::
+
+    PASS  slack        36 of 36 items passed, 274 s
+    PASS  ir           2 of 2 items passed, 864 s
+    PASS  drc          3 of 3 items passed, 941 s
+    SIGNOFF PASS smp: 27 passed; not applicable: lock, frozen, antenna,
+        rebuilt, levels, faults, record
+    PASS check_floorplan: 10 checks
+    PASS  SLVT share   7474 of 66042 standard cells are SLVT (11.3%, limit 25%)
+    PASS  gated flops  9631 of 9954 flops are clocked from a clock gate
+          through buffers only (96.8%, target 92%)
+    PASS scan_flush: 16 chains, 622 to 623 flops, 1262 shift cycles
+    PASS reset_x: control outputs known after reset (netlist, 66062 instances)
+    idle / workload 7.5% (limit 15%), quarter / workload 31.2% (limit 40%)
+
+The record check was not applicable in this run, because the run wrote the
+figures of runs/signoff.csv. The global route ended with no gcell edge over
+its adjusted capacity. The main figures of the two rebuilds are compared
+below.
+
+================================  ==================  ==================
+Figure                            rel-1               rel-2
+================================  ==================  ==================
+Setup, func, SS                   +32.0 ps            +35.7 ps
+Hold, FF                          +5.9 ps             +5.8 ps
+Setup, shift, SS                  +419.5 ps           +429.8 ps
+IR drop                           1.79%               1.79%
+Global route edges over           7                   0
+Cells, standard-cell area         66,828, 9,973 um2   66,042, 9,906 um2
+Workload power, TT                36.19 mW            35.80 mW
+Idle and quarter-rate shares      8.3%, 31.8%         7.5%, 31.2%
+================================  ==================  ==================

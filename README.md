@@ -9,27 +9,26 @@ SRAMs and 66,000 standard cells after layout (54,900 after synthesis).
 
 <img src="runs/smp_route.png" alt="routed macro" width="360">
 
-The picture is the routed macro of run route-3.
+The picture is the routed macro of run route-3, whose floorplan differs from
+the signed-off one only in the spacing of the stream pins.
 
 ## State
 
-The macro is signed off. A rebuild from a clean checkout of 95f5d4d (RTL
-431e921) by `make signoff`, run rel-1, gave SIGNOFF PASS in a whole sign-off
-run, in modes func and shift at SS, TT and FF, and every check of the
-project's own passed on the routed netlist and layout. The layout is the same
-as that of run route-3. The RTL is frozen at 431e921, with the outline of
+The macro is signed off. A rebuild from a clean checkout of 57c72ce (RTL
+431e921), run rel-2, gave SIGNOFF PASS in a whole sign-off run, in modes func
+and shift at SS, TT and FF, and every check of the project's own passed on the
+routed netlist and layout. The RTL is frozen at 431e921, with the outline of
 220.05 x 176.04 um (38,738 um2) and a core of 211.90 x 171.72 um, derived from
 63% starting utilization of cells and SRAMs. The figures that rest on the
 SRAM's typical-only timing model are estimates.
 
 The items below remain open or weak.
 
-- The global route's last pass leaves seven gcell edges one track over the
-  capacity that the 25% layer adjustment keeps free. Each of them still has
-  free tracks, and the detailed route ends with no marker.
 - The north-row SRAM clocks arrive 21 to 31 ps ahead of the registers, short
-  of the 50 ps planned, and their clock-pin slew is 71 ps at SS. The
-  sign-off's clock-slew check covers register clock pins only.
+  of the 50 ps planned, and their clock-pin slew is 71 ps at SS (measured on
+  route-3). The sign-off's clock-slew check covers register clock pins only.
+- The global route clears its last over-capacity edges with little to spare,
+  so a change of netlist or placement can bring an edge back.
 - Three of the thirty drawn mutants survive, and three of the twenty in
   control logic, within the bars. Each was compared with the RTL through
   every run with no difference at any output, and no test was found that
@@ -41,25 +40,26 @@ The items below remain open or weak.
 
 ## Targets and results
 
-The targets of the specification are listed with the measured figure and the
-run that made it. Every figure below comes from run rel-1 (commit 95f5d4d).
+The targets of the specification are listed with the measured figure. Every
+figure below comes from run rel-2 (commit 57c72ce).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closed |
-| Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +32.0 ps (estimate) | closed |
-| Hold, SS and FF, 8 ps | 0 ps | +5.9 ps at FF (estimate) | closed |
-| Scan shift, 100 MHz | 10 ns | setup +419.5 ps, hold +5.9 ps | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record | closed |
+| Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +35.7 ps (estimate) | closed |
+| Hold, SS and FF, 8 ps | 0 ps | +5.8 ps at FF (estimate) | closed |
+| Scan shift, 100 MHz | 10 ns | setup +429.8 ps, hold +5.8 ps | closed |
 | Record time, N = 4,096, four lanes | 5,014 cycles | 4,992 cycles | closed |
 | Static IR drop, 6 mW per SRAM | 2% per rail | 1.79% | closed |
-| SLVT share | 25% | 12.8% | closed |
+| SLVT share | 25% | 11.3% | closed |
 | Flops behind clock gates | 92% | 96.8% | closed |
-| Idle power / sustained, TT | 15% | 8.3% (3.00 of 36.19 mW) | closed |
-| Quarter-rate power / sustained, TT | 40% | 31.8% (11.49 of 36.19 mW) | closed |
+| Idle power / sustained, TT | 15% | 7.5% (2.68 of 35.80 mW) | closed |
+| Quarter-rate power / sustained, TT | 40% | 31.2% (11.16 of 35.80 mW) | closed |
 | Utilization at the floorplan | 63% | 63.2% | closed |
 | Outline | 1.25:1 | 220.05 x 176.04 um | closed, frozen |
 | Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | closed |
 | Signal layers | M2 to M7 | M2 to M7 | closed |
+| Global route | no overflow | 0 edges over | closed |
 | Scan | 16 chains, within one flop | 16 chains of 622 to 623 | closed |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | closed |

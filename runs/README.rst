@@ -64,5 +64,5 @@ global_route_overflow.rst  stream pin spacing, global route without overflow
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. smp_route.png shows the routed layout of route-3. The power
+placed cells. smp_route.png shows the routed layout of rel-2. The power
 grid is left out of all three.

@@ -9,8 +9,7 @@ SRAMs and 66,000 standard cells after layout (54,900 after synthesis).
 
 <img src="runs/smp_route.png" alt="routed macro" width="360">
 
-The picture is the routed macro of run route-3, whose floorplan differs from
-the signed-off one only in the spacing of the stream pins.
+The picture is the routed macro of run rel-2, drawn without its power grid.
 
 ## State
 

@@ -113,5 +113,5 @@ IR drop are the margins that a change of the tree or the grid is most
 likely to use up. The slacks at the SRAMs and the SRAM power are estimates
 from the typical-only model.
 
-The picture smp_route.png shows the routed layout of route-3 without its
-power grid.
+The picture smp_route.png shows the later rebuild rel-2, which differs from
+route-3 only in the spacing of the stream pins.

@@ -11,7 +11,7 @@ PYTHON  ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test model-check bench lint signoff signoff-early ci
+.PHONY: all test model-check bench lint signoff signoff-early
 
 all: test
 
@@ -21,15 +21,17 @@ include tools/sim.mk
 # --------------------------------------------------------------
 # Reference model
 # --------------------------------------------------------------
-# The bad map must make the enumeration fail, which shows that the check
-# can see a conflict at all.
+# The split under b in place of b' must make the enumeration report its
+# conflicts, which shows that the check can see one at all. A crash there
+# fails the target, because the report line is then missing.
 model-check:
 	mkdir -p build/model
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/bank_check.py
 	$(PYTHON) model/log2_table.py --check
 	$(PYTHON) model/gen_cases.py --check
-	! $(PYTHON) model/bank_check.py --bad-map no-top > build/model/bad_map.log 2>&1
+	$(PYTHON) model/bank_check.py --bad-map split-b > build/model/bad_map.log 2>&1; \
+	    test $$? -eq 1 && grep -q "bank_check: FAIL (map split-b)" build/model/bad_map.log
 
 # --------------------------------------------------------------
 # Testbench in Verilator

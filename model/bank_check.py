@@ -135,7 +135,12 @@ def main():
     passed = True
     for lanes in (4, 2):
         for log2n in SIZES:
-            passed &= check(log2n, lanes, bank_map, last_map, args.show)
+            # A map that breaks the lanes' bank pairs stops the schedule itself
+            try:
+                passed &= check(log2n, lanes, bank_map, last_map, args.show)
+            except model.ModelError as error:
+                print("N=%-5d LANES=%d  no schedule: %s" % (1 << log2n, lanes, error))
+                passed = False
 
     print("bank_check: %s%s" % ("pass" if passed else "FAIL",
                                 " (map %s)" % args.bad_map if args.bad_map else ""))

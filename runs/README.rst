@@ -30,6 +30,7 @@ route-3  431e921   sign-off        +32.0     0         +5.9      6         0    
 rel-1    431e921   sign-off        +32.0     0         +5.9      6         0           9,948
 route-4  431e921   GDS [#]_        +35.7     0         +5.8      0         0           9,880
 rel-2    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
+rel-3    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and

@@ -116,3 +116,22 @@ Cells, standard-cell area         66,828, 9,973 um2   66,042, 9,906 um2
 Workload power, TT                36.19 mW            35.80 mW
 Idle and quarter-rate shares      8.3%, 31.8%         7.5%, 31.2%
 ================================  ==================  ==================
+
+6 Rel-3
+=======
+
+Rel-3 ran ``make signoff THREADS=8`` in a fresh clone of commit 50b65d8,
+which holds the figures of rel-2 in runs/signoff.csv. The layout was the same
+as that of rel-2, and the record check found every figure within its band.
+It took 32 minutes.
+
+::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS smp: 28 passed; not applicable: lock, frozen, antenna,
+        rebuilt, levels, faults
+    PASS check_floorplan: 10 checks
+    PASS check_cells: 2 checks
+    PASS scan_flush: 16 chains, 622 to 623 flops, 1262 shift cycles
+    PASS reset_x: control outputs known after reset (netlist, 66062 instances)
+    PASS power_check: idle 7.5%, quarter 31.2% of the workload's 35.800 mW

@@ -13,10 +13,11 @@ The picture is the routed macro of run rel-2, drawn without its power grid.
 
 ## State
 
-The macro is signed off. A rebuild from a clean checkout of 57c72ce (RTL
-431e921), run rel-2, gave SIGNOFF PASS in a whole sign-off run, in modes func
+The macro is signed off. `make signoff` in a clean checkout of 50b65d8 (RTL
+431e921), run rel-3, gave SIGNOFF PASS in a whole sign-off run, in modes func
 and shift at SS, TT and FF, and every check of the project's own passed on the
-routed netlist and layout. The RTL is frozen at 431e921, with the outline of
+routed netlist and layout. Its layout is that of run rel-2 (57c72ce), whose
+recorded figures it matched. The RTL is frozen at 431e921, with the outline of
 220.05 x 176.04 um (38,738 um2) and a core of 211.90 x 171.72 um, derived from
 63% starting utilization of cells and SRAMs. The figures that rest on the
 SRAM's typical-only timing model are estimates.
@@ -40,11 +41,12 @@ The items below remain open or weak.
 ## Targets and results
 
 The targets of the specification are listed with the measured figure. Every
-figure below comes from run rel-2 (commit 57c72ce).
+figure below comes from runs rel-2 and rel-3, which built the same layout
+(commits 57c72ce and 50b65d8).
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks and the record | closed |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closed |
 | Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +35.7 ps (estimate) | closed |
 | Hold, SS and FF, 8 ps | 0 ps | +5.8 ps at FF (estimate) | closed |
 | Scan shift, 100 MHz | 10 ns | setup +429.8 ps, hold +5.8 ps | closed |

@@ -66,9 +66,6 @@ def unrouted_nets(path):
     # routed wiring; a net of one connection is left out.
     section = False
     unrouted = []
-    name = None
-    pins = 0
-    routed = False
     statement = []
     with open(path) as handle:
         for line in handle:
@@ -87,11 +84,9 @@ def unrouted_nets(path):
             match = re.match(r"^-\s+(\S+)", body)
             if not match:
                 raise CheckError(f"{path}: unparsed NETS statement '{body[:80]}'")
-            name = match.group(1)
             pins = len(re.findall(r"\(\s*\S+\s+\S+\s*\)", body.split("+")[0]))
-            routed = "ROUTED" in body
-            if pins >= 2 and not routed:
-                unrouted.append(name)
+            if pins >= 2 and "ROUTED" not in body:
+                unrouted.append(match.group(1))
     raise CheckError(f"{path}: no END NETS")
 
 

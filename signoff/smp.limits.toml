@@ -69,3 +69,9 @@ load_ff = 10.0
 figure = "record_cycles_over_bound"
 value  = "bench_record_cycles - (1024 + 11 * 4096 / (4 * bench_lanes) + 1024 + 150)"
 max    = 0
+
+# Outline frozen with the RTL: 220.05 x 176.04 um, 1.25:1, from 63% starting
+# utilization of standard cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 38738

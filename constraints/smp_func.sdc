@@ -10,6 +10,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 666.6 [get_ports clk]
 set_clock_uncertainty -setup 20.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
+set_max_transition 65.0 -clock_path [get_clocks clk]
 
 # Scan enable is tied low on the tester card in functional and capture
 # operation, so the scan muxes and clock-gate test pins are timed with

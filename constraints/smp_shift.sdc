@@ -10,6 +10,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 10000.0 [get_ports clk]
 set_clock_uncertainty -setup 20.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
+set_max_transition 65.0 -clock_path [get_clocks clk]
 
 # --------------------------------------------------------------
 # Environment

@@ -350,5 +350,32 @@ the south edge at the ends of the pin channels.
 clk drives one tree for the registers, the clock gates and the SRAMs. Every
 register group of 16 flops or more is behind a clock gate, each SRAM has its
 own gate, and the pass schedule registers the gate enables one cycle ahead.
-The SRAM clock pins are tapped about 50 ps ahead of the register tree, which
-covers the SRAM's 50 ps input hold and gives the read path 50 ps more.
+Each SRAM gate hangs on the tree through a buffer of its own, placed on the
+way from its tap and at most 30 um from it, so that the long wire to the gate
+does not load the tree.
+
+The SRAM clocks lead the registers' mean clock arrival by at least 50 ps at
+SS. The lead serves the hold of the SRAM inputs. The SRAM model gives 50 ps of
+input hold at every corner, while the tree's delays at FF are 0.58 of those at
+SS, so a lead of 50 ps at SS is 29 ps at FF. With about 25 ps of register
+clock-to-output at FF and 8 ps of hold uncertainty, an input driven straight
+from a register then lacks (50 + 8) - (29 + 25) = 4 ps, which hold repair
+adds. The gates are therefore aimed 62 ps ahead on estimated wires, which
+leaves every SRAM at least 50 ps ahead once routed. The lead is bounded above
+by the write path into the SRAM, which has about 250 ps of slack at SS, and by
+the hold of the read data into the bank output register, about 130 ps at FF.
+The read path gains the lead.
+
+10.5 Clock transition
+---------------------
+
+Every pin of the clock tree, from the clock port through the buffers and
+gates to the register and SRAM clock pins, must switch within 65 ps at every
+corner and in both modes. The limit is 10% of the 666.6 ps period, rounded
+down. Two edges of 65 ps leave 203 ps of the 333 ps high phase at full swing,
+so the registers and the SRAM (157 ps minimum period) see clean pulses, and
+the growth of clock-to-output and of the OCV derates with slew stays small
+against the 20 ps setup uncertainty. Shift mode runs the same tree and takes
+the same limit. The tree is built to 50 ps on estimated wires to leave room
+for routing. The north SRAMs take their clock at the far end of their 42 um
+pin channel, so their clock pins are the slowest, and their gates are SLVT.

@@ -26,20 +26,4 @@ foreach corner $corners {
     read_liberty -corner $corner $libdir/fakeram_256x64.lib
 }
 
-# --------------------------------------------------------------
-# Cells barred from repair
-# --------------------------------------------------------------
-set_dont_use {
-    *_ASAP7_75t_R
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
-    DFF*
-    DHLx*
-    DLLx*
-    ICG*
-}
-
-# --------------------------------------------------------------
-# Wires
-# --------------------------------------------------------------
-source $kit/setRC.tcl
+source flow/barred.tcl

@@ -14,9 +14,9 @@ set reports $::env(RESULTS)
 # SRAM clock gates off the tree
 # --------------------------------------------------------------
 # Each SRAM has a clock gate of its own. The gates are taken off the
-# clock before the tree is built and hung back on it at a point about
-# 50 ps ahead of the registers, which covers the SRAMs' 50 ps input hold
-# and gives the read path the same time.
+# clock before the tree is built and hung back on it 62 ps ahead of the
+# registers at SS, which at FF, where the tree is faster, still covers
+# most of the SRAMs' 50 ps input hold.
 proc output_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 # The SRAM clock pin takes 25 fF at the far end of its pin channel, so
-# its gate is the strongest one; the gates are kept from repair.
-set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+# its gate is the strongest one, in SLVT, which alone keeps the north
+# pins' slew within the limit at SS; the gates are kept from repair.
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach pair $ram_gates {
     [lindex $pair 0] swapMaster $strong_gate
 }
@@ -53,7 +54,10 @@ detailed_placement
 # Clock wires are priced on M5, where the tree's trunks run; the
 # platform's mean value is more than twice M5's resistance.
 set_wire_rc -clock -layer M5
-set_max_transition 60 [get_clocks clk] -clock_path
+# The tree is built to 50 ps, 15 ps inside the constraints' limit, which
+# leaves room for routing and for the SRAM clock wires.
+set tree_slew 50.0
+set_max_transition $tree_slew [get_clocks clk] -clock_path
 
 set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 clock_tree_synthesis \
@@ -69,19 +73,11 @@ estimate_parasitics -placement
 # --------------------------------------------------------------
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk slow]
-set ram_lead      50.0
+set ram_lead      62.0
 set ram_target    [expr {$register_mean - $ram_lead}]
-set ram_tolerance 8.0
+set ram_tolerance 7.0
 
-# Clock arrival at a pin at the slow corner, midway between its early
-# and late rising edges.
-proc rise_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clock arrival at $pin"
-    }
-    return [expr {($early + $late) / 2.0}]
-}
+source flow/summary.tcl
 
 # Taps are the outputs of the tree's buffers, with the arrival there.
 set taps {}
@@ -106,55 +102,88 @@ while {[llength $nets]} {
 }
 puts "SRAM clocks: register mean [format %.1f $register_mean] ps, target [format %.1f $ram_target] ps, [llength $taps] taps"
 
-# Each gate tries the taps within 60 um whose arrival, with the wire to
-# the gate and the gate's own delay as last measured, comes nearest the
-# target. Leaves near the gates come too late, and the upper levels are
-# sparse, so the reach is wide; each try is timed.
-set wire_rate 0.5
+# Each gate gets a driver of its own, placed on the way from the tap to
+# the gate but at most 30 um from the tap, so that the long wire to the
+# gate hangs on the driver and not on the tree's net, which keeps the
+# tree's slew. The taps within reach are
+# tried in the order of their predicted arrival at the SRAM, with the
+# driver's, the wire's and the gate's delays as last measured, and each
+# try is timed.
+set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set wire_rate 0.3
+set tap_reach 30.0
+# A branch may take 55 ps at the estimate, 10 ps inside the limit.
+set ram_slew 55.0
 set dbu [$block getDbUnitsPerMicron]
 set record [open $reports/4_cts_sram_clocks.txt w]
 puts $record [format "%-48s %-28s %9s %9s %9s" SRAM tap "tap (ps)" "SRAM (ps)" "away (um)"]
+set index 0
 foreach pair $ram_gates {
     lassign $pair gate ram
     set clock_pin [get_pins [$ram getName]/clk]
     lassign [$gate getLocation] gate_x gate_y
+
+    set driver [odb::dbInst_create $block $driver_master "ram_clock_driver_$index"]
+    set driver_net [odb::dbNet_create $block "ram_clock_$index"]
+    $driver_net setSigType CLOCK
+    [$driver findITerm Y] connect $driver_net
+    [$gate findITerm CLK] connect $driver_net
+    incr index
+
     set near {}
-    for {set radius 60.0} {[llength $near] < 4} {set radius [expr {2 * $radius}]} {
+    for {set radius 150.0} {[llength $near] < 6} {set radius [expr {2 * $radius}]} {
         set near {}
         foreach tap $taps {
             lassign $tap net arrival x y
             set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
-            if {$distance <= $radius} { lappend near [list $net $arrival $distance] }
+            if {$distance <= $radius} { lappend near [list $net $arrival $distance $x $y] }
         }
     }
     set own_delay 60.0
     set best {}
-    for {set try 0} {$try < 8 && $try < [llength $near]} {incr try} {
+    for {set try 0} {$try < 12 && $try < [llength $near]} {incr try} {
         set tried [lmap item $best { lindex $item 1 }]
         set ranked [lsort -real -index 0 [lmap tap $near {
-            lassign $tap net arrival distance
+            lassign $tap net arrival distance x y
             if {$net in $tried} continue
-            list [expr {abs($arrival + $wire_rate * $distance + $own_delay - $ram_target)}] $net $arrival $distance
+            list [expr {abs($arrival + $wire_rate * $distance + $own_delay - $ram_target)}] $net $arrival $distance $x $y
         }]]
-        lassign [lindex $ranked 0] -> net tap_arrival distance
-        [$gate findITerm CLK] connect $net
+        lassign [lindex $ranked 0] -> net tap_arrival distance x y
+        set share [expr {$distance > 0 ? min(0.5, $tap_reach / $distance) : 0.0}]
+        set x [expr {round($x + $share * ($gate_x - $x))}]
+        set y [expr {round($y + $share * ($gate_y - $y))}]
+        [$driver findITerm A] connect $net
+        $driver setLocation $x $y
+        $driver setPlacementStatus PLACED
         estimate_parasitics -placement
         set arrival [rise_arrival $clock_pin]
-        lappend best [list [expr {abs($arrival - $ram_target)}] $net $tap_arrival $arrival $distance]
+        set slew [expr {max([get_property [get_pins [$gate getName]/CLK] slew_max], \
+                            [get_property [get_pins [$driver getName]/A] slew_max])}]
+        puts [format "SRAM clock try: %s on %s, tap %.1f ps, %.1f um away, SRAM %.1f ps, slew %.1f ps" \
+            [$ram getName] [$net getName] $tap_arrival $distance $arrival $slew]
+        set miss [expr {abs($arrival - $ram_target) + ($slew > $ram_slew ? 1000.0 : 0.0)}]
+        lappend best [list $miss $net $tap_arrival $arrival $distance $x $y]
         set own_delay [expr {$arrival - $tap_arrival - $wire_rate * $distance}]
-        if {abs($arrival - $ram_target) <= $ram_tolerance} break
-        [$gate findITerm CLK] disconnect
+        if {$miss <= $ram_tolerance} break
+        [$driver findITerm A] disconnect
     }
-    lassign [lindex [lsort -real -index 0 $best] 0] -> net tap_arrival arrival distance
-    if {[[$gate findITerm CLK] getNet] ne $net} {
-        catch {[$gate findITerm CLK] disconnect}
-        [$gate findITerm CLK] connect $net
+    lassign [lindex [lsort -real -index 0 $best] 0] -> net tap_arrival arrival distance x y
+    if {[[$driver findITerm A] getNet] ne $net} {
+        catch {[$driver findITerm A] disconnect}
+        [$driver findITerm A] connect $net
+        $driver setLocation $x $y
     }
     puts $record [format "%-48s %-28s %9.1f %9.1f %9.1f" [$ram getName] [$net getName] $tap_arrival $arrival $distance]
 }
 close $record
+
 estimate_parasitics -placement
 puts [exec cat $reports/4_cts_sram_clocks.txt]
+
+# --------------------------------------------------------------
+# Scan chains by clock net
+# --------------------------------------------------------------
+source flow/scan_order.tcl
 
 # --------------------------------------------------------------
 # Legal places for the tree
@@ -173,8 +202,8 @@ estimate_parasitics -placement
 # --------------------------------------------------------------
 # Timing repair at both corners
 # --------------------------------------------------------------
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -setup -setup_margin 30
+repair_timing -hold -hold_margin 5 -setup_margin 20
 source flow/shift_hold.tcl
 repair_shift_hold 0
 
@@ -191,18 +220,7 @@ report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $rep
 report_clock_skew -digits 1 > $reports/4_cts_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.txt
 
-source flow/flavours.tcl
-set summary [open $reports/4_cts_summary.txt w]
-puts $summary [format "%-28s %12s" item value]
-puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
-puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
-puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
-puts $summary [format "%-28s %12.1f" "register clock mean (ps)" [mean_clock_arrival clk slow]]
-puts $summary [format "%-28s %12d" "cells" $cells]
-puts $summary [format "%-28s %12.1f" "cell area (um2)" $area]
-puts $summary [format "%-28s %12.1f" "SLVT share (%)" $slvt_share]
-close $summary
-puts [exec cat $reports/4_cts_summary.txt]
+write_summary $reports/4_cts_summary.txt [list "register clock mean (ps)" [format %.1f [mean_clock_arrival clk slow]]]
 
 write_db      $reports/4_cts.odb
 write_def     $reports/4_cts.def

@@ -55,14 +55,6 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner slow
 }
 
-source flow/flavours.tcl
-set summary [open $reports/6_final_summary.txt w]
-puts $summary [format "%-28s %12s" item value]
-puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
-puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
-puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
-puts $summary [format "%-28s %12d" "cells" $cells]
-puts $summary [format "%-28s %12.1f" "cell area (um2)" $area]
-puts $summary [format "%-28s %12.1f" "SLVT share (%)" $slvt_share]
-close $summary
-puts [exec cat $reports/6_final_summary.txt]
+source flow/summary.tcl
+write_summary $reports/6_final_summary.txt
+write_sram_clocks $reports/6_final_sram_clocks.txt

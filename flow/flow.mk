@@ -40,7 +40,7 @@ ECO_MARGIN    ?= 0
 synth: $(BUILD)/1_synth.v
 
 floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
 	$(STAGE_ENV) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
@@ -49,7 +49,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.def
 
 place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY)
-$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/place.tcl flow/scan_stitch.tcl flow/flavours.tcl
+$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/summary.tcl
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
 	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
@@ -65,7 +65,7 @@ $(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
 congestion: $(BUILD)/3_place_congestion.log
 
 cts_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(CTS_ARGS)
-$(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/cts.tcl flow/flavours.tcl
+$(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/cts.tcl flow/scan_order.tcl flow/summary.tcl
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 	$(STAGE_ENV) CTS_ARGS='$(CTS_ARGS)' $(ROUTER) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
@@ -75,7 +75,7 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 cts: $(BUILD)/4_cts.def
 
 grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/global_route.tcl flow/flavours.tcl
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/summary.tcl
 
 $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
 	$(STAGE_ENV) $(ROUTER) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
@@ -85,7 +85,7 @@ $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
 grt: $(BUILD)/5_1_grt.def
 
 route_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/route.sha: $(BUILD)/5_1_grt.odb $(SDC_FUNC) flow/corners.tcl flow/route.tcl
+$(BUILD)/route.sha: $(BUILD)/5_1_grt.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/route.tcl flow/summary.tcl
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
 	$(STAGE_ENV) $(ROUTER) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
@@ -95,7 +95,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
 route: $(BUILD)/5_route.def
 
 eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) margin=$(ECO_MARGIN)
-$(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/eco.tcl
+$(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/eco.tcl
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
 	$(STAGE_ENV) ECO_MARGIN=$(ECO_MARGIN) $(ROUTER) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \
@@ -105,7 +105,7 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
 eco: $(BUILD)/5_eco.def
 
 final_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/final.sha: $(BUILD)/5_eco.odb $(SDC_FUNC) flow/corners.tcl flow/final.tcl flow/flavours.tcl
+$(BUILD)/final.sha: $(BUILD)/5_eco.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/final.tcl flow/summary.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.sha
 	$(STAGE_ENV) $(ROUTER) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
@@ -130,13 +130,31 @@ $(VIEWS)/smp_func_undriven.sdc: $(SDC_FUNC)
 	mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS)/smp_ss.lib $(VIEWS)/smp.lef &: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/views.tcl
+$(VIEWS)/smp_ss.lib: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/barred.tcl flow/views.tcl
 	RESULTS=$(BUILD) CORNERS=slow $(ROUTER) flow/views.tcl > $(VIEWS)/views_slow.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_slow.log; exit 1; }
 
-$(VIEWS)/smp_ff.lib: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/views.tcl
+$(VIEWS)/smp_ff.lib: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/barred.tcl flow/views.tcl
 	RESULTS=$(BUILD) CORNERS=fast $(ROUTER) flow/views.tcl > $(VIEWS)/views_fast.log 2>&1 \
 	    || { tail -20 $(VIEWS)/views_fast.log; exit 1; }
+
+# The abstract leaves the north-east keep-out open on M1 to M7.
+$(VIEWS)/smp.lef: $(BUILD)/6_final.odb flow/abstract.tcl
+	mkdir -p $(VIEWS)
+	RESULTS=$(BUILD) $(ROUTER) flow/abstract.tcl > $(VIEWS)/abstract.log 2>&1 \
+	    || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	tail -1 $(VIEWS)/abstract.log
+
+# Hand-off constraints with the port budgets resolved against clk: the
+# slow corner's session records its arrivals, the fast one writes the file.
+$(VIEWS)/smp_%_handoff.sdc: $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
+                            constraints/smp_%.sdc flow/handoff_sdc.tcl
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	    RESULTS=$(BUILD) MODE=$* CORNER=$$corner SDC=constraints/smp_$*.sdc \
+	        $(VIEWER) flow/handoff_sdc.tcl > $(VIEWS)/handoff_$*_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS)/handoff_$*_$$corner.log; exit 1; }; \
+	done
 
 $(VIEWS)/smp.v: $(BUILD)/6_final.v
 	cp $< $@
@@ -153,7 +171,8 @@ $(VIEWS)/smp.gds: $(BUILD)/6_final.gds
 
 views: $(VIEWS)/smp.gds $(VIEWS)/smp_ss.lib $(VIEWS)/smp_ff.lib $(VIEWS)/smp.lef $(VIEWS)/smp.v \
        $(VIEWS)/smp_slow.spef $(VIEWS)/smp_fast.spef \
-       $(VIEWS)/smp_func.sdc $(VIEWS)/smp_shift.sdc
+       $(VIEWS)/smp_func.sdc $(VIEWS)/smp_shift.sdc \
+       $(VIEWS)/smp_func_handoff.sdc $(VIEWS)/smp_shift_handoff.sdc
 
 # --------------------------------------------------------------
 # Pictures

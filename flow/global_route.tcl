@@ -43,17 +43,8 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout 
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_1_grt_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
 
-source flow/flavours.tcl
-set summary [open $reports/5_1_grt_summary.txt w]
-puts $summary [format "%-28s %12s" item value]
-puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
-puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
-puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
-puts $summary [format "%-28s %12d" "cells" $cells]
-puts $summary [format "%-28s %12.1f" "cell area (um2)" $area]
-puts $summary [format "%-28s %12.1f" "SLVT share (%)" $slvt_share]
-close $summary
-puts [exec cat $reports/5_1_grt_summary.txt]
+source flow/summary.tcl
+write_summary $reports/5_1_grt_summary.txt
 
 write_db  $reports/5_1_grt.odb
 write_def $reports/5_1_grt.def

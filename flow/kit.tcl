@@ -19,22 +19,4 @@ foreach flavour {LVT SLVT} {
 read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 read_liberty $libdir/fakeram_256x64.lib
 
-# --------------------------------------------------------------
-# Cells barred from repair
-# --------------------------------------------------------------
-# Plain flops are barred too: every register is a scan flop after the
-# swap, and repair must not bring back a cell without a scan input.
-set_dont_use {
-    *_ASAP7_75t_R
-    *x1p*_ASAP7*
-    *xp*_ASAP7*
-    DFF*
-    DHLx*
-    DLLx*
-    ICG*
-}
-
-# --------------------------------------------------------------
-# Wires
-# --------------------------------------------------------------
-source $kit/setRC.tcl
+source flow/barred.tcl

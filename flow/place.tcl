@@ -51,18 +51,8 @@ report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -di
 report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
 
-source flow/flavours.tcl
-set summary [open $reports/3_place_summary.txt w]
-puts $summary [format "%-24s %12s" item value]
-puts $summary [format "%-24s %12.1f" "setup WNS (ps)" [sta::worst_slack -max]]
-puts $summary [format "%-24s %12.1f" "setup TNS (ps)" [sta::total_negative_slack -max]]
-puts $summary [format "%-24s %12.1f" "hold WNS (ps)" [sta::worst_slack -min]]
-puts $summary [format "%-24s %12d" "cells" $cells]
-puts $summary [format "%-24s %12.1f" "cell area (um2)" $area]
-puts $summary [format "%-24s %12d" "SLVT cells" [dict get $flavours SL]]
-puts $summary [format "%-24s %12.1f" "SLVT share (%)" $slvt_share]
-close $summary
-puts [exec cat $reports/3_place_summary.txt]
+source flow/summary.tcl
+write_summary $reports/3_place_summary.txt
 
 write_db      $::env(RESULTS)/3_place.odb
 write_def     $::env(RESULTS)/3_place.def

@@ -37,10 +37,5 @@ report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout 
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_route_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_route_electrical.txt
 
-set summary [open $reports/5_route_summary.txt w]
-puts $summary [format "%-28s %12s" item value]
-puts $summary [format "%-28s %12.1f" "setup WNS, slow (ps)" [sta::worst_slack -max]]
-puts $summary [format "%-28s %12.1f" "setup TNS, slow (ps)" [sta::total_negative_slack -max]]
-puts $summary [format "%-28s %12.1f" "hold WNS, all (ps)" [sta::worst_slack -min]]
-close $summary
-puts [exec cat $reports/5_route_summary.txt]
+source flow/summary.tcl
+write_summary $reports/5_route_summary.txt

@@ -1,5 +1,5 @@
 # ==============================================================
-# views.tcl  abstract and timing view of one corner
+# views.tcl  timing view of one corner
 # ==============================================================
 
 read_db $::env(RESULTS)/6_final.odb
@@ -21,6 +21,3 @@ read_spef $::env(RESULTS)/6_final_$corner.spef
 # --------------------------------------------------------------
 set tag [dict get {slow ss fast ff} $corner]
 write_timing_model -library_name smp_$tag -cell_name smp $views/smp_$tag.lib
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/smp.lef
-}

@@ -81,14 +81,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lassign [scan_source [$port getNet]] kind inst passed
     if {$kind ne "flop"} { error "chain $chain ends on no flop" }
 
-    # The tail is the input that takes the last flop's output, which
-    # repair may have left as the port's own net.
-    if {[llength $passed]} {
-        set cell [lindex $passed end]
+    # The tail is the input of the first cell on the way to the port
+    # that serves the port alone. Repair can share a buffer between the
+    # scan output and functional loads, and such a buffer must keep its
+    # input; where no cell serves the port alone, the port gets one.
+    set tail ""
+    foreach cell $passed {
+        set output [driver_of_inst $cell]
+        set loads [expr {[llength [[$output getNet] getITerms]] - 1 + [llength [[$output getNet] getBTerms]]}]
+        if {$loads != 1} break
         foreach iterm [$cell getITerms] {
             if {[$iterm isInputSignal]} { set tail $iterm }
         }
-    } else {
+    }
+    if {$tail eq ""} {
         set cell [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
         set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
         $port disconnect

@@ -26,7 +26,7 @@ proc violations {} {
     return [list \
         setup [sta::worst_slack -max] \
         hold  [shift_hold_slack] \
-        slew  [sta::max_slew_violation_count] \
+        slew  [shift_slew_misses] \
         cap   [sta::max_capacitance_violation_count]]
 }
 set before [violations]
@@ -58,7 +58,7 @@ if {[dict get $before setup] < $margin || [dict get $before hold] < 0
     set start [net_pins]
 
     global_route -start_incremental
-    repair_design
+    repair_shift_design
     repair_timing -setup -setup_margin [expr {$margin + 2}]
     repair_timing -hold -hold_margin 2
     repair_shift_hold 0

@@ -65,7 +65,7 @@ $(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
 congestion: $(BUILD)/3_place_congestion.log
 
 cts_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(CTS_ARGS)
-$(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/cts.tcl flow/scan_order.tcl flow/summary.tcl
+$(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/cts.tcl flow/scan_order.tcl flow/shift_hold.tcl flow/summary.tcl
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 	$(STAGE_ENV) CTS_ARGS='$(CTS_ARGS)' $(ROUTER) flow/cts.tcl > $(BUILD)/4_cts.log 2>&1 \
@@ -75,7 +75,7 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 cts: $(BUILD)/4_cts.def
 
 grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/summary.tcl
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/shift_hold.tcl flow/summary.tcl
 
 $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
 	$(STAGE_ENV) $(ROUTER) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
@@ -95,7 +95,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
 route: $(BUILD)/5_route.def
 
 eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) margin=$(ECO_MARGIN)
-$(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/eco.tcl
+$(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/eco.tcl flow/shift_hold.tcl
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
 	$(STAGE_ENV) ECO_MARGIN=$(ECO_MARGIN) $(ROUTER) flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 \

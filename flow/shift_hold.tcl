@@ -1,5 +1,5 @@
 # ==============================================================
-# shift_hold.tcl  hold of the scan shift paths
+# shift_hold.tcl  scan shift paths in repair
 # ==============================================================
 
 # Mode func holds scan_en at 0, which hides the scan links and the
@@ -25,4 +25,18 @@ proc shift_hold_slack {} {
     set slack [sta::worst_slack -min]
     set_case_analysis 0 [get_ports scan_en]
     return $slack
+}
+
+# Slew misses with scan_en free, which counts the scan_en tree as well.
+proc shift_slew_misses {} {
+    free_scan_en
+    set count [sta::max_slew_violation_count]
+    set_case_analysis 0 [get_ports scan_en]
+    return $count
+}
+
+proc repair_shift_design {} {
+    free_scan_en
+    repair_design
+    set_case_analysis 0 [get_ports scan_en]
 }

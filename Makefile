@@ -17,6 +17,7 @@ all: test
 
 include flow/flow.mk
 include tools/sim.mk
+include tools/mutants.mk
 
 # --------------------------------------------------------------
 # Reference model
@@ -93,7 +94,8 @@ signoff: flow views
 # --------------------------------------------------------------
 # Each check covers a target that the sign-off command does not measure, and
 # fails with a FAIL line on a miss.
-.PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power
+.PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power \
+        check-clock-slew check-lef check-views
 
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def
@@ -112,6 +114,15 @@ check-reset: $(BUILD)/6_final.gds
 	scripts/reset_x --netlist $(BUILD)/6_final.v --out build/checks/reset_x/final
 
 check-power: $(BUILD)/6_final.gds
-	scripts/power_check
+	scripts/power_check --instances 'hold*'
 
-checks: check-layout check-cells check-scan check-reset check-power
+check-clock-slew: $(BUILD)/6_final.gds
+	scripts/clock_slew --build $(BUILD)
+
+check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
+	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def
+
+check-views: views
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views
+
+checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-lef check-views

@@ -1,0 +1,73 @@
+# ==============================================================
+# port_slacks.tcl  worst setup and hold slack at each port
+# ==============================================================
+
+set kit    $::env(FLOW_HOME)/platforms/asap7
+set libdir $kit/lib/NLDM
+set tag    [dict get {slow SS fast FF} $::env(CORNER)]
+
+# --------------------------------------------------------------
+# Views
+# --------------------------------------------------------------
+# The kit's output-port groups (1212) are a known fault of its views.
+suppress_msg 1212
+
+# The helper of the block constraints tells the SRAM from registers by
+# its LEF, so a session in openroad reads the masters too.
+if {[info commands read_lef] ne ""} {
+    read_lef $kit/lef/asap7_tech_1x_201209.lef
+    read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+    read_lef $kit/lef/fakeram_256x64.lef
+}
+foreach flavour {LVT SLVT} {
+    read_liberty $libdir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
+    foreach group {AO OA SIMPLE} {
+        read_liberty $libdir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
+    }
+    read_liberty $libdir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
+}
+read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
+read_liberty $libdir/fakeram_256x64.lib
+read_verilog $::env(NETLIST)
+link_design smp
+read_spef $::env(SPEF)
+
+# --------------------------------------------------------------
+# Constraints
+# --------------------------------------------------------------
+# The block constraints rely on the flow for the built tree; a hand-off
+# file must stand alone.
+if {[info exists ::env(BLOCK)]} {
+    set ::clock_tree_built 1
+}
+puts "port_slacks: read_sdc begin"
+read_sdc $::env(SDC)
+puts "port_slacks: read_sdc end"
+if {[info exists ::env(BLOCK)]} {
+    set_propagated_clock [all_clocks]
+}
+
+# --------------------------------------------------------------
+# Slacks
+# --------------------------------------------------------------
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach pin [get_property $clock sources] { lappend clock_ports [get_full_name $pin] }
+}
+
+set file [open $::env(OUT) w]
+foreach port [lsort -dictionary -index 0 [lmap port [get_ports *] { list [get_full_name $port] $port }]] {
+    lassign $port name port
+    if {$name in $clock_ports} continue
+    set direction [get_property $port direction]
+    set way [expr {$direction eq "input" ? "-from" : "-to"}]
+    set row [list $name $direction]
+    foreach side {max min} {
+        set ends [find_timing_paths -path_delay $side $way $port -group_path_count 1]
+        lappend row [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "-"}]
+    }
+    puts $file [join $row \t]
+}
+close $file
+puts "port_slacks: written $::env(OUT)"

@@ -123,6 +123,7 @@ check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 
 check-views: views
-	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views \
+	    $(if $(wildcard build/signoff/$(DESIGN)/timing),--signoff build/signoff/$(DESIGN))
 
 checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-lef check-views

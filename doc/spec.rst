@@ -362,8 +362,8 @@ clock-to-output at FF and 8 ps of hold uncertainty, an input driven straight
 from a register then lacks (50 + 8) - (29 + 25) = 4 ps, which hold repair
 adds. The gates are therefore aimed 62 ps ahead on estimated wires, which
 leaves every SRAM at least 50 ps ahead once routed. The lead is bounded above
-by the write path into the SRAM, which has about 250 ps of slack at SS, and by
-the hold of the read data into the bank output register, about 130 ps at FF.
+by the write path into the SRAM, which has about 260 ps of slack at SS, and by
+the hold of the read data into the bank output register, about 120 ps at FF.
 The read path gains the lead.
 
 10.5 Clock transition

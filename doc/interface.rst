@@ -15,7 +15,7 @@ clk                 in     1       south   1.5 GHz clock, 100 MHz in scan shift
 rst_n               in     1       south   reset, active low, synchronized inside
 scan_en             in     1       south   scan shift enable, 0 in functional mode
 scan_in             in     16      south   scan chain inputs
-scan_out            out    16      south   scan chain outputs (inverted data)
+scan_out            out    16      south   scan chain outputs, inverted or not by chain
 s_axis_tdata        in     64      west    samples or command words
 s_axis_tvalid       in     1       west    beat valid
 s_axis_tready       out    1       west    beat accepted (from a register)

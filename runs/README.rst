@@ -31,6 +31,9 @@ rel-1    431e921   sign-off        +32.0     0         +5.9      6         0    
 route-4  431e921   GDS [#]_        +35.7     0         +5.8      0         0           9,880
 rel-2    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
 rel-3    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
+route-5  431e921   sign-off [#]_   +42.9     0         +6.9      0         0           9,505
+route-6  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+rel-1.0  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
 =======  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -42,6 +45,12 @@ rel-3    431e921   sign-off        +35.7     0         +5.8      0         0    
    layer adjustment leaves, by one track each and each with free tracks. Route-3 passed sign-off.
 .. [#] Route-4 ran only the slack, clocks, electrical and routing checks of
    sign-off, which passed.
+.. [#] Route-5 (fdcb3c2) ran only the slack and electrical checks. Slack
+   passed, and electrical failed on 32 scan-enable pins over the cells'
+   320 ps slew limit at SS, which route-6 (067ddca) repairs in the ECO
+   stage. Route-6 passed the whole sign-off, and rel-1.0, release 1.0,
+   rebuilt it from a clean checkout of 66e85d4. The area of route-5 is the
+   flow's own count of its final stage.
 
 2 Records
 =========
@@ -59,11 +68,17 @@ sram_clock_taps.rst        where the SRAM clock gates join the clock tree
 first_signoff.rst          shift hold of scan_en, SRAM pair spacing, sign-off
 release_1.rst              the whole rebuild from a clean checkout passes
 global_route_overflow.rst  stream pin spacing, global route without overflow
+scan_hold_buffers.rst      scan chains reordered by clock net after the tree
+sram_clock_lead.rst        SRAM clock drivers, lead and clock transition limit
+mutant_survivors.rst       equivalence proofs of the surviving mutants
+margins.rst                worst setup and hold paths of the final layout
+handoff_views.rst          abstract, hand-off constraints, Liberty read-back
+release_1_0.rst            release 1.0, rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. smp_route.png shows the routed layout of rel-2. The power
-grid is left out of all three.
+placed cells. smp_route.png shows the routed layout of release 1.0. The
+power grid is left out of all three.

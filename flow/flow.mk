@@ -148,7 +148,7 @@ $(VIEWS)/smp.lef: $(BUILD)/6_final.odb flow/abstract.tcl
 # Hand-off constraints with the port budgets resolved against clk: the
 # slow corner's session records its arrivals, the fast one writes the file.
 $(VIEWS)/smp_%_handoff.sdc: $(BUILD)/6_final.v $(BUILD)/6_final_slow.spef $(BUILD)/6_final_fast.spef \
-                            constraints/smp_%.sdc flow/handoff_sdc.tcl
+                            constraints/smp_%.sdc flow/handoff_sdc.tcl flow/corner_views.tcl
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 	    RESULTS=$(BUILD) MODE=$* CORNER=$$corner SDC=constraints/smp_$*.sdc \

@@ -2,7 +2,6 @@
 # handoff_sdc.tcl  port budgets resolved to the clk port
 # ==============================================================
 
-set kit   $::env(FLOW_HOME)/platforms/asap7
 set mode  $::env(MODE)
 set block $::env(SDC)
 set views $::env(RESULTS)/views
@@ -11,26 +10,10 @@ set views $::env(RESULTS)/views
 # Layout at one corner
 # --------------------------------------------------------------
 # One corner a session, as at sign-off, so that the helper picks the
-# reference register that the sign-off picks. The libraries are those of
-# flow/corners.tcl, whose repair settings need a linked design.
+# reference register that the sign-off picks.
 set corner $::env(CORNER)
 set tag    [dict get {slow SS fast FF} $corner]
-set libdir $kit/lib/NLDM
-
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit/lef/fakeram_256x64.lef
-
-foreach flavour {LVT SLVT} {
-    read_liberty $libdir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-        read_liberty $libdir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty $libdir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-}
-read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-read_liberty $libdir/fakeram_256x64.lib
+source flow/corner_views.tcl
 
 read_verilog $::env(RESULTS)/6_final.v
 link_design smp

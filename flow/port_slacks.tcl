@@ -2,9 +2,7 @@
 # port_slacks.tcl  worst setup and hold slack at each port
 # ==============================================================
 
-set kit    $::env(FLOW_HOME)/platforms/asap7
-set libdir $kit/lib/NLDM
-set tag    [dict get {slow SS fast FF} $::env(CORNER)]
+set tag [dict get {slow SS fast FF} $::env(CORNER)]
 
 # --------------------------------------------------------------
 # Views
@@ -14,21 +12,8 @@ suppress_msg 1212
 
 # The helper of the block constraints tells the SRAM from registers by
 # its LEF, so a session in openroad reads the masters too.
-if {[info commands read_lef] ne ""} {
-    read_lef $kit/lef/asap7_tech_1x_201209.lef
-    read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-    read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-    read_lef $kit/lef/fakeram_256x64.lef
-}
-foreach flavour {LVT SLVT} {
-    read_liberty $libdir/asap7sc7p5t_SEQ_${flavour}_${tag}_nldm_220123.lib
-    foreach group {AO OA SIMPLE} {
-        read_liberty $libdir/asap7sc7p5t_${group}_${flavour}_${tag}_nldm_211120.lib.gz
-    }
-    read_liberty $libdir/asap7sc7p5t_INVBUF_${flavour}_${tag}_nldm_220122.lib.gz
-}
-read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-read_liberty $libdir/fakeram_256x64.lib
+source flow/corner_views.tcl
+
 read_verilog $::env(NETLIST)
 link_design smp
 read_spef $::env(SPEF)

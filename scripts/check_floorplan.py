@@ -11,7 +11,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import Def, Lef, ParseError, covered, overlaps  # noqa: E402
+from layout_files import Def, Lef, ParseError, Report, covered, overlaps  # noqa: E402
 
 # ---------------------------------------------------------------
 # Targets
@@ -59,18 +59,6 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w+_ASAP7_75t_")
-
-
-class Report:
-    def __init__(self):
-        self.results = []
-
-    def add(self, name, passed, text):
-        self.results.append((name, passed, text))
-        print("  %-4s  %-18s %s" % ("PASS" if passed else "FAIL", name, text))
-
-    def missed(self):
-        return [name for name, passed, _ in self.results if not passed]
 
 
 def side_of(rect, die, dbu):
@@ -581,7 +569,7 @@ def main():
     args = parser.parse_args()
 
     print("check_floorplan: %s, stage %s" % (args.def_file, args.stage))
-    report = Report()
+    report = Report(18)
     try:
         lef = Lef()
         for path in args.lef or [os.path.join(PLATFORM, name) for name in LEF_FILES]:

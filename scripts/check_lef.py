@@ -10,7 +10,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from layout_files import Def, Lef, ParseError, covered, overlaps  # noqa: E402
+from layout_files import Def, Lef, ParseError, Report, covered, overlaps  # noqa: E402
 
 # ---------------------------------------------------------------
 # Targets
@@ -31,18 +31,6 @@ PIN_SIDES = [
 
 TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                         "platforms", "asap7", "lef", "asap7_tech_1x_201209.lef")
-
-
-class Report:
-    def __init__(self):
-        self.results = []
-
-    def add(self, name, passed, text):
-        self.results.append((name, passed))
-        print("  %-4s  %-22s %s" % ("PASS" if passed else "FAIL", name, text))
-
-    def missed(self):
-        return [name for name, passed in self.results if not passed]
 
 
 # ---------------------------------------------------------------
@@ -401,7 +389,7 @@ def main():
     args = parser.parse_args()
 
     print("check_lef: %s against %s" % (args.lef_file, args.def_file))
-    report = Report()
+    report = Report(22)
     try:
         abstract = Abstract(args.lef_file)
         tech = Lef().read(args.tech)

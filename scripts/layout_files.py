@@ -12,6 +12,21 @@ class ParseError(Exception):
     pass
 
 
+class Report:
+    """PASS and FAIL lines of a check, one per item, kept for the verdict."""
+
+    def __init__(self, width):
+        self.width = width
+        self.results = []
+
+    def add(self, name, passed, text):
+        self.results.append((name, passed))
+        print("  %-4s  %-*s %s" % ("PASS" if passed else "FAIL", self.width, name, text))
+
+    def missed(self):
+        return [name for name, passed in self.results if not passed]
+
+
 def open_text(path):
     if path.endswith(".gz"):
         return gzip.open(path, "rt")

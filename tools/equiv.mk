@@ -67,3 +67,52 @@ equiv: $(BUILD)/1_synth.v
 	grep -h "Verdict" run.log || tail -5 run.log; \
 	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
+
+# --------------------------------------------------------------
+# Decibel product registers
+# --------------------------------------------------------------
+# The sign-off's register check leaves u_metrics.p_product to random
+# simulation, because its next state is a constant multiply. Here the
+# next-state cone is cut out of the synthesized netlist at the registers
+# and proved equal to the RTL's multiply on the same d_difference bits.
+# PRODUCT_REFERENCE=control drops one term of the multiply, which the
+# proof must find.
+PRODUCT_NETLIST   ?= $(BUILD)/1_synth.v
+PRODUCT_REFERENCE ?= rtl
+PRODUCT_DIR       ?= $(dir $(BUILD))equiv_product/$(PRODUCT_REFERENCE)
+
+.PHONY: equiv-product equiv-product-control
+
+equiv-product: $(PRODUCT_NETLIST) scripts/product_cone.py
+	rm -rf $(PRODUCT_DIR) && mkdir -p $(PRODUCT_DIR)/in
+	python3 scripts/product_cone.py $(PRODUCT_NETLIST) --out $(PRODUCT_DIR)/cut --reference $(PRODUCT_REFERENCE)
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads 2 \
+	    -o $(PRODUCT_DIR)/in/ref.v $(PRODUCT_DIR)/cut/reference.v > $(PRODUCT_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(PRODUCT_DIR)/ref.log; exit 1; }
+	cp $(PRODUCT_DIR)/cut/cone.v $(PRODUCT_DIR)/in/cone.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/cone.v']"; \
+	   echo "verilog_design1_top: '$(DESIGN)'"; \
+	   echo "verilog_design2_top: '$(DESIGN)'"; \
+	   echo "liberty_files:"; \
+	   for lib in $(EQUIV_LIBS); do echo "  - '$$lib'"; done; \
+	   echo "coarse_cells: true"; \
+	   echo "threads: 2"; \
+	   echo "budget_wall_s: 300"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: eqcheck.log"; \
+	 } > $(PRODUCT_DIR)/job.yaml
+	@cd -P $(PRODUCT_DIR) && \
+	timeout --kill-after=30 600 $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	status=$$?; \
+	grep -h "Verdict" run.log || tail -5 run.log; \
+	echo "equiv-product: $(PRODUCT_REFERENCE) reference, exit $$status"; \
+	exit $$status
+
+equiv-product-control:
+	@$(MAKE) --no-print-directory equiv-product PRODUCT_REFERENCE=control > /dev/null 2>&1; \
+	status=$$?; \
+	test $$status -ne 0 && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(PRODUCT_DIR:/rtl=/control)/run.log 2>/dev/null \
+	    || { echo "FAIL equiv-product-control: the wrong multiply was not found"; exit 1; }; \
+	echo "equiv-product-control: the wrong multiply differs, as it must"

@@ -1,5 +1,5 @@
 # ==============================================================
-# wrapper_timing.tcl  timing view in a wrapper of kit flops
+# wrapper_timing.tcl  timing view behind the hand-off constraints
 # ==============================================================
 
 set kit    $::env(FLOW_HOME)/platforms/asap7
@@ -10,8 +10,8 @@ set tag    [dict get {slow SS fast FF} $corner]
 # --------------------------------------------------------------
 # Wrapper
 # --------------------------------------------------------------
+# The kit's buffers stand for the driving cell of the constraints.
 suppress_msg 1212
-read_liberty $libdir/asap7sc7p5t_SEQ_LVT_${tag}_nldm_220123.lib
 read_liberty $libdir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
 read_liberty $::env(MODEL)
 read_verilog $::env(WRAPPER)
@@ -49,61 +49,82 @@ foreach command {create_clock set_propagated_clock set_operating_conditions set_
     $reader alias $command record $command
 }
 foreach kind {ports clocks lib_cells} { $reader alias get_$kind objects $kind }
-$reader alias all_inputs objects ports *
-$reader alias all_outputs objects ports *
+$reader alias all_inputs objects inputs *
+$reader alias all_outputs objects outputs *
 $reader eval $text
 interp delete $reader
 
-# Pins of the macro that a port pattern names.
-proc macro_pins {objects} {
+# Ports of the wrapper that a recorded object list names.
+proc wrapper_ports {objects} {
     lassign $objects kind patterns
-    if {$kind ne "ports"} { error "wrapper_timing: '$objects' names no ports" }
-    set pins {}
-    foreach pattern $patterns { lappend pins {*}[get_pins -quiet u_smp/$pattern] }
-    return $pins
+    switch $kind {
+        ports   { return [get_ports $patterns] }
+        inputs  { return [all_inputs] }
+        outputs { return [all_outputs] }
+    }
+    error "wrapper_timing: '$objects' names no ports"
 }
 
 # --------------------------------------------------------------
 # Clock and environment of the block
 # --------------------------------------------------------------
-# The view's arcs are written without the block's cell derates, so these
-# are put on the macro alone; the flops take their times from the budgets.
+# The hand-off file's own derates stand for those of the chip: its
+# driving cells take the net pair (a port's drive delay counts as a net
+# delay) and the macro takes the cell pair on its delay arcs. Its check
+# arcs already hold the block's derates, so no -cell_check derate is set.
+# MACRO_DERATE=none takes the pair off the macro alone.
+set derate [expr {[info exists ::env(MACRO_DERATE)] ? $::env(MACRO_DERATE) : "cell"}]
+if {$derate ni {cell none}} {
+    error "wrapper_timing: MACRO_DERATE must be cell or none, not '$derate'"
+}
+set derates {}
 foreach words $recorded {
     set args [lassign $words command]
     switch $command {
         create_clock {
-            create_clock {*}[lrange $args 0 end-1] [get_ports {clk clk_flops}]
+            create_clock {*}[lrange $args 0 end-1] [wrapper_ports [lindex $args end]]
             set_propagated_clock [all_clocks]
         }
         set_clock_uncertainty {
             set_clock_uncertainty {*}[lrange $args 0 end-1] [all_clocks]
         }
         set_case_analysis {
-            set_case_analysis [lindex $args 0] [get_ports [lindex $args end 1]]
+            set_case_analysis [lindex $args 0] [wrapper_ports [lindex $args end]]
         }
         set_driving_cell {
-            set_driving_cell {*}[lrange $args 0 end-1] [get_ports clk]
-        }
-        set_timing_derate {
-            if {"-cell_delay" in $args && [llength $args] == 3} {
-                set_timing_derate {*}$args $macro
-            }
+            set_driving_cell {*}[lrange $args 0 end-1] [wrapper_ports [lindex $args end]]
         }
         set_load {
-            foreach pin [get_pins -of_objects $macro -filter "direction == output"] {
-                set_load [lindex $args 0] [get_nets -of_objects $pin]
+            set_load [lindex $args 0] [wrapper_ports [lindex $args end]]
+        }
+        set_timing_derate {
+            # Lines that name SRAM cells have no object in the wrapper.
+            if {[llength $args] == 3} {
+                set_timing_derate {*}$args
+                lappend derates [lsearch -inline -regexp $args {_delay$}][lsearch -inline -regexp $args {^-(early|late)$}]
             }
         }
     }
 }
+foreach kind {-cell_delay -net_delay} {
+    foreach edge {-early -late} {
+        if {"$kind$edge" ni $derates} {
+            error "wrapper_timing: no $edge $kind derate in $::env(SDC)"
+        }
+    }
+}
+if {$derate eq "none"} {
+    set_timing_derate -early 1.0 -cell_delay $macro
+    set_timing_derate -late  1.0 -cell_delay $macro
+}
+puts "wrapper_timing: macro derate $derate"
 
 # --------------------------------------------------------------
-# Outside budgets on the wrapper's flops
+# Port budgets at this corner
 # --------------------------------------------------------------
 # The hand-off numbers hold the slow late and fast early arrival. Each is
-# moved to this corner's arrival, and then becomes the clock-to-output of
-# a launching flop or the setup or hold check of a capturing one.
-set budgets {}
+# moved to this corner's arrival, so that setup at FF and hold at SS are
+# timed against the same budgets as the block's constraints give.
 foreach words $recorded {
     set args [lassign $words command]
     if {$command ni {set_input_delay set_output_delay}} continue
@@ -114,44 +135,24 @@ foreach words $recorded {
     set at [expr {$side eq "max" ? "slow" : "fast"}]
     set shift [expr {[dict get $arrival $clock $corner $edge] - [dict get $arrival $clock $at $edge]}]
     set value [expr {$command eq "set_input_delay" ? $value + $shift : $value - $shift}]
-    foreach pin [macro_pins [lindex $args end]] {
-        dict set budgets [get_full_name $pin] $side $value
-    }
+    $command -clock $clock -$side $value [wrapper_ports [lindex $args end]]
 }
 
-set stream {}
-dict for {name sides} $budgets {
-    set pin [get_pins $name]
-    set flop ""
-    foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
-        if {[get_full_name $other] ne $name} { set flop [get_cells -of_objects $other] }
-    }
-    if {$flop eq ""} continue
-    set clock_pin [get_pins -of_objects $flop -filter "name == CLK"]
-    if {[get_property $pin direction] eq "input"} {
-        set out [get_pins -of_objects $flop -filter "direction == output"]
-        set_assigned_delay -cell -max -from $clock_pin -to $out [dict get $sides max]
-        set_assigned_delay -cell -min -from $clock_pin -to $out [dict get $sides min]
-    } else {
-        set data [get_pins -of_objects $flop -filter "name == D"]
-        set_assigned_check -setup -from $clock_pin -to $data [dict get $sides max]
-        set_assigned_check -hold -from $clock_pin -to $data [expr {-[dict get $sides min]}]
-    }
-    lappend stream $pin
-}
+# --------------------------------------------------------------
+# Slacks at each stream port
+# --------------------------------------------------------------
+set stream [get_ports {s_axis_* m_axis_*}]
 if {![llength $stream]} {
-    error "wrapper_timing: no stream port of the view has a flop and a budget"
+    error "wrapper_timing: the view has no stream port"
 }
-
-# --------------------------------------------------------------
-# Slacks through each stream port
-# --------------------------------------------------------------
 set file [open $::env(OUT) w]
-foreach pin $stream {
-    set row [list [get_name $pin] [get_property $pin direction]]
+foreach port $stream {
+    set direction [get_property $port direction]
+    set way [expr {$direction eq "input" ? "-from" : "-to"}]
+    set row [list [get_full_name $port] $direction]
     foreach side {max min} {
-        set ends [find_timing_paths -path_delay $side -through $pin -group_path_count 1]
-        lappend row [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : "-"}]
+        set ends [find_timing_paths -path_delay $side $way $port -group_path_count 1]
+        lappend row [expr {[llength $ends] ? [format %.3f [get_property [lindex $ends 0] slack]] : "-"}]
     }
     puts $file [join $row \t]
 }

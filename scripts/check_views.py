@@ -158,7 +158,13 @@ def main():
     parser.add_argument("--handoff", default="smp_{mode}_handoff.sdc")
     parser.add_argument("--signoff", help="sign-off folder whose port figures are listed beside the wrapper's")
     parser.add_argument("--sdc-tolerance", type=float, default=0.01)
-    parser.add_argument("--view-tolerance", type=float, default=16.0)
+    parser.add_argument("--view-bound", type=float, default=3.0,
+                        help="largest optimism of the views over flat timing (ps)")
+    parser.add_argument("--view-tolerance", type=float, default=10.0,
+                        help="pessimism of the views over flat timing that is reported (ps)")
+    parser.add_argument("--no-derate", action="store_true",
+                        help="time the views without the macro derate of the integration notes, "
+                             "which must fail; the hand-off SDC comparison is left out")
     parser.add_argument("--jobs", type=int, default=2)
     args = parser.parse_args()
 
@@ -175,13 +181,15 @@ def main():
         return 1
 
     # Timer sessions
+    modes = ("func",) if args.no_derate else MODES
     jobs = []
-    for mode in MODES:
+    for mode in modes:
         for corner in CORNERS:
             common = {"CORNER": corner, "NETLIST": f"{views}/smp.v", "SPEF": f"{views}/smp_{corner}.spef"}
             stem = f"{args.out}/handoff_{mode}_{corner}"
-            jobs.append((["sta", "-no_splash", "-threads", "2", "-exit", "flow/port_slacks.tcl"],
-                         {**common, "SDC": handoffs[mode], "OUT": f"{stem}.tsv"}, f"{stem}.log"))
+            if not args.no_derate:
+                jobs.append((["sta", "-no_splash", "-threads", "2", "-exit", "flow/port_slacks.tcl"],
+                             {**common, "SDC": handoffs[mode], "OUT": f"{stem}.tsv"}, f"{stem}.log"))
             stem = f"{args.out}/block_{mode}_{corner}"
             jobs.append((["openroad", "-no_splash", "-threads", "2", "-exit", "flow/port_slacks.tcl"],
                          {**common, "BLOCK": "1", "SDC": args.block_sdc.format(mode=mode), "OUT": f"{stem}.tsv"},
@@ -194,7 +202,8 @@ def main():
             continue
         jobs.append((["sta", "-no_splash", "-threads", "2", "-exit", "flow/wrapper_timing.tcl"],
                      {"CORNER": corner, "MODEL": models[corner], "WRAPPER": f"{stem}.v",
-                      "SDC": handoffs["func"], "OUT": f"{stem}.tsv"}, f"{stem}.log"))
+                      "SDC": handoffs["func"], "OUT": f"{stem}.tsv",
+                      "MACRO_DERATE": "none" if args.no_derate else "cell"}, f"{stem}.log"))
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         codes = list(pool.map(lambda job: run(*job), jobs))
     for (command, env, log), code in zip(jobs, codes):
@@ -202,35 +211,46 @@ def main():
             fail(f"{log}: {command[0]} {command[-1]} ended with {code}")
 
     # Hand-off against block constraints
-    print(f"\nHand-off SDC against block SDC, port slacks in ps (tolerance {args.sdc_tolerance} ps)")
-    print(f"{'mode':6} {'corner':6} {'ports':>5} {'served':>10} {'crossed':>10} {'setup diff':>22} {'hold diff':>22}")
     block_tables = {}
-    for mode in MODES:
-        arrival = arrivals(handoffs[mode])
+    if args.no_derate:
+        print("\nHand-off SDC against block SDC: not run (--no-derate)")
         for corner in CORNERS:
-            log = f"{args.out}/handoff_{mode}_{corner}.log"
-            if os.path.exists(log):
-                noise = read_cleanly(log)
-                if noise:
-                    fail(f"{handoffs[mode]} does not read cleanly at {corner}: {noise}")
-            handoff = slacks(f"{args.out}/handoff_{mode}_{corner}.tsv")
-            block = slacks(f"{args.out}/block_{mode}_{corner}.tsv")
-            if not handoff or not block:
-                fail(f"{mode} {corner}: no port slacks")
-                continue
-            block_tables[mode, corner] = block
-            worst = compare_sdc(mode, corner, handoff, block, arrival, args.sdc_tolerance)
-            spans = []
-            for index in (1, 2):
-                gaps = [handoff[port][index] - values[index] for port, values in block.items()
-                        if port in handoff and values[index] is not None and handoff[port][index] is not None]
-                spans.append(f"{min(gaps):+9.3f} to {max(gaps):+9.3f}" if gaps else "-")
-            print(f"{mode:6} {corner:6} {len(block):5d} {worst['served']:10.3f} {worst['crossed']:10.3f} "
-                  f"{spans[0]:>22} {spans[1]:>22}")
+            block = slacks(f"{args.out}/block_func_{corner}.tsv")
+            if block:
+                block_tables["func", corner] = block
+    else:
+        print(f"\nHand-off SDC against block SDC, port slacks in ps (tolerance {args.sdc_tolerance} ps)")
+        print(f"{'mode':6} {'corner':6} {'ports':>5} {'served':>10} {'crossed':>10} "
+              f"{'setup diff':>22} {'hold diff':>22}")
+        for mode in MODES:
+            arrival = arrivals(handoffs[mode])
+            for corner in CORNERS:
+                log = f"{args.out}/handoff_{mode}_{corner}.log"
+                if os.path.exists(log):
+                    noise = read_cleanly(log)
+                    if noise:
+                        fail(f"{handoffs[mode]} does not read cleanly at {corner}: {noise}")
+                handoff = slacks(f"{args.out}/handoff_{mode}_{corner}.tsv")
+                block = slacks(f"{args.out}/block_{mode}_{corner}.tsv")
+                if not handoff or not block:
+                    fail(f"{mode} {corner}: no port slacks")
+                    continue
+                block_tables[mode, corner] = block
+                worst = compare_sdc(mode, corner, handoff, block, arrival, args.sdc_tolerance)
+                spans = []
+                for index in (1, 2):
+                    gaps = [handoff[port][index] - values[index] for port, values in block.items()
+                            if port in handoff and values[index] is not None and handoff[port][index] is not None]
+                    spans.append(f"{min(gaps):+9.3f} to {max(gaps):+9.3f}" if gaps else "-")
+                print(f"{mode:6} {corner:6} {len(block):5d} {worst['served']:10.3f} {worst['crossed']:10.3f} "
+                      f"{spans[0]:>22} {spans[1]:>22}")
 
     # Timing views in the wrapper
-    print(f"\nWrapper with the func views against flat block SDC, stream ports in ps "
-          f"(tolerance {args.view_tolerance} ps)")
+    # A positive gap (wrapper slack above flat slack) is optimism of the
+    # view and fails beyond the bound. Pessimism is only reported.
+    derate = "without the macro derate" if args.no_derate else "with the macro derate"
+    print(f"\nWrapper with the func views {derate} against flat block SDC, stream ports in ps "
+          f"(optimism bound {args.view_bound} ps, pessimism reported beyond {args.view_tolerance} ps)")
     rows = []
     for corner in CORNERS:
         wrapper = slacks(f"{args.out}/wrapper_{corner}.tsv")
@@ -239,6 +259,8 @@ def main():
             fail(f"wrapper {corner}: no slacks")
             continue
         ports = sorted(port for port in block if port.startswith(STREAMS))
+        if not ports:
+            fail(f"wrapper {corner}: flat timing has no stream port")
         figures = signoff_figures(args.signoff, "func", corner) if args.signoff else {}
         for port in ports:
             if port not in wrapper:
@@ -249,8 +271,13 @@ def main():
                 if ours is None or flat is None:
                     fail(f"wrapper {corner} {side} {port}: untimed ({ours} against {flat})")
                     continue
-                if abs(ours - flat) > args.view_tolerance:
-                    fail(f"wrapper {corner} {side} {port}: view {ours:.3f}, flat {flat:.3f}")
+                gap = ours - flat
+                if gap > args.view_bound:
+                    fail(f"wrapper {corner} {side} {port}: view {ours:.3f}, flat {flat:.3f}, "
+                         f"optimistic by {gap:.3f} ps")
+                elif -gap > args.view_tolerance:
+                    print(f"NOTE wrapper {corner} {side} {port}: view {ours:.3f}, flat {flat:.3f}, "
+                          f"pessimistic by {-gap:.3f} ps")
                 rows.append((corner, side, port, block[port][0], ours, flat, figures.get((port, side))))
     with open(f"{args.out}/wrapper_figures.tsv", "w") as out:
         out.write("corner\tside\tport\tdirection\twrapper\tflat\tsignoff\n")
@@ -258,7 +285,7 @@ def main():
             out.write("\t".join("-" if value is None else f"{value:.3f}" if isinstance(value, float) else value
                                 for value in row) + "\n")
     print(f"{'corner':6} {'side':5} {'direction':9} {'ports':>5} {'worst wrapper':>13} {'worst flat':>10} "
-          f"{'worst sign-off':>14} {'wrapper - flat':>22}")
+          f"{'worst sign-off':>14} {'wrapper - flat':>22} {'most optimistic port':>24}")
     for corner in CORNERS:
         for side in ("setup", "hold"):
             for direction in ("input", "output"):
@@ -267,10 +294,15 @@ def main():
                     continue
                 gaps = [row[4] - row[5] for row in group]
                 signed = [row[6] for row in group if row[6] is not None]
+                top = max(group, key=lambda row: row[4] - row[5])[2]
                 print(f"{corner:6} {side:5} {direction:9} {len(group):5d} {min(row[4] for row in group):13.3f} "
                       f"{min(row[5] for row in group):10.3f} "
                       f"{(f'{min(signed):.3f} ({len(signed)})' if signed else '-'):>14} "
-                      f"{min(gaps):+9.3f} to {max(gaps):+9.3f}")
+                      f"{min(gaps):+9.3f} to {max(gaps):+9.3f} {top:>24}")
+    if rows:
+        worst = max(rows, key=lambda row: row[4] - row[5])
+        print(f"worst optimism {worst[4] - worst[5]:+.3f} ps ({worst[0]} {worst[1]} {worst[2]}), "
+              f"bound {args.view_bound} ps")
 
     print("check_views: FAIL" if failures else "check_views: PASS")
     return 1 if failures else 0

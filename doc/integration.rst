@@ -56,8 +56,10 @@ The supply pins are the macro's M9 straps, ten for VDD and ten for VSS,
 1.6 um wide at a pitch of 21.6 um, marked as power and ground in the
 abstract. M8 and M9 cover the whole macro, the keep-out included, and the
 chip's grid continues on them. The static IR drop inside the macro, fed at
-its M9 straps with 6 mW for each SRAM, is 1.79% of the supply (12.5 mV) on the
-worse rail against a limit of 2%. The chip's own drop down to M9 adds to this
+its M9 straps, is 1.79% of the supply (12.5 mV) on the worse rail against a
+limit of 2%. The analysis takes each SRAM's power from the workload and its
+Liberty and adds the 6 mW for each SRAM that the grid was sized for, 7.6 to
+8.8 mW for each SRAM in all (section 8). The chip's own drop down to M9 adds to this
 figure, so the chip's budget for the macro's supply pins is the chip limit
 less the macro's share.
 
@@ -154,11 +156,77 @@ smp_ss.lib and smp_ff.lib describe functional mode, with scan_en held low.
 They are written one corner per session, from the block's constraints
 without the driving cells of the outside ports, because a view written with
 several corners loaded carries the slow clock-to-output into the fast view.
-Their arcs are written without the block's on-chip-variation derates, so the
-chip must derate the macro's arcs as it derates its own cells (0.95 early
-and 1.05 late at the block's sign-off). The views carry no power tables. The
-SRAM has a typical model only, so every figure that depends on SRAM timing
-is an estimate, also inside the views.
+The views carry no power tables. The SRAM has a typical model only, so every
+figure that depends on SRAM timing is an estimate, also inside the views.
+
+7.1 Derates
+-----------
+
+The views are written with the block's on-chip-variation derates in the
+session, and the model writer takes them into the check arcs only. Each
+setup arc holds late data against an early clock and each hold arc early
+data against a late clock, so every check table serves one analysis and is
+exact for it. Each clock-to-output arc is written without derate, once as a
+late arc and once as an early arc (the arc with sdf_cond). The chip must
+therefore derate the macro's delay arcs as it derates its own cells, and
+leave the check arcs as they are. The factors are listed below. The same
+rule stands in a generated comment at the head of each view.
+
+=============================  =====  ===========================  =========
+Arcs of the view               Check  Factor at SS and FF          Set by
+=============================  =====  ===========================  =========
+clk to output, late arc        setup  cell delay, late 1.05        the chip
+clk to output, early arc       hold   cell delay, early 0.95       the chip
+setup_rising of each input     setup  data 1.05, clock 0.95        the view
+hold_rising of each input      hold   data 0.95, clock 1.05        the view
+=============================  =====  ===========================  =========
+
+Inside the check arcs the SRAM carries 1.10 and 0.90. A -cell_check derate
+must not be put on the macro. Most setup values of the views are negative,
+and a late factor would make them more negative and the check optimistic.
+A timer must keep both arcs of each output, because one that drops the
+early arc times hold on the late arc, up to 44 ps later at SS. Every
+output of the macro agrees with flat timing within 1.4 ps under the cell
+factor, so no delay arc needs the SRAM's larger one. The chip's own cells
+and nets outside the macro, the cell that drives each input included, keep
+the chip's own derates.
+
+7.2 Accuracy
+------------
+
+With these derates a view is never more optimistic than flat timing of the
+macro by more than 3.0 ps (0.45% of the period), in setup and in hold at
+both corners. The block signs off setup at SS and hold at SS and FF. The
+bound covers the two things that a Liberty view cannot represent.
+
+- The wire between a pin and its first cell is lumped into the pin
+  capacitance, and its delay is held in the tables as driven from an ideal
+  ramp. The chip's driver is then timed into the whole capacitance, and the
+  arrival at the first cell comes out later than on the real network.
+  s_axis_tlast has by far the longest pin wire (1,642 ohm and 12.4 fF,
+  against at most 697 ohm and 4.9 fF on any other stream or clock pin), and
+  its arrival moves by up to 2.2 ps. This is optimistic in hold and
+  pessimistic in setup.
+- A timer interpolates linearly between the index points of a table. At the
+  loads and transitions of the hand-off environment (about 12 fF at the
+  outputs, 20 to 50 ps at the inputs) the curvature of the tables puts
+  this error at no more than 0.75 ps on delay arcs and 0.45 ps on check
+  arcs. This share is estimated from the tables, not measured.
+
+The two add up to 3.0 ps. make check-views reads each view in a wrapper
+whose ports meet the macro's pins, under the environment of
+smp_func_handoff.sdc (its driving cell, loads, budgets and derates) and with
+the factors above. It compares the slack at every stream port with flat
+timing of the routed netlist, fails where the view is more optimistic than
+the bound, and reports pessimism beyond 10 ps. On release 1.0 (run views-1)
+the worst optimism was 1.8 ps, in hold at FF on s_axis_tlast, and the worst
+pessimism 2.2 ps. make check-views-no-derate times the views without the
+cell factor on the macro and passes only when that check fails (run
+views-2, outputs optimistic by up to 22.5 ps at SS). The figures are in
+runs/handoff_views.rst.
+
+7.3 Hand-off constraints
+------------------------
 
 smp_func_handoff.sdc and smp_shift_handoff.sdc hold the block's constraints
 in a form that any timer reads with the netlist, the parasitics and the kit
@@ -170,8 +238,11 @@ In the hand-off files this arrival is added in, so their numbers count from
 the clock edge at the clk pin. The -max values carry the late arrival at the
 slow corner and the -min values the early arrival at the fast corner, as the
 header of each file gives, so the files serve setup at SS and hold at FF.
-They are generated from the routed layout at every build and must not be
-edited. Every exception in them keeps the comment that gives its reason.
+Each input budget ends at the input of a BUFx4_ASAP7_75t_R that drives the
+pin, and each output drives a load of 10 fF, as in the block's
+constraints. The files are generated from the routed layout at every build
+and must not be edited. Every exception in them keeps the comment that gives
+its reason.
 
 Scan shift at 100 MHz is timed at the chip's side of the macro pins against
 the budgets of smp_shift_handoff.sdc, not with a view. The views hold no arc
@@ -180,22 +251,26 @@ budgets leave 2,500 ps on either side of the 10 ns period, and the macro met
 them at its sign-off in shift mode at SS and FF. Hold is the close check in
 shift, and the file gives its early arrival at the fast corner.
 
-The views were read back into the timer in a wrapper of kit flops at every
-stream port (make check-views). The figures are in runs/handoff_views.rst.
-
 8 Power
 =======
 
-The power of the three bench workloads at TT is listed below, from the
-routed netlist with its extracted parasitics and the activity of the
-netlist simulation (make check-power, release 1.0). The clock tree row holds
+The power of the three bench workloads at TT is listed below. It comes from
+the routed netlist with its extracted parasitics and from the activity of the
+netlist simulation over each workload's steady part (make check-power, run
+pwr-10 on the release 1.0 layout, checkout c391d5b). The clock tree row holds
 the clock buffers and gates with the switching of the clock nets, the
 registers row the flops with the internal power of their clock pins, and the
-logic row all other cells. These three rows hold internal and switching
-power, and leakage stands in its own row. The SRAM row is the 6 mW for each SRAM
-that the power grid was sized for, not a measurement, because the SRAM model
-carries no usable power. The ratios are those of the specification's
-targets, on standard-cell power.
+logic row all other standard cells. These three rows hold internal and
+switching power, and the leakage of the standard cells stands in its own row.
+The shares are those of the specification's targets, on standard-cell power.
+
+The SRAM rows are measured as well. Internal power is the energy per
+transition that the SRAM's Liberty (fakeram_256x64.lib) gives each input pin,
+times the toggles of that pin at each SRAM in the window. The Liberty gives
+1.345 pJ on clk and 0.013 pJ on every other input pin, and 128.9 uW of
+leakage for each SRAM. It names no energy unit, so the unit follows from its
+capacitance and voltage units (1 pF and 1 V give 1 pJ). The output row is the
+switching power of the read data nets that the SRAMs drive.
 
 The power of each workload is listed below in mW.
 
@@ -209,12 +284,69 @@ Leakage                   0.181       0.210       0.181
 Standard cells            36.018      11.776      3.429
 Share of the workload     100%        32.7%       9.5%
 Target share              100%        40%         15%
-SRAMs, grid sizing        120.0       120.0       120.0
-Total                     156.0       131.8       123.4
+SRAM internal             50.698      12.691      0.000
+SRAM outputs              0.418       0.106       0.000
+SRAM leakage              2.578       2.578       2.578
+SRAMs                     53.694      15.375      2.578
+Total                     89.713      27.151      6.007
+Largest SRAM              3.024       0.854       0.129
 ========================  ==========  ==========  ==========
+
+Both targets are met. The clock pins take 47.9 mW of the SRAMs' internal
+power in the workload, the write data pins 2.2 mW and the address pins
+0.5 mW. An SRAM's clock pulses only when it is selected (the specification,
+section 10.6), so in idle the SRAMs draw their leakage alone. The power grid
+was sized for 6 mW for each SRAM ([power] macro_mw of the sign-off
+configuration), and the largest SRAM draws 3.02 mW. make check-power fails
+if any SRAM passes that figure. The sign-off's IR check adds the 6 mW to each
+SRAM's power from the timer, which feeds the grid with 7.61 to 8.82 mW for
+each SRAM and 205.7 mW in all, so the drop of section 3 holds a margin over
+the measured power.
+
+In idle the flops on ungated clock nets (323) and the clock gates (167) see
+the clock, and nothing else switches. Of the 67,467 nets of the macro 301
+toggle in the idle window, which are the clock port, the 264 nets of the
+clock tree, the 20 SRAM clock nets ahead of their gates and 16 nets that
+change once at the start of the window. The logic row is therefore a real
+zero, and the timer gives it 1.5 nW.
 
 The hold repair buffers take 0.461 mW of the workload, 1.3% of the
 standard cells.
+
+The sign-off's power check of the same layout gives 205.7 mW on the workload
+at TT. Its figures are set against those of make check-power below, in mW,
+with each group's leakage included as the sign-off counts it. The causes are
+the steps from the project's figure to the sign-off's, each measured by
+changing one input of the timer at a time (runs/power_reconcile.rst).
+
+=============  ========  =======  ==============================================
+Figure         Sign-off  Project  Cause of the difference
+=============  ========  =======  ==============================================
+Clock          6.425     6.585    Parasitics -0.103, activity window -0.042,
+                                  no clock in the sign-off's power run -0.015
+Sequential     12.517    12.622   Parasitics -0.099, activity window -0.150,
+                                  simulator +0.038, port loads +0.005, the
+                                  sign-off's SRAM model +0.101
+Combinational  16.290    16.810   Parasitics -0.298, activity window -0.242,
+                                  simulator +0.019
+Leakage        2.761     2.759    SRAMs (2.578) in both, simulator +0.002
+Macro          170.472   53.694   Grid figure added +120.0, bus pins left out
+                                  by the timer -2.724, activity window -0.478,
+                                  parasitics -0.020
+Total          205.704   89.713   Sum of the above
+=============  ========  =======  ==============================================
+
+The project's parasitics are the router's extraction, and the sign-off
+extracts its own, with 8% less wire capacitance (83.6 against 90.9 pF). The
+project's activity covers each workload from the first record (208.8 ns) to
+the end of the run, and the sign-off's covers the whole run from 0 ns, whose
+reset and configuration lower the mean. Over the same window the project's
+netlist simulation and the sign-off's own differ by the simulator row. The
+sign-off's power run reads the port loads and drivers alone, without the
+clock, and its copy of the SRAM Liberty
+times the read data from the clock as a combinational arc. That arc gives
+the read data nets their switching power in the timer and changes the slew
+at the registers that they feed.
 
 9 Views and make targets
 ========================

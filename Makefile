@@ -11,7 +11,7 @@ PYTHON  ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test model-check bench lint signoff signoff-early
+.PHONY: all test model-check bench bench-gating lint signoff signoff-early
 
 all: test
 
@@ -64,6 +64,14 @@ bench: $(BENCH_DIR)/smp_tb
 	    test "$$last" = "BENCH PASS" || fail=1; \
 	done; exit $$fail
 
+# The clock-gating check is bound into the SRAM and clock-gate cells, and the
+# sign-off's bench rules refuse any bind, so it runs in a build of its own.
+GATING_DIR := build/tb/gating
+
+bench-gating:
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(GATING_DIR) \
+	    BENCH_FILES="$(BENCH_FILES) tb/smp_gating_check.sv"
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
 	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v \
@@ -72,7 +80,7 @@ lint:
 # --------------------------------------------------------------
 # Tests run at every landing
 # --------------------------------------------------------------
-test: model-check bench
+test: model-check bench bench-gating
 
 # --------------------------------------------------------------
 # Sign-off
@@ -126,4 +134,15 @@ check-views: views
 	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views \
 	    $(if $(wildcard build/signoff/$(DESIGN)/timing),--signoff build/signoff/$(DESIGN))
 
-checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-lef check-views
+# Timed without the macro derate that the integration notes require, the
+# views must come out optimistic and fail. A crash fails the target, because
+# the FAIL line of an optimistic port is then missing.
+.PHONY: check-views-no-derate
+check-views-no-derate: views
+	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views_no_derate --no-derate \
+	    > $(BUILD)/check_views_no_derate.log 2>&1; \
+	    test $$? -eq 1 && grep -q "^FAIL wrapper .* optimistic by" $(BUILD)/check_views_no_derate.log \
+	    && grep -e "^worst optimism" -e "^check_views:" $(BUILD)/check_views_no_derate.log
+
+checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-lef check-views \
+        check-views-no-derate equiv-product equiv-product-control

@@ -379,3 +379,27 @@ against the 20 ps setup uncertainty. Shift mode runs the same tree and takes
 the same limit. The tree is built to 50 ps on estimated wires to leave room
 for routing. The north SRAMs take their clock at the far end of their 42 um
 pin channel, so their clock pins are the slowest, and their gates are SLVT.
+
+10.6 Clock gating
+-----------------
+
+The power figures assume fine-grained gating. An SRAM's clock pulses only at
+edges at which the SRAM is selected (ce_in high), and a gated register group
+is clocked only at edges at which it loads. Reset is the exception, because
+every gate enable is ORed with the unit's reset (section 2). A gate is held
+open at edge n whenever rst_n was sampled low at edge n - 3, which covers the
+synchronizer (2) and the reset tree (1).
+
+The testbench checks the rule on the groups listed below. Stage k + 1 of a
+pipeline loads when valid bit k is high, that is at the edge after stage k
+loaded outside reset. Stage 1 loads on in_valid, which is its gate enable, and
+is not listed.
+
+=============  =============  =====  ===============================  ======================
+Group          Module         Count  Gates                            Clocked only with
+=============  =============  =====  ===============================  ======================
+Bank SRAM      smp_bank_port  16     u_ram_gate                       ce_q high
+Twiddle SRAM   smp_twiddle    4      u_ram_gate                       ram_ce high
+Stages 2, 3    smp_power      4      u_stage2_gate, u_stage3_gate     valid1, valid2 high
+Stages 2 to 5  smp_lane       16     u_stage2_gate to u_stage5_gate   valid1 to valid4 high
+=============  =============  =====  ===============================  ======================

@@ -1,5 +1,5 @@
 # ==============================================================
-# mutants.mk  equivalence of the surviving mutants with the RTL
+# mutants.mk  decisions on the surviving mutants
 # ==============================================================
 
 .PHONY: mutants-equiv mutants-control
@@ -8,8 +8,119 @@
 MUTANTS          ?= 5 12 29 95 103 110
 MUTANT_PATCHES   ?= tb/mutants
 MUTANT_DIR       ?= $(dir $(BUILD))mutants
-MUTANT_BUDGET_S  ?= 600
 MUTANT_THREADS   ?= 4
+
+# Method of each survivor: twiddle, lane or metrics (unit proof), bench
+# (the testbench with its checkers), top (the equivalence checker on the
+# macro)
+MUTANT_METHOD_5   ?= lane
+MUTANT_METHOD_12  ?= bench
+MUTANT_METHOD_29  ?= twiddle
+MUTANT_METHOD_95  ?= bench
+MUTANT_METHOD_103 ?= metrics
+MUTANT_METHOD_110 ?= twiddle
+
+# --------------------------------------------------------------
+# Mutant RTL
+# --------------------------------------------------------------
+.PRECIOUS: $(MUTANT_DIR)/%/src/files.txt
+
+$(MUTANT_DIR)/%/src/files.txt: $(MUTANT_PATCHES)/%.patch scripts/mutant_rtl.py $(RTL_FILES)
+	python3 scripts/mutant_rtl.py $< $(@D)
+
+# --------------------------------------------------------------
+# Unit proofs
+# --------------------------------------------------------------
+# One instance of the unit with MUTATED set is compared with the original
+# in SymbiYosys, both from a common power-up state and a reset of at least
+# two cycles, with scan_en at 0. The twiddle unit's SRAM is cut out and
+# replaced by read data that changes only in read cycles. The twiddle
+# proofs run abc pdr, the metrics proofs k-induction in z3.
+MUTANT_UNIT_BUDGET_S ?= 1800
+
+MUTANT_UNIT_FILES_twiddle = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_twiddle.v \
+                            tests/proofs/sram_cut.v tests/proofs/twiddle_miter.v
+MUTANT_UNIT_FILES_metrics = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_log2_table.v \
+                            rtl/smp_metrics.v tests/proofs/metrics_miter.v
+MUTANT_STATE_BITS_twiddle = 1024
+MUTANT_STATE_BITS_metrics = 4096
+
+# Mutant 5 at lane scope: the twiddle unit and lane 0 on each side. Task
+# twiddle runs abc pdr and task lane k-induction in z3. The lemmas take
+# apart the kept rows, every name of w and the twiddle's meta registers,
+# and the kept rows must come first, where lane_miter.v reads them.
+MUTANT_UNIT_FILES_lane = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_twiddle.v rtl/smp_lane.v \
+                         tests/proofs/sram_cut.v tests/proofs/lane_miter.v
+MUTANT_STATE_BITS_lane = 2048
+MUTANT_MODULE_5 ?= smp_twiddle_m5
+MUTANT_LANE_APART = u_lane.product[0].kept_a u_lane.product[0].kept_b u_lane.product[0].kept_c u_lane.product[0].kept_d \
+                    u_lane.product[1].kept_a u_lane.product[1].kept_b u_lane.product[1].kept_c u_lane.product[1].kept_d \
+                    w_re w_im u_lane.w_re u_lane.w_im side.u_twiddle.w_re side.u_twiddle.w_im \
+                    u_lane.product[0].first_digits u_lane.product[0].second_digits \
+                    u_lane.product[1].first_digits u_lane.product[1].second_digits \
+                    u_lane.product[0].last_first u_lane.product[1].last_first u_lane.product[1].last_second \
+                    side.u_twiddle.address_meta side.u_twiddle.read_meta side.u_twiddle.entry_meta \
+                    side.u_twiddle.entry_quadrant side.u_twiddle.entry_one side.u_twiddle.entry_half \
+                    side.u_twiddle.entry_mirror side.u_twiddle.entry_odd
+MUTANT_EMPTY :=
+MUTANT_COMMA := ,
+MUTANT_APART_5  ?= $(subst $(MUTANT_EMPTY) $(MUTANT_EMPTY),$(MUTANT_COMMA),$(strip $(MUTANT_LANE_APART)))
+
+# Miter parameters of one mutant, NAME=VALUE, and registers that its
+# lemmas take apart. Mutant 103 differs at the unit while no record has
+# started since reset, which the top never shows: there a record's first
+# power follows its start by the load of 256 beats or more, and the next
+# start waits for the result.
+MUTANT_PARAMS_103 ?= QUIET_CYCLES=16 HARMONIC_LEMMAS=1
+MUTANT_APART_103  ?= harmonic_bins,harmonic_sum,harmonic_step=harmonic_state
+
+MUTANT_UNIT_INPUTS = scripts/mutant_rtl.py tests/proofs/pair_state.py $(wildcard tests/proofs/*.ys tests/proofs/*.sby tests/proofs/*.v)
+
+# unit_proof(extra miter parameters)
+# SymbiYosys exits 0 on PASS and 2 on FAIL. Any other exit, a time-out
+# included, or a missing DONE line is no answer.
+define unit_proof
+	@unit=$(MUTANT_METHOD_$*); module=$(or $(MUTANT_MODULE_$*),smp_$(MUTANT_METHOD_$*)_m$*); \
+	rm -rf $(@D) && mkdir -p $(@D)/in && \
+	cp $(MUTANT_UNIT_FILES_$(MUTANT_METHOD_$*)) $(MUTANT_DIR)/$*/src/rtl/$$module.v tests/proofs/$$unit.ys $(@D)/in/ && \
+	cp tests/proofs/$$unit.sby $(@D)/ && \
+	{ echo "read_verilog -sv -formal -D MUTANT=$$module $(addprefix in/,$(notdir $(MUTANT_UNIT_FILES_$(MUTANT_METHOD_$*)))) in/$$module.v"; \
+	  for param in $(MUTANT_PARAMS_$*) $(1); do echo "chparam -set $${param%%=*} $${param#*=} $${unit}_miter"; done; \
+	} > $(@D)/in/read.ys && \
+	printf 'script in/read.ys\nscript in/%s.ys\n' $$unit > $(@D)/prep.ys && \
+	cd $(@D) && python3 $(CURDIR)/tests/proofs/pair_state.py prep.ys in/state.ys --top $${unit}_miter \
+	    --bits $(MUTANT_STATE_BITS_$(MUTANT_METHOD_$*)) $(if $(MUTANT_APART_$*),--apart $(MUTANT_APART_$*)) \
+	    > pair.log 2>&1 || { cat pair.log; exit 1; }; \
+	start=$$(date +%s); \
+	timeout --kill-after=30 $(MUTANT_UNIT_BUDGET_S) sby -f $$unit.sby > sby.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	line=$$(grep -h "DONE (" sby.log | tail -n 1 | sed 's/.*\] //'); \
+	case "$$status:$$line" in \
+	  0:"DONE (PASS"*) verdict="equivalent" ;; \
+	  2:"DONE (FAIL"*) verdict="not equal" ;; \
+	  *)               verdict="undecided" ;; \
+	esac; \
+	echo "$* | $$verdict | $$unit unit$(if $(strip $(MUTANT_PARAMS_$*) $(1)), $(strip $(MUTANT_PARAMS_$*) $(1))) | exit $$status | $$seconds s | $$line" > verdict; \
+	cat verdict
+endef
+
+.PRECIOUS: $(MUTANT_DIR)/%/unit/verdict $(MUTANT_DIR)/%/values/verdict
+
+$(MUTANT_DIR)/%/unit/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_UNIT_INPUTS)
+	$(call unit_proof,)
+
+# Digit values in place of digit bits, for a twiddle mutant that differs
+$(MUTANT_DIR)/%/values/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_UNIT_INPUTS)
+	$(call unit_proof,DIGIT_VALUES=1)
+
+# --------------------------------------------------------------
+# Proof at the top
+# --------------------------------------------------------------
+# The netlist check's job on the whole macro, kept for the control. The
+# mutant's side is a netlist of the mutated RTL, because the checker takes
+# word-level cells on the golden side only.
+MUTANT_BUDGET_S  ?= 600
 MUTANT_MODE      ?= replace
 MUTANT_RESET     ?=
 MUTANT_RESET_CYCLES ?= 16
@@ -19,43 +130,25 @@ MUTANT_PROOF     ?= proof
 MUTANT_LIB_DIR   ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MUTANT_LIBS      ?= $(sort $(wildcard $(MUTANT_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) $(MUTANT_LIB_DIR)/fakeram_256x64.lib
 
-# --------------------------------------------------------------
-# Reference of the RTL
-# --------------------------------------------------------------
 $(MUTANT_DIR)/ref/ref.v: $(RTL_FILES)
 	mkdir -p $(@D)
 	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(MUTANT_LIBS)) --threads $(MUTANT_THREADS) \
 	    --remove-port scan_out --findings $(@D)/ref_findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 \
 	    || { tail -20 $(@D)/ref.log; exit 1; }
 
-# --------------------------------------------------------------
-# Mutant RTL and its netlist
-# --------------------------------------------------------------
-# The mutant's side is a netlist of the mutated RTL, synthesized with the
-# project's own script, because the checker takes word-level cells on the
-# golden side only. Its inner stages guide the proof.
-.PRECIOUS: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_DIR)/%/net/1_synth.v $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict
-
-$(MUTANT_DIR)/%/src/files.txt: $(MUTANT_PATCHES)/%.patch scripts/mutant_rtl.py $(RTL_FILES)
-	python3 scripts/mutant_rtl.py $< $(@D)
+.PRECIOUS: $(MUTANT_DIR)/%/net/1_synth.v $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict
 
 $(MUTANT_DIR)/%/net/1_synth.v: $(MUTANT_DIR)/%/src/files.txt tools/synth.tcl $(SDC_FUNC)
 	mkdir -p $(@D)
 	THREADS=$(MUTANT_THREADS) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $$(cat $<) > $(@D)/1_synth.log 2>&1 \
 	    || { tail -20 $(@D)/1_synth.log; exit 1; }
 
-# --------------------------------------------------------------
-# Proof
-# --------------------------------------------------------------
-# The job is that of the netlist check: scan_en held at 0, scan_out off
-# both sides, SRAMs compared at their pins. MUTANT_MODE=reset with
-# MUTANT_RESET={rst_n: 0} starts both sides from reset, in its own
-# MUTANT_PROOF folder. MUTANT_UNSET=chosen_after_reset lets the golden's
-# registers without reset take any value after it, a weaker claim.
-# The checker refuses inputs in its working folder and paths through a
-# symbolic link, so the inputs go to in/ and the run starts from the
-# physical path. Exit 0 is equivalent, 1 a difference with a trace, 2 no
-# answer (an exhausted budget included); any other exit or a missing
+# scan_en held at 0, scan_out off both sides, SRAMs compared at their
+# pins. MUTANT_MODE=reset with MUTANT_RESET={rst_n: 0} starts both sides
+# from reset, in its own MUTANT_PROOF folder. The checker refuses inputs in
+# its working folder and paths through a symbolic link, so the inputs go
+# to in/ and the run starts from the physical path. Exit 0 is equivalent,
+# 1 a difference with a trace, 2 no answer; any other exit or a missing
 # verdict line is a broken run.
 $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict: $(MUTANT_DIR)/ref/ref.v $(MUTANT_DIR)/%/net/1_synth.v
 	rm -rf $(@D) && mkdir -p $(@D)/in
@@ -94,55 +187,81 @@ $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict: $(MUTANT_DIR)/ref/ref.v $(MUTANT_DIR)/%
 	  2:*INCONCLUSIVE*) verdict="undecided" ;; \
 	  *)               verdict="broken" ;; \
 	esac; \
-	echo "$* | $$verdict | exit $$status | $$seconds s | $$line" > verdict; \
+	echo "$* | $$verdict | top | exit $$status | $$seconds s | $$line" > verdict; \
 	cat verdict
 
 # --------------------------------------------------------------
 # Bench on a mutant
 # --------------------------------------------------------------
-# A mutant that the checker finds not equal must fail some run of the
-# bench, and is built and run only then.
-$(MUTANT_DIR)/%/$(MUTANT_PROOF).result: $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict tb/smp_tb.sv
-	@rm -rf $(@D)/bench; line=$$(cat $<); \
+# The bench takes its files from design.json and adds the clock-gating
+# check, which make bench-gating builds apart because the sign-off's bench
+# refuses its binds. A run that does not end in BENCH PASS kills the mutant.
+MUTANT_BENCH_CHECKS ?= tb/smp_gating_check.sv
+MUTANT_BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') $(MUTANT_BENCH_CHECKS)
+
+.PRECIOUS: $(MUTANT_DIR)/%/bench/verdict
+
+$(MUTANT_DIR)/%/bench/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(MUTANT_THREADS) \
+	    --top-module smp_tb -Mdir $(@D)/obj -o smp_tb \
+	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v $$(cat $<) $(MUTANT_BENCH_FILES) \
+	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; echo "$* | broken | bench | build failed" > $@; exit 1; }
+	@start=$$(date +%s); failed=""; runs=0; \
+	for run in $(BENCH_RUNS); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(@D)/$$(echo $$run | tr ',=+' '_-_').log; \
+	    $(@D)/obj/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
+	    runs=$$((runs + 1)); \
+	    test "$$last" = "BENCH PASS" || failed="$$failed $$args"; \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then verdict="killed by$$failed"; else verdict="passes every run"; fi; \
+	echo "$* | $$verdict | bench, $$runs runs | $$seconds s" > $@; \
+	cat $@
+
+# --------------------------------------------------------------
+# Decisions
+# --------------------------------------------------------------
+# A mutant is decided when its proof finds it equivalent or a bench run
+# kills it. A difference at unit scope sends the mutant to the bench.
+# Undecided proofs, broken runs and mutants that pass the bench are open.
+mutant_step = $(if $(filter bench,$(MUTANT_METHOD_$(1))),bench,$(if $(filter top,$(MUTANT_METHOD_$(1))),$(MUTANT_PROOF),unit))
+
+$(foreach mutant,$(MUTANTS),$(eval $(MUTANT_DIR)/$(mutant)/decision: $(MUTANT_DIR)/$(mutant)/$(call mutant_step,$(mutant))/verdict))
+
+$(MUTANT_DIR)/%/decision:
+	@line=$$(cat $(firstword $^)); \
 	case "$$line" in \
 	  *"| not equal |"*) \
-	    mkdir -p $(@D)/bench; \
-	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(MUTANT_THREADS) \
-	        --top-module smp_tb -Mdir $(@D)/bench/obj -o smp_tb \
-	        tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v $$(cat $(@D)/src/files.txt) tb/smp_tb.sv \
-	        > $(@D)/bench/build.log 2>&1 || { tail -30 $(@D)/bench/build.log; exit 1; }; \
-	    failed=""; for run in $(BENCH_RUNS); do \
-	        args=$$(echo $$run | tr ',' ' '); \
-	        log=$(@D)/bench/$$(echo $$run | tr ',=+' '_-_').log; \
-	        $(@D)/bench/obj/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	        last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
-	        test "$$last" = "BENCH PASS" || failed="$$failed $$args"; \
-	    done; \
-	    if [ -n "$$failed" ]; then line="$$line | killed by$$failed"; else line="$$line | passes every run"; fi ;; \
+	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$*/bench/verdict > /dev/null || true; \
+	    line="$$line || $$(cut -d'|' -f2- $(MUTANT_DIR)/$*/bench/verdict 2>/dev/null || echo ' bench broken')" ;; \
 	esac; \
-	echo "$$line" > $@
+	case "$$line" in \
+	  *"| equivalent |"*|*"| killed by"*) echo "decided | $$line" ;; \
+	  *)                                  echo "open | $$line" ;; \
+	esac > $@
 
-# --------------------------------------------------------------
-# All survivors
-# --------------------------------------------------------------
-# The proofs run one at a time, so that the thread count stays at
-# MUTANT_THREADS. Equivalent passes, as does not equal where the bench
-# kills the mutant. Undecided, broken and not killed fail.
-MUTANT_RESULTS = $(MUTANTS:%=$(MUTANT_DIR)/%/$(MUTANT_PROOF).result)
+# The proofs take one thread each and run one at a time, as do the bench
+# builds with MUTANT_THREADS.
 .NOTPARALLEL: mutants-equiv
 
-mutants-equiv: $(MUTANT_RESULTS)
-	@cat $^ > $(MUTANT_DIR)/$(MUTANT_PROOF).txt
-	@echo "mutants-equiv: verdicts in $(MUTANT_DIR)/$(MUTANT_PROOF).txt"
-	@cut -d'|' -f1-4,6- $(MUTANT_DIR)/$(MUTANT_PROOF).txt
-	@status=0; for result in $^; do \
-	    grep -q -e "| equivalent |" -e "| not equal |.*| killed by" $$result || status=1; \
-	done; exit $$status
+mutants-equiv: $(MUTANTS:%=$(MUTANT_DIR)/%/decision)
+	@cat $^ > $(MUTANT_DIR)/decisions.txt
+	@echo "mutants-equiv: decisions in $(MUTANT_DIR)/decisions.txt"
+	@cat $(MUTANT_DIR)/decisions.txt
+	@! grep -q "^open" $(MUTANT_DIR)/decisions.txt || { echo "FAIL mutants-equiv: $$(grep -c '^open' $(MUTANT_DIR)/decisions.txt) mutants open"; exit 1; }
 
 # --------------------------------------------------------------
 # Control
 # --------------------------------------------------------------
 # The control patch flips a bit of the write data at lane 1's twiddle
-# SRAM, which the proof must report as a difference.
-mutants-control: $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict
-	@grep -q "| not equal |" $< || { echo "FAIL mutants-control: the control patch was not found to differ"; exit 1; }
+# SRAM. The proof at the top must report it as a difference, and the
+# twiddle unit proof must fail on it at the SRAM's write data.
+MUTANT_METHOD_control ?= twiddle
+MUTANT_MODULE_control ?= smp_twiddle_control
+
+mutants-control: $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict $(MUTANT_DIR)/control/unit/verdict
+	@grep -q "| not equal |" $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict || { echo "FAIL mutants-control: the control patch was not found to differ at the top"; exit 1; }
+	@grep -q "| not equal |" $(MUTANT_DIR)/control/unit/verdict || { echo "FAIL mutants-control: the control patch was not found to differ at unit scope"; exit 1; }

@@ -138,3 +138,252 @@ killed.
   would need.
 - The mutant netlists against the sign-off's own mutated netlist. The patches
   were compared with it by reading.
+
+7 Decisions at unit scope
+=========================
+
+Runs unit-1 to unit-7, unit-c1, mut-c3, bench-1 and bench-2 took the RTL
+of release 1.0 (RTL 431e921) from a checkout of c391d5b. They touch no layout. The unit proofs
+ran in Yosys 0.69 and SymbiYosys 0.68 with one thread each, and the bench
+runs in Verilator 5.046. Runs lane-1 to lane-7, lane-c1 and sim-1 took the
+same RTL from the work tree on 5ac52a3, whose rtl/ is that of 431e921. The
+solver is Z3 4.13.3, and sim-1 ran in Icarus Verilog 13.0.
+
+7.1 Method
+----------
+
+Each proof compares one instance of the changed module, with MUTATED set,
+against one instance of the original, with the same inputs in every cycle
+(tests/proofs/twiddle_miter.v and metrics_miter.v). Every output of the unit
+is compared in every cycle. The proof is from reset and rests on the
+assumptions below.
+
+- Both instances start from one power-up state. tests/proofs/pair_state.py
+  pairs the registers of like name, and the miter assumes them equal in the
+  first cycle. This is sufficient for equivalence from reset, because for
+  each power-up of the mutant the original may start from the same one.
+- rst is high in the first cycle, and every reset lasts at least two
+  cycles. The interface (section 6) asks 16 edges of rst_n, and the
+  synchronizer and the reset tree pass the pulse on at its full length.
+- scan_en is held at 0.
+- The clock gates are read as enables (formalff -declockgate). The script
+  fails if the latch of any gate is left, and ``check -assert`` fails on a
+  wire with no driver or two.
+
+The twiddle unit's SRAM is cut out with tests/proofs/sram_cut.v. Both
+instances read one register that takes a free value at each edge where ce
+is high and we is low, and holds otherwise. The bench model,
+tb/models/fakeram_256x64.v, changes rd_out only at such an edge, to
+mem[addr], and holds it in write and idle cycles. Each behaviour of the
+model is therefore one of the register, whatever the table holds or which
+rows the host wrote. This is sound because the proof also asserts that both
+instances drive the same ce, we, addr and wdata, and the same enable on the
+SRAM's clock gate. The twiddle proofs run abc pdr.
+
+Mutant 5 is taken at lane scope (tests/proofs/lane_miter.v). Each side
+holds a twiddle unit and the split lane that it feeds, as lane 0 of the
+engine does, with the SRAM cut as above and the lane's inputs shared.
+Registers of both sides with the same inputs are merged after flattening,
+which the common power-up state allows, so both lanes multiply the same
+difference registers. The miter makes two claims on one model, each a task
+of tests/proofs/lane.sby.
+
+- Task twiddle (abc pdr) proves that in every cycle both units drive the
+  same SRAM pins, and that their digit words are equal or form one of the
+  four pairs of W^512 in the table below.
+- Task lane (k-induction in z3, depth 1) assumes that claim in every cycle
+  and proves that both lanes give equal y0 and y1 in every cycle. Its
+  lemmas state that every register outside the kept rows, w and the
+  twiddle's meta registers agrees, that the kept rows agree when they were
+  last loaded from equal digits, and that the carry-save totals of the kept
+  rows (the lane's total) agree.
+
+Both tasks hold the same initial and reset assumptions, so they constrain
+the same runs. The first shows that every run meets the pair claim in
+every cycle, so the assumption of the second removes no run. The two
+together give equal SRAM pins, y0 and y1 in every cycle, which are all the
+outputs of the twiddle unit and lane pair, and the rest of the engine is
+the same on both sides.
+
+The table gives the digit words ({w_re, w_im}) of W^512 in each quadrant,
+as the original unit and the mutant give them. The words 0x02adc0e and
+0x02adc02 both have the value 23170, and 0x4b89526 and 0x4b8952a both
+-23170. They differ in the two lowest digits only.
+
+========  ==========================  ==========================
+Quadrant  Original                    Mutant
+========  ==========================  ==========================
+0         0x02adc0e, 0x4b89526        0x02adc02, 0x4b8952a
+1         0x4b89526, 0x4b8952a        0x4b8952a, 0x4b89526
+2         0x4b8952a, 0x02adc02        0x4b89526, 0x02adc0e
+3         0x02adc02, 0x02adc0e        0x02adc0e, 0x02adc02
+========  ==========================  ==========================
+
+The metrics unit holds 64-bit sums, so its proof runs k-induction in
+smtbmc with z3. Lemmas make the claim inductive at depth 4, and each lemma
+is proved as well. All registers other than the harmonic counter are equal
+in every cycle, the two counters are in step from two cycles after a start,
+and each shift since the start fills one more harmonic bin of equal value.
+Mutant 103 adds one assumption on the inputs. A power (pw_valid) comes only
+after a start since the last reset, and at least 16 cycles after the latest
+start. At the top, a record's start comes with its first beat, its first
+power follows the load of N/4 beats (256 or more) and the passes, and the
+next record is taken only after the result has left (the interface, section
+5). This reading of the RTL is not proved.
+
+Mutants 12 and 95 change clock gates that the bench model of the SRAM
+ignores. They run on the bench with the clock-gating check
+(tb/smp_gating_check.sv), which make bench-gating builds apart from the
+sign-off's bench. tools/mutants.mk builds the mutated RTL with the bench
+files of design.json and that check, and runs the eleven runs.
+
+7.2 Results
+-----------
+
+The table gives each decision and its run. Unit-1 is the second call of
+``make mutants-equiv MUTANT_THREADS=1``, which took the bench verdicts of
+mutants 5, 12 and 95 from the first call (bench-1). Unit-2 is ``make
+build/mutants/5/values/verdict``. Lane-1 is ``make
+build/mutants/5/unit/verdict`` with the lane method in a scratch folder and
+a budget of 240 s, which stopped task lane at 240 s. Lane-2 is task lane
+alone with a budget of 1800 s, and lane-7 is ``make mutants-equiv
+MUTANT_THREADS=2``. The times are wall times of the proof or of the eleven
+bench runs, without the build.
+
+=======  ==============================  ============================  ================  ========  ========
+Mutant   Scope                           Tool                          Verdict           Run       Time (s)
+=======  ==============================  ============================  ================  ========  ========
+5        twiddle unit, lane 0 change     SymbiYosys, abc pdr           not equal         unit-1    4
+5        twiddle unit, digit values      SymbiYosys, abc pdr           equal             unit-2    12
+5        twiddle unit, W^512 pairs       SymbiYosys, abc pdr           holds             lane-1    11
+5        lane 0 with its twiddle unit    SymbiYosys, smtbmc z3         undecided         lane-2    1800
+5        lane 0 with its twiddle unit    SymbiYosys, smtbmc z3         undecided         lane-7    1502
+12       macro, bench with gating check  Verilator                     killed, 11 of 11  bench-1   0
+29       twiddle unit                    SymbiYosys, abc pdr           equivalent        unit-1    19
+95       macro, bench with gating check  Verilator                     killed, 11 of 11  bench-1   1
+103      metrics unit, quiet start 16    SymbiYosys, smtbmc z3         equivalent        unit-1    91
+110      twiddle unit                    SymbiYosys, abc pdr           equivalent        unit-1    11
+=======  ==============================  ============================  ================  ========  ========
+
+Mutants 29, 110 and 103 are recorded as equivalent, 103 under its input
+assumption. Mutants 12 and 95 are killed. Every bench run of both fails on
+a line of the gating check, for example in +test=idle::
+
+    GATING ERROR cycle 20: smp_tb.dut.u_engine.banks[3].u_bank.u_sram.u_ram clocked with ce_in 0 outside reset
+    GATING ERROR cycle 20: u_engine.u_power1.u_stage2_gate clocked outside reset with no load, u_engine.u_power1.u_stage1_gate did not load at the edge before
+
+The unchanged RTL passes all eleven runs with the same files and check,
+built in a scratch folder (bench-2).
+
+In lane-7, make mutants-equiv failed with the lines below, because mutant
+5 stays open. Its task twiddle passed and its task lane stopped itself at
+1500 s. Mutants 12 and 95 kept their bench verdicts from bench-1.
+
+::
+
+    open | 5 | undecided | lane unit | exit 8 | 1502 s | DONE (TIMEOUT, rc=8)
+    decided | 12 | killed by +test=workload +test=quarter +test=idle +test=sizes +test=commands +test=backpressure +seed=1 +test=resets +test=resets +verilator+rand+reset+2 +test=extremes +test=commands +stall +seed=2 +test=resets +stall +seed=3 | bench, 11 runs | 0 s
+    decided | 29 | equivalent | twiddle unit | exit 0 | 14 s | DONE (PASS, rc=0)
+    decided | 95 | killed by +test=workload +test=quarter +test=idle +test=sizes +test=commands +test=backpressure +seed=1 +test=resets +test=resets +verilator+rand+reset+2 +test=extremes +test=commands +stall +seed=2 +test=resets +stall +seed=3 | bench, 11 runs | 1 s
+    decided | 103 | equivalent | metrics unit QUIET_CYCLES=16 HARMONIC_LEMMAS=1 | exit 0 | 58 s | DONE (PASS, rc=0)
+    decided | 110 | equivalent | twiddle unit | exit 0 | 11 s | DONE (PASS, rc=0)
+    FAIL mutants-equiv: 1 mutants open
+
+7.3 Checks that fail
+--------------------
+
+Each miter was seen to fail on a changed input. make mutants-control
+exited 0. Its twiddle proof of the control patch fails at the SRAM's write
+data (unit-c1), and its proof at the top (mut-c3) names the pin
+u_engine.lanes[1].u_twiddle.u_sram.u_ram.wd_in[0] as a differing output
+after 65 s. Mutant 29 with
+resets of one cycle allowed fails at step 5 on w_re (unit-3). In that
+trace a read in the single reset cycle is caught by the mutant's entry
+register and not by the original's, and the next reset loads w from the
+two entries. Mutant 103 without its input assumption fails in bounded
+checking at step 4, on the lemma that all other registers are equal
+(unit-4), because a power before the first start meets harmonic bins that
+the mutant has shifted after reset. With 4 quiet cycles in place of 16 the
+induction fails (unit-5), and with 12 it passes (unit-6). Unit-7 ran abc
+pdr on the miter without lemmas, and with the log table still read as a
+ROM, and was stopped by hand. Runs unit-4 to unit-7 ran before the line
+``check -assert`` joined the metrics script. The lane miter with CONTROL=1
+lists for quadrant 1 a mutant pair whose imaginary part has the other
+sign, and its task twiddle fails at step 7 on the pair claim (lane-c1). Its
+task lane was stopped by hand after 256 s, undecided.
+
+========  ======================================  ===========  ==========================================
+Run       Proof                                   Time (s)     Result
+========  ======================================  ===========  ==========================================
+unit-c1   control patch, twiddle unit             1            not equal, SRAM write data
+unit-3    mutant 29, resets of one cycle          2            not equal, w_re at step 5
+unit-4    mutant 103, no quiet start, depth 10    24           not equal, other registers at step 4
+unit-5    mutant 103, quiet start 4               49           induction fails, undecided
+unit-6    mutant 103, quiet start 12              56           equivalent
+unit-7    mutant 103, quiet start 16, no lemmas   450          abc pdr stopped at frame 27, undecided
+lane-c1   mutant 5, control pair list, twiddle    15           not equal, pair claim at step 7
+========  ======================================  ===========  ==========================================
+
+7.4 Mutant 5
+------------
+
+The proof of mutant 5 fails at step 7 with W^512 in quadrant 1 (exponent
+0x600). The twiddle unit gives w_re 0x4b89526 and the mutant 0x4b8952a, and
+w_im the other way round. Both digit strings have the value of W^512, which
+unit-2 proves for every twiddle in every cycle. W^512 is a constant of the
+lane and is not read from the table, so the host's table cannot steer the
+difference.
+
+At lane scope the twiddle claim holds (lane-1). In every cycle the two
+units drive the same SRAM pins and give equal digit words or one of the
+four pairs of W^512, so a pair of W^512 is the only difference that
+reaches the lane. The lane's outputs differ only if its carry-save tree and
+final add give different totals for the two words of one pair, with the
+same difference registers. The two words differ in digits 0 and 1 only,
+which change rows 0, 1, 9 and 10 of each product. Because both words have
+one value, the rows of each product add up to the same sum modulo 2^42,
+and the tree and the final add keep that sum. This reading of the
+arithmetic was not proved by any run below.
+
+- Task lane in z3 (lane-2) passed its base case and left the induction
+  step undecided after 1800 s.
+- The arithmetic alone, the quadrant 0 pair loaded into the kept rows from
+  a free state and the totals compared one cycle later, was undecided
+  after 1200 s in smtbmc z3 and in abc bmc3 (lane-3).
+- ABC's SAT sweeping (iprove) on the same product, two lanes with the
+  quadrant 0 words as constants unrolled over two cycles, gave no answer
+  in 300 s (lane-4).
+- Task lane with the totals assumed equal one cycle after a load from a
+  pair, which the arithmetic above would give, was still undecided after
+  1200 s (lane-5). Task lane with the digit words assumed equal in
+  every cycle was undecided after 900 s (lane-6). The two lanes then
+  hold two copies of the tree on digit registers that are equal but not
+  shared, which z3 does not settle within these budgets either.
+
+Random simulation gives no difference (sim-1). Both lanes took the pairs
+of all four quadrants at random, with random operands, valid and split,
+for 200,000 cycles, and the totals and the outputs were compared in every
+cycle. This is not a proof, and no model case was added because no
+difference was found. Lane-3 to lane-6 and sim-1 ran from variants of the
+miter and a testbench in a scratch folder, which are not kept. Mutant 5
+stays open, undecided at lane scope.
+
+7.5 Still open
+--------------
+
+- Mutant 5, undecided at lane scope. The next step is a proof of the
+  lane's product for the four pairs alone, for example the equivalence
+  checker's constant-multiply check on the product cone, cut at the
+  difference registers with the kept rows bypassed, against a multiply by
+  23170 for each word of a pair. Task lane could then take that result as
+  an assumption on the totals one cycle after a load, but lane-5 and
+  lane-6 show that it needs a second change as well, in which the two
+  trees are compared where their digit words agree without being solved
+  twice.
+- The input assumption of mutant 103 is read from the RTL, not proved at
+  the top.
+- The unit proofs hold the bench models of the SRAM and the clock gate,
+  not the kit's cells, and cover scan_en at 0 only.
+- The kills of 12 and 95 rest on the gating check as it stood in the work
+  tree at bench-1, before it was committed. Every bench log of both mutants
+  holds a GATING ERROR line.

@@ -136,3 +136,81 @@ specification and covered as follows.
        record's first beat and by reset, and set when a record completes
        with OK; READBACK without it answers NO_POWERS.
      - bench runs resets and commands
+
+3 Findings of the release 1.0 review
+====================================
+
+Release 1.0 was read again from its hand-off views, its power results and
+its sign-off report, as a chip team reads them. Each case below was shown
+on the release 1.0 layout and is fixed in release 1.0.1 without a change
+of RTL or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - Timed in a wrapper, the views read up to 9.9 ps more optimistic than
+       flat timing (s_axis_tlast, setup at SS), and the notes left the
+       derate to the chip without saying which arcs take it.
+     - medium
+     - The wrapper had launched the inputs from kit flops without the
+       driving cell, which made the 9.9 ps. It now takes the hand-off
+       environment, and the views are within 1.8 ps. The check arcs carry
+       the block's derates and the clock-to-output arcs take the chip's,
+       as each view's header and the integration notes (section 7) state.
+       The view check fails on optimism over 3.0 ps.
+     - make check-views (run views-1, worst +1.8 ps); make
+       check-views-no-derate (run views-2, fails with +22.5 ps)
+   * - RR-2
+     - The integration notes listed the SRAMs at the grid's 120 mW and
+       leakage at 0.18 mW, the sign-off's power check 170.5 mW and 2.76
+       mW for the same layout, and idle logic at 0.000 mW with no reason.
+     - medium
+     - SRAM power is measured from its Liberty and the bench activity at
+       its pins (53.7 mW in the workload, 3.0 mW at most for one SRAM);
+       each difference from the sign-off is named and measured; idle
+       logic is a real zero (integration notes, section 8).
+     - make check-power (run pwr-10), which fails when an SRAM passes
+       the 6 mW of the grid; runs/power_reconcile.rst
+   * - RR-3
+     - Mutants 12 and 95 hold a clock-gate enable at 1. No port shows
+       them, and the gating that the power targets rest on breaks.
+     - medium
+     - The gating rule stands in the specification (section 10.6) and is
+       checked in every bench run by make bench-gating.
+     - make bench-gating, part of make test; all 11 runs fail on both
+       mutants
+   * - RR-4
+     - Mutants 29, 110 and 103 were undecided at the top after 600 to
+       1,800 s.
+     - low
+     - Proved equivalent at the scope of the twiddle unit (29, 110, with
+       the SRAM's read behaviour in place) and of the metrics unit (103,
+       with an input assumption that is read from the RTL, not proved).
+     - make mutants-equiv (run unit-1); runs/mutant_survivors.rst,
+       section 7
+   * - RR-5
+     - Mutant 5 was undecided at the top.
+     - low
+     - Open. At lane scope the twiddle unit is proved to give the
+       original's digit words, or for W^512 another string of the same
+       value. That lane 0's product is equal for both strings stayed
+       undecided after 1,500 s, and random simulation found no difference.
+     - make mutants-equiv (run lane-7), which lists mutant 5 as open;
+       runs/mutant_survivors.rst, section 7.4
+   * - RR-6
+     - The README called the equivalence proved, while the sign-off's
+       register check leaves 8 of 31,455 compare points
+       (u_metrics.p_product) on random simulation.
+     - low
+     - The next state of all 18 p_product bits is cut out of the netlist
+       and proved equal to the RTL's multiply, and a wrong multiply is
+       shown to differ.
+     - make equiv-product and equiv-product-control, in CI and in make
+       checks

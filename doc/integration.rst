@@ -10,7 +10,8 @@ digitizer channel. It is clocked at 1.5 GHz from the channel's sample clock
 divided by four, and it needs no other clock, supply or analog pin. Its
 interface is given in the interface document (agalega-smp interface) and its
 function in the specification (agalega-smp specification). The figures below
-come from release 1.0 unless another run is named (runs/release_1_0.rst).
+come from release 1.0.1, whose layout is that of release 1.0, unless another
+run is named (runs/release_1_0_1.rst).
 
 2 Placement and orientation
 ===========================

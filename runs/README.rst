@@ -70,15 +70,17 @@ release_1.rst              the whole rebuild from a clean checkout passes
 global_route_overflow.rst  stream pin spacing, global route without overflow
 scan_hold_buffers.rst      scan chains reordered by clock net after the tree
 sram_clock_lead.rst        SRAM clock drivers, lead and clock transition limit
-mutant_survivors.rst       equivalence proofs of the surviving mutants
+mutant_survivors.rst       proofs of the surviving mutants, top and unit scope
 margins.rst                worst setup and hold paths of the final layout
-handoff_views.rst          abstract, hand-off constraints, Liberty read-back
+handoff_views.rst          abstract, hand-off constraints, views and their bound
 release_1_0.rst            release 1.0, rebuilt and signed off
+power_reconcile.rst        SRAM power measured, power set against the sign-off's
+release_1_0_1.rst          release 1.0.1, rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. smp_route.png shows the routed layout of release 1.0. The
-power grid is left out of all three.
+placed cells. smp_route.png shows the routed layout of release 1.0.1, which
+is that of release 1.0. The power grid is left out of all three.

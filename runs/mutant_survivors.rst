@@ -360,6 +360,17 @@ arithmetic was not proved by any run below.
   hold two copies of the tree on digit registers that are equal but not
   shared, which z3 does not settle within these budgets either.
 
+The equivalence checker was tried on lane 0 alone as well (runs m5-eq-1
+to m5-eq-3). The reference was the lane with its twiddle words as given,
+and the netlist the same lane with each word of a pair swapped for the
+other word of its pair whenever a free select was high, so that the claim
+covers every mix of the two strings. With registers free from any
+power-up (mode replace, 900 s) it found no relation between the registers
+and ended undecided. From a reset of two cycles (mode reset) its search
+used up its share at 641 s, undecided, and at 617 s when the registers
+without reset could also take any value after it (m5-eq-3). The wrapper and the job stand in a
+scratch folder and are not kept.
+
 Random simulation gives no difference (sim-1). Both lanes took the pairs
 of all four quadrants at random, with random operands, valid and split,
 for 200,000 cycles, and the totals and the outputs were compared in every

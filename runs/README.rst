@@ -16,25 +16,27 @@ the standard-cell area without taps; the SRAMs add 14,045 um2.
 
 The table lists each run and how far it went.
 
-=======  ========  ==============  ========  ========  ========  ========  ==========  =========
-Run      RTL       Stage reached   WNS (ps)  TNS (ps)  Hold      Overflow  DRC         Area (um2)
-=======  ========  ==============  ========  ========  ========  ========  ==========  =========
-synth-1  613dd0d   synthesis       +2 [#]_   n/a       n/a       n/a       not routed  8,155
-place-1  613dd0d   placement       -124.7    -4,097.4  +16.6     0         not routed  9,110
-place-2  613dd0d   placement       +32.7     0         +21.9     0         not routed  9,111
-place-3  c982b55   placement       +17.2     0         +20.7     0         not routed  9,092
-place-4  c982b55   placement       +37.6     0         +22.5     0         not routed  9,134
-route-1  358fdc7   sign-off [#]_   +29.9     0         -18.7     1         6           9,904
-route-2  431e921   sign-off        +29.8     0         +7.5      5         6           9,897
-route-3  431e921   sign-off        +32.0     0         +5.9      6         0           9,948
-rel-1    431e921   sign-off        +32.0     0         +5.9      6         0           9,948
-route-4  431e921   GDS [#]_        +35.7     0         +5.8      0         0           9,880
-rel-2    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
-rel-3    431e921   sign-off        +35.7     0         +5.8      0         0           9,906
-route-5  431e921   sign-off [#]_   +42.9     0         +6.9      0         0           9,505
-route-6  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
-rel-1.0  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
-=======  ========  ==============  ========  ========  ========  ========  ==========  =========
+=========  ========  ==============  ========  ========  ========  ========  ==========  =========
+Run        RTL       Stage reached   WNS (ps)  TNS (ps)  Hold      Overflow  DRC         Area (um2)
+=========  ========  ==============  ========  ========  ========  ========  ==========  =========
+synth-1    613dd0d   synthesis       +2 [#]_   n/a       n/a       n/a       not routed  8,155
+place-1    613dd0d   placement       -124.7    -4,097.4  +16.6     0         not routed  9,110
+place-2    613dd0d   placement       +32.7     0         +21.9     0         not routed  9,111
+place-3    c982b55   placement       +17.2     0         +20.7     0         not routed  9,092
+place-4    c982b55   placement       +37.6     0         +22.5     0         not routed  9,134
+route-1    358fdc7   sign-off [#]_   +29.9     0         -18.7     1         6           9,904
+route-2    431e921   sign-off        +29.8     0         +7.5      5         6           9,897
+route-3    431e921   sign-off        +32.0     0         +5.9      6         0           9,948
+rel-1      431e921   sign-off        +32.0     0         +5.9      6         0           9,948
+route-4    431e921   GDS [#]_        +35.7     0         +5.8      0         0           9,880
+rel-2      431e921   sign-off        +35.7     0         +5.8      0         0           9,906
+rel-3      431e921   sign-off        +35.7     0         +5.8      0         0           9,906
+route-5    431e921   sign-off [#]_   +42.9     0         +6.9      0         0           9,505
+route-6    431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+rel-1.0    431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+rc-1       431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+rel-1.0.1  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+=========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
    fan-out wires reads -248 ps, mostly on port paths.
@@ -50,7 +52,10 @@ rel-1.0  431e921   sign-off        +42.9     0         +6.9      0         0    
    320 ps slew limit at SS, which route-6 (067ddca) repairs in the ECO
    stage. Route-6 passed the whole sign-off, and rel-1.0, release 1.0,
    rebuilt it from a clean checkout of 66e85d4. The area of route-5 is the
-   flow's own count of its final stage.
+   flow's own count of its final stage. Rc-1 (6abe06e) and rel-1.0.1,
+   release 1.0.1 (283188b), rebuilt the same layout from clean checkouts
+   and passed the whole sign-off; rc-1's clone had no locked limits beside
+   it, so its lock check was not applicable.
 
 2 Records
 =========

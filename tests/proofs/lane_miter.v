@@ -246,25 +246,15 @@ module lane_miter #(
     // Reset
     // ------------------------------------------------------------------------
 
-    reg [7:0] reset_length = 8'd0;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            reset_length <= (reset_length == 8'hFF) ? reset_length : reset_length + 8'd1;
-        end else begin
-            reset_length <= 8'd0;
-        end
-    end
+    smp_proof_reset #(
+        .RESET_CYCLES (RESET_CYCLES)
+    ) u_reset (
+        .clk (clk),
+        .rst (rst)
+    );
 
 `ifdef FORMAL
     initial assume (orig_state == mut_state);
-    initial assume (rst);
-
-    always @(*) begin
-        if (reset_length != 8'd0 && reset_length < RESET_CYCLES) begin
-            assume (rst);
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Step 0, twiddle unit: SRAM pins, and w equal or a known pair

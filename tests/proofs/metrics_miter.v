@@ -99,17 +99,17 @@ module metrics_miter #(
     // Reset and first record
     // ------------------------------------------------------------------------
 
-    reg [7:0] reset_length = 8'd0;
+    smp_proof_reset #(
+        .RESET_CYCLES (RESET_CYCLES)
+    ) u_reset (
+        .clk (clk),
+        .rst (rst)
+    );
+
     reg       started = 1'b0;
     reg [7:0] since_start = 8'd0;
 
     always @(posedge clk) begin
-        if (rst) begin
-            reset_length <= (reset_length == 8'hFF) ? reset_length : reset_length + 8'd1;
-        end else begin
-            reset_length <= 8'd0;
-        end
-
         if (rst) begin
             started     <= 1'b0;
             since_start <= 8'd0;
@@ -123,13 +123,6 @@ module metrics_miter #(
 
 `ifdef FORMAL
     initial assume (orig_state == mut_state);
-    initial assume (rst);
-
-    always @(*) begin
-        if (reset_length != 8'd0 && reset_length < RESET_CYCLES) begin
-            assume (rst);
-        end
-    end
 
     // With QUIET_CYCLES set, a power arrives only after a start since the
     // last reset, and at least that many cycles after the latest start

@@ -39,9 +39,9 @@ $(MUTANT_DIR)/%/src/files.txt: $(MUTANT_PATCHES)/%.patch scripts/mutant_rtl.py $
 MUTANT_UNIT_BUDGET_S ?= 1800
 
 MUTANT_UNIT_FILES_twiddle = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_twiddle.v \
-                            tests/proofs/sram_cut.v tests/proofs/twiddle_miter.v
+                            tests/proofs/sram_cut.v tests/proofs/proof_reset.v tests/proofs/twiddle_miter.v
 MUTANT_UNIT_FILES_metrics = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_log2_table.v \
-                            rtl/smp_metrics.v tests/proofs/metrics_miter.v
+                            rtl/smp_metrics.v tests/proofs/proof_reset.v tests/proofs/metrics_miter.v
 MUTANT_STATE_BITS_twiddle = 1024
 MUTANT_STATE_BITS_metrics = 4096
 
@@ -50,7 +50,7 @@ MUTANT_STATE_BITS_metrics = 4096
 # apart the kept rows, every name of w and the twiddle's meta registers,
 # and the kept rows must come first, where lane_miter.v reads them.
 MUTANT_UNIT_FILES_lane = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_twiddle.v rtl/smp_lane.v \
-                         tests/proofs/sram_cut.v tests/proofs/lane_miter.v
+                         tests/proofs/sram_cut.v tests/proofs/proof_reset.v tests/proofs/lane_miter.v
 MUTANT_STATE_BITS_lane = 2048
 MUTANT_MODULE_5 ?= smp_twiddle_m5
 MUTANT_LANE_APART = u_lane.product[0].kept_a u_lane.product[0].kept_b u_lane.product[0].kept_c u_lane.product[0].kept_d \

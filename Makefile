@@ -51,8 +51,9 @@ $(BENCH_DIR)/smp_tb: $(BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_A
 
 # Every run passes only when its last line is BENCH PASS. Lines that the
 # simulator itself adds after $finish begin with a dash and are skipped.
+# The plusargs of every failed run go to failed.txt.
 bench: $(BENCH_DIR)/smp_tb
-	@fail=0; for run in $(BENCH_RUNS); do \
+	@rm -f $(BENCH_DIR)/failed.txt; fail=0; for run in $(BENCH_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \
 	    log=$(BENCH_DIR)/$$(echo $$run | tr ',=+' '_-_').log; \
 	    start=$$(date +%s%N); \
@@ -61,7 +62,7 @@ bench: $(BENCH_DIR)/smp_tb
 	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
 	    printf '%-28s %-12s %6d ms\n' "$$args" "$$last" $$(( (end - start) / 1000000 )); \
 	    grep -h '^FIGURE' $$log || true; \
-	    test "$$last" = "BENCH PASS" || fail=1; \
+	    test "$$last" = "BENCH PASS" || { fail=1; echo "$$args" >> $(BENCH_DIR)/failed.txt; }; \
 	done; exit $$fail
 
 # The clock-gating check is bound into the SRAM and clock-gate cells, and the

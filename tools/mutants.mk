@@ -193,9 +193,10 @@ $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict: $(MUTANT_DIR)/ref/ref.v $(MUTANT_DIR)/%
 # --------------------------------------------------------------
 # Bench on a mutant
 # --------------------------------------------------------------
-# The bench takes its files from design.json and adds the clock-gating
-# check, which make bench-gating builds apart because the sign-off's bench
-# refuses its binds. A run that does not end in BENCH PASS kills the mutant.
+# The bench of make bench, built from the mutated RTL with the bench files
+# of design.json and the clock-gating check, which make bench-gating builds
+# apart because the sign-off's bench refuses its binds. A run that does not
+# end in BENCH PASS kills the mutant.
 MUTANT_BENCH_CHECKS ?= tb/smp_gating_check.sv
 MUTANT_BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') $(MUTANT_BENCH_CHECKS)
 
@@ -203,22 +204,17 @@ MUTANT_BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load
 
 $(MUTANT_DIR)/%/bench/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(MUTANT_THREADS) \
-	    --top-module smp_tb -Mdir $(@D)/obj -o smp_tb \
-	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v $$(cat $<) $(MUTANT_BENCH_FILES) \
-	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; echo "$* | broken | bench | build failed" > $@; exit 1; }
-	@start=$$(date +%s); failed=""; runs=0; \
-	for run in $(BENCH_RUNS); do \
-	    args=$$(echo $$run | tr ',' ' '); \
-	    log=$(@D)/$$(echo $$run | tr ',=+' '_-_').log; \
-	    $(@D)/obj/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
-	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
-	    runs=$$((runs + 1)); \
-	    test "$$last" = "BENCH PASS" || failed="$$failed $$args"; \
-	done; \
-	seconds=$$(( $$(date +%s) - start )); \
-	if [ -n "$$failed" ]; then verdict="killed by$$failed"; else verdict="passes every run"; fi; \
-	echo "$* | $$verdict | bench, $$runs runs | $$seconds s" > $@; \
+	@$(MAKE) --no-print-directory bench BENCH_DIR=$(@D) THREADS=$(MUTANT_THREADS) \
+	    BENCH_FILES="$$(tr '\n' ' ' < $<) $(MUTANT_BENCH_FILES)" > $(@D)/bench.log 2>&1; \
+	status=$$?; \
+	if [ ! -x $(@D)/smp_tb ]; then tail -30 $(@D)/bench.log; echo "$* | broken | bench | build failed" > $@; exit 1; fi; \
+	seconds=$$(( $$(date +%s) - $$(stat -c %Y $(@D)/smp_tb) )); \
+	case "$$status:$$(test -s $(@D)/failed.txt && echo failed)" in \
+	  0:)       verdict="passes every run" ;; \
+	  *:failed) verdict="killed by $$(paste -sd' ' $(@D)/failed.txt)" ;; \
+	  *)        tail -30 $(@D)/bench.log; echo "$* | broken | bench | exit $$status" > $@; exit 1 ;; \
+	esac; \
+	echo "$* | $$verdict | bench, $(words $(BENCH_RUNS)) runs | $$seconds s" > $@; \
 	cat $@
 
 # --------------------------------------------------------------

@@ -179,6 +179,10 @@ re = min(round(32,768 cos(2 pi k/4,096)), 32,767) and
 im = max(round(-32,768 sin(2 pi k/4,096)), -32,768), but the block uses
 whatever was written.
 
+A lane reads its RAM only for a row other than the one it read last, because
+the entry register still holds that row. A table write and a reset clear the
+held row, and W^0 and W^512 leave it as it is.
+
 7 Split pass and powers
 =======================
 

@@ -26,6 +26,8 @@ module smp_twiddle (
     reg             ram_we;
     reg  [7:0]      ram_row;
     reg  [63:0]     ram_wdata;
+    reg             held_valid;
+    reg  [7:0]      held_row;
     reg             address_valid;
     reg  [META-1:0] address_meta;
     reg             read_valid;
@@ -57,6 +59,21 @@ module smp_twiddle (
     wire       read_needed = exponent_valid & ~is_one & ~is_half;
 
     // ------------------------------------------------------------------------
+    // Row hold
+    // ------------------------------------------------------------------------
+
+    // A read of the held row is not issued, and entry keeps that row's data
+    // because it loads only on issued reads. A table write clears the hold.
+    wire       row_held = held_valid & (table_index[8:1] == held_row);
+    wire       read_issued = read_needed & ~row_held;
+
+    always @(posedge clk) begin
+        if (read_needed) begin
+            held_row <= table_index[8:1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Address and write registers
     // ------------------------------------------------------------------------
 
@@ -79,10 +96,12 @@ module smp_twiddle (
             ram_ce <= 1'b0;
             ram_we <= 1'b0;
             address_valid <= 1'b0;
+            held_valid <= 1'b0;
         end else begin
-            ram_ce <= read_needed | tw_we;
+            ram_ce <= read_issued | tw_we;
             ram_we <= tw_we;
             address_valid <= exponent_valid;
+            held_valid <= ~tw_we & (held_valid | read_needed);
         end
     end
 

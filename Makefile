@@ -11,7 +11,7 @@ PYTHON  ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test model-check bench bench-gating lint signoff signoff-early
+.PHONY: all test model-check bench bench-gating bench-quiet-control lint signoff signoff-early
 
 all: test
 
@@ -65,13 +65,54 @@ bench: $(BENCH_DIR)/smp_tb
 	    test "$$last" = "BENCH PASS" || { fail=1; echo "$$args" >> $(BENCH_DIR)/failed.txt; }; \
 	done; exit $$fail
 
-# The clock-gating check is bound into the SRAM and clock-gate cells, and the
-# sign-off's bench rules refuse any bind, so it runs in a build of its own.
-GATING_DIR := build/tb/gating
+# The clock-gating check is bound into the SRAM and clock-gate cells and the
+# quiet-start check into the metrics unit. The sign-off's bench rules refuse
+# any bind, so both run in a build of their own.
+GATING_DIR    := build/tb/gating
+GATING_CHECKS := tb/smp_gating_check.sv tb/smp_metrics_quiet_check.sv
 
 bench-gating:
 	@$(MAKE) --no-print-directory bench BENCH_DIR=$(GATING_DIR) \
-	    BENCH_FILES="$(BENCH_FILES) tb/smp_gating_check.sv"
+	    BENCH_FILES="$(BENCH_FILES) $(GATING_CHECKS)"
+
+# Each run drives the metrics unit alone. A power 3 or 15 cycles after the
+# start or before any start must stop the run on the check's error (exit 1).
+# A power 16 cycles after the start must pass, also after a power in the
+# first reset cycle, and then the check's progress line ends the log. A
+# check that sees the result but no power must end the log with its error.
+# A crash or a failed build fails the target, because the exit code or the
+# line is then missing.
+QUIET_CONTROL_DIR   := build/tb/quiet_control
+QUIET_CONTROL_FILES := tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_clock_gate.v rtl/smp_log2_table.v rtl/smp_metrics.v \
+                       tb/smp_metrics_quiet_check.sv tb/smp_metrics_quiet_control.sv
+
+$(QUIET_CONTROL_DIR)/control: $(QUIET_CONTROL_FILES)
+	mkdir -p $(@D)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
+	    --top-module smp_metrics_quiet_control -Mdir $(@D) -o control $(QUIET_CONTROL_FILES) \
+	    > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# expect(name, exit code, plusargs, pattern, where): the pattern is looked
+# for in the whole log, or with where=last in its last line other than the
+# simulator's own lines that begin with a dash, as make bench reads it.
+bench-quiet-control: $(QUIET_CONTROL_DIR)/control
+	@fail=0; \
+	expect() { \
+	    log=$(QUIET_CONTROL_DIR)/$$1.log; \
+	    $(QUIET_CONTROL_DIR)/control $$3 > $$log 2>&1; status=$$?; \
+	    if [ "$$5" = last ]; then text=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); else text=$$(cat $$log); fi; \
+	    if [ $$status -eq $$2 ] && echo "$$text" | grep -q -e "$$4"; then \
+	        printf '%-12s exit %d  %s\n' "$$1" $$status "$$(echo "$$text" | grep -m 1 -o -e "$$4.*")"; \
+	    else \
+	        echo "FAIL bench-quiet-control: $$1 exited $$status, or no line matches \"$$4\""; fail=1; \
+	    fi; }; \
+	expect early-3     1 +distance=3   "smp_metrics_quiet_control.dut.u_quiet: pw_valid at .* 3 cycles after the latest start"; \
+	expect early-15    1 +distance=15  "smp_metrics_quiet_control.dut.u_quiet: pw_valid at .* 15 cycles after the latest start"; \
+	expect unstarted   1 +unstarted    "smp_metrics_quiet_control.dut.u_quiet: pw_valid at .* no start since the last reset"; \
+	expect quiet-16    0 +distance=16  "^QUIET smp_metrics_quiet_control.dut.u_quiet: result 1, 1 powers checked, nearest start 16 cycles, 0 powers in reset" last; \
+	expect reset-power 0 +reset_power  "^QUIET smp_metrics_quiet_control.dut.u_quiet: result 1, 1 powers checked, nearest start 16 cycles, 1 powers in reset" last; \
+	expect blind       0 +blind        "%Error: .*smp_metrics_quiet_control.u_blind: 1 results and no power checked" last; \
+	exit $$fail
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
@@ -81,7 +122,7 @@ lint:
 # --------------------------------------------------------------
 # Tests run at every landing
 # --------------------------------------------------------------
-test: model-check bench bench-gating
+test: model-check bench bench-quiet-control bench-gating
 
 # --------------------------------------------------------------
 # Sign-off

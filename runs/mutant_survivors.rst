@@ -226,10 +226,11 @@ in every cycle, the two counters are in step from two cycles after a start,
 and each shift since the start fills one more harmonic bin of equal value.
 Mutant 103 adds one assumption on the inputs. A power (pw_valid) comes only
 after a start since the last reset, and at least 16 cycles after the latest
-start. At the top, a record's start comes with its first beat, its first
-power follows the load of N/4 beats (256 or more) and the passes, and the
-next record is taken only after the result has left (the interface, section
-5). This reading of the RTL is not proved.
+start. Since unit-8 the assumption excludes cycles with rst high, in which a
+power is left free (section 8). At the top, a record's start comes with its
+first beat, its first power follows the load of N/4 beats (256 or more) and
+the passes, and the next record is taken only after the result has left
+(the interface, section 5). This reading of the RTL is not proved.
 
 Mutants 12 and 95 change clock gates that the bench model of the SRAM
 ignores. They run on the bench with the clock-gating check
@@ -398,3 +399,173 @@ stays open, undecided at lane scope.
 - The kills of 12 and 95 rest on the gating check as it stood in the work
   tree at bench-1, before it was committed. Every bench log of both mutants
   holds a GATING ERROR line.
+
+8 Input assumption of mutant 103
+================================
+
+The proof of mutant 103 (section 7.1) assumes that a power (pw_valid) in a
+cycle with rst low reaches the metrics unit only after a start since the
+unit's last reset, and at least 16 cycles after the latest start. A power in
+a cycle with rst high is free. tb/smp_metrics_quiet_check.sv checks this in
+the bench. It is bound into smp_metrics and counts as the miter does: the
+unit's rst clears the count, the edge that samples start sets it to 1, and
+each later edge adds one. Edges before the unit's first reset are not
+judged, because the proof starts in a reset cycle, and edges with rst high
+are not judged either. A power that breaks the rule stops the run with an
+error that names the instance, the time and the count.
+
+Each time a result leaves the unit (a rising edge of ready outside reset)
+the check prints a QUIET line with the powers checked so far, the nearest
+start and the powers seen in reset cycles. These lines come before the
+bench's verdict. The check's final block prints nothing on success. It
+ends the log with an error when the unit's reset was never seen, or when
+results were seen and no power was checked, so that the run's last line is
+no longer BENCH PASS. The check therefore runs through the run loop of make
+bench, in the build of make bench-gating beside the clock-gating check.
+make bench-quiet-control tests it on the unit alone, and both targets are
+part of make test.
+
+8.1 Finding
+-----------
+
+Run quiet-1 was ``make bench-gating THREADS=4`` in a clean export of
+e8a5598 with the first version of the check, which judged reset cycles as
+well. Ten runs met the rule. The run from a random start state failed at
+the second clock edge::
+
+    [1000] %Error: smp_metrics_quiet_check.sv:40: Assertion failed in smp_tb.dut.u_metrics.u_quiet: smp_tb.dut.u_metrics.u_quiet: pw_valid at 0.999 ns with no start since the last reset
+
+In that run rst of the metrics unit comes out of power-up high, and the
+engine's pw_valid does too, so the unit's first reset cycle holds a power.
+The miter then assumed pw_valid low in that cycle, so the proof did not
+cover this run. Run quiet-2 repeated the run with start-state seeds 1 to 20
+(+verilator+seed) in a scratch copy. Eight seeds showed one such power, at
+0.333, 0.999 or 1.665 ns, inside the first reset, and no seed showed
+another.
+
+8.2 Widened proof
+-----------------
+
+In a reset cycle the unit's control registers are reset on both sides, and
+the input registers that a power loads take the same inputs on both sides.
+The miter's assumption now applies only in cycles with rst low, and the
+rest of the miter is unchanged. Unit-8 is ``make
+MUTANT_DIR=<scratch>/mutants <scratch>/mutants/103/decision`` on cd27935
+with the changed miter, whose metrics unit, miter and proof scripts are
+those of e8a5598 apart from that line. It gave::
+
+    decided | 103 | equivalent | metrics unit QUIET_CYCLES=16 HARMONIC_LEMMAS=1 | exit 0 | 39 s | DONE (PASS, rc=0)
+
+The table gives unit-8 and the runs that show the miter can fail. Unit-9
+is the same rule with MUTANT_PARAMS_103 set to QUIET_CYCLES=0
+HARMONIC_LEMMAS=1. Unit-10 is the job folder of unit-9 in bounded mode to
+depth 10. Cover-1 is the job folder of unit-8 in cover mode, with one cover
+statement added to its copy of the miter, a power in a reset cycle with no
+start since reset. Cover-0 is the same with the assumption of unit-1.
+Unit-c2 is ``make <scratch>/mutants/control/unit/verdict``, the unit part
+of make mutants-control, on cd27935. Line 161 of metrics_miter.v is the
+lemma that all registers outside the harmonic counter are equal, and line
+139 of twiddle_miter.v the SRAM's write data.
+
+========  ==========================================  ========  ==============================================
+Run       Proof                                       Time (s)  Result
+========  ==========================================  ========  ==============================================
+unit-8    mutant 103, quiet start 16 outside reset    39        equivalent
+unit-9    mutant 103, no quiet start, k-induction     39        induction fails at line 161, undecided
+unit-10   mutant 103, no quiet start, depth 10        26        not equal, line 161 at step 4
+cover-1   unit-8's miter, power in reset, no start    2         reached
+cover-0   unit-1's miter, power in reset, no start    2         unreached
+unit-c2   control patch, twiddle unit                 1         not equal, SRAM write data (line 139)
+========  ==========================================  ========  ==============================================
+
+Cover-1 and cover-0 show that unit-8 covers a power in the first reset
+cycle and that unit-1 did not. The checker lines of these runs are in
+tools/mutant_proofs.txt.
+
+8.3 Bench runs
+--------------
+
+Run quiet-4 is ``make test THREADS=4`` on cd27935 with this working tree,
+with BENCH_DIR, GATING_DIR and QUIET_CONTROL_DIR in a scratch folder. It
+touches no layout and exited 0. Every run of make bench and make
+bench-gating ended in BENCH PASS. The table gives the last QUIET line of
+each run of make bench-gating.
+
+=========================================  ======  =============  ========  =======
+Run                                        Powers  Nearest start  In reset  Results
+=========================================  ======  =============  ========  =======
++test=workload                             4,100   3,951          0         4
++test=quarter                              2,050   3,951          0         2
++test=idle                                 0       none           0         0
++test=sizes                                1,797   925            0         5
++test=commands                             514     925            0         2
++test=backpressure +seed=1                 770     1,264          0         2
++test=resets                               771     925            0         3
++test=resets +verilator+rand+reset+2       771     925            1         3
++test=extremes                             14,639  925            0         47
++test=commands +stall +seed=2              514     1,119          0         2
++test=resets +stall +seed=3                771     1,089          0         3
+=========================================  ======  =============  ========  =======
+
++test=idle has no record and prints no QUIET line. The run from a random
+start state now passes::
+
+    QUIET smp_tb.dut.u_metrics.u_quiet: result 3, 771 powers checked, nearest start 925 cycles, 1 powers in reset
+    BENCH SUMMARY test=resets cycles=6409 beats_in=3094 beats_out=91 records=4 resets=5 cut_off=60
+    BENCH PASS
+
+Run quiet-5 repeated that run with the bench of quiet-4 and start-state
+seeds 1 to 20. All twenty ended in BENCH PASS with 771 powers checked and
+the nearest start at 925 cycles. Seven seeds show one power in reset. The
+difference from the eight of quiet-2, whose twiddle unit was that of
+e8a5598, was not looked into.
+
+8.4 Control
+-----------
+
+make bench-quiet-control builds smp_metrics alone with the check bound
+(tb/smp_metrics_quiet_control.sv) and makes the six runs below. The
+patterns of quiet-16, reset-power and blind must match the last line of
+the log other than the simulator's own lines, as make bench reads it. In
+quiet-4 the target passed with the results below (run quiet-c2).
+
+============  ============================================  ============================================================
+Run           Stimulus                                      Result
+============  ============================================  ============================================================
+early-3       a power 3 cycles after the start              exit 1, error at 9.500 ns, 3 cycles after the start
+early-15      a power 15 cycles after the start             exit 1, error at 21.500 ns, 15 cycles after the start
+unstarted     a power after reset and before any start      exit 1, error at 6.500 ns, no start since the last reset
+quiet-16      a power 16 cycles after the start             exit 0, QUIET line last, 1 power checked, nearest start 16
+reset-power   quiet-16 after a power in the first reset     exit 0, QUIET line last, 1 power checked, 1 in reset
+blind         a second check that sees no power             exit 0, final error last, 1 result and no power checked
+============  ============================================  ============================================================
+
+Two scratch copies of the working tree show that the targets fail on a
+bad check. In quiet-n1 the bind ties the check's pw_valid low. make
+bench-gating with +test=commands and +test=idle then failed
++test=commands, whose log ends after BENCH PASS with::
+
+    [3353000] %Error: smp_metrics_quiet_check.sv:84: Assertion failed in smp_tb.dut.u_metrics.u_quiet: smp_tb.dut.u_metrics.u_quiet: 2 results and no power checked
+
+and passed +test=idle, which has no result. In quiet-n2 the check judges
+reset cycles again. make bench-quiet-control then failed on reset-power
+(error at 0.500 ns, no start since the last reset), and make bench-gating
+failed the run from a random start state at 0.999 ns, as in quiet-1. A run
+of the bench started outside the project root, where it finds no case
+file, ended with the check's error that the unit's reset was never seen.
+
+8.5 Not checked
+---------------
+
+- The input assumption at the top is read from the RTL and seen in eleven
+  bench runs and twenty start-state seeds of one run. It is not proved.
+- The four-state runs of the simulator, which read tb/smp_tb.f and build
+  neither bound check.
+- Mutant 103's own bench, where smp_metrics is renamed and the check binds
+  nothing.
+- pw1_valid, on which the proof makes no assumption.
+- Netlist runs, because the check binds to an RTL module.
+- The proof at the top of make mutants-control (mut-c3) was not run again,
+  because it does not read the unit miters.
+- make bench prints the FIGURE lines alone, so the QUIET lines are read from
+  the run logs.

@@ -124,10 +124,10 @@ module metrics_miter #(
 `ifdef FORMAL
     initial assume (orig_state == mut_state);
 
-    // With QUIET_CYCLES set, a power arrives only after a start since the
-    // last reset, and at least that many cycles after the latest start
+    // With QUIET_CYCLES set, a power outside reset arrives only after a start
+    // since the last reset, and at least that many cycles after the latest one
     always @(*) begin
-        if (QUIET_CYCLES != 0 && pw_valid) begin
+        if (QUIET_CYCLES != 0 && pw_valid && !rst) begin
             assume (started && since_start >= QUIET_CYCLES);
         end
     end

@@ -31,6 +31,7 @@ model-check:
 	$(PYTHON) model/bank_check.py
 	$(PYTHON) model/log2_table.py --check
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_case_rewrite.py --check
 	$(PYTHON) model/bank_check.py --bad-map split-b > build/model/bad_map.log 2>&1; \
 	    test $$? -eq 1 && grep -q "bank_check: FAIL (map split-b)" build/model/bad_map.log
 

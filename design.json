@@ -55,7 +55,8 @@
       "+test=resets +verilator+rand+reset+2",
       "+test=extremes",
       "+test=commands +stall +seed=2",
-      "+test=resets +stall +seed=3"
+      "+test=resets +stall +seed=3",
+      "+test=twiddle_rewrite"
     ]
   },
   "spec": "doc/spec.rst",

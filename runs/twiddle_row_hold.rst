@@ -230,3 +230,128 @@ No held-valid bit                               FAIL at step 6
   with no twiddle path among its worst.
 - The power of the change was not measured, and no layout was made.
 - The proof of mutant 5 at lane scope was not run.
+
+6 Table rewrite case
+====================
+
+6.1 Case
+--------
+
+A held row goes stale only when the first table read of a lane after a table
+write hits the row that the lane read last before it. The model's pass
+schedule (model/smp_model.py) gives the reads of each lane. Lanes 1 to 3 end
+every record on row 128 (entry 256), which none of them reads first in a
+record of any size. Lane 0 ends each record in the split pass. The table
+lists the first and last table reads of lane 0.
+
+=======  =========================  ==========================
+N        First read of lane 0       Last read of lane 0
+=======  =========================  ==========================
+1,024    entry 32, row 16           entry 4, row 2
+2,048    entry 4, row 2             entry 2, row 1
+4,096    entry 4, row 2             entry 1, row 0
+=======  =========================  ==========================
+
+The last read of an N = 1,024 record is the split read k = 255, with
+e1 = 1,020 mirrored to entry 4. A stale row can therefore be seen only in
+lane 0, when a table write falls between an N = 1,024 record and a record of
+N = 2,048 or 4,096. The second read of lane 0 in those records is another
+row (entry 32 and entry 18), so exactly one read is stale.
+
+The case twiddle_rewrite (tests/cases/twiddle_rewrite.txt) does this in both
+directions. Table A is the standard table and table B is the standard table
+with re and im scaled by 7/8 and rounded, so entry 4 is (28,671, -176) in
+place of (32,767, -201). The block computes with whatever table was written,
+so the records on table B give a low SNR. The steps are as follows.
+
+- TWIDDLE_WRITE of table A, SITE_SET of sites 0 to 2, then a record of
+  N = 1,024 (site 0).
+- TWIDDLE_WRITE of table B and a record of N = 4,096 (site 1).
+- A record of N = 1,024 (site 0) on table B.
+- TWIDDLE_WRITE of table A and a record of N = 2,048 (site 2).
+
+Each table write is followed by IDENTITY and each record by a READBACK of
+bins 0 to N/2. model/gen_case_rewrite.py writes the case and runs every
+record through a model of the four twiddle units with the row hold, once
+with the clear on a table write and once without it. The powers with the
+clear must equal the model's, and without it every record after a rewrite
+must have a stale read and another result packet, while the other records
+must have none. Any miss stops the generator with an error. The generator
+gives the following figures for the two records after a rewrite.
+
+======  =======  =====  ======================  ======================  ==============
+Site    N        Table  SNR, SFDR (dB)          Without the clear       Powers changed
+======  =======  =====  ======================  ======================  ==============
+1       4,096    B      12.496, 13.977          12.484, 13.969          1,024 of 2,049
+2       2,048    A      84.523, 72.035          46.816, 71.680          512 of 1,025
+======  =======  =====  ======================  ======================  ==============
+
+6.2 Runs
+--------
+
+Every run used the working tree on top of 0fa1b3f, whose rtl/, tb/ and
+existing tests/cases files are those of the commit. The runs are listed
+below.
+
+=======  ================================================================
+Run      Content
+=======  ================================================================
+tr-1     model/gen_case_rewrite.py, then make test THREADS=3 with its own
+         bench folders
+tr-2     make bench with a copy of smp_twiddle.v whose held-valid bit
+         is not cleared by tw_we
+tr-3     make bench with smp_twiddle.v of release 1.0.1 (283188b)
+tr-4     signoff run --only lock,design,bench -j 3
+tr-5     signoff run --only coverage -j 3
+tr-6     The generator on three bad inputs
+=======  ================================================================
+
+6.3 Results
+-----------
+
+In tr-1, model-check passed, all 12 runs of make bench and all 12 of make
+bench-gating ended in BENCH PASS, and bench-quiet-control passed (exit 0).
+The lock, design and bench checks passed in tr-4, with the new run among
+the 12 bench runs and the recorded bench figures unchanged. The coverage
+check passed in tr-5 with the figures of tw-4, 1,270 of 1,272 lines and 707
+of 709 branches.
+
+::
+
+    gen_case_rewrite: /work/main/tests/cases matches the generator
+    +test=twiddle_rewrite        BENCH PASS      128 ms
+    BENCH SUMMARY test=twiddle_rewrite cycles=15383 beats_in=2829 beats_out=4124 records=4 resets=0 cut_off=0
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 40 s
+
+The copy without the write clear (tr-2) failed the new run and passed the
+other 11. Its 1,539 differing result beats are the count that the
+generator's model of the unit without the clear gives (1,025 for site 1 and
+514 for site 2), and the first of them is the result of site 1 with the SNR
+of 12.484 dB from the table in section 6.1. The unit of release 1.0.1, which
+has no row hold, passed all 12 runs (tr-3).
+
+::
+
+    tr-2  +test=twiddle_rewrite        BENCH FAIL      100 ms
+    tr-2  BENCH MISMATCH result beat 526 (line 527 of twiddle_rewrite.out.hex) at cycle 7357
+            want tdata=0dfa0c7fb6290c7f tid=1 tlast=1 tuser=00
+            got  tdata=0df80c7cbb9a0c7c tid=1 tlast=1 tuser=00
+    tr-2  BENCH 1539 of 4124 result beats differ
+    tr-3  +test=twiddle_rewrite        BENCH PASS      110 ms
+
+In tr-6 each bad input stopped the generator or its check with exit 1. Table
+B equal to table A gave no stale read. A model with the clear left out of the
+reference side differed from the model. A case folder with one changed line
+of twiddle_rewrite.out.hex failed --check.
+
+::
+
+    ModelError: site 1 after the rewrite: 0 stale reads, result fields changed: none
+    ModelError: the held rows with the clear differ from the model on site 1
+    gen_case_rewrite: out of date in .../stale: twiddle_rewrite.out.hex
+
+The first item of section 5 no longer holds, because the bench now fails
+without the write clear. The sign-off's mutant check and the gate-level
+bench were not run with the new case, and the proof of tw-7 was not run
+again.

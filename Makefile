@@ -146,7 +146,7 @@ signoff: flow views
 # Each check covers a target that the sign-off command does not measure, and
 # fails with a FAIL line on a miss.
 .PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power \
-        check-clock-slew check-lef check-views
+        check-clock-slew check-lef check-views check-sram-lead check-power-targets
 
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def
@@ -170,6 +170,15 @@ check-power: $(BUILD)/6_final.gds
 check-clock-slew: $(BUILD)/6_final.gds
 	scripts/clock_slew --build $(BUILD)
 
+check-sram-lead: $(BUILD)/6_final.gds
+	$(PYTHON) scripts/check_sram_lead.py $(BUILD)/6_final_sram_clocks.txt
+
+# The release 1.1 power targets, judged on make check-power's summary. A
+# target that stays missed is on the pending list, so this runs apart from
+# make checks.
+check-power-targets: check-power
+	scripts/power_targets --summary build/checks/power/power.txt
+
 check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 
@@ -187,5 +196,5 @@ check-views-no-derate: views
 	    test $$? -eq 1 && grep -q "^FAIL wrapper .* optimistic by" $(BUILD)/check_views_no_derate.log \
 	    && grep -e "^worst optimism" -e "^check_views:" $(BUILD)/check_views_no_derate.log
 
-checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-lef check-views \
+checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-sram-lead check-lef check-views \
         check-views-no-derate equiv-product equiv-product-control

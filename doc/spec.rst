@@ -153,8 +153,9 @@ the SRAM, the SRAM read into the bank output register, the read crossbar, add
 and subtract, two multiply stages with the final carry-propagate add in the
 second, round and halve, and the write crossbar into the bank write register.
 Each pass drains before the next begins, so a pass takes C/8 + 9 cycles
-(265 for N = 4,096). The twiddle for each butterfly is read from the lane's own
-twiddle RAM ahead of the data.
+(265 for N = 4,096). The twiddle for each butterfly comes from the lane's own
+twiddle RAM, or from the row that the lane already holds (section 6), ahead
+of the data.
 
 6 Twiddle table
 ===============
@@ -364,8 +365,9 @@ input hold at every corner, while the tree's delays at FF are 0.58 of those at
 SS, so a lead of 50 ps at SS is 29 ps at FF. With about 25 ps of register
 clock-to-output at FF and 8 ps of hold uncertainty, an input driven straight
 from a register then lacks (50 + 8) - (29 + 25) = 4 ps, which hold repair
-adds. The gates are therefore aimed 62 ps ahead on estimated wires, which
-leaves every SRAM at least 50 ps ahead once routed. The lead is bounded above
+adds. The gates are therefore aimed 70 ps ahead on estimated wires. Routed
+SRAM clocks have come up to 16 ps later and up to 30 ps earlier than their
+estimate, which leaves every SRAM at least 50 ps ahead. The lead is bounded above
 by the write path into the SRAM, which has about 260 ps of slack at SS, and by
 the hold of the read data into the bank output register, about 120 ps at FF.
 The read path gains the lead.
@@ -382,7 +384,10 @@ the growth of clock-to-output and of the OCV derates with slew stays small
 against the 20 ps setup uncertainty. Shift mode runs the same tree and takes
 the same limit. The tree is built to 50 ps on estimated wires to leave room
 for routing. The north SRAMs take their clock at the far end of their 42 um
-pin channel, so their clock pins are the slowest, and their gates are SLVT.
+pin channel, so their clock pins are the slowest. Their gates are SLVT, and
+every SRAM clock wire from its gate is drawn 0.12 um wide on M5 and 0.16 um
+on M7, the narrowest wide widths of the kit, which keeps the worst pin at SS
+within 60 ps.
 
 10.6 Clock gating
 -----------------

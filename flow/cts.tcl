@@ -40,8 +40,8 @@ foreach inst [$block getInsts] {
 }
 
 # The SRAM clock pin takes 25 fF at the far end of its pin channel, so
-# its gate is the strongest one, in SLVT, which alone keeps the north
-# pins' slew within the limit at SS; the gates are kept from repair.
+# its gate is the strongest one, in SLVT, and its wire is widened once
+# the gate is back on the tree. The gates are kept from repair.
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 foreach pair $ram_gates {
     [lindex $pair 0] swapMaster $strong_gate
@@ -73,7 +73,7 @@ estimate_parasitics -placement
 # --------------------------------------------------------------
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk slow]
-set ram_lead      62.0
+set ram_lead      70.0
 set ram_target    [expr {$register_mean - $ram_lead}]
 set ram_tolerance 7.0
 
@@ -177,6 +177,16 @@ foreach pair $ram_gates {
 }
 close $record
 
+# The SRAM clock wires are drawn 0.12 um wide on M5 and 0.16 um on M7,
+# the narrowest wide widths of the kit's width tables. A doubled width is
+# not in the tables, and the router drew it at the minimum width. The
+# rule is set after the taps are chosen, because set before the search
+# it moved other taps and left two south SRAMs short of their lead.
+create_ndr -name sram_clock -width {M5 0.12 M7 0.16}
+foreach pair $ram_gates {
+    assign_ndr -ndr sram_clock -net [[[[lindex $pair 0] findITerm GCLK] getNet] getName]
+}
+
 estimate_parasitics -placement
 puts [exec cat $reports/4_cts_sram_clocks.txt]
 
@@ -202,7 +212,10 @@ estimate_parasitics -placement
 # --------------------------------------------------------------
 # Timing repair at both corners
 # --------------------------------------------------------------
-repair_timing -setup -setup_margin 30
+# Setup is repaired to 10 ps here and finished on the global route's
+# wires. A margin of 30 ps resized twice the cells and took 1,100 more
+# SLVT cells for no better final slack.
+repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5 -setup_margin 20
 source flow/shift_hold.tcl
 repair_shift_hold 0

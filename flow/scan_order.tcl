@@ -119,41 +119,77 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # --------------------------------------------------------------
 # New order
 # --------------------------------------------------------------
-# Each chain climbs the west half of its strip and comes back down the
-# east half, as stitched, but by groups of flops on one clock net. A
-# group is walked from the flop nearest the last one visited.
+# Each chain visits its flops by groups on one clock net, and the groups
+# in the order of a walk of the clock tree: the leaf nets of one gate or
+# buffer come in a row, so that a link between groups crosses as little
+# of the tree as possible. Siblings are taken from the latest arrival to
+# the earliest, so that most links launch no earlier than they capture
+# and need no hold buffer. A group is walked from the flop nearest the
+# last one visited.
+proc tree_path {net} {
+    set path [list $net]
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set input $iterm }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} {
+            error "clock net [$net getName] is driven by [[[$driver getInst] getMaster] getName], which has no clock input A or CLK"
+        }
+        set net [$input getNet]
+        set path [linsert $path 0 $net]
+    }
+    return $path
+}
+
+# Each key holds a latest arrival and a net name for every level of the
+# tree, so that two branches with the same arrival still stay apart.
+proc compare_walks {first second} {
+    foreach a [lindex $first 0] b [lindex $second 0] {
+        if {$a eq ""} { return -1 }
+        if {$b eq ""} { return 1 }
+        lassign $a arrival_a name_a
+        lassign $b arrival_b name_b
+        if {$arrival_a != $arrival_b} { return [expr {$arrival_a > $arrival_b ? -1 : 1}] }
+        set order [string compare $name_a $name_b]
+        if {$order != 0} { return $order }
+    }
+    return [string compare [lindex $first 1] [lindex $second 1]]
+}
+
 set report [open $::env(RESULTS)/scan_chains.txt w]
 puts $report [format "%-6s %6s %6s  %-40s %s" chain flops nets first last]
 set joins 0
 for {set chain 0} {$chain < $chains} {incr chain} {
     set flops [lindex $chain_flops $chain]
     set groups {}
-    set west 1e12
-    set east -1e12
     foreach inst $flops {
         set net [[$inst findITerm CLK] getNet]
         dict lappend groups [$net getName] $inst
-        lassign [centre $inst] x y
-        set west [expr {min($west, $x)}]
-        set east [expr {max($east, $x)}]
     }
-    set middle [expr {($west + $east) / 2.0}]
 
-    set up {}
-    set down {}
+    # latest arrival under each net of the tree, over this chain's groups
+    set latest {}
+    set paths {}
     dict for {name members} $groups {
-        set sum_x 0
-        set sum_y 0
-        foreach inst $members {
-            lassign [centre $inst] x y
-            incr sum_x $x
-            incr sum_y $y
+        set arrival [rise_arrival [get_pins [[lindex $members 0] getName]/CLK]]
+        set path [tree_path [[[lindex $members 0] findITerm CLK] getNet]]
+        dict set paths $name $path
+        foreach net $path {
+            set key [$net getName]
+            if {![dict exists $latest $key] || [dict get $latest $key] < $arrival} {
+                dict set latest $key $arrival
+            }
         }
-        set count [llength $members]
-        set entry [list [expr {double($sum_y) / $count}] $members]
-        if {double($sum_x) / $count < $middle} { lappend up $entry } else { lappend down $entry }
     }
-    set visits [concat [lsort -real -index 0 $up] [lsort -real -decreasing -index 0 $down]]
+    set walks {}
+    dict for {name members} $groups {
+        set key [lmap net [dict get $paths $name] { list [dict get $latest [$net getName]] [$net getName] }]
+        lappend walks [list $key $name $members]
+    }
+    set visits [lmap walk [lsort -command compare_walks $walks] { list 0 [lindex $walk 2] }]
 
     set order {}
     lassign [centre [lindex $flops 0]] at_x at_y

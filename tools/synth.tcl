@@ -61,7 +61,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # enable synthesis could prove constant too.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $reports/1_synth_stages
+# Power is priced at 1% of area for 1% of power, with the activity that the
+# workload run gives the ports. Clock gating stays as the RTL instantiates
+# it, so the gating rule of the specification still names every gate.
+read_activity -scope smp_tb/dut $::env(ACTIVITY)
+set_clock_gating -off
+synthesize -power 1 -stages $reports/1_synth_stages
 report_results
 report_cell_usage -flat > $reports/synth_cells.txt
 report_checks -path_count 20 > $reports/synth_paths.txt

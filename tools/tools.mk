@@ -12,8 +12,11 @@ POPPY     ?= poppy
 EQCHECK   ?= eqcheck
 
 # The router's tree builder spends skew on data paths unless it is
-# bounded; the clock checks allow registers on port paths 30 ps.
-CTS_ARGS  ?= -max_skew 25
+# bounded. At 25 ps it balanced gated branches with delay buffers above
+# the gates; at 40 ps it builds to about 25 ps of skew, within the 30 ps
+# that the clock checks allow registers on port paths. Leaf clusters of
+# up to 64 pins within 60 um halve the leaf buffers (runs/power_recovery.rst).
+CTS_ARGS  ?= -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60
 
 # Versions join the stage stamps, so a new tool redoes its stages.
 SYNTH_VERSION  := $(shell $(SYNTH) --version 2>/dev/null)
@@ -25,10 +28,22 @@ VIEWER_VERSION := $(shell openroad -version 2>/dev/null)
 # --------------------------------------------------------------
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.v)
 
+# Synthesis prices power with the ports' activity of the bench's workload
+# run, which Poppy writes from the RTL. The run must end in BENCH PASS.
+ACTIVITY := $(BUILD)/workload_ports.vcd
+
+$(ACTIVITY): $(RTL_FILES) tb/smp_tb.sv tb/smp_tb.f $(wildcard tb/models/*.v) tests/cases/workload.in.hex \
+             tests/cases/workload.out.hex scripts/vcd_ports.py | $(BUILD)
+	$(POPPY) sim -f tb/smp_tb.f --top smp_tb --seed 1 -nospecify --threads 2 +test=workload +period_ns=0.6666 \
+	    -vcd $@.all > $(BUILD)/workload_ports.log 2>&1; \
+	    test "$$(grep -v '^ *$$' $(BUILD)/workload_ports.log | tail -n 1)" = "BENCH PASS" \
+	    || { rm -f $@.all; tail -5 $(BUILD)/workload_ports.log; exit 1; }
+	python3 scripts/vcd_ports.py $@.all smp_tb.dut $@; status=$$?; rm -f $@.all; exit $$status
+
 synth_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS)
-$(BUILD)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC)
+$(BUILD)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(ACTIVITY)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sha
-	THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
+	THREADS=$(THREADS) ACTIVITY=$(ACTIVITY) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/1_synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD)/1_synth.log

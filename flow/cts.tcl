@@ -216,6 +216,8 @@ estimate_parasitics -placement
 # wires. A margin of 30 ps resized twice the cells and took 1,100 more
 # SLVT cells for no better final slack.
 repair_timing -setup -setup_margin 10
+source flow/useful_skew.tcl
+estimate_parasitics -placement
 repair_timing -hold -hold_margin 5 -setup_margin 20
 source flow/shift_hold.tcl
 repair_shift_hold 0

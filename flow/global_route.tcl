@@ -19,8 +19,20 @@ set reports $::env(RESULTS)
 # the grid. Clocks start at M4, on the layers that their estimate used.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# The router writes a congestion report only for edges that stay over the
+# adjusted capacity, and ends the stage without an error then, so any
+# report stops the flow.
+proc overflow_stop {report} {
+    if {[file exists $report] && [file size $report] > 0} {
+        set count [regexp -all -line {^violation type:} [exec cat $report]]
+        error "global route left $count gcell edges over the adjusted capacity ($report)"
+    }
+}
+file delete -force $reports/5_1_grt_congestion.rpt $reports/5_1_grt_congestion_repaired.rpt
 global_route -congestion_iterations 30 -verbose \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
+overflow_stop $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -format end -group_path_count 5 -digits 1 > $reports/5_1_grt_before_repair.txt
 
@@ -34,6 +46,7 @@ repair_timing -hold -hold_margin 5
 repair_shift_hold 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repaired.rpt
+overflow_stop $reports/5_1_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
 # --------------------------------------------------------------

@@ -355,6 +355,10 @@ the south edge at the ends of the pin channels.
 clk drives one tree for the registers, the clock gates and the SRAMs. Every
 register group of 16 flops or more is behind a clock gate, each SRAM has its
 own gate, and the pass schedule registers the gate enables one cycle ahead.
+A gated branch whose registers capture paths near their limit, while they
+launch with time to spare, may hang on the tree through one more buffer
+ahead of its gate, which delays the whole branch. Branches with registers on
+port paths or at the ends of scan chains keep their clock.
 Each SRAM gate hangs on the tree through a buffer of its own, placed on the
 way from its tap and at most 30 um from it, so that the long wire to the gate
 does not load the tree.
@@ -365,9 +369,11 @@ input hold at every corner, while the tree's delays at FF are 0.58 of those at
 SS, so a lead of 50 ps at SS is 29 ps at FF. With about 25 ps of register
 clock-to-output at FF and 8 ps of hold uncertainty, an input driven straight
 from a register then lacks (50 + 8) - (29 + 25) = 4 ps, which hold repair
-adds. The gates are therefore aimed 70 ps ahead on estimated wires. Routed
-SRAM clocks have come up to 16 ps later and up to 30 ps earlier than their
-estimate, which leaves every SRAM at least 50 ps ahead. The lead is bounded above
+adds. The gates are therefore aimed 70 ps ahead on estimated wires, within
+7 ps where the tree offers a tap. The estimate does not bound the routed
+lead: routed SRAM clocks have come up to 16 ps later and up to 32 ps earlier
+than their estimate. The 50 ps is therefore checked on the routed layout,
+and the aim leaves room on both sides. The lead is bounded above
 by the write path into the SRAM, which has about 260 ps of slack at SS, and by
 the hold of the read data into the bank output register, about 120 ps at FF.
 The read path gains the lead.
@@ -385,9 +391,10 @@ against the 20 ps setup uncertainty. Shift mode runs the same tree and takes
 the same limit. The tree is built to 50 ps on estimated wires to leave room
 for routing. The north SRAMs take their clock at the far end of their 42 um
 pin channel, so their clock pins are the slowest. Their gates are SLVT, and
-every SRAM clock wire from its gate is drawn 0.12 um wide on M5 and 0.16 um
-on M7, the narrowest wide widths of the kit, which keeps the worst pin at SS
-within 60 ps.
+the parts of each SRAM clock wire from its gate that run on M5 or M7 are
+drawn 0.12 um and 0.16 um wide, the narrowest wide widths of the kit, while
+its short M4 and other parts keep the minimum width. This keeps the worst
+pin at SS within 60 ps.
 
 10.6 Clock gating
 -----------------

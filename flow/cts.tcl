@@ -14,7 +14,7 @@ set reports $::env(RESULTS)
 # SRAM clock gates off the tree
 # --------------------------------------------------------------
 # Each SRAM has a clock gate of its own. The gates are taken off the
-# clock before the tree is built and hung back on it 62 ps ahead of the
+# clock before the tree is built and hung back on it 70 ps ahead of the
 # registers at SS, which at FF, where the tree is faster, still covers
 # most of the SRAMs' 50 ps input hold.
 proc output_of {net} {

@@ -43,6 +43,17 @@ proc branch_registers {net} {
     return $flops
 }
 
+# Registers on port paths keep their branch's clock, because the port
+# budgets count from the registers' mean arrival and the clock checks bound
+# port registers' skew. Scan chain ends count too.
+set port_registers {}
+set port_inputs [get_ports {s_axis_* m_axis_tready scan_in* rst_n}]
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -trace_arcs all] \
+                    [get_fanin -to [all_outputs] -startpoints_only -trace_arcs all]] {
+    set inst [get_property $pin instance]
+    if {$inst ne ""} { dict set port_registers [string map {\\ {}} [get_full_name $inst]] 1 }
+}
+
 # gated branches that capture the worst paths
 set capture {}
 foreach end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
@@ -64,8 +75,16 @@ dict for {name slack} $capture {
     set gate [[ord::get_db_block] findInst $name]
     set flops [branch_registers [[$gate findITerm GCLK] getNet]]
     if {![llength $flops]} continue
+    set on_ports 0
+    foreach flop $flops {
+        if {[dict exists $port_registers [string map {\\ {}} $flop]]} { incr on_ports }
+    }
+    if {$on_ports} {
+        puts [format "useful skew: %s clocks %d port registers, kept" $name $on_ports]
+        continue
+    }
     set launch [find_timing_paths -path_delay max -from [get_pins [lmap flop $flops { string cat $flop /CLK }]] \
-                    -group_path_count 1]
+                    -group_path_count 1 -sort_by_slack]
     if {![llength $launch]} continue
     set spare [get_property [lindex $launch 0] slack]
     if {$spare - $slack < 2 * $skew_spare} {

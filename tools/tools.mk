@@ -13,9 +13,10 @@ EQCHECK   ?= eqcheck
 
 # The router's tree builder spends skew on data paths unless it is
 # bounded. At 25 ps it balanced gated branches with delay buffers above
-# the gates; at 40 ps it builds to about 25 ps of skew, within the 30 ps
-# that the clock checks allow registers on port paths. Leaf clusters of
-# up to 64 pins within 60 um halve the leaf buffers (runs/power_recovery.rst).
+# the gates; at 40 ps its own estimate gives 18 to 25 ps of skew, and the
+# port registers stay within the 33 ps that the clock checks allow them.
+# Leaf clusters of up to 64 pins within 60 um take about a third of the
+# tree's buffers away (runs/power_recovery.rst).
 CTS_ARGS  ?= -max_skew 40 -sink_clustering_size 64 -sink_clustering_max_diameter 60
 
 # Versions join the stage stamps, so a new tool redoes its stages.

@@ -214,3 +214,137 @@ of RTL or layout.
        shown to differ.
      - make equiv-product and equiv-product-control, in CI and in make
        checks
+
+4 Changes of release 1.1
+========================
+
+Release 1.1 recovers power at the same clock, outline and function. Each
+change below answers a line of the power breakdown of release 1.0.1
+(runs/power_breakdown.rst). The RTL, gating and clocking changes were
+reviewed against the specification, independently of their design, before
+they landed, and rows RR-8, RR-16 and RR-17 come from those reviews.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - RR-7
+     - Each twiddle RAM was clocked for every twiddle other than W^0 and
+       W^512, although 1,247 of the 8,194 reads of an N = 4,096 record
+       fetch the row that the same RAM delivered at its previous read.
+     - low
+     - A lane reads a row only when it differs from the row it read
+       last (held row and held-valid bit, 9 flops per lane). A table
+       write or reset clears the hold, and W^0 and W^512 leave it alone
+       (the specification, section 6). Per record the reads drop to
+       6,947.
+     - make test (run tw-2); tests/proofs/twiddle_hold.sh, equal to the
+       release 1.0.1 unit (tw-7) and failing on three broken copies
+       (tw-8); twiddle RAM pulse count (tw-3, bd-f2)
+   * - RR-8
+     - The review of RR-7 found that no bench run checks the clear of
+       the held row by a table write: the unit without it passed all
+       eleven runs.
+     - medium
+     - The bench case twiddle_rewrite runs records on tables A, B, B and
+       A, so that lane 0's first read after each rewrite hits its held
+       row.
+     - make bench, run +test=twiddle_rewrite, which fails on the unit
+       without the clear and passes on releases 1.0.1 and 1.1 (tr-2,
+       tr-3)
+   * - RR-9
+     - The proof of mutant 103 assumed that no power reaches the metrics
+       unit within 16 cycles of a start, read from the RTL. Checked in
+       every bench run, a power came in the first reset cycle of the
+       random-start resets run.
+     - medium
+     - The proof's assumption now leaves out reset cycles, and the proof
+       was run again (equivalent, unit-8). tb/smp_metrics_quiet_check.sv
+       checks the assumption in every bench run.
+     - make bench-gating and make bench-quiet-control, part of make
+       test; runs/mutant_survivors.rst, section 8
+   * - RR-10
+     - The clock tree balanced every branch to 12 ps, with 149 buffers
+       that only add delay above the gates, and its leaves drove 17 pins
+       on average (852 buffers, 6.6 mW in the workload).
+     - low
+     - The tree is built to a skew bound of 40 ps with leaf clusters of
+       up to 64 pins within 60 um, and setup is repaired to 10 ps after
+       the tree instead of 30.
+     - runs t0 to t7 and c1 to c7 (runs/power_recovery.rst); the
+       sign-off's clocks and slack checks
+   * - RR-11
+     - 783 hold buffers stood on scan links, because chains took their
+       clock nets in the order of place.
+     - low
+     - Chains take their clock-net groups in the order of a walk of the
+       tree, siblings from the latest arrival to the earliest. The
+       review found no fault of chain integrity, balance or end, and
+       43% more scan wire.
+     - make check-scan (chain flush on the routed netlist); run bd-t1
+   * - RR-12
+     - The north SRAM clock pins reached 62.0 ps at SS, and 65.6 ps over
+       the limit once the tree changed, because the router laid bank 0's
+       wire on M5 under the M7 straps.
+     - medium
+     - The SRAM clock wires are drawn 0.12 um wide on M5 and 0.16 um on
+       M7, and the SRAM gates are aimed 70 ps ahead of the registers
+       (the specification, sections 10.4 and 10.5).
+     - make check-clock-slew (60 ps target at SS) and make
+       check-sram-lead (50 ps); runs/sram_clock_slew.rst
+   * - RR-13
+     - Logic and registers took 29 mW in the workload, and synthesis
+       did not know which of them move.
+     - low
+     - Synthesis prices power with the workload's port activity, clock
+       gating left as the RTL instantiates it.
+     - runs t7 and s1 (runs/power_recovery.rst); the sign-off's equiv
+       and rtl checks
+   * - RR-14
+     - The worst setup paths ran into the power units' and the
+       sequencer's gated branches, whose clocks came about 50 ps before
+       those of the registers launching into them.
+     - low
+     - After setup repair, each gated branch that captures a path within
+       60 ps of failing while its own registers launch with 80 ps more to
+       spare gets a buffer ahead of its gate (flow/useful_skew.tcl).
+     - the sign-off's slack check (run so-u2: +38.7 ps against +31.7 ps
+       without the step); runs/power_recovery.rst, section 3.5
+   * - RR-15
+     - The global route reached zero overflow only in its extra rounds,
+       and a route whose extra rounds stopped with edges still over the
+       adjusted capacity ended the stage without an error.
+     - medium
+     - The global route stage now stops on any edge left over the
+       adjusted capacity. Placement changes that took the rounds from
+       four to one cost 470 to 570 hold buffers and were not kept, so
+       the extra rounds stay (open).
+     - flow/global_route.tcl, which stops on run rd1's route;
+       runs/route_margin.rst
+   * - RR-16
+     - The review of RR-14 found that the useful skew step could delay a
+       branch holding registers on port paths or at scan chain ends,
+       whose skew the clock checks bound to 33 ps, and that it took the
+       first of its launch paths unsorted.
+     - medium
+     - The step keeps the clock of any branch that holds such a
+       register, and takes the worst launch path. The release picks the
+       same four branches as before.
+     - flow/useful_skew.tcl (the port registers found and skipped are
+       listed in the clock tree stage's log); the sign-off's clocks check
+   * - RR-17
+     - The review of RR-12 found that the specification read as if the
+       70 ps aim on estimated wires ensured the 50 ps lead, while the
+       estimate put three SRAMs under 50 ps and only the routed tree
+       gave 62.4 ps and more, and that it called every part of the SRAM
+       clock wires wide.
+     - medium
+     - The specification (sections 10.4 and 10.5) now says that the lead
+       is checked on the routed layout and that only the M5 and M7 parts
+       are wide, and states the delayed branches of RR-14.
+     - make check-sram-lead; make check-clock-slew

@@ -10,8 +10,8 @@ digitizer channel. It is clocked at 1.5 GHz from the channel's sample clock
 divided by four, and it needs no other clock, supply or analog pin. Its
 interface is given in the interface document (agalega-smp interface) and its
 function in the specification (agalega-smp specification). The figures below
-come from release 1.0.1, whose layout is that of release 1.0, unless another
-run is named (runs/release_1_0_1.rst).
+come from release 1.1 (run rel-1.1, commit 798d3f3) unless another run is
+named.
 
 2 Placement and orientation
 ===========================
@@ -57,12 +57,15 @@ The supply pins are the macro's M9 straps, ten for VDD and ten for VSS,
 1.6 um wide at a pitch of 21.6 um, marked as power and ground in the
 abstract. M8 and M9 cover the whole macro, the keep-out included, and the
 chip's grid continues on them. The static IR drop inside the macro, fed at
-its M9 straps, is 1.79% of the supply (12.5 mV) on the worse rail against a
-limit of 2%. The analysis takes each SRAM's power from the workload and its
-Liberty and adds the 6 mW for each SRAM that the grid was sized for, 7.6 to
-8.8 mW for each SRAM in all (section 8). The chip's own drop down to M9 adds to this
-figure, so the chip's budget for the macro's supply pins is the chip limit
-less the macro's share.
+its M9 straps, is 1.79% of the supply (12.5 mV) on VDD and 1.72% (12.0 mV) on
+VSS, both at the SRAM of bank 3, against a limit of 2%. These figures are the
+sign-off's IR check of run rel-1.1. The analysis takes each SRAM's power from
+the workload and its Liberty and adds the 6 mW for each SRAM that the grid was
+sized for. The powers that the analysis was given are 7.47 to 7.88 mW for each
+twiddle SRAM and 8.59 to 8.82 mW for each bank SRAM, with 202.8 mW for the
+whole macro (section 8). The chip's own drop down to M9 adds to this figure,
+so the chip's budget for the macro's supply pins is the chip limit less the
+macro's share.
 
 4 Clock and reset
 =================
@@ -76,8 +79,8 @@ Item                            Requirement or value
 Period, functional              666.6 ps, 20 ps setup and 8 ps hold uncertainty
 Transition at the clk pin       at most 40 ps at SS (a BUFx4 of the kit's RVT)
 Transition inside the macro     at most 65 ps at every clock pin, all corners
-Insertion delay, SS             275 ps to the registers' mean (254 to 296 ps early to late)
-Insertion delay, FF             161 ps to the registers' mean (149 to 172 ps early to late)
+Insertion delay, SS             276 ps to the registers' mean (255 to 298 ps early to late)
+Insertion delay, FF             160 ps to the registers' mean (149 to 172 ps early to late)
 SRAM clocks                     at least 50 ps ahead of the registers at SS
 ==============================  ===============================================
 
@@ -118,36 +121,39 @@ insertion delay added in, counted from the edge at the clk pin.
 6 Scan
 ======
 
-The macro has 16 scan chains of 622 to 623 flops, shifted at up to 100 MHz
+The macro has 16 scan chains of 624 to 625 flops, shifted at up to 100 MHz
 with scan_en high. scan_en must be low in functional operation and in
 capture. The clock-gate test enables are tied to scan_en. Each chain runs
-from scan_in[n] to scan_out[n]. The scan flops have only an inverted output,
-so each chain inverts the data an odd or even number of times, as listed
-below for release 1.0 (parity 1: scan_out gives the complement of the bit
-shifted in). The parity follows the layout, and make check-scan reports it
-again for every build.
+from scan_in[n] to scan_out[n]. The chains take their clock-net groups in the
+order of a walk of the clock tree, from the latest clock arrival to the
+earliest, which keeps most scan links clear of hold buffers
+(runs/power_recovery.rst, section 3.4). The scan flops have only an inverted
+output, so each chain inverts the data an odd or even number of times, as
+listed below from make check-scan of run rel-1.1 (parity 1: scan_out gives
+the complement of the bit shifted in). The parity follows the layout, and
+make check-scan reports it again for every build.
 
 The chains are listed below.
 
 =====  ======  ======
 Chain  Flops   Parity
 =====  ======  ======
-0      622     0
-1      622     0
-2      622     0
-3      622     0
-4      622     0
-5      622     0
-6      622     0
-7      623     1
-8      622     0
-9      622     0
-10     622     0
-11     622     0
-12     622     0
-13     622     0
-14     622     1
-15     623     1
+0      624     0
+1      624     0
+2      625     1
+3      624     0
+4      624     0
+5      625     1
+6      624     0
+7      625     1
+8      624     0
+9      624     0
+10     625     1
+11     624     0
+12     624     0
+13     625     1
+14     624     0
+15     625     1
 =====  ======  ======
 
 7 Timing views and hand-off constraints
@@ -183,14 +189,14 @@ hold_rising of each input      hold   data 0.95, clock 1.05        the view
 =============================  =====  ===========================  =========
 
 Inside the check arcs the SRAM carries 1.10 and 0.90. A -cell_check derate
-must not be put on the macro. Most setup values of the views are negative,
-and a late factor would make them more negative and the check optimistic.
-A timer must keep both arcs of each output, because one that drops the
-early arc times hold on the late arc, up to 44 ps later at SS. Every
-output of the macro agrees with flat timing within 1.4 ps under the cell
-factor, so no delay arc needs the SRAM's larger one. The chip's own cells
-and nets outside the macro, the cell that drives each input included, keep
-the chip's own derates.
+must not be put on the macro. Most setup values of the views are negative, and
+a late factor would make them more negative and the check optimistic. A timer
+must keep both arcs of each output, because one that drops the early arc times
+hold on the late arc, which was up to 44 ps later at SS in release 1.0.1.
+Every output of the macro agrees with flat timing within 1.3 ps under the cell
+factor in run rel-1.1, so no delay arc needs the SRAM's larger one. The chip's
+own cells and nets outside the macro, the cell that drives each input
+included, keep the chip's own derates.
 
 7.2 Accuracy
 ------------
@@ -204,10 +210,10 @@ bound covers the two things that a Liberty view cannot represent.
   capacitance, and its delay is held in the tables as driven from an ideal
   ramp. The chip's driver is then timed into the whole capacitance, and the
   arrival at the first cell comes out later than on the real network.
-  s_axis_tlast has by far the longest pin wire (1,642 ohm and 12.4 fF,
-  against at most 697 ohm and 4.9 fF on any other stream or clock pin), and
-  its arrival moves by up to 2.2 ps. This is optimistic in hold and
-  pessimistic in setup.
+  In release 1.0 s_axis_tlast had by far the longest pin wire (1,642 ohm and
+  12.4 fF, against at most 697 ohm and 4.9 fF on any other stream or clock
+  pin), and its arrival moved by up to 2.2 ps (runs/handoff_views.rst). This
+  is optimistic in hold and pessimistic in setup.
 - A timer interpolates linearly between the index points of a table. At the
   loads and transitions of the hand-off environment (about 12 fF at the
   outputs, 20 to 50 ps at the inputs) the curvature of the tables puts
@@ -219,11 +225,13 @@ whose ports meet the macro's pins, under the environment of
 smp_func_handoff.sdc (its driving cell, loads, budgets and derates) and with
 the factors above. It compares the slack at every stream port with flat
 timing of the routed netlist, fails where the view is more optimistic than
-the bound, and reports pessimism beyond 10 ps. On release 1.0 (run views-1)
-the worst optimism was 1.8 ps, in hold at FF on s_axis_tlast, and the worst
-pessimism 2.2 ps. make check-views-no-derate times the views without the
-cell factor on the macro and passes only when that check fails (run
-views-2, outputs optimistic by up to 22.5 ps at SS). The figures are in
+the bound, and reports pessimism beyond 10 ps. In run rel-1.1 the worst
+optimism was 1.2 ps, in hold at FF on s_axis_tlast, and the worst pessimism
+5.0 ps, in hold at FF on s_axis_tuser[1]. make check-views-no-derate times
+the views without the cell factor on the macro and passes only when that
+check fails. In run rel-1.1 it failed on all 146 output figures at each
+corner, with s_axis_tready optimistic by up to 24.8 ps at SS, while the
+inputs did not move. The method and the release 1.0 figures are in
 runs/handoff_views.rst.
 
 7.3 Hand-off constraints
@@ -257,13 +265,13 @@ shift, and the file gives its early arrival at the fast corner.
 
 The power of the three bench workloads at TT is listed below. It comes from
 the routed netlist with its extracted parasitics and from the activity of the
-netlist simulation over each workload's steady part (make check-power, run
-pwr-10 on the release 1.0 layout, checkout c391d5b). The clock tree row holds
-the clock buffers and gates with the switching of the clock nets, the
-registers row the flops with the internal power of their clock pins, and the
-logic row all other standard cells. These three rows hold internal and
-switching power, and the leakage of the standard cells stands in its own row.
-The shares are those of the specification's targets, on standard-cell power.
+netlist simulation over each workload's steady part (make check-power in run
+rel-1.1). The clock tree row holds the clock buffers and gates with the
+switching of the clock nets, the registers row the flops with the internal
+power of their clock pins, and the logic row all other standard cells. These
+three rows hold internal and switching power, and the leakage of the standard
+cells stands in its own row. The shares are those of the specification's
+targets, on standard-cell power.
 
 The SRAM rows are measured as well. Internal power is the energy per
 transition that the SRAM's Liberty (fakeram_256x64.lib) gives each input pin,
@@ -278,47 +286,50 @@ The power of each workload is listed below in mW.
 ========================  ==========  ==========  ==========
 Group                     Workload    Quarter     Idle
 ========================  ==========  ==========  ==========
-Clock tree                6.580       3.637       2.642
-Registers                 12.548      3.716       0.605
-Logic                     16.708      4.213       0.000
-Leakage                   0.181       0.210       0.181
-Standard cells            36.018      11.776      3.429
-Share of the workload     100%        32.7%       9.5%
+Clock tree                5.684       2.903       1.962
+Registers                 12.405      3.729       0.663
+Logic                     15.874      4.004       0.000
+Leakage                   0.146       0.170       0.145
+Standard cells            34.110      10.807      2.771
+Share of the workload     100%        31.7%       8.1%
 Target share              100%        40%         15%
-SRAM internal             50.698      12.691      0.000
-SRAM outputs              0.418       0.106       0.000
+SRAM internal             49.694      12.440      0.000
+SRAM outputs              0.403       0.102       0.000
 SRAM leakage              2.578       2.578       2.578
-SRAMs                     53.694      15.375      2.578
-Total                     89.713      27.151      6.007
-Largest SRAM              3.024       0.854       0.129
+SRAMs                     52.675      15.120      2.578
+Total                     86.785      25.927      5.349
+Largest SRAM              3.021       0.853       0.129
 ========================  ==========  ==========  ==========
 
-Both targets are met. The clock pins take 47.9 mW of the SRAMs' internal
+Both targets are met. The clock pins take 46.9 mW of the SRAMs' internal
 power in the workload, the write data pins 2.2 mW and the address pins
 0.5 mW. An SRAM's clock pulses only when it is selected (the specification,
 section 10.6), so in idle the SRAMs draw their leakage alone. The power grid
 was sized for 6 mW for each SRAM ([power] macro_mw of the sign-off
 configuration), and the largest SRAM draws 3.02 mW. make check-power fails
 if any SRAM passes that figure. The sign-off's IR check adds the 6 mW to each
-SRAM's power from the timer, which feeds the grid with 7.61 to 8.82 mW for
-each SRAM and 205.7 mW in all, so the drop of section 3 holds a margin over
+SRAM's power from the timer, which feeds the grid with 7.47 to 8.82 mW for
+each SRAM and 202.8 mW in all, so the drop of section 3 holds a margin over
 the measured power.
 
-In idle the flops on ungated clock nets (323) and the clock gates (167) see
-the clock, and nothing else switches. Of the 67,467 nets of the macro 301
-toggle in the idle window, which are the clock port, the 264 nets of the
-clock tree, the 20 SRAM clock nets ahead of their gates and 16 nets that
+In idle the flops on ungated clock nets (359) and the clock gates (167) see
+the clock, and nothing else switches. Of the 67,711 nets of the macro 170
+toggle in the idle window, which are the clock port, the 132 nets of the
+clock tree, the 20 SRAM clock nets ahead of their gates and 17 nets that
 change once at the start of the window. The logic row is therefore a real
-zero, and the timer gives it 1.5 nW.
+zero, and the timer gives it 1.6 nW.
 
-The hold repair buffers take 0.461 mW of the workload, 1.3% of the
-standard cells.
+The hold repair buffers (1,612 cells) take 0.353 mW of the workload, 1.0% of
+the standard cells.
 
-The sign-off's power check of the same layout gives 205.7 mW on the workload
-at TT. Its figures are set against those of make check-power below, in mW,
-with each group's leakage included as the sign-off counts it. The causes are
-the steps from the project's figure to the sign-off's, each measured by
-changing one input of the timer at a time (runs/power_reconcile.rst).
+The sign-off's power check gives 202.782 mW on the workload at TT in run
+rel-1.1, with the grid figure of 6 mW for each SRAM included, against
+86.785 mW from make check-power. The two were reconciled on release 1.0.1,
+whose figures are set against each other below, in mW, with each group's
+leakage included as the sign-off counts it. The causes are the steps from
+the project's figure to the sign-off's, each measured by changing one input
+of the timer at a time (runs/power_reconcile.rst). They have not been
+measured again for release 1.1.
 
 =============  ========  =======  ==============================================
 Figure         Sign-off  Project  Cause of the difference
@@ -338,16 +349,16 @@ Total          205.704   89.713   Sum of the above
 =============  ========  =======  ==============================================
 
 The project's parasitics are the router's extraction, and the sign-off
-extracts its own, with 8% less wire capacitance (83.6 against 90.9 pF). The
-project's activity covers each workload from the first record (208.8 ns) to
-the end of the run, and the sign-off's covers the whole run from 0 ns, whose
-reset and configuration lower the mean. Over the same window the project's
-netlist simulation and the sign-off's own differ by the simulator row. The
-sign-off's power run reads the port loads and drivers alone, without the
-clock, and its copy of the SRAM Liberty
-times the read data from the clock as a combinational arc. That arc gives
-the read data nets their switching power in the timer and changes the slew
-at the registers that they feed.
+extracts its own, which had 8% less wire capacitance in release 1.0.1 (83.6
+against 90.9 pF). The project's activity covers each workload from the first
+record (208.8 ns) to the end of the run, and the sign-off's covers the whole
+run from 0 ns, whose reset and configuration lower the mean. Over the same
+window the project's netlist simulation and the sign-off's own differ by the
+simulator row. The sign-off's power run reads the port loads and drivers
+alone, without the clock, and its copy of the SRAM Liberty times the read data
+from the clock as a combinational arc. That arc gives the read data nets their
+switching power in the timer and changes the slew at the registers that they
+feed.
 
 9 Views and make targets
 ========================

@@ -36,6 +36,10 @@ route-6    431e921   sign-off        +42.9     0         +6.9      0         0  
 rel-1.0    431e921   sign-off        +42.9     0         +6.9      0         0           9,531
 rc-1       431e921   sign-off        +42.9     0         +6.9      0         0           9,531
 rel-1.0.1  431e921   sign-off        +42.9     0         +6.9      0         0           9,531
+f2         cd27935   sign-off [#]_   +31.7     0         +8.3      0         0           9,509
+u2         cd27935   sign-off        +38.7     0         +8.9      0         0           9,533
+rc-1.1     cd27935   sign-off        +38.7     0         +8.9      0         0           9,559
+rel-1.1    cd27935   sign-off        +38.7     0         +8.9      0         0           9,559
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -56,6 +60,18 @@ rel-1.0.1  431e921   sign-off        +42.9     0         +6.9      0         0  
    release 1.0.1 (283188b), rebuilt the same layout from clean checkouts
    and passed the whole sign-off; rc-1's clone had no locked limits beside
    it, so its lock check was not applicable.
+.. [#] F2 ran the slack, clocks, electrical and routing checks and u2 the
+   slack check alone (runs so-f2 and so-u2); both passed. Their areas are
+   the flow's own count. U2's build inputs are those of release 1.1 except
+   its record files: a whole sign-off run with --record on that build
+   passed and wrote runs/signoff.csv. Rc-1.1 (2a19ea4) and rel-1.1,
+   release 1.1 (798d3f3), rebuilt the same layout from clean checkouts and
+   passed the whole sign-off; 798d3f3 adds the review's changes to the
+   useful skew step, which pick the same branches. The
+   trials of release 1.1 that no sign-off check judged are listed in their
+   records: power_recovery.rst (x1 to x12, c1 to c7, t0 to t7, s1 to s3),
+   route_margin.rst (ra0 to rm1) and sram_clock_slew.rst (slew-0 to
+   slew-5).
 
 2 Records
 =========
@@ -81,11 +97,17 @@ handoff_views.rst          abstract, hand-off constraints, views and their bound
 release_1_0.rst            release 1.0, rebuilt and signed off
 power_reconcile.rst        SRAM power measured, power set against the sign-off's
 release_1_0_1.rst          release 1.0.1, rebuilt and signed off
+power_breakdown.rst        where release 1.0.1's power goes, and SRAM accesses
+twiddle_row_hold.rst       twiddle reads of a held row skipped, rewrite case
+power_recovery.rst         clock tree, sizing and synthesis for power
+sram_clock_slew.rst        wide SRAM clock wires, the 60 ps slew target
+route_margin.rst           placement against the global route's extra rounds
+release_1_1.rst            release 1.1, rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. smp_route.png shows the routed layout of release 1.0.1, which
-is that of release 1.0. The power grid is left out of all three.
+placed cells. smp_route.png shows the routed layout of release 1.1. The
+power grid is left out of all three.

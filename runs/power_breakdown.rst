@@ -87,7 +87,7 @@ Level   Cells              Workload  Quarter  Idle   Count
 
 Levels 5 and 6 hold 149 buffers that drive 1.3 to 2.3 loads on average,
 most of them a single gate. The tree builder balanced every branch to
-within 12 ps (the -max_skew bound of 25 ps less its routing reserve), so
+within 12 ps (the skew bound of 25 ps less its routing reserve), so
 gated branches, which are one or two levels deeper below their gate, are
 met by buffers that only add delay above the ungated registers and the
 gates. The 20 SRAM gates drive the SRAM clock pins (25 fF each) and take

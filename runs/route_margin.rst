@@ -8,7 +8,7 @@ Global route margin at the strap columns (ra0 to rm1, f2 to f4)
 The runs place and route the working tree of commit 0fa1b3f, whose only
 flow change at the time was the scan order of flow/scan_order.tcl. They start
 from the netlist and floorplan of build/smp (1_synth.v and 2_floorplan.odb),
-with the clock tree bounded by -max_skew 40, a placement density of 0.65, an
+with the clock tree bounded to 40 ps of skew, a placement density of 0.65, an
 ECO margin of 0 and four threads. Run ra0 is the flow unchanged, and up to
 the global route it gave the same stage summaries as the build of the same
 working tree that build/smp then held. Run rm1 is the flow with the
@@ -19,7 +19,7 @@ ran placement, clock tree and global route only.
 The global route keeps 25% of every layer from M2 to M7 free for detailed
 routing, and no gcell edge may be used beyond the capacity that is left. The
 router first routes every net, then runs its normal rounds of rip-up and
-reroute, and runs its extra rounds (GRT-0101) only if edges are still over
+reroute, and runs its extra rounds only if edges are still over
 the adjusted capacity. Release 1.1 asks that the normal rounds reach zero.
 
 2 Cause

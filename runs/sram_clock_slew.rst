@@ -10,7 +10,7 @@ both modes, 5 ps inside the 65 ps limit of the specification, section
 10.5, and keeps the SRAM clock lead of section 10.4. Every run below
 started from the placement of the working tree's build on commit 0fa1b3f
 (with the flow's uncommitted scan order changes of that time) and ran the
-clock tree stage to the final stage with -max_skew 40. Slew is the clock
+clock tree stage to the final stage with a skew bound of 40 ps. Slew is the clock
 slew check (scripts/clock_slew) on the final DEF and its extracted
 parasitics. Lead is the registers' mean clock arrival less the SRAM clock
 arrival at SS (6_final_sram_clocks.txt).

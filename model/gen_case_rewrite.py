@@ -235,15 +235,7 @@ def main():
 
     directory = pathlib.Path(args.out)
     files, cycles = build()
-    different = []
-    for file_name, text in files.items():
-        path = directory / file_name
-        if args.check:
-            if not path.is_file() or path.read_text() != text:
-                different.append(file_name)
-        else:
-            directory.mkdir(parents=True, exist_ok=True)
-            path.write_text(text)
+    different = gen_cases.write_files(directory, files, args.check)
     print("gen_case_rewrite: %s about %d cycles" % (NAME, cycles))
 
     if args.check:

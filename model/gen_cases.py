@@ -545,6 +545,20 @@ def build(name):
     }, cycle_estimate(items)
 
 
+def write_files(directory, files, check):
+    """Writes the case files, or with check lists those that differ from them."""
+    different = []
+    for file_name, text in files.items():
+        path = directory / file_name
+        if check:
+            if not path.is_file() or path.read_text() != text:
+                different.append(file_name)
+        else:
+            directory.mkdir(parents=True, exist_ok=True)
+            path.write_text(text)
+    return different
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors and expected results.")
     parser.add_argument("--out", default=str(CASE_DIR), help="directory for the case files")
@@ -561,14 +575,7 @@ def main():
     for name in args.cases or list(CASES):
         files, cycles = build(name)
         total += cycles
-        for file_name, text in files.items():
-            path = directory / file_name
-            if args.check:
-                if not path.is_file() or path.read_text() != text:
-                    different.append(file_name)
-            else:
-                directory.mkdir(parents=True, exist_ok=True)
-                path.write_text(text)
+        different += write_files(directory, files, args.check)
         print("gen_cases: %-12s about %6d cycles" % (name, cycles))
 
     print("gen_cases: about %d cycles in all" % total)

@@ -48,3 +48,22 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.sha
 	THREADS=$(THREADS) ACTIVITY=$(ACTIVITY) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/1_synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD)/1_synth.log
+
+# --------------------------------------------------------------
+# Route margin
+# --------------------------------------------------------------
+# The global route's first pass must clear every edge over the adjusted
+# capacity in its normal rounds. The router names its extra rounds with
+# GRT-0101 and each round's overflow with GRT-9038; a log without the
+# latter cannot be judged.
+ROUTE_LOG ?= $(BUILD)/5_1_grt.log
+
+.PHONY: check-route-margin
+check-route-margin:
+	@test -f $(ROUTE_LOG) && grep -q "GRT-9038" $(ROUTE_LOG) \
+	    || { echo "FAIL check-route-margin: no overflow lines in $(ROUTE_LOG)"; exit 1; }; \
+	normal=$$(grep "GRT-9038" $(ROUTE_LOG) | sed -n 2p | sed 's/.*Overflow: //'); \
+	if grep -q "GRT-0101" $(ROUTE_LOG); then \
+	    echo "FAIL check-route-margin: $$(grep -c 'GRT-0102' $(ROUTE_LOG)) extra rounds after the normal rounds left $$normal"; exit 1; \
+	fi; \
+	echo "PASS check-route-margin: the normal rounds left $$normal"

@@ -321,10 +321,11 @@ they landed, and rows RR-8, RR-16 and RR-17 come from those reviews.
        adjusted capacity ended the stage without an error.
      - medium
      - The global route stage now stops on any edge left over the
-       adjusted capacity. Placement changes that took the rounds from
-       four to one cost 470 to 570 hold buffers and were not kept, so
-       the extra rounds stay (open).
-     - flow/global_route.tcl, which stops on run rd1's route;
+       adjusted capacity. A placement change that took the extra rounds
+       from five to one cost 406 hold buffers and was not kept, so the
+       extra rounds stay (open).
+     - flow/global_route.tcl, which stops on run rd1's route; make
+       check-route-margin, which fails while extra rounds are needed;
        runs/route_margin.rst
    * - RR-16
      - The review of RR-14 found that the useful skew step could delay a

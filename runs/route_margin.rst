@@ -237,20 +237,26 @@ Figure                               f2          u2          f4          f3
 ===================================  ==========  ==========  ==========  ==========
 Placement change                     no          no          yes         yes
 Useful skew                          no          yes         no          yes
-Tracks over after normal rounds      305         305         100         100
-Extra rounds                         4           4           1           1
+Tracks over after normal rounds      not kept    249         not kept    100
+Extra rounds                         not kept    5           not kept    1
 Setup at SS, flow, final (ps)        +25.9       +28.0       +21.1       +21.7
 Hold buffers                         1,502       1,612       2,070       2,018
 Cells                                60,504      60,595      60,909      60,862
 Standard cells, workload (mW)        33.991      34.110      34.113      34.117
 ===================================  ==========  ==========  ==========  ==========
 
-In the release flow the change leaves one extra round instead of four, but
-it adds 470 to 570 hold buffers and 300 to 400 cells, and its power is no
-lower. Release 1.1 keeps the placement of release 1.0.1, and the goal of a
+U2's layout is that of release 1.1, whose global route leaves 249 tracks
+over on 224 edges after its normal rounds and clears them in five extra
+rounds (make check-route-margin on rel-1.1). F3 leaves 100 tracks and needs
+one extra round. The global route logs of f2 and f4 were deleted with the
+trial builds before their overflow was read, so those two columns give none.
+In the release flow the change takes the extra rounds from five to one, but
+it adds 406 and 568 hold buffers against u2 and f2 and 267 and 405 cells, and
+its power is no lower. Release 1.1 keeps the placement of release 1.0.1, and the goal of a
 global route without extra rounds stays open. What limits it is the M4
 capacity that the straps' via stacks take at the strap columns, which no
 placement setting tried here cleared without costing hold buffers, setup or
 wire. The flow now stops on any edge that stays over the adjusted capacity
-after the extra rounds.
+after the extra rounds, and make check-route-margin fails while any extra round
+is needed.
 

@@ -62,9 +62,10 @@ The items below remain open or weak. signoff/pending lists the first three.
   lower or fewer passes (runs/power_recovery.rst, section 4). make
   check-power-targets fails on it.
 - The global route still clears its last over-capacity edges in extra
-  rounds. A routability aim that took them from four rounds to one cost 470
-  to 570 hold buffers in the release flow and was not kept
-  (runs/route_margin.rst).
+  rounds: its normal rounds leave 249 tracks over on 224 edges, and five
+  extra rounds clear them. make check-route-margin fails on it. A
+  routability aim that took the extra rounds to one cost 406 hold buffers in
+  the release flow and was not kept (runs/route_margin.rst).
 - Mutant 5 is undecided (runs/mutant_survivors.rst, section 7), and make
   mutants-equiv fails on it. The sign-off's mutant check counts 12 and 95
   among its survivors, which make bench-gating kills (3 of 30 and 3 of 20,
@@ -106,7 +107,7 @@ measured figure of run rel-1.1 and, where it changed, that of release
 | Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | clear, open in the abstract | closed |
 | Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | closed |
 | Global route | no overflow | 0 edges over | 0 edges over | closed |
-| Global route without extra rounds | none left after the normal rounds | 4 extra rounds | 4 extra rounds (305 tracks) | open |
+| Global route without extra rounds | none left after the normal rounds | extra rounds needed | 5 extra rounds after 249 tracks on 224 edges | open |
 | Scan | 16 chains, within one flop | 622 to 623 flops | 624 to 625 flops | closed |
 | Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | closed |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | closed |
@@ -132,7 +133,8 @@ and `make equiv-product` the decibel product registers, `make checks` runs
 the project's own checks on the routed layout and the views, and `make
 signoff` rebuilds everything and runs the sign-off command and those
 checks. `make check-power-targets` judges the release 1.1 power targets and
-fails today on the whole macro. `make mutants-equiv` decides the surviving
+fails today on the whole macro, and `make check-route-margin` fails today
+because the global route needs its extra rounds. `make mutants-equiv` decides the surviving
 mutants one by one, and fails today on mutant 5. CI runs .ci/run.
 
 The project needs the installed sign-off command `signoff`, which is the

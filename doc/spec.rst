@@ -419,3 +419,70 @@ Twiddle SRAM   smp_twiddle    4      u_ram_gate                       ram_ce hig
 Stages 2, 3    smp_power      4      u_stage2_gate, u_stage3_gate     valid1, valid2 high
 Stages 2 to 5  smp_lane       16     u_stage2_gate to u_stage5_gate   valid1 to valid4 high
 =============  =============  =====  ===============================  ======================
+
+10.7 Spare cells
+----------------
+
+A late change of function must cost metal masks only, so the layout holds
+a reserve of spare cells from release 1.2 on. The spares stand in clusters
+that are placed after global placement and scan stitching
+(flow/spares.tcl), so that they join no chain and repair and legalization
+work around them. Their placement status is FIRM.
+
+Each cluster holds the cells listed below. The kinds are those that the
+netlist uses most and that a change of control or a decode on a data word
+needs: inverters and buffers for repair and long wires, two- to four-input
+gates for wide compares, AND-OR forms for a mux into an existing register
+input, XOR forms for parity and compares, two scan flops for a new state
+bit or pipeline stage, and one clock gate for a new gated group. All are
+LVT, like the bulk of the netlist, so that a change can use them without
+touching the SLVT share.
+
+==========================  =======  ==========================================
+Kind                        Count    Use
+==========================  =======  ==========================================
+INVx1                       3        polarity, since registers give QN only
+INVx2                       1        polarity at a larger load
+BUFx2, BUFx4                2, 1     long wires and fan-out
+NAND2x1, NOR2x1             2, 2     control terms
+AND2x2, OR2x2               1, 1     control terms
+NAND3xp33, NOR3xp33         1, 1     control terms
+NAND4xp25, NOR4xp25         4, 4     compares of 16-bit fields
+AO21x1, AOI21x1, OAI21x1    1, 1, 1  a term into an existing next state
+AO22x1, AOI22x1             1, 1     two-way selects
+XOR2xp5, XNOR2xp5           1, 1     parity and equality
+SDFHx1                      2        state bits and pipeline stages
+ICGx2                       1        a new gated register group
+TIELOx1                     1        ties every input of the cluster
+==========================  =======  ==========================================
+
+A cluster has 33 spares and its tie cell. Thirty clusters give 990 spares,
+1.6% of the 60,951 function cells of release 1.2, in 111.5 um2 with the tie
+cells. Eighteen clusters form an even grid about 30 um by 24 um over the
+free core, so that no point of the core lies more than about 25 um from a
+cluster. Two more stand beside the registers of each unit that meets the
+streams and their control (the ingress, loader, configuration unit,
+sequencer, metrics unit and egress), where a change of the packet or result
+format is most likely to land. Each cluster fills four rows of one gap
+between two M5 strap columns, 0.5 um clear of each, because the via stacks
+of the straps take the M4 tracks that limit the route margin. No cluster
+stands in the crossbar band, which the stage finds as the 30 um column with
+the most OA332 gates, widened by one strap pitch on each side, from the
+5th to the 95th percentile of their heights.
+
+Every input of a spare, the clock pins of the flops and the clock gate
+included, is tied low by the cluster's own tie cell, and the outputs are
+open. A spare therefore never switches and costs leakage only, and the
+spare flops take no clock power. A metal change moves an input from the
+tie net to its new net, and a flop's clock pin to the nearest leaf net of
+the clock that its group needs, since every leaf net of the tree ends near
+some cluster. A new flop joins the shortest scan chain by two metal links
+and takes the scan enable of its neighbour. Repair must not size, buffer
+or remove a spare, so the logic spares and the tie nets carry dont_touch.
+The flops and the clock gate carry none, because the tree builder refuses
+a register with it.
+
+Spares are named spare_cNN_KIND_I (spare_c07_nand4xp25_2, say), and the
+tie cell and its net spare_cNN_tie. The ECO scripts find spares by this
+pattern and their places by query, and a used spare keeps its name. The
+stage writes the clusters' places to spares.txt in the build folder.

@@ -49,7 +49,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
 floorplan: $(BUILD)/2_floorplan.def
 
 place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY)
-$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/summary.tcl
+$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
 	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
@@ -104,6 +104,9 @@ $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
 
 eco: $(BUILD)/5_eco.def
 
+# A layout made elsewhere (an ECO's) sets FINAL_GIVEN, so that only the
+# rules from the final layout on apply to its folder.
+ifeq ($(FINAL_GIVEN),)
 final_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
 $(BUILD)/final.sha: $(BUILD)/5_eco.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/final.tcl flow/summary.tcl
 
@@ -111,6 +114,7 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.s
 	$(STAGE_ENV) $(ROUTER) flow/final.tcl > $(BUILD)/6_final.log 2>&1 \
 	    || { tail -20 $(BUILD)/6_final.log; exit 1; }
 	cat $(BUILD)/6_final_summary.txt
+endif
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	$(STREAM) -r flow/gds.py -rd def_file=$< -rd gds_file=$@ > $(BUILD)/6_final_gds.log 2>&1 \

@@ -18,6 +18,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source flow/scan_stitch.tcl
 
 # --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+source flow/spares.tcl
+
+# --------------------------------------------------------------
 # Ports and electrical repair
 # --------------------------------------------------------------
 # Repair leaves alone the nets of ports under case analysis, so scan_en

@@ -9,11 +9,17 @@ proc write_summary {path {extra {}}} {
     set flavours {L 0 SL 0}
     set cells 0
     set area 0.0
+    set spares 0
+    set spare_area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] ne "CORE"} continue
         incr cells
         set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+        if {[string match spare_c* [$inst getName]]} {
+            incr spares
+            set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / 1e6}]
+        }
         if {[regexp {_ASAP7_75t_(L|SL)$} [$master getName] -> flavour]} {
             dict incr flavours $flavour
         }
@@ -30,6 +36,8 @@ proc write_summary {path {extra {}}} {
     }
     puts $summary [format "%-28s %12d" "cells" $cells]
     puts $summary [format "%-28s %12.1f" "cell area (um2)" $area]
+    puts $summary [format "%-28s %12d" "spare cells" $spares]
+    puts $summary [format "%-28s %12.1f" "spare area (um2)" $spare_area]
     puts $summary [format "%-28s %12d" "SLVT cells" [dict get $flavours SL]]
     puts $summary [format "%-28s %12.1f" "SLVT share (%)" $slvt_share]
     close $summary

@@ -198,3 +198,5 @@ check-views-no-derate: views
 
 checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-sram-lead check-lef check-views \
         check-views-no-derate equiv-product equiv-product-control
+
+include eco/eco.mk

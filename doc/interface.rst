@@ -134,7 +134,10 @@ s_axis_tid. m_axis_tuser[1] marks the first beat and m_axis_tlast the last.
 A record is answered by a result packet of two beats with m_axis_tuser[0] low.
 A rejected record gets the same two beats, with a nonzero status and the
 second beat zero. Its LOG2N and M come from the site, or are zero when the site
-is unset, and its FLAGS and SPUR are zero.
+is unset, and its FLAGS, SPUR and OVERRANGE are zero.
+
+OVERRANGE is added by the ECO 1 revision. It is set when any sample of the
+record is 0x7FFF or 0x8000. Release 1.2 leaves bit 44 zero.
 
 ==========  =======  ===========================================================
 Beat        Bits     Content
@@ -144,7 +147,8 @@ Beat        Bits     Content
 0           19:16    LOG2N of the record
 0           31:20    SPUR: bin of the largest spur (0 if rejected)
 0           43:32    M of the record
-0           63:44    zero
+0           44       OVERRANGE: a sample of the record is full scale (ECO 1)
+0           63:45    zero
 1           15:0     SNR, signed, 1/256 dB
 1           31:16    THD, signed, 1/256 dB
 1           47:32    SINAD, signed, 1/256 dB
@@ -183,7 +187,7 @@ The IDENTITY data beat describes the block and its state.
 Bits        Content of the identity word
 ==========  ==========================================================
 7:0         LANES (4)
-15:8        version (0x01)
+15:8        version (0x01 in release 1.2, 0x02 with ECO 1)
 17:16       twiddle table state: 0 EMPTY, 1 PARTIAL, 2 COMPLETE
 18          powers valid
 23:19       zero

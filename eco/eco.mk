@@ -41,7 +41,10 @@ $(ECO1)/source.done: $(ECO1)/source.sha
 	done
 	$(PYTHON) $(ECO1_GENERATOR) --source $(ECO1_SRC) --out $(ECO1_CASES)
 	$(PYTHON) eco/eco1/eco_design.py --base design.json --source $(ECO1_SRC) --cases $(ECO1_CASES) \
-	    --runs "$$($(PYTHON) $(ECO1_GENERATOR) --runs)" > $(ECO1_SRC)/design.json
+	    --runs "$$($(PYTHON) $(ECO1_GENERATOR) --signoff-runs)" \
+	    --drop "$$($(PYTHON) $(ECO1_GENERATOR) --signoff-dropped)" \
+	    --all-runs "$$($(PYTHON) $(ECO1_GENERATOR) --runs)" --all-runs-out $(ECO1_SRC)/runs.txt \
+	    > $(ECO1_SRC)/design.json
 	touch $@
 
 eco-source: $(ECO1)/source.done
@@ -64,7 +67,7 @@ eco-model-check: eco-source
 # The locked testbench is built from tb/ with the patched RTL. Every run
 # passes only when its last line is BENCH PASS, as in make bench.
 ECO1_FILES = $$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_SRC)/design.json)
-ECO1_RUNS  = $$($(PYTHON) -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ECO1_SRC)/design.json)
+ECO1_RUNS  = $$(tr ' ' ',' < $(ECO1_SRC)/runs.txt)
 ECO1_PERIOD = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(ECO1_SRC)/design.json)
 
 # eco1_build(folder, RTL files, extra bench files)
@@ -76,7 +79,7 @@ define eco1_build
 	    > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
 endef
 
-# eco1_runs(folder): every run of the ECO design.json
+# eco1_runs(folder): every run of runs.txt, the release runs and all ECO runs
 define eco1_runs
 	@rm -f $(1)/failed.txt; fail=0; period=$(ECO1_PERIOD); for run in $(ECO1_RUNS); do \
 	    args=$$(echo $$run | tr ',' ' '); \

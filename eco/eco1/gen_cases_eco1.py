@@ -202,7 +202,21 @@ def case_near():
     return items, text, flags
 
 
-CASES = {
+def case_all():
+    items, flags = [], []
+    for name, case in PARTS.items():
+        part_items, _, part_flags = case()
+        if items:
+            items.append(cases.reset(16))
+        items += part_items
+        flags += part_flags
+    text = ("The seven cases above in one run, in the order %s, each after a reset of 16 cycles but "
+            "the first, so that each starts as it does alone. The sign-off's bench takes at most 12 "
+            "runs, and this run carries the ECO cases there." % ", ".join(PARTS))
+    return items, text, flags
+
+
+PARTS = {
     "eco1_code_7fff": case_code_7fff,
     "eco1_code_8000": case_code_8000,
     "eco1_sizes":     case_sizes,
@@ -211,11 +225,25 @@ CASES = {
     "eco1_reset":     case_reset,
     "eco1_near":      case_near,
 }
+CASES = dict(PARTS, eco1_all=case_all)
 
 # Extra runs of the testbench beside one plain run per case
 EXTRA_RUNS = [
     "+test=eco1_sizes +stall +seed=4",
     "+test=eco1_reset +verilator+rand+reset+2",
+    "+test=eco1_all +stall +seed=4",
+]
+
+# The sign-off's bench takes at most 12 runs. It gets the ECO cases in two
+# runs, and leaves out the two stalled runs of the release whose packets
+# the backpressure run and the stalled ECO run also stall.
+SIGNOFF_RUNS = [
+    "+test=eco1_all +stall +seed=4",
+    "+test=eco1_reset +verilator+rand+reset+2",
+]
+SIGNOFF_DROPPED = [
+    "+test=commands +stall +seed=2",
+    "+test=resets +stall +seed=3",
 ]
 
 
@@ -257,6 +285,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="compare the directory with fresh vectors")
     parser.add_argument("--list", action="store_true", help="print the case names and stop")
     parser.add_argument("--runs", action="store_true", help="print the plusargs of every run and stop")
+    parser.add_argument("--signoff-runs", action="store_true", help="print the ECO runs of the sign-off's bench and stop")
+    parser.add_argument("--signoff-dropped", action="store_true",
+                        help="print the release runs that the sign-off's bench leaves out and stop")
     args = parser.parse_args()
 
     if args.list:
@@ -264,6 +295,12 @@ def main():
         return 0
     if args.runs:
         print("\n".join(["+test=" + name for name in CASES] + EXTRA_RUNS))
+        return 0
+    if args.signoff_runs:
+        print("\n".join(SIGNOFF_RUNS))
+        return 0
+    if args.signoff_dropped:
+        print("\n".join(SIGNOFF_DROPPED))
         return 0
     if not args.source or not args.out:
         parser.error("--source and --out are required")

@@ -482,7 +482,7 @@ or remove a spare, so the logic spares and the tie nets carry dont_touch.
 The flops and the clock gate carry none, because the tree builder refuses
 a register with it.
 
-Spares are named spare_cNN_KIND_I (spare_c07_nand4xp25_2, say), and the
-tie cell and its net spare_cNN_tie. The ECO scripts find spares by this
+Spares are named spare_cNN_KIND_I (spare_c07_nand4xp25_2, say), the tie
+cell spare_cNN_tielox1_0 and its net spare_cNN_tie. The ECO scripts find spares by this
 pattern and their places by query, and a used spare keeps its name. The
 stage writes the clusters' places to spares.txt in the build folder.

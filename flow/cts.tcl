@@ -148,19 +148,25 @@ foreach pair $ram_gates {
             if {$net in $tried} continue
             list [expr {abs($arrival + $wire_rate * $distance + $own_delay - $ram_target)}] $net $arrival $distance $x $y
         }]]
-        lassign [lindex $ranked 0] -> net tap_arrival distance x y
-        set share [expr {$distance > 0 ? min(0.5, $tap_reach / $distance) : 0.0}]
-        set x [expr {round($x + $share * ($gate_x - $x))}]
-        set y [expr {round($y + $share * ($gate_y - $y))}]
+        lassign [lindex $ranked 0] -> net tap_arrival distance tap_x tap_y
         [$driver findITerm A] connect $net
-        $driver setLocation $x $y
-        $driver setPlacementStatus PLACED
-        estimate_parasitics -placement
-        set arrival [rise_arrival $clock_pin]
-        set slew [expr {max([get_property [get_pins [$gate getName]/CLK] slew_max], \
-                            [get_property [get_pins [$driver getName]/A] slew_max])}]
-        puts [format "SRAM clock try: %s on %s, tap %.1f ps, %.1f um away, SRAM %.1f ps, slew %.1f ps" \
-            [$ram getName] [$net getName] $tap_arrival $distance $arrival $slew]
+
+        # A tap far from its gate may leave the gate's pin over the slew
+        # limit with the driver 30 um out, while the driver at the midpoint
+        # keeps both wires short; the tap net's slew is judged too.
+        foreach share [list [expr {$distance > 0 ? min(0.5, $tap_reach / $distance) : 0.0}] 0.5] {
+            set x [expr {round($tap_x + $share * ($gate_x - $tap_x))}]
+            set y [expr {round($tap_y + $share * ($gate_y - $tap_y))}]
+            $driver setLocation $x $y
+            $driver setPlacementStatus PLACED
+            estimate_parasitics -placement
+            set arrival [rise_arrival $clock_pin]
+            set slew [expr {max([get_property [get_pins [$gate getName]/CLK] slew_max], \
+                                [get_property [get_pins [$driver getName]/A] slew_max])}]
+            puts [format "SRAM clock try: %s on %s, tap %.1f ps, %.1f um away, driver at %.2f, SRAM %.1f ps, slew %.1f ps" \
+                [$ram getName] [$net getName] $tap_arrival $distance $share $arrival $slew]
+            if {$slew <= $ram_slew} break
+        }
         set miss [expr {abs($arrival - $ram_target) + ($slew > $ram_slew ? 1000.0 : 0.0)}]
         lappend best [list $miss $net $tap_arrival $arrival $distance $x $y]
         set own_delay [expr {$arrival - $tap_arrival - $wire_rate * $distance}]

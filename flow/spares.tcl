@@ -18,7 +18,9 @@ set db    [ord::get_db]
 # Mix of one cluster
 # --------------------------------------------------------------
 # Kind, count. Names are spare_cNN_KIND_I, and the ECO scripts find a
-# spare of a kind by this pattern.
+# spare of a kind by this pattern. The tie cell drives net spare_cNN_tie,
+# whose name differs from every cell's, since netlist readers refuse a
+# cell and a net of one name.
 set spare_mix {
     INVx1   3   INVx2   1   BUFx2   2   BUFx4   1
     NAND2x1 2   NOR2x1  2   AND2x2  1   OR2x2   1
@@ -293,7 +295,7 @@ foreach place $places {
         }
         if {![dict exists $row_orient $y]} { error "spares: no row at y $y" }
 
-        set name [expr {$kind eq "TIELOx1" ? "${prefix}_tie" : "${prefix}_[string tolower $kind]_$index"}]
+        set name "${prefix}_[string tolower $kind]_$index"
         set inst [odb::dbInst_create $block $master $name]
         $inst setOrient [dict get $row_orient $y]
         $inst setLocation $x $y

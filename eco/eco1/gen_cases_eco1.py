@@ -122,6 +122,24 @@ def case_clear():
     return items, text, flags
 
 
+def case_long():
+    items = setup() + cases.identity(0)
+    items += cases.record(flagged(12, 70, "first", 0, 0x7FFF), 2)
+    items += cases.record(clean(12, 71), 2)
+    samples = with_code(clean(11, 72), 11, "first", 2, 0x0000)
+    samples[4 * 100 + 2] = model.signed(0x8000, 16)
+    items += cases.record(samples, 1)
+    items += cases.record(clean(11, 73), 1)
+    items += cases.record(flagged(12, 74, "middle", 3, 0x8000), 2)
+    flags = [1, 0, 1, 0, 1]
+    text = ("Long records with one full-scale sample early or in the middle: N = 4,096 with 0x7FFF in "
+            "lane 0 of beat 0, N = 2,048 with 0x8000 in lane 2 of beat 100, and N = 4,096 with 0x8000 "
+            "in lane 3 of beat 512, each but the last followed by a clean record of the same length. "
+            "A flag that is cleared again at a later multiple of 256 beats, where a beat count of "
+            "eight bits wraps, misses the first two.")
+    return items, text, flags
+
+
 def case_rejected():
     full = [32767 if index % 2 else -32768 for index in range(1024)]
     full_beats = cases.record_beats(full)
@@ -210,7 +228,7 @@ def case_all():
             items.append(cases.reset(16))
         items += part_items
         flags += part_flags
-    text = ("The seven cases above in one run, in the order %s, each after a reset of 16 cycles but "
+    text = ("The eight cases above in one run, in the order %s, each after a reset of 16 cycles but "
             "the first, so that each starts as it does alone. The sign-off's bench takes at most 12 "
             "runs, and this run carries the ECO cases there." % ", ".join(PARTS))
     return items, text, flags
@@ -224,6 +242,7 @@ PARTS = {
     "eco1_rejected":  case_rejected,
     "eco1_reset":     case_reset,
     "eco1_near":      case_near,
+    "eco1_long":      case_long,
 }
 CASES = dict(PARTS, eco1_all=case_all)
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================
-# check_cells.py  threshold-voltage mix and clock-gated flop share
+# check_cells.py  threshold-voltage mix, spare cells and gated flop share
 # ==============================================================
 
 import argparse
@@ -10,7 +10,7 @@ from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_files import Lef, ParseError  # noqa: E402
-from netlist_files import (PLATFORM, Connectivity, Liberty, Netlist, ReadError,  # noqa: E402
+from netlist_files import (PLATFORM, Connectivity, Liberty, Netlist, ReadError, Spares,  # noqa: E402
                            kit_liberty, leaf_pins_from)
 
 # ---------------------------------------------------------------
@@ -59,6 +59,7 @@ def main():
             return None
 
         connectivity = Connectivity(netlist, direction_of)
+        spares = Spares(netlist, connectivity, liberty, lef)
     except (ReadError, ParseError, OSError) as error:
         print("FAIL check_cells: cannot read the netlist: %s" % error)
         return 1
@@ -92,11 +93,25 @@ def main():
     if not passed:
         missed.append("SLVT share")
 
+    # spare cells
+    count, area, kinds = spares.summary(spares.unused)
+    print("  %-4s  %-12s %d unused, %.1f um2 (%s)" % ("", "spare cells", count, area, kinds or "none"))
+    if spares.used:
+        count, area, kinds = spares.summary(spares.used)
+        print("                     %d used, %.1f um2 (%s), counted as ordinary cells" % (count, area, kinds))
+    partial = spares.partly_connected()
+    print("  %-4s  %-12s %d used spare flops and clock gates, %d with an input still on a tie net%s"
+          % ("FAIL" if partial else "PASS", "spare flops",
+             sum(1 for cell in spares.used.values() if liberty.kind(cell) in ("flop", "clock_gate")), len(partial),
+             ("; " + "; ".join(partial[:4]) + ("; ..." if len(partial) > 4 else "")) if partial else ""))
+    if partial:
+        missed.append("spare flops")
+
     # clock-gated flops
     flops = []
     latches = 0
     for name, (cell, pins) in netlist.instances.items():
-        if cell not in liberty.cells:
+        if cell not in liberty.cells or name in spares.unused:
             continue
         kind = liberty.kind(cell)
         if kind == "flop":
@@ -152,13 +167,16 @@ def main():
         print("                     %6d ungated, clocked from %s" % (count, source))
     if latches:
         print("                     %6d latches not counted" % latches)
+    unused_flops = sum(1 for cell in spares.unused.values() if liberty.kind(cell) == "flop")
+    if unused_flops:
+        print("                     %6d unused spare flops not counted" % unused_flops)
     if not passed:
         missed.append("gated flops")
 
     if missed:
         print("FAIL check_cells: %s missed" % " and ".join(missed))
         return 1
-    print("PASS check_cells: 2 checks")
+    print("PASS check_cells: 3 checks")
     return 0
 
 

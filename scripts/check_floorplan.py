@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================
-# check_floorplan.py  floorplan, pins, layers and scan chains
+# check_floorplan.py  floorplan, pins, layers, scan chains and spares
 # ==============================================================
 
 import argparse
@@ -59,6 +59,9 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w+_ASAP7_75t_")
+TIE_LOW = re.compile(r"^TIELO")
+SPARE = re.compile(r"^spare_c(\d+)_[a-z0-9]+_\d+$")
+SPARE_PREFIX = "spare_c"
 
 
 def side_of(rect, die, dbu):
@@ -378,7 +381,7 @@ def check_placed(report, layout, stage):
 # Scan chains
 # ---------------------------------------------------------------
 
-def check_chains(report, layout, collector, lef, stage):
+def check_chains(report, layout, collector, lef, stage, spares):
     if stage == "floorplan":
         report.add("scan chains", True, "not stitched before global placement")
         return
@@ -431,7 +434,9 @@ def check_chains(report, layout, collector, lef, stage):
             return driver, inversions
         return None, inversions
 
-    scan_flops = {name for name, entry in layout.components.items() if SCAN_FLOP.match(entry["master"])}
+    scan_flops = {name for name, entry in layout.components.items()
+                  if SCAN_FLOP.match(entry["master"]) and name not in spares.unused}
+    spare_flops = sum(1 for name in spares.unused if SCAN_FLOP.match(layout.components[name]["master"]))
     plain_flops = sorted(name for name, entry in layout.components.items() if PLAIN_FLOP.match(entry["master"]))
     first_stage = set()
     reset_net = pin_net("rst_n")
@@ -494,10 +499,152 @@ def check_chains(report, layout, collector, lef, stage):
         problems.append("%d flops without scan (%s)" % (len(plain_flops), ", ".join(plain_flops[:3])))
     if lengths and max(lengths) - min(lengths) > 1:
         problems.append("lengths differ by %d" % (max(lengths) - min(lengths)))
-    text = "%d of %d scan_out driven by a flop, %d of %d SI pins stitched, lengths %s" % (
+    text = "%d of %d scan_out driven by a flop, %d of %d SI pins stitched, lengths %s, %d unused spare flops left out" % (
         driven_outputs, SCAN_CHAINS, stitched, len(scan_flops),
-        ("%d to %d" % (min(lengths), max(lengths))) if lengths else "none")
+        ("%d to %d" % (min(lengths), max(lengths))) if lengths else "none", spare_flops)
     report.add("scan chains", not problems, text + (("; " + "; ".join(problems[:6])) if problems else ""))
+
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+class SpareCells:
+    """Spare cells of a layout. A spare is unused while every input is on a net that a TIELO cell drives."""
+
+    def __init__(self, layout, collector, lef):
+        self.net_of = {}
+        drivers = {}
+        for net, connections in collector.connections.items():
+            for component, pin in connections:
+                if component in ("PIN", "*"):
+                    continue
+                entry = layout.components.get(component)
+                if entry is None:
+                    raise ParseError("net %s names unknown component %s" % (net, component))
+                self.net_of[(component, pin)] = net
+                if lef.macros[entry["master"]]["pins"].get(pin, [None])[0] == "OUTPUT":
+                    drivers.setdefault(net, []).append(component)
+        self.tie_of = {net: sources[0] for net, sources in drivers.items()
+                       if len(sources) == 1 and TIE_LOW.match(layout.components[sources[0]]["master"])}
+        self.unused = {}
+        self.used = {}
+        self.pins = {}
+        for name, entry in layout.components.items():
+            if not name.startswith(SPARE_PREFIX):
+                continue
+            signal = [(pin, direction) for pin, (direction, use) in lef.macros[entry["master"]]["pins"].items()
+                      if use not in ("POWER", "GROUND")]
+            inputs = [(pin, self.net_of.get((name, pin))) for pin, direction in signal if direction == "INPUT"]
+            outputs = [(pin, self.net_of[(name, pin)]) for pin, direction in signal
+                       if direction == "OUTPUT" and (name, pin) in self.net_of]
+            self.pins[name] = (inputs, outputs)
+            if all(net in self.tie_of for _, net in inputs):
+                self.unused[name] = entry["master"]
+            else:
+                self.used[name] = entry["master"]
+
+
+def spare_mix(folder):
+    """Kinds and counts of one cluster, as the layout script sets them, with its tie cell."""
+    path = os.path.join(folder, "spares.tcl")
+    with open(path) as handle:
+        match = re.search(r"^set\s+spare_mix\s+\{([^}]*)\}", handle.read(), re.M)
+    words = match.group(1).split() if match else []
+    if not words or len(words) % 2:
+        raise ParseError("%s sets no spare_mix of kinds and counts" % path)
+    mix = {}
+    for kind, count in zip(words[0::2], words[1::2]):
+        mix[kind] = mix.get(kind, 0) + int(count)
+    mix["TIELOx1"] = 1
+    return mix
+
+
+def cell_kind(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def check_spares(report, layout, lef, spares, stage, folder):
+    if stage == "floorplan":
+        report.add("spare cells", True, "placed after global placement")
+        return
+    problems = []
+    mix = spare_mix(folder)
+    clusters = {}
+    for name in sorted(spares.pins):
+        match = SPARE.match(name)
+        if not match:
+            problems.append("%s is no spare_cNN_KIND_I name" % name)
+            continue
+        clusters.setdefault(int(match.group(1)), []).append(name)
+
+    # The DEF writes a FIRM instance as FIXED.
+    loose = sorted(name for name in spares.pins if layout.components[name]["status"] != "FIXED")
+    if loose:
+        problems.append("not FIRM: %d (%s)" % (len(loose), ", ".join(
+            "%s %s" % (name, layout.components[name]["status"]) for name in loose[:3])))
+
+    # each cluster: its mix, one tie cell, unused spares on that cell's net alone
+    wrong_mix = []
+    wrong_ties = []
+    off_tie = []
+    driving = []
+    for cluster, names in sorted(clusters.items()):
+        kinds = {}
+        for name in names:
+            kind = cell_kind(layout.components[name]["master"])
+            kinds[kind] = kinds.get(kind, 0) + 1
+        if kinds != mix:
+            wrong_mix.append("spare_c%02d" % cluster)
+        ties = [name for name in names if TIE_LOW.match(layout.components[name]["master"])]
+        tie_nets = [net for _, net in spares.pins[ties[0]][1]] if len(ties) == 1 else []
+        if len(tie_nets) != 1:
+            wrong_ties.append("spare_c%02d" % cluster)
+            continue
+        for name in names:
+            if name not in spares.unused or name in ties:
+                continue
+            inputs, outputs = spares.pins[name]
+            off_tie += ["%s/%s on %s" % (name, pin, net) for pin, net in inputs if net != tie_nets[0]]
+            driving += ["%s/%s drives %s" % (name, pin, net) for pin, net in outputs]
+    if wrong_mix:
+        problems.append("mix other than spares.tcl's: %d clusters (%s)" % (len(wrong_mix), ", ".join(wrong_mix[:4])))
+    if wrong_ties:
+        problems.append("not one TIELO cell on a net: %d clusters (%s)" % (len(wrong_ties), ", ".join(wrong_ties[:4])))
+    if off_tie:
+        problems.append("unused spare inputs off their cluster's tie net: %d (%s)" % (len(off_tie), ", ".join(off_tie[:3])))
+    if driving:
+        problems.append("unused spare outputs connected: %d (%s)" % (len(driving), ", ".join(driving[:3])))
+
+    # used flops and clock gates must have left every tie net
+    partial = []
+    for name in sorted(spares.used):
+        if not re.match(r"^(SDF|ICG)", spares.used[name]):
+            continue
+        tied = ["%s %s" % (pin, "open" if net is None else "on " + net) for pin, net in spares.pins[name][0]
+                if net is None or net in spares.tie_of]
+        if tied:
+            partial.append("%s %s" % (name, " ".join(tied)))
+    if partial:
+        problems.append("used spare flops or clock gates partly on a tie net or open: %d (%s)" % (len(partial), "; ".join(partial[:3])))
+    if not spares.pins:
+        problems.append("no spare cells")
+
+    def area(names):
+        return sum(lef.macros[layout.components[name]["master"]]["size"][0] *
+                   lef.macros[layout.components[name]["master"]]["size"][1] for name in names)
+
+    text = "%d clusters of %d cells, %d unused (%.1f um2), %d used (%.1f um2)" % (
+        len(clusters), sum(mix.values()), len(spares.unused), area(spares.unused), len(spares.used), area(spares.used))
+    report.add("spare cells", not problems, text + (("; " + "; ".join(problems)) if problems else ""))
+    for label, names in (("unused", spares.unused), ("used", spares.used)):
+        kinds = {}
+        for name in names:
+            kind = cell_kind(names[name])
+            kinds[kind] = kinds.get(kind, 0) + 1
+        if kinds:
+            print("  %-4s  %-*s %s %s" % ("", report.width, "", label, ", ".join(
+                "%d %s" % (kinds[kind], kind) for kind in sorted(kinds, key=lambda key: (-kinds[key], key)))))
 
 
 # ---------------------------------------------------------------
@@ -589,7 +736,9 @@ def main():
         check_macros(report, layout, lef)
         check_layers(report, collector, args.stage)
         check_placed(report, layout, args.stage)
-        check_chains(report, layout, collector, lef, args.stage)
+        spares = SpareCells(layout, collector, lef)
+        check_chains(report, layout, collector, lef, args.stage, spares)
+        check_spares(report, layout, lef, spares, args.stage, args.flow)
         check_settings(report, args.flow)
     except (ParseError, OSError, KeyError) as error:
         print("FAIL check_floorplan: cannot read the layout: %s" % error)

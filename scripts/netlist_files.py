@@ -578,3 +578,75 @@ class Connectivity:
 
     def net(self, instance, pin):
         return self.netlist.instances[instance][1].get(pin)
+
+
+# ---------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------
+
+SPARE_PREFIX = "spare_c"
+TIE_LOW = re.compile(r"^TIELO")
+
+
+def cell_kind(cell):
+    """The kit cell's name without its track and flavour suffix, e.g. SDFHx1."""
+    return re.sub(r"_ASAP7_75t_\w+$", "", cell)
+
+
+class Spares:
+    """Spare cells by name. A spare is unused while every input is on a net that a TIELO cell drives."""
+
+    def __init__(self, netlist, connectivity, liberty, lef):
+        self.unused = {}
+        self.used = {}
+        self.tied = {}
+        for name, (cell, pins) in netlist.instances.items():
+            if not name.startswith(SPARE_PREFIX):
+                continue
+            if cell not in liberty.cells:
+                raise ReadError("spare %s is a %s, which is in no Liberty given" % (name, cell))
+            inputs = [pin for pin, entry in liberty.cells[cell]["pins"].items() if entry["direction"] == "input"]
+            tied = []
+            for pin in inputs:
+                net = pins.get(pin)
+                driver = connectivity.drivers.get(net) if net is not None else None
+                if net is None:
+                    tied.append((pin, None))
+                elif net in connectivity.several or driver is None or driver[0] == "PORT":
+                    continue
+                elif TIE_LOW.match(netlist.instances[driver[0]][0]):
+                    tied.append((pin, net))
+            if len(tied) == len(inputs) and all(net is not None for _, net in tied):
+                self.unused[name] = cell
+            else:
+                self.used[name] = cell
+                self.tied[name] = tied
+        self.liberty = liberty
+        self.lef = lef
+
+    def partly_connected(self):
+        """Used spare flops and clock gates with an input still on a tie net or open."""
+        found = []
+        for name in sorted(self.used):
+            cell = self.used[name]
+            if self.liberty.kind(cell) in ("flop", "clock_gate") and self.tied[name]:
+                found.append("%s %s" % (name, " ".join("%s %s" % (pin, "open" if net is None else "on " + net)
+                                                       for pin, net in self.tied[name])))
+        return found
+
+    def by_kind(self, names):
+        """Count and area in um2 of each kind among the spares named."""
+        kinds = {}
+        for name in names:
+            cell = self.unused.get(name) or self.used[name]
+            count, area = kinds.get(cell_kind(cell), (0, 0.0))
+            # Some of the kit's Liberty cells give no area, so it comes from the LEF.
+            width, height = self.lef.macros[cell]["size"]
+            kinds[cell_kind(cell)] = (count + 1, area + width * height)
+        return kinds
+
+    def summary(self, names):
+        kinds = self.by_kind(names)
+        area = sum(value[1] for value in kinds.values())
+        text = ", ".join("%d %s" % (kinds[kind][0], kind) for kind in sorted(kinds, key=lambda key: (-kinds[key][0], key)))
+        return len(names), area, text

@@ -132,12 +132,14 @@ signoff-early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
-# the sign-off command, then the project's own checks. The checks run even
-# when the sign-off command fails, and either failure fails the target.
+# the sign-off command, then the project's own checks, for release 1.2 and
+# then for ECO 1 on its routed database. Every part runs even when one
+# before it fails, and any failure fails the target.
 signoff: flow views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) eco1-signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------
@@ -200,3 +202,4 @@ checks: check-layout check-cells check-scan check-reset check-power check-clock-
         check-views-no-derate equiv-product equiv-product-control
 
 include eco/eco.mk
+include eco/eco1/flow.mk

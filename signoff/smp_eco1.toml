@@ -87,4 +87,4 @@ reason = "in scan shift the reset is still asynchronous to clk and enters throug
 # ----------------------------------------------------------------
 [power]
 mode     = "func"
-workload = "test=workload +cases=build/smp_eco1/cases"
+workload = "test=workload,cases=cases"

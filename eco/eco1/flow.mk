@@ -71,7 +71,7 @@ $(ECO1)/smp_tb.f: tb/smp_tb.f $(ECO1)/source.done
 	grep -q -- '-y $(ECO1_SRC)/rtl' $@
 
 eco1-checks: eco1-views eco1-equiv $(ECO1)/smp_tb.f
-	$(PYTHON) scripts/check_floorplan.py --stage route --flow flow $(ECO1)/6_final.def
+	$(PYTHON) scripts/check_floorplan.py --stage route --flow flow --floorplan $(BUILD)/2_floorplan.def $(ECO1)/6_final.def
 	$(PYTHON) scripts/check_cells.py $(ECO1)/6_final.v
 	scripts/scan_flush --netlist $(ECO1)/6_final.v --out $(ECO1_CHECKS)/scan_flush
 	scripts/reset_x --design $(ECO1_SRC)/design.json --out $(ECO1_CHECKS)/reset_x/rtl

@@ -5,17 +5,37 @@ smp,bench_lanes,4
 smp,bench_record_cycles,4992
 smp,bench_records_from_ns,208.791
 smp,bench_records_to_ns,13511.5
-smp,cell_area_um2,9558.63
+smp,cell_area_um2,9696.71
 smp,core_area_um2,36563
 smp,die_area_um2,38737.6
 smp,excepted_endpoints,4
 smp,exceptions,5
-smp,hold_slack_ns,0.008942
+smp,hold_slack_ns,0.007924
 smp,max_delays_ns,0.5
 smp,period_ns,0.6666
-smp,power_mw,202.782
+smp,power_mw,202.749
 smp,record_cycles_over_bound,-22
-smp,setup_slack_ns,0.03868
+smp,setup_slack_ns,0.026425
 smp,synth_cells,55662
 smp,timed_endpoints,52405
-smp,wire_length_um,534747
+smp,wire_length_um,536179
+smp_eco1,bench_idle_from_ns,885.78
+smp_eco1,bench_idle_to_ns,13529.8
+smp_eco1,bench_lanes,4
+smp_eco1,bench_record_cycles,4992
+smp_eco1,bench_records_from_ns,208.791
+smp_eco1,bench_records_to_ns,13511.5
+smp_eco1,cell_area_um2,9696.71
+smp_eco1,core_area_um2,36563
+smp_eco1,die_area_um2,38737.6
+smp_eco1,excepted_endpoints,4
+smp_eco1,exceptions,5
+smp_eco1,hold_slack_ns,0.006604
+smp_eco1,max_delays_ns,0.5
+smp_eco1,period_ns,0.6666
+smp_eco1,power_mw,202.787
+smp_eco1,record_cycles_over_bound,-22
+smp_eco1,setup_slack_ns,0.026393
+smp_eco1,synth_cells,55653
+smp_eco1,timed_endpoints,52420
+smp_eco1,wire_length_um,539315

@@ -349,3 +349,98 @@ they landed, and rows RR-8, RR-16 and RR-17 come from those reviews.
        is checked on the routed layout and that only the M5 and M7 parts
        are wide, and states the delayed branches of RR-14.
      - make check-sram-lead; make check-clock-slew
+
+5 Spare cells and ECO 1
+=======================
+
+Release 1.2 lays release 1.1's RTL out again with the spare cells of the
+specification, section 10.7, and ECO 1 adds the overrange flag as a
+metal-only change on that layout (runs/spare_cells.rst, runs/eco1.rst). An
+independent review (hR), with no part in either, read the functional change
+against the interface document and the specification first, then the bench
+cases, the gate patch on the spares and the spare plan. Rows RR-21 to RR-26
+are its findings, and rows RR-18 to RR-20 were found in the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Change
+     - Covered by
+   * - RR-18
+     - The tie cell of a cluster and its net shared one name, which the
+       sign-off's netlist reader refused, so every check that reads the
+       netlist stopped (run so-b1).
+     - high
+     - The tie cell is spare_cNN_tielox1_0 and its net spare_cNN_tie.
+     - run so-b3, SIGNOFF PASS
+   * - RR-19
+     - With the spares in place, lane 0's twiddle RAM was clocked from a
+       late tap and led the registers by 45.3 ps, under the 50 ps of the
+       specification, because the early taps left its gate's pin over the
+       slew limit with the driver 30 um out.
+     - medium
+     - A tap that fails the slew is tried again with the driver at the
+       midpoint (the specification, section 10.4). Lane 1's RAM leads by
+       50.6 ps, the least.
+     - make check-sram-lead, which failed on b2 and passes on b3
+   * - RR-20
+     - The compare on the configuration unit's sample register could not
+       be built from spares within the clock: that register's bits stand
+       in two groups 110 um apart (run eco-a, -279.8 ps).
+     - medium
+     - The RTL patch reads the loader's word registers one cycle later,
+       with first_held marking a record's first beat. The gates take
+       their spares from the output back (eco-c).
+     - runs/eco1.rst, section 2; make eco-test; the sign-off's slack
+       check on ECO 1
+   * - RR-21
+     - The ECO stage took any spare_c cell for free, so a second ECO on
+       ECO 1's database would rewire ECO 1's gates without a message
+       (review run hR-select).
+     - high
+     - A spare is free only while every input is on a tie net, and a
+       used spare with an input still tied stops the stage.
+     - runs ecoctl-1 (a patch with an open input stops the stage) and
+       ecoctl-2 (the stage on ECO 1's database counts 92 spares used)
+   * - RR-22
+     - No case put a full-scale sample early in a long record: a flag
+       cleared again at each multiple of 256 beats passed all 23 runs
+       (review mutant hR-mut).
+     - medium
+     - Case eco1_long: 0x7FFF in beat 0 of an N = 4,096 record, 0x8000
+       in beat 100 of an N = 2,048 record, each followed by a clean
+       record of its length.
+     - make eco-test; the mutant fails eco1_long (run mutlong, BENCH
+       FAIL, 3 of 16 result beats)
+   * - RR-23
+     - ECO 1 used every four-input spare within 25 um of the loader's
+       word registers, where the plan expects changes.
+     - medium
+     - None in release 1.2: a cluster inside the crossbar band would cost
+       route margin. The specification, section 10.7, states the
+       capacity, so that a later change there plans for longer reach.
+     - runs/spare_cells.rst, section 4
+   * - RR-24
+     - ECO 1's three flops lengthen chains 6, 8 and 9 to 625 flops and
+       flip their parity, which the hand-off notes did not say.
+     - low
+     - The integration notes, section 6, list ECO 1's chains.
+     - make eco1-checks (scan flush of the ECO netlist)
+   * - RR-25
+     - The ECO stage cleared dont_touch on every tie net that it touched,
+       and nothing checked that a used logic spare has no input left on
+       its tie.
+     - low
+     - The stage sets dont_touch on the tie nets again after the moves and
+       stops on a used spare with an input still tied.
+     - run ecoctl-1
+   * - RR-26
+     - The specification said that no point of the core lies more than
+       about 25 um from a cluster, while 230 registers do, up to 30.3 um.
+     - low
+     - The specification, section 10.7, gives 31 um for the registers.
+     - review run hR

@@ -10,8 +10,9 @@ digitizer channel. It is clocked at 1.5 GHz from the channel's sample clock
 divided by four, and it needs no other clock, supply or analog pin. Its
 interface is given in the interface document (agalega-smp interface) and its
 function in the specification (agalega-smp specification). The figures below
-come from release 1.1 (run rel-1.1, commit 798d3f3) unless another run is
-named.
+come from release 1.2 (run rel-1.2, commit 6c5ea03) unless another run is
+named. ECO 1, the first change made on release 1.2's spare cells, is
+described in section 10.
 
 2 Placement and orientation
 ===========================
@@ -59,10 +60,10 @@ abstract. M8 and M9 cover the whole macro, the keep-out included, and the
 chip's grid continues on them. The static IR drop inside the macro, fed at
 its M9 straps, is 1.79% of the supply (12.5 mV) on VDD and 1.72% (12.0 mV) on
 VSS, both at the SRAM of bank 3, against a limit of 2%. These figures are the
-sign-off's IR check of run rel-1.1. The analysis takes each SRAM's power from
+sign-off's IR check of run rel-1.2, and ECO 1 gives the same. The analysis takes each SRAM's power from
 the workload and its Liberty and adds the 6 mW for each SRAM that the grid was
 sized for. The powers that the analysis was given are 7.47 to 7.88 mW for each
-twiddle SRAM and 8.59 to 8.82 mW for each bank SRAM, with 202.8 mW for the
+twiddle SRAM and 8.59 to 8.82 mW for each bank SRAM, with 202.7 mW for the
 whole macro (section 8). The chip's own drop down to M9 adds to this figure,
 so the chip's budget for the macro's supply pins is the chip limit less the
 macro's share.
@@ -129,7 +130,7 @@ order of a walk of the clock tree, from the latest clock arrival to the
 earliest, which keeps most scan links clear of hold buffers
 (runs/power_recovery.rst, section 3.4). The scan flops have only an inverted
 output, so each chain inverts the data an odd or even number of times, as
-listed below from make check-scan of run rel-1.1 (parity 1: scan_out gives
+listed below from make check-scan of run rel-1.2 (parity 1: scan_out gives
 the complement of the bit shifted in). The parity follows the layout, and
 make check-scan reports it again for every build.
 
@@ -193,8 +194,8 @@ must not be put on the macro. Most setup values of the views are negative, and
 a late factor would make them more negative and the check optimistic. A timer
 must keep both arcs of each output, because one that drops the early arc times
 hold on the late arc, which was up to 44 ps later at SS in release 1.0.1.
-Every output of the macro agrees with flat timing within 1.3 ps under the cell
-factor in run rel-1.1, so no delay arc needs the SRAM's larger one. The chip's
+Every output of the macro agrees with flat timing within 1.4 ps under the cell
+factor in run rel-1.2, so no delay arc needs the SRAM's larger one. The chip's
 own cells and nets outside the macro, the cell that drives each input
 included, keep the chip's own derates.
 
@@ -225,12 +226,12 @@ whose ports meet the macro's pins, under the environment of
 smp_func_handoff.sdc (its driving cell, loads, budgets and derates) and with
 the factors above. It compares the slack at every stream port with flat
 timing of the routed netlist, fails where the view is more optimistic than
-the bound, and reports pessimism beyond 10 ps. In run rel-1.1 the worst
-optimism was 1.2 ps, in hold at FF on s_axis_tlast, and the worst pessimism
-5.0 ps, in hold at FF on s_axis_tuser[1]. make check-views-no-derate times
+the bound, and reports pessimism beyond 10 ps. In run rel-1.2 the worst
+optimism was 1.3 ps, in hold at FF on s_axis_tlast, and the worst pessimism
+8.3 ps, in setup at SS on s_axis_tlast. make check-views-no-derate times
 the views without the cell factor on the macro and passes only when that
-check fails. In run rel-1.1 it failed on all 146 output figures at each
-corner, with s_axis_tready optimistic by up to 24.8 ps at SS, while the
+check fails. In run rel-1.2 it failed on all 146 output figures at each
+corner, with s_axis_tready optimistic by up to 23.8 ps at SS, while the
 inputs did not move. The method and the release 1.0 figures are in
 runs/handoff_views.rst.
 
@@ -266,7 +267,7 @@ shift, and the file gives its early arrival at the fast corner.
 The power of the three bench workloads at TT is listed below. It comes from
 the routed netlist with its extracted parasitics and from the activity of the
 netlist simulation over each workload's steady part (make check-power in run
-rel-1.1). The clock tree row holds the clock buffers and gates with the
+rel-1.2). The clock tree row holds the clock buffers and gates with the
 switching of the clock nets, the registers row the flops with the internal
 power of their clock pins, and the logic row all other standard cells. These
 three rows hold internal and switching power, and the leakage of the standard
@@ -286,20 +287,23 @@ The power of each workload is listed below in mW.
 ========================  ==========  ==========  ==========
 Group                     Workload    Quarter     Idle
 ========================  ==========  ==========  ==========
-Clock tree                5.684       2.903       1.962
-Registers                 12.405      3.729       0.663
-Logic                     15.874      4.004       0.000
-Leakage                   0.146       0.170       0.145
-Standard cells            34.110      10.807      2.771
-Share of the workload     100%        31.7%       8.1%
+Clock tree                5.611       2.790       1.835
+Registers                 12.296      3.700       0.660
+Logic                     16.053      4.050       0.000
+Leakage                   0.139       0.163       0.141
+Standard cells            34.101      10.702      2.637
+Share of the workload     100%        31.4%       7.7%
 Target share              100%        40%         15%
 SRAM internal             49.694      12.440      0.000
-SRAM outputs              0.403       0.102       0.000
+SRAM outputs              0.404       0.102       0.000
 SRAM leakage              2.578       2.578       2.578
 SRAMs                     52.675      15.120      2.578
-Total                     86.785      25.927      5.349
+Total                     86.776      25.822      5.215
 Largest SRAM              3.021       0.853       0.129
 ========================  ==========  ==========  ==========
+
+The 1,020 unused spare cells and their tie cells take 0.001 mW in each run,
+their leakage alone.
 
 Both targets are met. The clock pins take 46.9 mW of the SRAMs' internal
 power in the workload, the write data pins 2.2 mW and the address pins
@@ -309,27 +313,28 @@ was sized for 6 mW for each SRAM ([power] macro_mw of the sign-off
 configuration), and the largest SRAM draws 3.02 mW. make check-power fails
 if any SRAM passes that figure. The sign-off's IR check adds the 6 mW to each
 SRAM's power from the timer, which feeds the grid with 7.47 to 8.82 mW for
-each SRAM and 202.8 mW in all, so the drop of section 3 holds a margin over
+each SRAM and 202.7 mW in all, so the drop of section 3 holds a margin over
 the measured power.
 
 In idle the flops on ungated clock nets (359) and the clock gates (167) see
-the clock, and nothing else switches. Of the 67,711 nets of the macro 170
-toggle in the idle window, which are the clock port, the 132 nets of the
-clock tree, the 20 SRAM clock nets ahead of their gates and 17 nets that
-change once at the start of the window. The logic row is therefore a real
+the clock, and nothing else switches. Of the 67,901 nets of the macro 131
+toggle in the idle window: the clock port, the nets of the clock tree, the
+SRAM clock nets ahead of their gates and a few nets that change once at the
+start of the window (run rel-1.1 counted 132 clock tree nets, 20 SRAM clock
+nets and 17 such nets of its 170). The logic row is therefore a real
 zero, and the timer gives it 1.6 nW.
 
-The hold repair buffers (1,612 cells) take 0.353 mW of the workload, 1.0% of
+The hold repair buffers (1,843 cells) take 0.411 mW of the workload, 1.2% of
 the standard cells.
 
-The sign-off's power check gives 202.782 mW on the workload at TT in run
-rel-1.1, with the grid figure of 6 mW for each SRAM included, against
-86.785 mW from make check-power. The two were reconciled on release 1.0.1,
+The sign-off's power check gives 202.749 mW on the workload at TT in run
+rel-1.2, with the grid figure of 6 mW for each SRAM included, against
+86.776 mW from make check-power. The two were reconciled on release 1.0.1,
 whose figures are set against each other below, in mW, with each group's
 leakage included as the sign-off counts it. The causes are the steps from
 the project's figure to the sign-off's, each measured by changing one input
 of the timer at a time (runs/power_reconcile.rst). They have not been
-measured again for release 1.1.
+measured again for releases 1.1 and 1.2.
 
 =============  ========  =======  ==============================================
 Figure         Sign-off  Project  Cause of the difference
@@ -385,3 +390,34 @@ smp_shift_handoff.sdc               resolved against clk                        
 make equiv proves the routed netlist equal to the RTL with scan_en held low,
 and make signoff rebuilds everything and runs the sign-off and the project's
 own checks.
+
+10 Spare cells and ECO 1
+========================
+
+From release 1.2 the macro holds 990 spare cells in thirty clusters, each
+with its own tie cell, so that a late change of function can be made in the
+metal layers alone (the specification, section 10.7). Unused spares have
+every input tied low and draw leakage only, 0.001 mW at TT. A change is
+written as gates on spare kinds (eco/eco1/patch.tcl for ECO 1) and built on
+the routed database by flow/spare_eco.tcl, which adds, moves and removes no
+cell and keeps the base layers, the fill, the pins and the grid above M7.
+
+ECO 1 is the first such change (eco/README.rst). Its result sets
+OVERRANGE in bit 44 of a record result's first beat and gives the identity
+word version 0x02. It is built from 92 spares and rerouted on M1 to M7 and
+V1 to V6. make eco1-flow builds it into build/smp_eco1, with its hand-off
+views in build/smp_eco1/views/ under the names of section 9, and make
+eco1-signoff signs it off and runs the project's own checks on it. The
+ports, pins, outline, abstract and timing budgets are those of release 1.2.
+Its three new flops lengthen three chains, whose lengths and parities
+change as listed below. The other chains are those of section 6.
+
+The changed chains are listed below.
+
+=====  ======  ======
+Chain  Flops   Parity
+=====  ======  ======
+6      625     1
+8      625     1
+9      625     1
+=====  ======  ======

@@ -361,7 +361,9 @@ ahead of its gate, which delays the whole branch. Branches with registers on
 port paths or at the ends of scan chains keep their clock.
 Each SRAM gate hangs on the tree through a buffer of its own, placed on the
 way from its tap and at most 30 um from it, so that the long wire to the gate
-does not load the tree.
+does not load the tree. Where the gate's pin would then switch too slowly,
+the buffer stands at the midpoint, and the tap net's slew at the buffer is
+judged too.
 
 The SRAM clocks lead the registers' mean clock arrival by at least 50 ps at
 SS. The lead serves the hold of the SRAM inputs. The SRAM model gives 50 ps of
@@ -457,10 +459,9 @@ TIELOx1                     1        ties every input of the cluster
 ==========================  =======  ==========================================
 
 A cluster has 33 spares and its tie cell. Thirty clusters give 990 spares,
-1.6% of the 60,951 function cells of release 1.2, in 111.5 um2 with the tie
+1.6% of the 60,747 function cells of release 1.2, in 111.5 um2 with the tie
 cells. Eighteen clusters form an even grid about 30 um by 24 um over the
-free core, so that no point of the core lies more than about 25 um from a
-cluster. Two more stand beside the registers of each unit that meets the
+free core, which puts every register within 31 um of a cluster. Two more stand beside the registers of each unit that meets the
 streams and their control (the ingress, loader, configuration unit,
 sequencer, metrics unit and egress), where a change of the packet or result
 format is most likely to land. Each cluster fills four rows of one gap
@@ -483,6 +484,12 @@ The flops and the clock gate carry none, because the tree builder refuses
 a register with it.
 
 Spares are named spare_cNN_KIND_I (spare_c07_nand4xp25_2, say), the tie
-cell spare_cNN_tielox1_0 and its net spare_cNN_tie. The ECO scripts find spares by this
-pattern and their places by query, and a used spare keeps its name. The
+cell spare_cNN_tielox1_0 and its net spare_cNN_tie. The ECO scripts find
+spares by this pattern and their places by query. A used spare keeps its
+name, and a spare is free only while every input is on its tie net. The
 stage writes the clusters' places to spares.txt in the build folder.
+
+A compare of the four 16-bit samples of a beat takes 44 four-input gates,
+about the four-input spares of six clusters. ECO 1 made such a compare
+beside the loader and used every four-input spare within 25 um of the
+loader's word registers, so a later change there reaches farther.

@@ -74,10 +74,11 @@ eco-source             copies rtl/, model/, tb/, tests/cases/ and design.json to
                        in src_flag_low/. The patched model writes every expected output of the
                        release cases again from their unchanged inputs into cases/, and the ECO
                        cases beside them. src/design.json points at the patched RTL and lists
-                       every run with ``+cases=build/smp_eco1/cases``.
+                       the sign-off's twelve runs with ``+cases=build/smp_eco1/cases``, and
+                       src/runs.txt all 24 runs of make eco-bench.
 eco-model-check        the patched model's tests, both case generators and the ECO generator
                        against cases/, and compare_cases.py against tests/cases
-eco-bench              the locked testbench with the patched RTL, every run of src/design.json
+eco-bench              the locked testbench with the patched RTL, every run of src/runs.txt
 eco-bench-gating       the same with the clock-gating and quiet-start checks bound in
 eco-bench-control      each ECO case on the RTL of flag_low.patch
 eco-test               all four
@@ -101,3 +102,43 @@ check_control.py  the log of eco1_sizes that passed on the patched RTL          
 check_control.py  the log of eco1_sizes on the release RTL (identity word differs)  FAIL, exit 1
 compare_cases.py  cases/sizes.out.hex with bit 0 of the first SNR word flipped      FAIL, exit 1
 ================  ================================================================  ============
+
+5 Layout and sign-off
+=====================
+
+ECO 1 is built on the routed database of release 1.2 (build/smp) by
+flow/spare_eco.tcl, which reads patch.tcl. The patch writes each new gate
+as a spare kind with its inputs named by register (the register's QN net,
+since the flops give QN only, or the net now on its D pin), and names the
+register pins that move to a new gate. The stage takes for each gate the
+nearest free spare of its kind, the gates nearest the registers that they
+feed first, drives a net longer than 20 um through a free spare buffer
+within 6 um of its driver, clocks each new flop from the leaf net of its
+clock nearest to it, links it into a shortest scan chain and reroutes only
+the nets whose pins changed. It adds, moves and removes no cell, and a
+spare is free only while every input is on its tie net.
+
+The targets of flow.mk are listed below. Each writes into build/smp_eco1.
+
+=====================  ===========================================================================
+Target                 Action
+=====================  ===========================================================================
+eco1-synth             synthesis of the patched RTL, the reference of the equivalence checks
+eco1-layout            the metal-only change, with spares_used.txt, spare_registers.txt and
+                       nets_rerouted.txt beside the layout
+eco1-views             GDS and the hand-off views of section 9 of the integration notes
+eco1-equiv             equivalence of the routed netlist with the patched RTL, on a copy whose
+                       spare flops carry their registers' names
+eco1-checks            the project's own checks of the release, on ECO 1's layout, netlist,
+                       views and bench cases
+eco1-signoff           eco1-flow, the sign-off command with signoff/smp_eco1.toml and
+                       eco1-checks
+eco1-picture           the layout picture with the used spares and new wires marked
+=====================  ===========================================================================
+
+signoff/smp_eco1.toml includes the locked limits and holds a [frozen]
+table: it starts from release 1.2's routed DEF and keeps its ports, base
+layers, pins, pin order, outline and the grid's layers V7, M8, V8 and M9.
+ECO 1 may change M1 to M7 and V1 to V6; the V1 vias that land on the spares'
+pins add their enclosures on M1. Its goals are no cell added, moved or
+removed. runs/eco1.rst records the runs.

@@ -40,6 +40,12 @@ f2         cd27935   sign-off [#]_   +31.7     0         +8.3      0         0  
 u2         cd27935   sign-off        +38.7     0         +8.9      0         0           9,533
 rc-1.1     cd27935   sign-off        +38.7     0         +8.9      0         0           9,559
 rel-1.1    cd27935   sign-off        +38.7     0         +8.9      0         0           9,559
+b1         cd27935   sign-off [#]_   +28.3     0         +8.8      0         0           9,665
+b3         cd27935   sign-off        +26.4     0         +7.9      0         0           9,697
+eco-a      cd27935   ECO [#]_        -279.8    -279.8    +8.8      n/a       0           9,665
+eco-b      cd27935   ECO             -599.0    -599.0    +2.5      n/a       0           9,665
+eco-c      cd27935   ECO             +28.4     0         +8.7      n/a       0           9,665
+eco1       cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -72,6 +78,18 @@ rel-1.1    cd27935   sign-off        +38.7     0         +8.9      0         0  
    records: power_recovery.rst (x1 to x12, c1 to c7, t0 to t7, s1 to s3),
    route_margin.rst (ra0 to rm1) and sram_clock_slew.rst (slew-0 to
    slew-5).
+.. [#] B1 to b3 are release 1.2's layouts with spare cells
+   (runs/spare_cells.rst). B1's sign-off run (so-b1) stopped at every
+   check that reads the netlist, on a tie cell and net of one name; b2 was
+   b1 with the cell renamed, and b3, the release, passed the whole sign-off
+   (so-b3). B1's figures are the flow's count at its final stage, b3's the
+   sign-off's, both with the spares. The trial sp1 is listed in its
+   record.
+.. [#] The ECO runs give the ECO stage's own figures on the layout that it
+   started from: eco-a to eco-c on b1, from the stage's summary on
+   extracted wires, and eco1 on b3, release 1.2, whose whole sign-off run
+   (so-eco4) passed. The overflow of an incremental route is not judged
+   (runs/eco1.rst).
 
 2 Records
 =========
@@ -103,11 +121,16 @@ power_recovery.rst         clock tree, sizing and synthesis for power
 sram_clock_slew.rst        wide SRAM clock wires, the 60 ps slew target
 route_margin.rst           placement against the global route's extra rounds
 release_1_1.rst            release 1.1, rebuilt and signed off
+spare_cells.rst            spare-cell clusters of release 1.2, SRAM lead
+eco1.rst                   ECO 1 on the spares, three implementations
+release_1_2.rst            release 1.2 and ECO 1, rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
 ==========
 
 smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
-placed cells. smp_route.png shows the routed layout of release 1.1. The
-power grid is left out of all three.
+placed cells. smp_route.png shows the routed layout of release 1.2. The
+power grid is left out of all three. smp_eco1.png shows ECO 1 on release
+1.2: the used spares as red squares, the new nets' routed wires in blue,
+the spare clusters in grey and the SRAMs outlined.

@@ -369,7 +369,7 @@ feed.
 ========================
 
 The hand-off views are built by ``make views`` from the routed database into
-build/smp/views/. The files and the targets that build and check them are
+build/smp/views/, and ECO 1's into build/smp_eco1/views/ (section 10). The files and the targets that build and check them are
 listed below.
 
 ==================================  ==========================================  ====================

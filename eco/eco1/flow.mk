@@ -106,3 +106,9 @@ $(ECO1)/6_final_eco.png: $(ECO1)/6_final.def $(ECO1)/spares_used.txt scripts/eco
 
 .PHONY: eco1-picture
 eco1-picture: $(ECO1)/6_final_eco.png
+
+# make views writes ECO 1's views beside the release's. The sub-make of
+# eco1-views sets FINAL_GIVEN and builds its own folder's views alone.
+ifeq ($(FINAL_GIVEN),)
+views: eco1-views
+endif

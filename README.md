@@ -5,115 +5,111 @@ card: one flat ASAP7 hard macro, clocked at 1.5 GHz, that takes a record of
 1,024 to 4,096 16-bit samples on a 64-bit AXI4-Stream, computes its power
 spectrum with four radix-2 butterfly lanes over sixteen bank SRAMs, and
 reports SNR, THD, SINAD and SFDR on a second stream. It holds twenty 256x64
-SRAMs and 61,000 standard cells after layout (55,700 after synthesis).
+SRAMs and 60,700 standard cells after layout (55,700 after synthesis), and
+from release 1.2 on 990 spare cells for changes in the metal layers alone.
 
 <img src="runs/smp_route.png" alt="routed macro" width="360">
 
-The picture is the routed macro of release 1.1, drawn without its power
-grid.
+The picture is the routed macro of release 1.2, drawn without its power
+grid. runs/smp_eco1.png shows ECO 1's spares and wires on it.
 
 ## State
 
-Release 1.1 is commit 798d3f3 (RTL cd27935). It recovers power at the same
-clock, outline, pins and function as release 1.0.1. `make signoff THREADS=8`
-and then `make views` in a clean checkout of that commit, run rel-1.1, gave
-SIGNOFF PASS with 29 checks, the lock of the limits, the outline goal and
-the record of runs/signoff.csv among them, and every check of the project's
-own passed (runs/release_1_1.rst). make check-power-targets fails on the
-whole-macro target alone. The figures below come from that run. The figures
-of runs/signoff.csv were recorded by a whole sign-off run on the build of
-d73e352, whose build inputs are those of the release. Release 1.0.1 is
-commit 283188b and release 1.0 commit 66e85d4; both still build from their
-commits. The figures that rest on the SRAM's typical-only model are
-estimates.
+Release 1.2 is commit RELEASE (RTL cd27935, unchanged since release 1.1).
+It lays release 1.1 out again with thirty clusters of spare cells, and ECO 1
+adds the overrange flag to it as a metal-only change built from those
+spares. `make signoff THREADS=8` in a clean checkout of that commit, run
+rel-1.2, rebuilds and signs off both. Release 1.2 gave SIGNOFF PASS with 29
+checks (RELRESULT), and ECO 1 SIGNOFF PASS with 29 checks, the frozen table
+and ECO 1's goals among them, and every check of the project's own passed on
+both (runs/release_1_2.rst). The power targets stay apart, and
+scripts/power_targets fails on the whole-macro target alone. The figures below come from the working builds
+of that commit, whose layouts the release run rebuilt byte for byte (runs
+so-b3 and so-eco4, runs/spare_cells.rst and runs/eco1.rst). Release 1.1
+still builds from commit 798d3f3, release 1.0.1 from 283188b and release
+1.0 from 66e85d4. The figures that rest on the SRAM's typical-only model
+are estimates.
 
-Closed in release 1.1:
+Closed in release 1.2 and ECO 1:
 
-- The standard cells take 34.110 mW in the workload at TT, 5.3% under
-  release 1.0.1's 36.018 mW, and the macro 86.785 mW against 89.713 mW.
-  Synthesis prices power with the workload's port activity, the clock tree
-  is built to a skew bound of 40 ps with leaf clusters of 64 pins within
-  60 um, and setup is repaired to 10 ps after the tree
-  (runs/power_recovery.rst, from the breakdown of runs/power_breakdown.rst).
-- Each twiddle RAM skips a read of the row that it already holds, which
-  takes its reads from 8,194 to 6,947 a record and 1.0 mW off the SRAMs
-  (runs/twiddle_row_hold.rst). A new bench case rewrites the twiddle table
-  between records and fails a unit that keeps its hold across a write.
-- The worst clock-tree pin at SS is 52.3 ps in both modes, with the SRAM
-  clock wires drawn 0.12 um wide on M5 and 0.16 um on M7, and every SRAM
-  clock leads the registers by 62.4 to 94.6 ps (runs/sram_clock_slew.rst).
-  make check-sram-lead checks the lead.
-- Scan chains take their clock nets in the order of a walk of the tree, and
-  the hold buffers fell from 2,103 to 1,612 (164 on scan links against 783).
-  Gated branches that capture the worst paths early get a later clock, and
-  the worst setup path is no longer that of the power unit.
-- The quiet-start assumption of the mutant 103 proof is checked in every
-  bench run. It found a power in the first reset cycle of the random-start
-  run, and the proof now leaves reset cycles out and was run again
-  (runs/mutant_survivors.rst, section 8).
-- The global route stage stops on any edge left over the adjusted
-  capacity, which it used to pass without an error.
+- Spare cells (the specification, section 10.7): 30 clusters of 33 spares
+  and a tie cell, 1,020 cells in 111.5 um2 that draw 0.001 mW, placed FIRM
+  after global placement, between the M5 strap columns and out of the
+  crossbar band, with every input tied low. The function cells are 60,747.
+- ECO 1 (eco/README.rst): OVERRANGE in bit 44 of a result's first beat and
+  identity version 0x02. The RTL, model and case changes are patches in
+  eco/eco1 that make applies to a copy; nine new cases each fail with the
+  flag held low. The layout change takes 92 spares, adds, moves and removes
+  no cell and reroutes 197 nets; the frozen check finds the ports, base
+  layers, pins, outline and grid unchanged. The third of three
+  implementations met timing (runs/eco1.rst, section 2).
+- Release 1.1's targets hold on both: standard cells 34.101 and 34.141 mW
+  in the workload, idle 7.7% and 7.8%, quarter rate 31.4%, 96.4% of flops
+  gated, worst clock-tree pin 58.5 ps at SS, SRAM lead 50.6 ps or more, and
+  233 tracks on 220 edges after the global route's normal rounds against
+  249 on 224.
 
 The items below remain open or weak. signoff/pending lists the first three.
 
-- The whole macro takes 86.785 mW in the workload against the release 1.1
-  target of 80.7 mW. The bank SRAMs' 41.3 mW is the least that the eleven
-  radix-2 passes need, so the target would need the standard cells 22%
-  lower or fewer passes (runs/power_recovery.rst, section 4). make
-  check-power-targets fails on it.
-- The global route still clears its last over-capacity edges in extra
-  rounds: its normal rounds leave 249 tracks over on 224 edges, and five
-  extra rounds clear them. make check-route-margin fails on it. A
-  routability aim that took the extra rounds to one cost 406 hold buffers in
-  the release flow and was not kept (runs/route_margin.rst).
+- The whole macro takes 86.776 mW in the workload (86.817 mW with ECO 1)
+  against the release 1.1 target of 80.7 mW. The bank SRAMs' 41.3 mW is the
+  least that the eleven radix-2 passes need (runs/power_recovery.rst,
+  section 4). make check-power-targets fails on it.
+- The global route still needs four extra rounds after its normal rounds
+  leave 233 tracks over on 220 edges. make check-route-margin fails on it.
 - Mutant 5 is undecided (runs/mutant_survivors.rst, section 7), and make
-  mutants-equiv fails on it. The sign-off's mutant check counts 12 and 95
-  among its survivors, which make bench-gating kills (3 of 30 and 3 of 20,
-  within the bars).
-- Useful skew on the power units and the sequencer added 110 hold buffers
-  instead of removing those on their D inputs.
-- The 36 flops of the twiddle units' held rows run on the free clock.
+  mutants-equiv fails on it.
+- Three limits are met by a thin margin: the worst clock-tree pin (58.5 ps
+  against 60 ps), the lead of lane 1's twiddle RAM (50.6 ps against 50 ps)
+  and the standard-cell power (34.141 mW with ECO 1 against 34.2 mW).
+  Setup at sign-off fell from +38.7 to +26.4 ps and the hold buffers rose
+  from 1,612 to 1,843 with the spares in place.
+- ECO 1 used every four-input spare within 25 um of the loader's word
+  registers, and three of its long nets have no buffer.
+- The sign-off's bench takes at most 12 runs, so ECO 1's sign-off runs ten
+  release runs and two runs of the ECO cases; make eco-bench runs all 24.
+- Useful skew on the power units and the sequencer adds hold buffers
+  instead of removing those on their D inputs, and the 36 flops of the
+  twiddle units' held rows run on the free clock.
 - The abstract keeps a rectangular outline, because the kit's technology
-  LEF has no overlap layer for a rectilinear one. The keep-out is shown by
-  obstructions alone.
-- The RTL builds four lanes only. Two lanes are modelled and enumerated, not
-  built.
+  LEF has no overlap layer for a rectilinear one. The RTL builds four lanes
+  only.
 
 ## Targets and results
 
 The targets of the specification and of release 1.1 are listed with the
-measured figure of run rel-1.1 and, where it changed, that of release
-1.0.1 (run rel-1.0.1).
+measured figures of release 1.2 and ECO 1 and, beside them, those of
+release 1.1 (run rel-1.1).
 
-| Target | Limit | Release 1.0.1 | Release 1.1 | State |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | closed |
-| Whole macro, workload, TT | 80.7 mW (10% under 1.0.1) | 89.713 mW | 86.785 mW | open |
-| Standard cells, workload, TT | 34.2 mW (5% under 1.0.1) | 36.018 mW | 34.110 mW | closed |
-| Idle power / workload, TT | 15% | 9.5% | 8.1% (2.771 mW) | closed |
-| Quarter-rate power / workload, TT | 40% | 32.7% | 31.7% (10.807 mW) | closed |
-| Flops behind clock gates | 92% | 96.8% | 96.4% | closed |
-| Clock transition, every tree pin, SS, every mode | 60 ps (limit 65 ps) | 62.0 ps | 52.3 ps | closed |
-| SRAM clock lead over the registers, SS | 50 ps | 54.7 to 87.0 ps | 62.4 to 94.6 ps | closed |
-| Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +42.9 ps | +38.7 ps (estimate) | closed |
-| Hold, SS and FF, 8 ps | 0 ps | +6.9 ps | +8.9 ps at FF (estimate) | closed |
-| Scan shift, 100 MHz | 10 ns | setup +427.5 ps, hold +6.9 ps | setup +425.6 ps, hold +8.9 ps | closed |
-| Record time, N = 4,096, four lanes | 5,014 cycles | 4,992 cycles | 4,992 cycles | closed |
-| Static IR drop, SRAM power plus 6 mW per SRAM | 2% per rail | 1.79% | 1.79% | closed |
-| SLVT share | 25% | 14.2% | 11.6% | closed |
-| SRAM power, one SRAM, workload | 6 mW (grid) | 3.02 mW | 3.02 mW | closed |
-| Hold buffers | none set | 2,103 | 1,612 | closed |
-| Outline, die area | 38,738 um2 | 220.05 x 176.04 um | unchanged | closed, frozen |
-| Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | clear, open in the abstract | closed |
-| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | closed |
-| Global route | no overflow | 0 edges over | 0 edges over | closed |
-| Global route without extra rounds | none left after the normal rounds | extra rounds needed | 5 extra rounds after 249 tracks on 224 edges | open |
-| Scan | 16 chains, within one flop | 622 to 623 flops | 624 to 625 flops | closed |
-| Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | closed |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | closed |
-| Surviving mutants decided | each proved or killed | 5 of 6 | 5 of 6 (103 proved again, unit-8) | open |
-| View optimism over flat timing | 3.0 ps | 1.8 ps | 1.2 ps | closed |
-| Equivalence, routed netlist and RTL | proved | proved at the ports and SRAM pins | proved at the ports and SRAM pins, scan held off; p_product proved by make equiv-product | closed |
+| Target | Limit | Release 1.1 | Release 1.2 | ECO 1 | State |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | 29 checks | 29 checks | 29 checks, frozen and goals included | closed |
+| Whole macro, workload, TT | 80.7 mW | 86.785 mW | 86.776 mW | 86.817 mW | open |
+| Standard cells, workload, TT | 34.2 mW | 34.110 mW | 34.101 mW | 34.141 mW | closed |
+| Idle power / workload, TT | 15% | 8.1% | 7.7% | 7.8% | closed |
+| Quarter-rate power / workload, TT | 40% | 31.7% | 31.4% | 31.4% | closed |
+| Flops behind clock gates | 92% | 96.4% | 96.4% | 96.4% | closed |
+| Clock transition, every tree pin, SS, every mode | 60 ps (limit 65 ps) | 52.3 ps | 58.5 ps | 58.5 ps | closed |
+| SRAM clock lead over the registers, SS | 50 ps | 62.4 to 94.6 ps | 50.6 to 129.4 ps | 50.6 to 129.4 ps | closed |
+| Setup, SS 0.63 V 100 C, 5% OCV, 20 ps | 666.6 ps | +38.7 ps | +26.4 ps (estimate) | +26.4 ps (estimate) | closed |
+| Hold, SS and FF, 8 ps | 0 ps | +8.9 ps | +7.9 ps at FF (estimate) | +6.6 ps at FF (estimate) | closed |
+| Scan shift, 100 MHz | 10 ns | setup +425.6 ps | setup +421.3 ps | setup +421.3 ps | closed |
+| Record time, N = 4,096, four lanes | 5,014 cycles | 4,992 cycles | 4,992 cycles | 4,992 cycles | closed |
+| Static IR drop, SRAM power plus 6 mW per SRAM | 2% per rail | 1.79% | 1.79% | 1.79% | closed |
+| SLVT share | 25% | 11.6% | 10.4% | 10.4% | closed |
+| Spare cells | 1% to 2% of the cells | none | 990 and 30 ties (1.6%) | 898 free | closed |
+| ECO cells added, moved or removed | 0 | n/a | n/a | 0, 0, 0 | closed |
+| Hold buffers | none set | 1,612 | 1,843 | 1,843 | closed |
+| Outline, die area | 38,738 um2 | 220.05 x 176.04 um | unchanged | unchanged | closed, frozen |
+| Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | clear | clear | closed |
+| Signal layers | M2 to M7 | M2 to M7 | M2 to M7 | M2 to M7 | closed |
+| Global route | no overflow | 0 edges over | 0 edges over | incremental | closed |
+| Global route, normal rounds | no worse than 249 tracks; none for release 1.1 | 249 on 224, 5 extra rounds | 233 on 220, 4 extra rounds | incremental | open |
+| Scan | 16 chains, within one flop | 624 to 625 flops | 624 to 625 flops | 624 to 625 flops | closed |
+| Coverage | 90% of lines and branches | 99.8% and 99.7% | 99.8% and 99.7% | 99.8% and 99.7% | closed |
+| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | closed |
+| Surviving mutants decided | each proved or killed | 5 of 6 | 5 of 6 | not run | open |
+| Equivalence, routed netlist and RTL | proved | proved | proved | proved against the patched RTL | closed |
 
 ## Building and testing
 
@@ -135,7 +131,18 @@ signoff` rebuilds everything and runs the sign-off command and those
 checks. `make check-power-targets` judges the release 1.1 power targets and
 fails today on the whole macro, and `make check-route-margin` fails today
 because the global route needs its extra rounds. `make mutants-equiv` decides the surviving
-mutants one by one, and fails today on mutant 5. CI runs .ci/run.
+mutants one by one, and fails today on mutant 5.
+
+ECO 1 has targets of its own (eco/README.rst). `make eco-test` applies its
+patches to a copy, writes its cases with the patched model and runs the
+testbench on the patched RTL with and without the gating checks and with the
+flag held low. `make eco1-flow` synthesizes the patched RTL and builds the
+metal-only change on the routed release 1.2 database into build/smp_eco1
+with its views (make views writes them too, beside the release's), `make eco1-checks` runs the project's own checks there and
+`make eco1-signoff` both of these and the sign-off command with
+signoff/smp_eco1.toml. make signoff ends with make eco1-signoff. CI runs
+.ci/run, which includes make eco-test and ECO 1's lock, design and bench
+checks.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools for synthesis, layout, simulation and

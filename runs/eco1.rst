@@ -169,6 +169,17 @@ Each check that the stage makes was seen to fail once on a bad input.
 - The stage run again on ECO 1's routed database (run ecoctl-2) counts
   ``898 free spares, 92 used before`` and takes none of ECO 1's cells.
 
+The scripts beside the stage were each run once on a bad input too.
+
+- scripts/spare_register_names.py with a spare that the netlist lacks:
+  ``0 instances named spare_c99_sdfhx1_0``, and with a register that
+  synthesis did not write: ``0 registers named u_engine.u_loader.nothing``,
+  exit 1 both.
+- eco/eco1/eco_design.py asked to leave out a run that the release lacks:
+  ``runs to leave out are not in design.json: +test=nonexistent``, exit 1.
+- scripts/power_check with a case folder that does not exist:
+  ``FAIL power_check: no case folder /nonexistent``.
+
 5 What failed or stayed unchecked
 =================================
 

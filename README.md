@@ -15,20 +15,21 @@ grid. runs/smp_eco1.png shows ECO 1's spares and wires on it.
 
 ## State
 
-Release 1.2 is commit RELEASE (RTL cd27935, unchanged since release 1.1).
+Release 1.2 is commit e99d45b (RTL cd27935, unchanged since release 1.1).
 It lays release 1.1 out again with thirty clusters of spare cells, and ECO 1
 adds the overrange flag to it as a metal-only change built from those
-spares. `make signoff THREADS=8` in a clean checkout of that commit, run
-rel-1.2, rebuilds and signs off both. Release 1.2 gave SIGNOFF PASS with 29
-checks (RELRESULT), and ECO 1 SIGNOFF PASS with 29 checks, the frozen table
-and ECO 1's goals among them, and every check of the project's own passed on
-both (runs/release_1_2.rst). The power targets stay apart, and
-scripts/power_targets fails on the whole-macro target alone. The figures below come from the working builds
-of that commit, whose layouts the release run rebuilt byte for byte (runs
-so-b3 and so-eco4, runs/spare_cells.rst and runs/eco1.rst). Release 1.1
-still builds from commit 798d3f3, release 1.0.1 from 283188b and release
-1.0 from 66e85d4. The figures that rest on the SRAM's typical-only model
-are estimates.
+spares; the same commit builds both. `make signoff THREADS=8` in a clean
+checkout of that commit with an empty home folder, run rel-1.2, rebuilt
+and signed off both in 66 minutes. Release 1.2 gave SIGNOFF PASS with 29
+checks, and ECO 1 SIGNOFF PASS with 30 checks, the frozen table, ECO 1's
+goals and the record of runs/signoff.csv among them. Every check of the
+project's own passed on both (runs/release_1_2.rst). The power targets
+stay apart, and scripts/power_targets fails on the whole-macro target
+alone. The run's final DEFs and netlists are byte for byte those of the
+working builds whose figures are given below (runs so-b3 and so-eco4,
+runs/spare_cells.rst and runs/eco1.rst). Release 1.1 still builds from
+commit 798d3f3, release 1.0.1 from 283188b and release 1.0 from 66e85d4.
+The figures that rest on the SRAM's typical-only model are estimates.
 
 Closed in release 1.2 and ECO 1:
 
@@ -83,7 +84,7 @@ release 1.1 (run rel-1.1).
 
 | Target | Limit | Release 1.1 | Release 1.2 | ECO 1 | State |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | 29 checks | 29 checks | 29 checks, frozen and goals included | closed |
+| Sign-off | SIGNOFF PASS | 29 checks | 29 checks | 30 checks, frozen and goals included | closed |
 | Whole macro, workload, TT | 80.7 mW | 86.785 mW | 86.776 mW | 86.817 mW | open |
 | Standard cells, workload, TT | 34.2 mW | 34.110 mW | 34.101 mW | 34.141 mW | closed |
 | Idle power / workload, TT | 15% | 8.1% | 7.7% | 7.8% | closed |

@@ -46,6 +46,8 @@ eco-a      cd27935   ECO [#]_        -279.8    -279.8    +8.8      n/a       0  
 eco-b      cd27935   ECO             -599.0    -599.0    +2.5      n/a       0           9,665
 eco-c      cd27935   ECO             +28.4     0         +8.7      n/a       0           9,665
 eco1       cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
+rel-1.2    cd27935   sign-off        +26.4     0         +7.9      0         0           9,697
+rel-1.2/1  cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -89,7 +91,9 @@ eco1       cd27935   sign-off        +26.4     0         +6.6      n/a       0  
    started from: eco-a to eco-c on b1, from the stage's summary on
    extracted wires, and eco1 on b3, release 1.2, whose whole sign-off run
    (so-eco4) passed. The overflow of an incremental route is not judged
-   (runs/eco1.rst).
+   (runs/eco1.rst). Rel-1.2, release 1.2 (e99d45b), rebuilt b3 and ECO 1
+   (rel-1.2/1) from a clean checkout byte for byte, and both passed the
+   whole sign-off (runs/release_1_2.rst).
 
 2 Records
 =========

@@ -168,39 +168,7 @@ proc relax {} {
     }
 }
 
-set used {}
-foreach name [lreverse $order] {
-    relax
-    set kind [string tolower [dict get $gates $name kind]]
-    lassign [dict get $anchors $name] ax ay
-    set best ""
-    set best_distance 0
-    dict for {spare inst} $spares {
-        if {![string match "spare_c*_${kind}_*" $spare] || [dict exists $used $spare]} continue
-        lassign [centre $inst] x y
-        set distance [expr {abs($x - $ax) + abs($y - $ay)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $spare
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { error "eco: no free spare of kind $kind for $name" }
-    dict set used $best $name
-    dict set gates $name spare $best
-    dict set anchors $name [centre [dict get $spares $best]]
-    dict set fixed $name 1
-}
-
-# --------------------------------------------------------------
-# Buffers on long nets
-# --------------------------------------------------------------
-# The spares' small gates cannot drive a long wire, so a net whose
-# farthest load lies more than 20 um from its driver is driven through the
-# free spare buffer nearest to that driver, the stronger kind first.
-set reach [expr {round(20.0 * $dbu)}]
-proc spare_place {name} {
-    centre [dict get $::spares [dict get $::gates $name spare]]
-}
+# The nearest free spare of any of the kinds, or none
 proc free_spare {kinds x y} {
     set best ""
     foreach kind $kinds {
@@ -214,8 +182,30 @@ proc free_spare {kinds x y} {
             }
         }
     }
-    if {$best eq ""} { error "eco: no free spare of kinds $kinds" }
     return $best
+}
+
+set used {}
+foreach name [lreverse $order] {
+    relax
+    set kind [string tolower [dict get $gates $name kind]]
+    set best [free_spare [list $kind] {*}[dict get $anchors $name]]
+    if {$best eq ""} { error "eco: no free spare of kind $kind for $name" }
+    dict set used $best $name
+    dict set gates $name spare $best
+    dict set anchors $name [centre [dict get $spares $best]]
+    dict set fixed $name 1
+}
+
+# --------------------------------------------------------------
+# Buffers on long nets
+# --------------------------------------------------------------
+# The spares' small gates cannot drive a long wire, so a net whose
+# farthest load lies more than 20 um from its driver is driven through the
+# free spare buffer, of either kind, nearest to that driver.
+set reach [expr {round(20.0 * $dbu)}]
+proc spare_place {name} {
+    centre [dict get $::spares [dict get $::gates $name spare]]
 }
 
 foreach name $order {
@@ -239,6 +229,7 @@ foreach name $order {
     # A buffer beyond 6 um or a third of the way helps no more than it costs.
     set buffer ${name}_buffer
     set spare [free_spare {bufx4 bufx2} $dx $dy]
+    if {$spare eq ""} { error "eco: no free spare buffer for $name" }
     lassign [centre [dict get $spares $spare]] bx by
     if {abs($bx - $dx) + abs($by - $dy) > min($far / 3, 6 * $dbu)} {
         puts [format "eco: %s drives %.1f um, and the nearest free buffer is too far" $name [expr {$far / double($dbu)}]]
@@ -314,16 +305,6 @@ foreach name $order {
 foreach item $rewires {
     lassign $item reg pin source
     move [[register $reg] findITerm $pin] [net_of $source]
-}
-
-# A used spare with an input still tied would hold its output constant.
-foreach name $order {
-    set inst [dict get $spares [dict get $gates $name spare]]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [tied $iterm] && [[$iterm getMTerm] getName] ni {SI SE CLK}} {
-            error "eco: [$inst getName]/[[$iterm getMTerm] getName] of $name is still tied"
-        }
-    }
 }
 
 # --------------------------------------------------------------
@@ -434,6 +415,7 @@ foreach name $order {
 }
 puts "eco: chain lengths [lmap flops [chains] { llength $flops }]"
 
+# A used spare with an input still tied would hold its output constant.
 foreach name $order {
     set inst [dict get $spares [dict get $gates $name spare]]
     foreach iterm [$inst getITerms] {

@@ -546,6 +546,24 @@ def leaf_pins_from(liberty, lef=None):
     return result
 
 
+def pin_direction(liberty, lef):
+    """Direction of a cell's pin from its Liberty, else from its LEF macro, for Connectivity."""
+
+    def direction_of(cell, pin):
+        base = pin.split("[", 1)[0]
+        entry = liberty.cells.get(cell, {}).get("pins", {})
+        entry = entry.get(pin) or entry.get(base)
+        if entry and entry["direction"]:
+            return entry["direction"]
+        macro = lef.macros.get(cell)
+        for name in (pin, base):
+            if macro and name in macro["pins"]:
+                return macro["pins"][name][0].lower()
+        return None
+
+    return direction_of
+
+
 class Connectivity:
     """Drivers and loads of each net of a flattened netlist."""
 

@@ -164,7 +164,9 @@ grey and the SRAMs outlined.
 
 Each check that the stage makes was seen to fail once on a bad input.
 
-- A patch that leaves the D input of any_min_n open (run ecoctl-1):
+- A patch that leaves the D input of any_min_n open (run ecoctl-1, and
+  ecoctl-3 on the stage of commit d936437, whose one check of tied inputs
+  runs after the scan links):
   ``eco: spare_c20_nor4xp25_0/D of any_min_n is still tied``, exit 1.
 - The stage run again on ECO 1's routed database (run ecoctl-2) counts
   ``898 free spares, 92 used before`` and takes none of ECO 1's cells.

@@ -24,6 +24,13 @@ The final DEF and netlist of both are byte for byte those of the working
 builds on which runs so-b3, so-base4 and so-eco4 ran (the last two with
 --record, which wrote runs/signoff.csv).
 
+Commit d936437, after the release, lets the ECO stage's gate assignment
+call the same nearest-spare search as its buffers and keeps one of its two
+checks for a tied input. Run eco1-r, the changed stage on release 1.2's
+routed database at eight threads, wrote a DEF and netlist byte for byte
+those of rel-1.2's ECO 1, and run ecoctl-3 showed the remaining check
+still stopping on an open input.
+
 2 Sign-off
 ==========
 

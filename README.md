@@ -27,7 +27,11 @@ project's own passed on both (runs/release_1_2.rst). The power targets
 stay apart, and scripts/power_targets fails on the whole-macro target
 alone. The run's final DEFs and netlists are byte for byte those of the
 working builds whose figures are given below (runs so-b3 and so-eco4,
-runs/spare_cells.rst and runs/eco1.rst). Release 1.1 still builds from
+runs/spare_cells.rst and runs/eco1.rst). Commit d936437, after the release,
+merges two repeated searches of the ECO stage, whose run on the same
+database (eco1-r) wrote ECO 1's DEF and netlist byte for byte again; later
+commits change records, documents and the power scripts' shared pin lookup
+only. Release 1.1 still builds from
 commit 798d3f3, release 1.0.1 from 283188b and release 1.0 from 66e85d4.
 The figures that rest on the SRAM's typical-only model are estimates.
 

@@ -48,6 +48,7 @@ eco-c      cd27935   ECO             +28.4     0         +8.7      n/a       0  
 eco1       cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
 rel-1.2    cd27935   sign-off        +26.4     0         +7.9      0         0           9,697
 rel-1.2/1  cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
+eco1-r     cd27935   ECO             +21.5     0         +7.7      n/a       0           9,697
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -93,7 +94,8 @@ rel-1.2/1  cd27935   sign-off        +26.4     0         +6.6      n/a       0  
    (so-eco4) passed. The overflow of an incremental route is not judged
    (runs/eco1.rst). Rel-1.2, release 1.2 (e99d45b), rebuilt b3 and ECO 1
    (rel-1.2/1) from a clean checkout byte for byte, and both passed the
-   whole sign-off (runs/release_1_2.rst).
+   whole sign-off (runs/release_1_2.rst). Eco1-r ran the ECO stage of
+   commit d936437 on b3 and wrote rel-1.2's ECO 1 byte for byte.
 
 2 Records
 =========

@@ -79,7 +79,8 @@ equiv: $(BUILD)/1_synth.v
 # proof must find.
 PRODUCT_NETLIST   ?= $(BUILD)/1_synth.v
 PRODUCT_REFERENCE ?= rtl
-PRODUCT_DIR       ?= $(dir $(BUILD))equiv_product/$(PRODUCT_REFERENCE)
+PRODUCT_ROOT      ?= $(dir $(BUILD))equiv_product
+PRODUCT_DIR       ?= $(PRODUCT_ROOT)/$(PRODUCT_REFERENCE)
 
 .PHONY: equiv-product equiv-product-control
 

@@ -41,7 +41,9 @@ $(ACTIVITY): $(RTL_FILES) tb/smp_tb.sv tb/smp_tb.f $(wildcard tb/models/*.v) tes
 	    || { rm -f $@.all; tail -5 $(BUILD)/workload_ports.log; exit 1; }
 	python3 scripts/vcd_ports.py $@.all smp_tb.dut $@; status=$$?; rm -f $@.all; exit $$status
 
-synth_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS)
+# A speed grade's period (PERIOD_PS) reaches gatesyn through the
+# environment, as it reaches the router, and joins the stamp.
+synth_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(BUILD)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(ACTIVITY)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sha
@@ -67,3 +69,20 @@ check-route-margin:
 	    echo "FAIL check-route-margin: $$(grep -c 'GRT-0102' $(ROUTE_LOG)) extra rounds after the normal rounds left $$normal"; exit 1; \
 	fi; \
 	echo "PASS check-route-margin: the normal rounds left $$normal"
+
+# The 1.6 GHz grade asks that the normal rounds leave no more tracks over
+# the adjusted capacity than release 1.2's 233.
+ROUTE_MAX_TRACKS ?= 233
+
+.PHONY: check-route-grade
+check-route-grade:
+	@test -f $(ROUTE_LOG) && grep -q "GRT-9038" $(ROUTE_LOG) \
+	    || { echo "FAIL check-route-grade: no overflow lines in $(ROUTE_LOG)"; exit 1; }; \
+	normal=$$(grep "GRT-9038" $(ROUTE_LOG) | sed -n 2p | sed 's/.*Overflow: //'); \
+	tracks=$$(echo "$$normal" | sed -n 's/^\([0-9][0-9]*\) tracks on .*/\1/p'); \
+	test -n "$$tracks" || { echo "FAIL check-route-grade: cannot read \"$$normal\""; exit 1; }; \
+	extra=$$(grep -c 'GRT-0102' $(ROUTE_LOG)); \
+	if [ $$tracks -gt $(ROUTE_MAX_TRACKS) ]; then \
+	    echo "FAIL check-route-grade: the normal rounds left $$normal, over $(ROUTE_MAX_TRACKS) tracks"; exit 1; \
+	fi; \
+	echo "PASS check-route-grade: the normal rounds left $$normal ($(ROUTE_MAX_TRACKS) allowed), then $$extra extra rounds"

@@ -132,14 +132,15 @@ signoff-early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
-# the sign-off command, then the project's own checks, for release 1.2 and
-# then for ECO 1 on its routed database. Every part runs even when one
-# before it fails, and any failure fails the target.
+# the sign-off command, then the project's own checks, for release 1.2, for
+# ECO 1 on its routed database and for the 1.6 GHz grade. Every part runs
+# even when one before it fails, and any failure fails the target.
 signoff: flow views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------
@@ -184,9 +185,11 @@ check-power-targets: check-power
 check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
 check-views: views
 	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views \
-	    $(if $(wildcard build/signoff/$(DESIGN)/timing),--signoff build/signoff/$(DESIGN))
+	    $(if $(wildcard $(SIGNOFF_DIR)/timing),--signoff $(SIGNOFF_DIR))
 
 # Timed without the macro derate that the integration notes require, the
 # views must come out optimistic and fail. A crash fails the target, because
@@ -203,3 +206,4 @@ checks: check-layout check-cells check-scan check-reset check-power check-clock-
 
 include eco/eco.mk
 include eco/eco1/flow.mk
+include flow/smp_1g6.mk

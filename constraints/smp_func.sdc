@@ -1,5 +1,5 @@
 # ==============================================================
-# smp_func.sdc  functional mode at 1.5 GHz
+# smp_func.sdc  functional mode of both speed grades
 # ==============================================================
 
 source /opt/signoff/sdc.tcl
@@ -7,7 +7,10 @@ source /opt/signoff/sdc.tcl
 # --------------------------------------------------------------
 # Clock
 # --------------------------------------------------------------
-create_clock -name clk -period 666.6 [get_ports clk]
+# The 1.6 GHz grade sets PERIOD_PS to 625.0. Every other line is shared by
+# the two grades, so that their constraints cannot drift apart.
+set period [expr {[info exists ::env(PERIOD_PS)] ? $::env(PERIOD_PS) : 666.6}]
+create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20.0 [get_clocks clk]
 set_clock_uncertainty -hold   8.0 [get_clocks clk]
 set_max_transition 65.0 -clock_path [get_clocks clk]

@@ -111,6 +111,12 @@ puts "SRAM clocks: register mean [format %.1f $register_mean] ps, target [format
 # try is timed.
 set driver_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set wire_rate 0.3
+# Several drivers may share a tap. The 1.6 GHz grade (CTS_TAP_SLEW all)
+# judges the slew at every driver already on the tap too, because the
+# drivers added later slowed an earlier one's input to 60.2 ps at SS once
+# routed.
+set tap_slew [expr {[info exists ::env(CTS_TAP_SLEW)] ? $::env(CTS_TAP_SLEW) : "own"}]
+if {$tap_slew ni {own all}} { error "cts: unknown CTS_TAP_SLEW $tap_slew" }
 set tap_reach 30.0
 # A branch may take 55 ps at the estimate, 10 ps inside the limit.
 set ram_slew 55.0
@@ -163,6 +169,13 @@ foreach pair $ram_gates {
             set arrival [rise_arrival $clock_pin]
             set slew [expr {max([get_property [get_pins [$gate getName]/CLK] slew_max], \
                                 [get_property [get_pins [$driver getName]/A] slew_max])}]
+            if {$tap_slew eq "all"} {
+                foreach iterm [$net getITerms] {
+                    set other [$iterm getInst]
+                    if {![string match ram_clock_driver_* [$other getName]]} continue
+                    set slew [expr {max($slew, [get_property [get_pins [$other getName]/A] slew_max])}]
+                }
+            }
             puts [format "SRAM clock try: %s on %s, tap %.1f ps, %.1f um away, driver at %.2f, SRAM %.1f ps, slew %.1f ps" \
                 [$ram getName] [$net getName] $tap_arrival $distance $share $arrival $slew]
             if {$slew <= $ram_slew} break

@@ -67,14 +67,19 @@ set core_height [expr {$ram_rows + [snap_up [expr {sqrt($core_target / $aspect) 
 set core_width  [snap_up [expr {$core_target / $core_height}] $site_step]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [expr {round($aspect * $die_height * 1000) / 1000.0}]
-set margin_x    [snap [expr {($die_width - $core_width) / 2}] $site_step]
 
-# The die was frozen with the RTL (431e921). A netlist whose area would move
-# it stops here, because the outline may change only for a written reason.
-set frozen_die {220.050 176.040}
+# The die and core were frozen with the RTL (431e921). A netlist whose area
+# would move the die stops here, because the outline may change only for a
+# written reason. The core keeps its frozen width, so that a netlist of a
+# few more cells, such as the 1.6 GHz grade's, keeps the rows and pins of
+# release 1.2 and fills the core a little more.
+set frozen_die  {220.050 176.040}
+set frozen_core_width 212.922
 if {abs($die_width - [lindex $frozen_die 0]) > 0.0005 || abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
     error "die [format %.3f $die_width] x [format %.3f $die_height] um differs from the frozen outline $frozen_die"
 }
+set core_width $frozen_core_width
+set margin_x   [snap [expr {($die_width - $core_width) / 2}] $site_step]
 
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -254,6 +259,46 @@ set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
 # they fed overflowed the global route where the M5 straps' via stacks
 # cross the middle of the die.
 place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
+
+# The pin placer orders the stream pins by the netlist, so a speed grade
+# takes every signal pin's layer, shape and place from release 1.2's
+# layout (PIN_DEF) instead, to drop into the same slot.
+proc copy_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech  [[ord::get_db] getTech]
+    set file  [open $def_file]
+    set text  [read $file]
+    close $file
+    set first [string first "\nPINS " $text]
+    set last  [string first "\nEND PINS" $text]
+    if {$first < 0 || $last < 0} { error "floorplan: no PINS section in $def_file" }
+    set copied 0
+    foreach entry [regexp -all -inline -- {- \S+ \+ NET [^;]*;} [string range $text $first $last]] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        regexp {^- (\S+) } $entry -> name
+        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
+            || ![regexp {(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
+            error "floorplan: pin $name of $def_file is not one shape placed N"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} { error "floorplan: $def_file has pin $name, which the netlist lacks" }
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        # The database keeps a DEF pin that is FIXED as FIRM.
+        $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+        incr copied
+    }
+    set signals [llength [lmap bterm [$block getBTerms] {
+        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+    }]]
+    if {$copied != $signals} { error "floorplan: $copied pins copied from $def_file for $signals signal ports" }
+    puts "floorplan: $copied pins copied from $def_file"
+}
+if {[info exists ::env(PIN_DEF)]} {
+    copy_pins $::env(PIN_DEF)
+}
 
 # --------------------------------------------------------------
 # Power grid and scan flops

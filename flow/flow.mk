@@ -26,6 +26,13 @@ $(BUILD)/%.sha: FORCE | $(BUILD)
 
 include tools/tools.mk
 
+# A speed grade other than 1.5 GHz sets PERIOD_PS, which the functional
+# constraints read from the environment. It joins every stage's stamp.
+ifneq ($(PERIOD_PS),)
+export PERIOD_PS
+GRADE_SETTINGS := period=$(PERIOD_PS)
+endif
+
 STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 
 # --------------------------------------------------------------
@@ -34,13 +41,30 @@ STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 PLACE_DENSITY ?= 0.65
 ECO_MARGIN    ?= 0
 
+# Placement and spare settings of a grade other than release 1.2's
+# (flow/place.tcl, flow/spares.tcl). Each joins the placement's stamp.
+PLACE_GRADE_VARS := SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR
+$(foreach name,$(PLACE_GRADE_VARS),$(if $($(name)),$(eval export $(name))))
+PLACE_GRADE_SETTINGS = $(foreach name,$(PLACE_GRADE_VARS),$(if $($(name)),$(name)=$($(name))))
+
+# The tree's judgement of shared SRAM clock taps (flow/cts.tcl)
+ifneq ($(CTS_TAP_SLEW),)
+export CTS_TAP_SLEW
+endif
+
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
 
-floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
-$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+# A grade takes its pins from another layout (PIN_DEF, flow/floorplan.tcl).
+ifneq ($(PIN_DEF),)
+export PIN_DEF
+endif
+
+floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_DEF),pins=$(PIN_DEF))
+$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+                        $(PIN_DEF)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
 	$(STAGE_ENV) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
@@ -48,7 +72,7 @@ $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
 
 floorplan: $(BUILD)/2_floorplan.def
 
-place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY)
+place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY) $(GRADE_SETTINGS) $(PLACE_GRADE_SETTINGS)
 $(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
@@ -64,7 +88,7 @@ $(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
 
 congestion: $(BUILD)/3_place_congestion.log
 
-cts_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(CTS_ARGS)
+cts_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(CTS_ARGS) $(GRADE_SETTINGS) $(if $(CTS_TAP_SLEW),CTS_TAP_SLEW=$(CTS_TAP_SLEW))
 $(BUILD)/cts.sha: $(BUILD)/3_place.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/cts.tcl flow/scan_order.tcl flow/shift_hold.tcl flow/summary.tcl
 
 $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
@@ -74,7 +98,7 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 
 cts: $(BUILD)/4_cts.def
 
-grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/shift_hold.tcl flow/summary.tcl
 
 $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
@@ -84,7 +108,7 @@ $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
 
 grt: $(BUILD)/5_1_grt.def
 
-route_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+route_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(BUILD)/route.sha: $(BUILD)/5_1_grt.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/route.tcl flow/summary.tcl
 
 $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
@@ -94,7 +118,7 @@ $(BUILD)/5_route.odb $(BUILD)/5_route.def &: $(BUILD)/route.sha
 
 route: $(BUILD)/5_route.def
 
-eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) margin=$(ECO_MARGIN)
+eco_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) margin=$(ECO_MARGIN) $(GRADE_SETTINGS)
 $(BUILD)/eco.sha: $(BUILD)/5_route.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/eco.tcl flow/shift_hold.tcl
 
 $(BUILD)/5_eco.odb $(BUILD)/5_eco.def &: $(BUILD)/eco.sha
@@ -107,7 +131,7 @@ eco: $(BUILD)/5_eco.def
 # A layout made elsewhere (an ECO's) sets FINAL_GIVEN, so that only the
 # rules from the final layout on apply to its folder.
 ifeq ($(FINAL_GIVEN),)
-final_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+final_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(BUILD)/final.sha: $(BUILD)/5_eco.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/final.tcl flow/summary.tcl
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(BUILD)/final.sha
@@ -130,8 +154,7 @@ flow: final
 # --------------------------------------------------------------
 VIEWS := $(BUILD)/views
 
-$(VIEWS)/smp_func_undriven.sdc: $(SDC_FUNC)
-	mkdir -p $(VIEWS)
+$(VIEWS)/smp_func_undriven.sdc: $(VIEWS)/smp_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 $(VIEWS)/smp_ss.lib: $(BUILD)/6_final.odb $(VIEWS)/smp_func_undriven.sdc flow/corners.tcl flow/barred.tcl flow/views.tcl
@@ -166,7 +189,17 @@ $(VIEWS)/smp.v: $(BUILD)/6_final.v
 $(VIEWS)/smp_%.spef: $(BUILD)/6_final_%.spef
 	cp $< $@
 
+# The views' functional constraints name the grade's period, so that they
+# stand without the environment.
+VIEW_PERIOD := $(if $(PERIOD_PS),$(PERIOD_PS),666.6)
+
+$(VIEWS)/smp_func.sdc: $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	sed 's/^set period \[expr .*\]$$/set period $(VIEW_PERIOD)/' $< > $@
+	grep -q '^set period $(VIEW_PERIOD)$$' $@ || { echo "no period line in $<"; rm -f $@; exit 1; }
+
 $(VIEWS)/%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS)
 	cp $< $@
 
 $(VIEWS)/smp.gds: $(BUILD)/6_final.gds

@@ -128,6 +128,12 @@ foreach line $lines {
         continue
     }
     if {$word eq "source"} continue
+    # The grade's period, which the block constraints take from the
+    # environment, is written as a number.
+    if {[regexp {^set\s+period\s+\[expr} $text]} {
+        lappend output "set period $::period"
+        continue
+    }
     if {[regexp {^set\s+(\w+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $text -> variable clock]} {
         dict set names $variable $clock
         continue

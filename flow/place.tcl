@@ -10,7 +10,18 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 # --------------------------------------------------------------
 # Global placement
 # --------------------------------------------------------------
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# A grade may aim the swelling of crowded cells below the full routing
+# capacity (PLACE_ROUTE_AIM) and keep a free site beside each OA332 gate of
+# the crossbar (PLACE_PAD_CROSSBAR), against the overflow of the crossbar
+# band at the strap columns (runs/route_margin.rst).
+set place_args {}
+if {[info exists ::env(PLACE_ROUTE_AIM)]} {
+    lappend place_args -routability_target_rc_metric $::env(PLACE_ROUTE_AIM)
+}
+if {[info exists ::env(PLACE_PAD_CROSSBAR)]} {
+    set_placement_padding -masters [get_lib_cells OA332*] -left 1 -right 1
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$place_args
 
 # --------------------------------------------------------------
 # Scan chains

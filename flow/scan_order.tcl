@@ -39,7 +39,7 @@ proc scan_source {net} {
         if {$driver eq ""} { error "scan net [$net getName] has no driver" }
         set inst [$driver getInst]
         if {[is_scan_flop $inst]} { return [list flop $inst $passed] }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             error "scan net [$net getName] is driven by [[$inst getMaster] getName]"
         }
         lappend passed $inst
@@ -262,7 +262,7 @@ set again 1
 while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-        if {[$inst isFixed] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        if {[$inst isFixed] || ![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
         set output [driver_of_inst $inst]
         set net [$output getNet]
         if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue

@@ -32,6 +32,18 @@ set spare_mix {
 set spare_vt    L
 set tie_master  [$db findMaster TIELOx1_ASAP7_75t_$spare_vt]
 
+# The 1.6 GHz grade (SPARE_PLAN grade) adds two clusters of four-input
+# gates and buffers beside the loader's word registers, where ECO 1 used
+# every four-input spare within 25 um and found no free buffer within 6 um
+# of three drivers.
+set spare_plan [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "release"}]
+if {$spare_plan ni {release grade}} { error "spares: unknown SPARE_PLAN $spare_plan" }
+set word_mix {
+    INVx1   2   BUFx2   4   BUFx4   2
+    NAND4xp25 8 NOR4xp25 8
+    AND2x2  1   OR2x2   1
+}
+
 # --------------------------------------------------------------
 # Places that may hold a cluster
 # --------------------------------------------------------------
@@ -139,28 +151,41 @@ puts [format "spares: crossbar band x %.1f to %.1f, y %.1f to %.1f um, %d of %d 
 # --------------------------------------------------------------
 # A cluster fills rows of the gap between two strap columns, 0.5 um clear
 # of each, in the order of the mix.
-set cells {}
-foreach {kind count} $spare_mix {
-    set master [$db findMaster ${kind}_ASAP7_75t_$spare_vt]
-    if {$master eq "NULL"} { error "spares: no cell ${kind}_ASAP7_75t_$spare_vt" }
-    for {set i 0} {$i < $count} {incr i} { lappend cells [list $kind $i $master] }
+proc mix_cells {mix} {
+    global db spare_vt tie_master
+    set cells {}
+    foreach {kind count} $mix {
+        set master [$db findMaster ${kind}_ASAP7_75t_$spare_vt]
+        if {$master eq "NULL"} { error "spares: no cell ${kind}_ASAP7_75t_$spare_vt" }
+        for {set i 0} {$i < $count} {incr i} { lappend cells [list $kind $i $master] }
+    }
+    lappend cells [list TIELOx1 0 $tie_master]
+    return $cells
 }
-lappend cells [list TIELOx1 0 $tie_master]
+
+proc mix_height {cells} {
+    global gap_w row_h
+    set used 0
+    set rows 1
+    foreach cell $cells {
+        set width [[lindex $cell 2] getWidth]
+        if {$used + $width > $gap_w} {
+            incr rows
+            set used 0
+        }
+        incr used $width
+    }
+    return [expr {$rows * $row_h}]
+}
 
 set clear [expr {round(0.5 * $dbu)}]
 set gap_w [expr {[lindex $straps 1 0] - [lindex $straps 0 1] - 2 * $clear}]
-set used  0
-set rows  1
-foreach cell $cells {
-    set width [[lindex $cell 2] getWidth]
-    if {$used + $width > $gap_w} {
-        incr rows
-        set used 0
-    }
-    incr used $width
-}
-set cluster_h [expr {$rows * $row_h}]
-puts [format "spares: %d cells a cluster in %d rows of %.2f um" [llength $cells] $rows [expr {$gap_w / double($dbu)}]]
+set cells      [mix_cells $spare_mix]
+set word_cells [mix_cells $word_mix]
+set cluster_h  [mix_height $cells]
+set word_h     [mix_height $word_cells]
+puts [format "spares: %d cells a cluster in %d rows of %.2f um" [llength $cells] \
+    [expr {$cluster_h / $row_h}] [expr {$gap_w / double($dbu)}]]
 
 # A cluster's place: the gap that holds the point, its foot on a row.
 proc cluster_box {x y} {
@@ -229,6 +254,9 @@ set units {
     metrics   u_metrics.*
     egress    u_egress.*
 }
+if {$spare_plan eq "grade"} {
+    lappend units loader_words {u_engine.u_loader.word_*}
+}
 foreach {unit pattern} $units {
     set sum_x 0
     set sum_y 0
@@ -244,12 +272,17 @@ foreach {unit pattern} $units {
     if {$count == 0} { error "spares: no registers of $unit ($pattern)" }
     set x [expr {$sum_x / $count}]
     set y [expr {$sum_y / $count}]
+    # A word cluster is shorter than the others, and its place is found
+    # at its own height.
+    set saved_h $cluster_h
+    if {$unit eq "loader_words"} { set cluster_h $word_h }
     for {set copy 0} {$copy < 2} {incr copy} {
         set box [find_place $x $y]
         if {$box eq ""} { error "spares: no free place near the $unit registers" }
         lappend taken $box
         lappend places [list $unit $box]
     }
+    set cluster_h $saved_h
 }
 
 # --------------------------------------------------------------
@@ -275,7 +308,7 @@ foreach place $places {
     set left [expr {$row_x0 + (($x0 - $row_x0 + $site_w - 1) / $site_w) * $site_w}]
     set x $left
     set y $y0
-    foreach cell $cells {
+    foreach cell [expr {$near eq "loader_words" ? $word_cells : $cells}] {
         lassign $cell kind index master
         set width [$master getWidth]
 

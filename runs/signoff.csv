@@ -19,6 +19,26 @@ smp,setup_slack_ns,0.026425
 smp,synth_cells,55662
 smp,timed_endpoints,52405
 smp,wire_length_um,536179
+smp_1g6,bench_idle_from_ns,832.58
+smp_1g6,bench_idle_to_ns,12687.6
+smp_1g6,bench_lanes,4
+smp_1g6,bench_record_cycles,4992
+smp_1g6,bench_records_from_ns,196.251
+smp_1g6,bench_records_to_ns,12700
+smp_1g6,cell_area_um2,9821.89
+smp_1g6,core_area_um2,36563
+smp_1g6,die_area_um2,38737.6
+smp_1g6,excepted_endpoints,4
+smp_1g6,exceptions,5
+smp_1g6,hold_slack_ns,0.006864
+smp_1g6,max_delays_ns,0.5
+smp_1g6,period_ns,0.625
+smp_1g6,power_mw,216.561
+smp_1g6,record_cycles_over_bound,-22
+smp_1g6,setup_slack_ns,0.021779
+smp_1g6,synth_cells,57388
+smp_1g6,timed_endpoints,52405
+smp_1g6,wire_length_um,540709
 smp_eco1,bench_idle_from_ns,885.78
 smp_eco1,bench_idle_to_ns,13529.8
 smp_eco1,bench_lanes,4

@@ -545,19 +545,25 @@ class SpareCells:
                 self.used[name] = entry["master"]
 
 
-def spare_mix(folder):
-    """Kinds and counts of one cluster, as the layout script sets them, with its tie cell."""
+def spare_mixes(folder):
+    """Kinds and counts of each kind of cluster, as the layout script sets them
+    (spare_mix, and word_mix of the 1.6 GHz grade), each with its tie cell."""
     path = os.path.join(folder, "spares.tcl")
     with open(path) as handle:
-        match = re.search(r"^set\s+spare_mix\s+\{([^}]*)\}", handle.read(), re.M)
-    words = match.group(1).split() if match else []
-    if not words or len(words) % 2:
+        found = re.findall(r"^set\s+(spare_mix|word_mix)\s+\{([^}]*)\}", handle.read(), re.M)
+    mixes = {}
+    for name, text in found:
+        words = text.split()
+        if not words or len(words) % 2:
+            raise ParseError("%s sets no %s of kinds and counts" % (path, name))
+        mix = {}
+        for kind, count in zip(words[0::2], words[1::2]):
+            mix[kind] = mix.get(kind, 0) + int(count)
+        mix["TIELOx1"] = 1
+        mixes[name] = mix
+    if "spare_mix" not in mixes:
         raise ParseError("%s sets no spare_mix of kinds and counts" % path)
-    mix = {}
-    for kind, count in zip(words[0::2], words[1::2]):
-        mix[kind] = mix.get(kind, 0) + int(count)
-    mix["TIELOx1"] = 1
-    return mix
+    return mixes
 
 
 def cell_kind(master):
@@ -569,7 +575,8 @@ def check_spares(report, layout, lef, spares, stage, folder):
         report.add("spare cells", True, "placed after global placement")
         return
     problems = []
-    mix = spare_mix(folder)
+    mixes = spare_mixes(folder)
+    mix = mixes["spare_mix"]
     clusters = {}
     for name in sorted(spares.pins):
         match = SPARE.match(name)
@@ -594,7 +601,7 @@ def check_spares(report, layout, lef, spares, stage, folder):
         for name in names:
             kind = cell_kind(layout.components[name]["master"])
             kinds[kind] = kinds.get(kind, 0) + 1
-        if kinds != mix:
+        if kinds not in mixes.values():
             wrong_mix.append("spare_c%02d" % cluster)
         ties = [name for name in names if TIE_LOW.match(layout.components[name]["master"])]
         tie_nets = [net for _, net in spares.pins[ties[0]][1]] if len(ties) == 1 else []
@@ -634,8 +641,9 @@ def check_spares(report, layout, lef, spares, stage, folder):
         return sum(lef.macros[layout.components[name]["master"]]["size"][0] *
                    lef.macros[layout.components[name]["master"]]["size"][1] for name in names)
 
-    text = "%d clusters of %d cells, %d unused (%.1f um2), %d used (%.1f um2)" % (
-        len(clusters), sum(mix.values()), len(spares.unused), area(spares.unused), len(spares.used), area(spares.used))
+    text = "%d clusters of %s cells, %d unused (%.1f um2), %d used (%.1f um2)" % (
+        len(clusters), " or ".join(str(sum(each.values())) for each in mixes.values()),
+        len(spares.unused), area(spares.unused), len(spares.used), area(spares.used))
     report.add("spare cells", not problems, text + (("; " + "; ".join(problems)) if problems else ""))
     for label, names in (("unused", spares.unused), ("used", spares.used)):
         kinds = {}

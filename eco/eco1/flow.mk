@@ -21,7 +21,7 @@ eco1-synth: eco-source
 # --------------------------------------------------------------
 # Metal-only change on the spares
 # --------------------------------------------------------------
-eco1_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS)
+eco1_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(ECO1)/eco1.sha: $(ECO1_START) $(SDC_FUNC) eco/eco1/patch.tcl flow/spare_eco.tcl flow/corners.tcl \
                   flow/barred.tcl flow/summary.tcl FORCE
 	@mkdir -p $(@D)
@@ -108,7 +108,8 @@ $(ECO1)/6_final_eco.png: $(ECO1)/6_final.def $(ECO1)/spares_used.txt scripts/eco
 eco1-picture: $(ECO1)/6_final_eco.png
 
 # make views writes ECO 1's views beside the release's. The sub-make of
-# eco1-views sets FINAL_GIVEN and builds its own folder's views alone.
-ifeq ($(FINAL_GIVEN),)
+# eco1-views sets FINAL_GIVEN and builds its own folder's views alone. A
+# speed grade's views (PERIOD_PS) are its own folder's alone too.
+ifeq ($(FINAL_GIVEN)$(PERIOD_PS),)
 views: eco1-views
 endif

@@ -444,3 +444,107 @@ are its findings, and rows RR-18 to RR-20 were found in the runs.
      - low
      - The specification, section 10.7, gives 31 um for the registers.
      - review run hR
+
+6 The 1.6 GHz grade
+===================
+
+The 1.6 GHz grade lays the RTL of release 1.2 out again at 625 ps beside
+the release (the specification, section 11; runs/grade_1g6.rst). The RTL
+and the architecture are unchanged, so no new review of the plan was held.
+Rows RR-27 to RR-33 were found in the grade's runs, and rows RR-34 to RR-37
+answer the findings that release 1.2 left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-27
+     - Release 1.2's layout timed at 625 ps misses setup at 91 register
+       endpoints by up to 20.0 ps (lane adds, power unit adds, metrics,
+       bank row, lane multipliers), with each capture branch 34 to 67 ps
+       early (run ga-1).
+     - high
+     - Synthesis against 625 ps, and the layout's repair with SLVT, within
+       the 25% limit. The tree's lead is left as built: useful skew in the
+       tree found no room (t8). The RTL is kept.
+     - the grade's sign-off slack check (so-g7, +21.8 ps at SS); make
+       grade-analysis
+   * - RR-28
+     - The release flow at 625 ps left 255 tracks over the adjusted
+       capacity after the global route's normal rounds, against release
+       1.2's 233, and stopped with one edge over (g1).
+     - medium
+     - The grade's placement aims at 0.85 of the routing capacity and pads
+       the crossbar's OA332 gates; 123 tracks are left.
+     - make check-route-grade, which fails on g1's log
+   * - RR-29
+     - A new netlist moved 117 stream pins, because the pin placer orders
+       them by the netlist, so the grade would not drop into the release's
+       slot (so-g6).
+     - high
+     - The floorplan copies every signal pin from release 1.2's routed
+       layout.
+     - the grade's frozen check on pins and pin order (so-g6 failed, so-g7
+       passes)
+   * - RR-30
+     - Seven SRAM clock drivers on one tap left the first driver's input at
+       60.2 ps at SS once routed, over the 60 ps target (g2).
+     - medium
+     - The grade judges every driver on a tap whenever one is added.
+     - make grade-checks (clock slew, 54.0 ps)
+   * - RR-31
+     - The grade's standard cells take 36.830 mW at 1.6 GHz and 34.625 mW at
+       1.5 GHz against 36.5 and 34.2 mW.
+     - medium
+     - None found: four attempts and power recovery gained nothing
+       (runs/grade_1g6.rst, section 5). On the pending list.
+     - make grade-power-targets, which fails
+   * - RR-32
+     - A repair inverter of the clock library (CKINVDCx16) on a scan link
+       stopped the scan reorder, which walked buffers and plain inverters
+       only (g4).
+     - low
+     - The reorder walks clock inverters too. Release 1.2 has none on its
+       links, and its layout is unchanged.
+     - the grade's flow; release 1.2's final DEF and netlist byte-equal
+   * - RR-33
+     - The grade's sub-make passed its period to make views, which built
+       ECO 1 again at 625 ps, and ECO 1's stamp did not record the period.
+     - high
+     - ECO 1's views are built only outside a grade's sub-make, and its
+       stamp records the period.
+     - ECO 1 rebuilt after the fix, byte-equal to release 1.2's ECO 1
+   * - RR-34
+     - Release 1.2's worst clock-tree pin (58.5 of 60 ps) and lane 1's
+       twiddle RAM lead (50.6 of 50 ps) had little margin.
+     - low
+     - Release 1.2 stays as released. The grade has 54.0 ps and a lead of
+       55.6 ps at least.
+     - make grade-checks
+   * - RR-35
+     - ECO 1 used every four-input spare within 25 um of the loader's word
+       registers and left nets of 39, 38 and 22 um without a buffer
+       (RR-23).
+     - medium
+     - The grade adds two clusters of sixteen four-input gates and six
+       buffers beside the word registers (specification, section 10.7).
+     - make grade-checks (check_floorplan's spare mix, which failed on the
+       word clusters before it knew their mix)
+   * - RR-36
+     - make mutants-equiv was not run for release 1.2.
+     - low
+     - Run meq-1 on the RTL of release 1.2: mutants 12 and 95 killed, 29,
+       103 and 110 proved equivalent, mutant 5 undecided after 1,501 s.
+     - make mutants-equiv, which fails on mutant 5
+   * - RR-37
+     - With the spares, release 1.2's setup fell 12 ps and its hold buffers
+       rose by 231.
+     - low
+     - Release 1.2 stays as released. The grade meets 625 ps by 21.8 ps
+       with 1,840 hold buffers.
+     - the grade's sign-off (so-g7)

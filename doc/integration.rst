@@ -369,7 +369,7 @@ feed.
 ========================
 
 The hand-off views are built by ``make views`` from the routed database into
-build/smp/views/, and ECO 1's into build/smp_eco1/views/ (section 10). The files and the targets that build and check them are
+build/smp/views/, ECO 1's into build/smp_eco1/views/ (section 10) and the 1.6 GHz grade's into build/smp_1g6/views/ (section 11). The files and the targets that build and check them are
 listed below.
 
 ==================================  ==========================================  ====================
@@ -421,3 +421,33 @@ Chain  Flops   Parity
 8      625     1
 9      625     1
 =====  ======  ======
+
+11 The 1.6 GHz grade
+====================
+
+The 1.6 GHz grade (the specification, section 11) is the same macro for a
+6.4 GSa/s channel, clocked at 625 ps. Its outline, pins and pin order, supply
+pins, keep-out, SRAM places, scan ports and chain lengths (section 6) are
+those of release 1.2, so it takes the same slot and the same wiring. The
+port budgets of section 5 stand in absolute time, so the outside logic
+keeps the same 300 ps and 360 ps and the macro's share is 41.6 ps shorter.
+The items that differ from section 4 are listed below.
+
+==============================  ===============================================
+Item                            Requirement or value
+==============================  ===============================================
+Period, functional              625 ps, 20 ps setup and 8 ps hold uncertainty
+Insertion delay, SS             291 ps to the registers' mean (267 to 314 ps early to late)
+Insertion delay, FF             170 ps to the registers' mean (157 to 182 ps early to late)
+Supply budget of each SRAM      6.4 mW for IR drop
+==============================  ===============================================
+
+make grade-views writes the grade's hand-off views into build/smp_1g6/views/
+under the names of section 9, and make views writes them beside the
+release's. Its smp_func.sdc and smp_func_handoff.sdc name the period of
+625 ps, where the block constraints take it from PERIOD_PS. make
+grade-signoff signs the grade off and runs the project's own checks on it.
+The grade holds 1,042 spare cells in 32 clusters, two of them of four-input
+gates and buffers beside the loader's word registers. Its standard cells
+take 36.830 mW in the workload at TT at 1.6 GHz, 34.625 mW when clocked at
+1.5 GHz, and the whole macro 92.770 mW at 1.6 GHz (run g7).

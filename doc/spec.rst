@@ -34,7 +34,8 @@ The block has one clock, clk, and one reset, rst_n.
 ============  ============================================================
 Mode          Clock and test inputs
 ============  ============================================================
-func          clk at 666.6 ps (1.5 GHz), scan_en = 0
+func          clk at 666.6 ps (1.5 GHz), scan_en = 0; 625 ps (1.6 GHz) in
+              the 1.6 GHz grade (section 11)
 shift         clk at 10 ns (100 MHz), scan_en a timed input
 ============  ============================================================
 
@@ -493,3 +494,110 @@ A compare of the four 16-bit samples of a beat takes 44 four-input gates,
 about the four-input spares of six clusters. ECO 1 made such a compare
 beside the loader and used every four-input spare within 25 um of the
 loader's word registers, so a later change there reaches farther.
+
+In the 1.6 GHz grade (section 11.4), two more clusters stand beside the
+loader's word registers, with eight NAND4xp25, eight NOR4xp25, four BUFx2,
+two BUFx4, two INVx1, an AND2x2 and an OR2x2 each. They double the
+four-input spares within reach of the words and put a buffer beside the
+gates that a compare there drives.
+
+11 The 1.6 GHz grade
+====================
+
+A 6.4 GSa/s digitizer channel clocks the macro at 1.6 GHz, a quarter of its
+sample rate. The 1.6 GHz grade is the RTL of release 1.2 laid out again at
+625 ps, with the outline, pins, pin order, SRAM places and grid of release
+1.2, so that it drops into the same slot of the instrument ASIC. It is
+built in build/smp_1g6 by flow/smp_1g6.mk and signed off with
+signoff/smp_1g6.toml, beside release 1.2, which stays as it is.
+
+11.1 Constraints
+----------------
+
+The functional constraints are those of release 1.2, read with PERIOD_PS
+set to 625.0, so the uncertainty (20 ps setup, 8 ps hold), the 5% derates,
+the SRAM's 10% derate, the mean-arrival reference of the port budgets and
+the 65 ps clock transition limit are shared by both grades. The port
+budgets stay the same in absolute time, 300 ps on the sample stream and
+360 ps on the results, because the capture logic and the host bridge
+outside the macro are unchanged, so the whole 41.6 ps of the shorter
+period comes out of the macro's share. Each SRAM is budgeted at 6.4 mW for
+IR drop, the 6 mW of release 1.2 scaled with the access rate. Scan shift is
+unchanged.
+
+11.2 Timing budget at 625 ps
+----------------------------
+
+Release 1.2's routed layout, timed at 625 ps at SS with its own extracted
+wires (make grade-analysis), misses setup at 91 endpoints, by 20 ps at
+most. Every failing endpoint is a register-to-register path, and in every
+failing class the capturing branch of the tree arrives well before the
+launching one, because the tree builder's 40 ps skew bound is already
+taken up by its reserve for routing. The classes, their worst path and the
+fix chosen are listed below. The data path is the launch clock pin to the
+capture register's D input, the lead is how much earlier the capture clock
+arrives than the launch clock, and the allowance is the data path that the
+class's worst path may take at 625 ps with that lead.
+
+=====================  =======  ========  =====  ======  =========  ============================================
+Class                  Failing  Slack     Data   Lead    Allowance  Fix
+                                (ps)      (ps)   (ps)    (ps)
+=====================  =======  ========  =====  ======  =========  ============================================
+Lane add               14       -20.0     573.5  54.7    553.5      synthesis at 625 ps, SLVT by repair
+Power unit add         11       -16.9     577.4  43.0    560.5      synthesis at 625 ps, SLVT by repair
+Metrics                25       -12.8     571.8  43.0    559.0      synthesis at 625 ps, SLVT by repair
+Sequencer bank row     26       -12.4     586.0  34.0    573.6      synthesis at 625 ps, SLVT by repair
+Lane multiplier        15       -8.0      537.6  67.0    529.6      synthesis at 625 ps, SLVT by repair
+Lane round             0        +1.1      561.9  39.3    563.0      as the adds
+Twiddle                0        +1.0      539.0  67.4    540.0      as the adds
+Other registers        0        +13.1     568.6  30.3    581.7      none needed
+Port inputs            0        +7.2      n/a    n/a     n/a        none; the 360 ps budget holds
+Port outputs           0        +37.4     223.4  4.2     260.8      none
+SRAM write             0        +28.4     322.9  200.2   351.3      none; the SRAM gate's early clock
+SRAM read              0        +355.5    242.9  4.2     598.4      none
+=====================  =======  ========  =====  ======  =========  ============================================
+
+Each failing class lacks 8 to 20 ps, 1.3% to 3.2% of the period, in its
+data path. Synthesis against 625 ps gives those cones faster adders and
+selects (1,726 more cells and 0.7% more area than at 666.6 ps), and the
+layout's repair finishes them with SLVT cells where LVT is too slow, which
+the 25% SLVT limit allows for. The leads are left as the tree builds them:
+the tree's useful skew (-useful_skew 30 ps) found no room under the 40 ps
+bound and gave the same tree, and a wider bound would move the port
+registers, which must lie within 30 ps of the mean. No class needs a change
+of the RTL, so the RTL of release 1.2 is kept.
+
+11.3 Layout settings
+--------------------
+
+The grade changes three settings of the flow and keeps every other one,
+each for a reason found in the grade's own trials (runs/grade_1g6.rst).
+
+- The pins are copied from release 1.2's routed layout, with their layers,
+  shapes and places, because the pin placer orders the stream pins by the
+  netlist and put 117 of them elsewhere.
+- Global placement aims its swelling of crowded cells at 0.85 of the
+  routing capacity, and each OA332 gate of the crossbar keeps a free site
+  on either side. Without these the normal rounds of the global route left
+  255 tracks over the adjusted capacity, where release 1.2 left 233, since
+  the grade's crossbar band is denser.
+- The SRAM clock drivers that share a tap are judged together. With seven
+  drivers on one tap, the last ones left the first driver's input at
+  60.2 ps once routed.
+
+11.4 Spare cells
+----------------
+
+The spare plan of section 10.7 carries over, with the two word clusters
+described there. The grade has 32 clusters, 1,042 spares and 32 tie cells
+(1,074 cells, 115.9 um2), 1.7% of its 62,718 function cells.
+
+11.5 Power
+----------
+
+The grade's standard cells are held to release 1.1's energy per cycle:
+36.5 mW in the workload at 1.6 GHz, and 34.2 mW for the same netlist run at
+1.5 GHz, so that one ASIC can serve both cards. The idle and quarter-rate
+ratios, the clock-gating share and the SRAM clock lead are those of
+release 1.2.
+

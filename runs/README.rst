@@ -49,6 +49,17 @@ eco1       cd27935   sign-off        +26.4     0         +6.6      n/a       0  
 rel-1.2    cd27935   sign-off        +26.4     0         +7.9      0         0           9,697
 rel-1.2/1  cd27935   sign-off        +26.4     0         +6.6      n/a       0           9,697
 eco1-r     cd27935   ECO             +21.5     0         +7.7      n/a       0           9,697
+ga-1       cd27935   analysis [#]_   -20.0     -523.7    n/a       n/a       n/a         9,697
+g1         cd27935   global route    +6.4      0         +6.3      1         not routed  9,690
+g2         cd27935   final           +22.4     0         +8.4      0         0           9,764
+g3         cd27935   final           +16.1     0         +6.8      0         0           9,686
+g4         cd27935   global route    n/a       n/a       n/a       20        not routed  n/a
+g5         cd27935   final           +20.8     0         +7.4      0         0           9,890
+g6         cd27935   sign-off        +25.8     0         +7.5      0         0           9,824
+t7         cd27935   final           +12.8     0         +7.1      0         0           9,736
+g7         cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
+t8         cd27935   final           +17.5     0         +7.3      0         0           9,795
+meq-1      cd27935   proofs          n/a       n/a       n/a       n/a       n/a         n/a
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -96,6 +107,17 @@ eco1-r     cd27935   ECO             +21.5     0         +7.7      n/a       0  
    (rel-1.2/1) from a clean checkout byte for byte, and both passed the
    whole sign-off (runs/release_1_2.rst). Eco1-r ran the ECO stage of
    commit d936437 on b3 and wrote rel-1.2's ECO 1 byte for byte.
+.. [#] Ga-1 to t8 are runs of the 1.6 GHz grade (runs/grade_1g6.rst), timed
+   at 625 ps. Ga-1 times release 1.2's layout at 625 ps with the flow's
+   extracted wires, and counts the area of that layout. G1 and g4 stopped
+   at the global route, with the edges given still over the adjusted
+   capacity; g1's figures are those of its clock tree stage. G2, g3, g5 and
+   t7 give the flow's own figures at the final stage. G6 and g7 give their
+   whole sign-off runs' figures (so-g6 failed the frozen table on the pins,
+   so-g7 passed). T7 ran at four threads, and t8 gave g7's tree and layout
+   again. Meq-1 ran make mutants-equiv on the RTL of release 1.2: five of
+   the six survivors were decided, and mutant 5 was still undecided after
+   1,501 s.
 
 2 Records
 =========
@@ -130,6 +152,7 @@ release_1_1.rst            release 1.1, rebuilt and signed off
 spare_cells.rst            spare-cell clusters of release 1.2, SRAM lead
 eco1.rst                   ECO 1 on the spares, three implementations
 release_1_2.rst            release 1.2 and ECO 1, rebuilt and signed off
+grade_1g6.rst              the 1.6 GHz grade: analysis, trials, pins, power
 =========================  ===================================================
 
 3 Pictures
@@ -139,4 +162,6 @@ smp_floorplan.png shows the floorplan of place-4 and smp_place.png its
 placed cells. smp_route.png shows the routed layout of release 1.2. The
 power grid is left out of all three. smp_eco1.png shows ECO 1 on release
 1.2: the used spares as red squares, the new nets' routed wires in blue,
-the spare clusters in grey and the SRAMs outlined.
+the spare clusters in grey and the SRAMs outlined. smp_1g6.png shows the
+routed layout of the 1.6 GHz grade (g7), drawn the same way as
+smp_route.png.

@@ -7,13 +7,58 @@ spectrum with four radix-2 butterfly lanes over sixteen bank SRAMs, and
 reports SNR, THD, SINAD and SFDR on a second stream. It holds twenty 256x64
 SRAMs and 60,700 standard cells after layout (55,700 after synthesis), and
 from release 1.2 on 990 spare cells for changes in the metal layers alone.
+From release 1.3 on, a 1.6 GHz grade of the same macro, for 6.4 GSa/s
+channels, is built beside it.
 
 <img src="runs/smp_route.png" alt="routed macro" width="360">
 
 The picture is the routed macro of release 1.2, drawn without its power
-grid. runs/smp_eco1.png shows ECO 1's spares and wires on it.
+grid. runs/smp_eco1.png shows ECO 1's spares and wires on it, and
+runs/smp_1g6.png the 1.6 GHz grade.
 
 ## State
+
+Release 1.3 is commit 5bb1640. It adds the 1.6 GHz grade (the
+specification, section 11; runs/grade_1g6.rst): release 1.2's RTL
+(cd27935), outline, pins and pin order, laid out again at 625 ps in
+build/smp_1g6 with its own configuration (signoff/smp_1g6.toml, which
+includes the locked signoff/smp_1g6.limits.toml) and flow settings
+(flow/smp_1g6.mk). Release 1.2 and ECO 1 build from the same commit at
+1.5 GHz, byte for byte as released. `make signoff THREADS=8` in a clean
+checkout of that commit, run rel-1.3, rebuilds and signs off all three.
+The grade's figures come from its sign-off run so-g7 and its own checks on
+the same layout (run g7), which rel-1.3 repeats.
+
+Closed in release 1.3:
+
+- SIGNOFF PASS for the grade with 29 checks, its [frozen] table on release
+  1.2's ports, pins, pin order and outline among them. Setup at SS meets
+  625 ps by 21.8 ps and hold at FF by 6.9 ps; static IR drop is 1.90% with
+  6.4 mW for each SRAM.
+- The grade's own checks: SLVT 16.4%, worst clock-tree pin 54.0 ps at SS,
+  SRAM clock lead 55.6 ps at least, 96.4% of flops gated, idle 8.1% and
+  quarter rate 31.7% of the workload, 16 chains of 624 to 625 flops, and
+  123 tracks over after the global route's normal rounds against release
+  1.2's 233.
+- The spare plan carries over with two clusters of four-input gates and
+  buffers beside the loader's word registers: 1,042 spares and 32 tie
+  cells, 1.7% of the function cells.
+- make mutants-equiv was run on release 1.2's RTL (run meq-1): five of the
+  six survivors are decided, and mutant 5 is still undecided.
+
+Open in release 1.3, with signoff/pending:
+
+- The grade's standard cells take 36.830 mW in the workload at 1.6 GHz
+  against 36.5 mW, and 34.625 mW at 1.5 GHz against 34.2 mW. Its clock
+  tree and registers take about 0.4 mW more than release 1.2's, and four
+  further attempts gained nothing (runs/grade_1g6.rst, section 5). make
+  grade-power-targets fails on it.
+- The whole macro, the route margin and mutant 5, as listed for release
+  1.2 below. The grade's whole macro takes 92.770 mW at 1.6 GHz.
+- CI does not build the grade's layout; it runs the grade's lock, design
+  and bench checks.
+
+### Release 1.2
 
 Release 1.2 is commit e99d45b (RTL cd27935, unchanged since release 1.1).
 It lays release 1.1 out again with thirty clusters of spare cells, and ECO 1
@@ -82,6 +127,28 @@ The items below remain open or weak. signoff/pending lists the first three.
 
 ## Targets and results
 
+The 1.6 GHz grade's targets are listed first with its figures (so-g7, g7)
+beside release 1.2's.
+
+| Target, 1.6 GHz grade | Limit | Release 1.2 | 1.6 GHz grade | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with signoff/smp_1g6.toml | 29 checks at 1.5 GHz | 29 checks, frozen included | closed |
+| Setup, SS, 5% OCV, 20 ps | 625 ps | -20.0 ps at 625 ps (flow's extraction) | +21.8 ps | closed |
+| Hold, FF, 8 ps | 0 ps | +7.9 ps | +6.9 ps | closed |
+| Pins, pin order, outline | release 1.2's | | unchanged | closed |
+| Standard cells, workload, TT, at 1.6 GHz | 36.5 mW | | 36.830 mW | open |
+| The same netlist at 1.5 GHz | 34.2 mW | 34.101 mW | 34.625 mW | open |
+| Idle and quarter rate / workload | 15%, 40% | 7.7%, 31.4% | 8.1%, 31.7% | closed |
+| Flops behind clock gates | 92% | 96.4% | 96.4% | closed |
+| SLVT share | 25% | 10.4% | 16.4% | closed |
+| Clock-tree pin slew, SS | 60 ps | 58.5 ps | 54.0 ps | closed |
+| SRAM clock lead, SS | 50 ps | 50.6 ps | 55.6 ps | closed |
+| Static IR drop | 2% with 6.4 mW per SRAM | 1.79% with 6 mW | 1.90% | closed |
+| Record time, lane latency | 5,014 cycles, 10 cycles | 4,992, 9 | 4,992, 9 | closed |
+| Scan shift, 100 MHz, 16 chains | within one flop | 624 to 625 | 624 to 625, setup +426.9 ps | closed |
+| Spares | 1% to 2% of the cells | 990 (1.6%) | 1,042 (1.7%) | closed |
+| Global route, normal rounds | 233 tracks | 233 on 220 | 123 on 118 | closed |
+
 The targets of the specification and of release 1.1 are listed with the
 measured figures of release 1.2 and ECO 1 and, beside them, those of
 release 1.1 (run rel-1.1).
@@ -137,6 +204,15 @@ checks. `make check-power-targets` judges the release 1.1 power targets and
 fails today on the whole macro, and `make check-route-margin` fails today
 because the global route needs its extra rounds. `make mutants-equiv` decides the surviving
 mutants one by one, and fails today on mutant 5.
+
+The 1.6 GHz grade is built by `make grade-flow` into build/smp_1g6, with
+its views by `make grade-views` (make views writes them too, beside the
+release's). `make grade-checks` runs the project's own checks on it, with
+the standard cells measured at both clocks, `make grade-signoff` both of
+these and the sign-off command with signoff/smp_1g6.toml, and make signoff
+ends with it. `make grade-power-targets` judges the grade's standard-cell
+targets and fails today, and `make grade-analysis` times release 1.2's
+layout at 625 ps by path class.
 
 ECO 1 has targets of its own (eco/README.rst). `make eco-test` applies its
 patches to a copy, writes its cases with the patched model and runs the

@@ -585,6 +585,10 @@ each for a reason found in the grade's own trials (runs/grade_1g6.rst).
   drivers on one tap, the last ones left the first driver's input at
   60.2 ps once routed.
 
+The power grid is release 1.2's. With 6.4 mW for each SRAM the static drop
+is 1.90% of the supply, under the 2% limit, so the M5 straps and their via
+stacks stay, and the route margin is won by the placement instead.
+
 11.4 Spare cells
 ----------------
 

@@ -60,6 +60,7 @@ t7         cd27935   final           +12.8     0         +7.1      0         0  
 g7         cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
 t8         cd27935   final           +17.5     0         +7.3      0         0           9,795
 meq-1      cd27935   proofs          n/a       n/a       n/a       n/a       n/a         n/a
+rel-1.3    cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -117,7 +118,9 @@ meq-1      cd27935   proofs          n/a       n/a       n/a       n/a       n/a
    so-g7 passed). T7 ran at four threads, and t8 gave g7's tree and layout
    again. Meq-1 ran make mutants-equiv on the RTL of release 1.2: five of
    the six survivors were decided, and mutant 5 was still undecided after
-   1,501 s.
+   1,501 s. Rel-1.3, release 1.3 (5bb1640), rebuilt release 1.2, ECO 1 and
+   g7 from a clean checkout byte for byte, and all three passed the whole
+   sign-off (runs/release_1_3.rst); its row gives the grade's figures.
 
 2 Records
 =========
@@ -153,6 +156,7 @@ spare_cells.rst            spare-cell clusters of release 1.2, SRAM lead
 eco1.rst                   ECO 1 on the spares, three implementations
 release_1_2.rst            release 1.2 and ECO 1, rebuilt and signed off
 grade_1g6.rst              the 1.6 GHz grade: analysis, trials, pins, power
+release_1_3.rst            release 1.3 and the grade, rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures

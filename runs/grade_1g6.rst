@@ -119,7 +119,9 @@ its links and is unchanged (section 6).
 ========
 
 G7 is the layout of the grade. Its whole sign-off run (so-g7) gave SIGNOFF
-PASS with 29 checks, the frozen table and the record included.
+PASS with 29 checks, the frozen table included. It ran with --record,
+which wrote the grade's rows of runs/signoff.csv, and rel-1.3 passed the
+record check on them too (runs/release_1_3.rst).
 
 ::
 

@@ -25,14 +25,19 @@ build/smp_1g6 with its own configuration (signoff/smp_1g6.toml, which
 includes the locked signoff/smp_1g6.limits.toml) and flow settings
 (flow/smp_1g6.mk). Release 1.2 and ECO 1 build from the same commit at
 1.5 GHz, byte for byte as released. `make signoff THREADS=8` in a clean
-checkout of that commit, run rel-1.3, rebuilds and signs off all three.
-The grade's figures come from its sign-off run so-g7 and its own checks on
-the same layout (run g7), which rel-1.3 repeats.
+checkout of that commit with an empty home folder, run rel-1.3, rebuilt
+and signed off all three in 121 minutes: SIGNOFF PASS for release 1.2 (29
+checks), ECO 1 (30) and the grade (30), and every check of the project's
+own passed on each (runs/release_1_3.rst). Every final DEF and netlist
+came out byte for byte as in the working builds whose figures are given
+below: release 1.2's and ECO 1's as released, and the grade's as in its
+sign-off run so-g7 and its own checks (run g7). Later commits change
+records and documents only.
 
 Closed in release 1.3:
 
-- SIGNOFF PASS for the grade with 29 checks, its [frozen] table on release
-  1.2's ports, pins, pin order and outline among them. Setup at SS meets
+- SIGNOFF PASS for the grade with 30 checks, its [frozen] table on release
+  1.2's ports, pins, pin order and outline and the record among them. Setup at SS meets
   625 ps by 21.8 ps and hold at FF by 6.9 ps; static IR drop is 1.90% with
   6.4 mW for each SRAM.
 - The grade's own checks: SLVT 16.4%, worst clock-tree pin 54.0 ps at SS,
@@ -132,7 +137,7 @@ beside release 1.2's.
 
 | Target, 1.6 GHz grade | Limit | Release 1.2 | 1.6 GHz grade | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with signoff/smp_1g6.toml | 29 checks at 1.5 GHz | 29 checks, frozen included | closed |
+| Sign-off | SIGNOFF PASS with signoff/smp_1g6.toml | 29 checks at 1.5 GHz | 30 checks, frozen and record included | closed |
 | Setup, SS, 5% OCV, 20 ps | 625 ps | -20.0 ps at 625 ps (flow's extraction) | +21.8 ps | closed |
 | Hold, FF, 8 ps | 0 ps | +7.9 ps | +6.9 ps | closed |
 | Pins, pin order, outline | release 1.2's | | unchanged | closed |

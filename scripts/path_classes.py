@@ -7,9 +7,11 @@ import argparse
 import re
 import sys
 
-from path_summary import ReportError
+from path_summary import ReportError, parse
 
 # First match wins; the name is that of the specification's budget table.
+# Each test takes the path's start and end names and its Startpoint and
+# Endpoint lines.
 CLASSES = [
     ("port input",          lambda start, end, path: "input port" in path[0]),
     ("port output",         lambda start, end, path: "output port" in path[1]),
@@ -26,38 +28,6 @@ CLASSES = [
 ]
 
 
-def clock_pin_time(lines):
-    """Time at the first register clock pin among the lines."""
-    for line in lines:
-        fields = line.split()
-        if len(fields) >= 4 and re.search(r"/(CLK|clk)$", fields[-2]) and "(" in fields[-1]:
-            return float(fields[-4])
-    return None
-
-
-def paths(report):
-    with open(report) as handle:
-        text = handle.read()
-    found = []
-    for block in re.split(r"\n(?=Startpoint: )", text):
-        if not block.startswith("Startpoint: "):
-            continue
-        lines = block.splitlines()
-        end_line = next((line for line in lines if line.startswith("Endpoint: ")), None)
-        slack_line = next((line for line in lines if line.strip().endswith(("slack (MET)", "slack (VIOLATED)"))), None)
-        split = next((i for i, line in enumerate(lines) if line.strip().endswith("data arrival time")), None)
-        if end_line is None or slack_line is None or split is None:
-            raise ReportError("a path from %s has no endpoint, arrival or slack line" % lines[0].split()[1])
-        arrival = float(lines[split].split()[0])
-        found.append({"start": lines[0].split()[1], "end": end_line.split()[1],
-                      "kinds": (lines[0], end_line), "slack": float(slack_line.split()[0]),
-                      "arrival": arrival, "launch": clock_pin_time(lines[:split]),
-                      "capture": clock_pin_time(lines[split:])})
-    if not found:
-        raise ReportError("no path in %s" % report)
-    return found
-
-
 def main():
     parser = argparse.ArgumentParser(description="Worst setup slack, failing endpoints and clock skew of each path class.")
     parser.add_argument("report", help="report_checks output, one path for each endpoint")
@@ -65,14 +35,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        found = paths(args.report)
-    except (ReportError, OSError) as error:
+        found = parse(args.report)
+    except (ReportError, OSError, ValueError) as error:
         print("path_classes: %s" % error, file=sys.stderr)
         return 1
 
     by_class = {name: [] for name, _ in CLASSES}
     for path in found:
-        name = next(name for name, test in CLASSES if test(path["start"], path["end"], path["kinds"]))
+        lines = (path["start_line"], path["end_line"])
+        name = next(name for name, test in CLASSES if test(path["start"], path["end"], lines))
         by_class[name].append(path)
 
     print("%-20s %7s %9s %8s %9s %9s  %s" % ("class", "paths", "worst", "failing", "data", "skew", "worst endpoint"))

@@ -53,7 +53,7 @@ def parse(path):
         if launch is not None and launch > arrival:
             launch = None
         paths.append({"start": start, "end": end, "slack": slack, "arrival": arrival,
-                      "launch": launch, "capture": capture})
+                      "launch": launch, "capture": capture, "start_line": lines[0], "end_line": end_line})
     if not paths:
         raise ReportError("no path in %s" % path)
     return paths

@@ -26,12 +26,15 @@ $(BUILD)/%.sha: FORCE | $(BUILD)
 
 include tools/tools.mk
 
-# A speed grade other than 1.5 GHz sets PERIOD_PS, which the functional
-# constraints read from the environment. It joins every stage's stamp.
-ifneq ($(PERIOD_PS),)
-export PERIOD_PS
-GRADE_SETTINGS := period=$(PERIOD_PS)
-endif
+# A speed grade's settings reach the stage scripts through the
+# environment when they are set: its period (PERIOD_PS), which the
+# functional constraints read and every stage's stamp takes, its pins
+# (PIN_DEF, flow/floorplan.tcl), its placement and spares (flow/place.tcl,
+# flow/spares.tcl) and its SRAM clock taps (flow/cts.tcl), each in the
+# stamp of the stage that reads it.
+GRADE_VARS := PERIOD_PS PIN_DEF SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR CTS_TAP_SLEW
+$(foreach name,$(GRADE_VARS),$(if $($(name)),$(eval export $(name))))
+GRADE_SETTINGS = $(if $(PERIOD_PS),period=$(PERIOD_PS))
 
 STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 
@@ -41,26 +44,12 @@ STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 PLACE_DENSITY ?= 0.65
 ECO_MARGIN    ?= 0
 
-# Placement and spare settings of a grade other than release 1.2's
-# (flow/place.tcl, flow/spares.tcl). Each joins the placement's stamp.
-PLACE_GRADE_VARS := SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR
-$(foreach name,$(PLACE_GRADE_VARS),$(if $($(name)),$(eval export $(name))))
-PLACE_GRADE_SETTINGS = $(foreach name,$(PLACE_GRADE_VARS),$(if $($(name)),$(name)=$($(name))))
-
-# The tree's judgement of shared SRAM clock taps (flow/cts.tcl)
-ifneq ($(CTS_TAP_SLEW),)
-export CTS_TAP_SLEW
-endif
+PLACE_GRADE_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR,$(if $($(name)),$(name)=$($(name))))
 
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
-
-# A grade takes its pins from another layout (PIN_DEF, flow/floorplan.tcl).
-ifneq ($(PIN_DEF),)
-export PIN_DEF
-endif
 
 floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_DEF),pins=$(PIN_DEF))
 $(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \

@@ -32,7 +32,11 @@ own passed on each (runs/release_1_3.rst). Every final DEF and netlist
 came out byte for byte as in the working builds whose figures are given
 below: release 1.2's and ECO 1's as released, and the grade's as in its
 sign-off run so-g7 and its own checks (run g7). Later commits change
-records and documents only.
+records and documents, and three of them (c6db0d2, b15094e, a446d23) merge
+repeated code in scripts/path_classes.py, scripts/power_targets and
+flow/flow.mk: their outputs are unchanged on rel-1.3's reports and
+summaries, and the stage stamps of release 1.2 and the grade stayed the
+same, so make flow and make grade-flow ran no stage.
 
 Closed in release 1.3:
 

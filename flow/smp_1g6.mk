@@ -15,6 +15,14 @@ GRADE_PINS := $(BUILD)/6_final.def
 GRADE_SETTINGS_BY_STAGE := PIN_DEF=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
                            CTS_TAP_SLEW=all
 
+# A make of the grade's folder without the grade's settings would build its
+# stages again with the release's, so it stops here.
+ifeq ($(BUILD),$(GRADE))
+ifneq ($(strip $(PERIOD_PS) $(SPARE_PLAN)),$(GRADE_PERIOD) grade)
+$(error $(GRADE) is built with the grade's settings alone: use the grade-* targets)
+endif
+endif
+
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) PERIOD_PS=$(GRADE_PERIOD) \
              ACTIVITY=$(BUILD)/workload_ports.vcd -o $(BUILD)/workload_ports.vcd \
              $(GRADE_SETTINGS_BY_STAGE)

@@ -61,6 +61,7 @@ g7         cd27935   sign-off        +21.8     0         +6.9      0         0  
 t8         cd27935   final           +17.5     0         +7.3      0         0           9,795
 meq-1      cd27935   proofs          n/a       n/a       n/a       n/a       n/a         n/a
 rel-1.3    cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
+rb-1       cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -121,6 +122,10 @@ rel-1.3    cd27935   sign-off        +21.8     0         +6.9      0         0  
    1,501 s. Rel-1.3, release 1.3 (5bb1640), rebuilt release 1.2, ECO 1 and
    g7 from a clean checkout byte for byte, and all three passed the whole
    sign-off (runs/release_1_3.rst); its row gives the grade's figures.
+   Rb-1 did the same from a clean checkout of bf3bf30, byte for byte
+   again (runs/release_1_3.rst, section 4). Lane-8 and lane-9 left mutant
+   5 undecided after 10,000 s in Yices and in abc pdr
+   (runs/mutant_survivors.rst, section 7.2).
 
 2 Records
 =========

@@ -248,7 +248,12 @@ build/mutants/5/values/verdict``. Lane-1 is ``make
 build/mutants/5/unit/verdict`` with the lane method in a scratch folder and
 a budget of 240 s, which stopped task lane at 240 s. Lane-2 is task lane
 alone with a budget of 1800 s, and lane-7 is ``make mutants-equiv
-MUTANT_THREADS=2``. The times are wall times of the proof or of the eleven
+MUTANT_THREADS=2``. Lane-8 and lane-9 took the RTL of release 1.2 (cd27935)
+from a checkout of bf3bf30: the folder that ``make
+build/mutants/5/unit/verdict`` sets up, with task lane alone (``sby -f
+lane.sby lane``) and a budget of 10,000 s, lane-8 with smtbmc in Yices 2.7.0
+in place of z3 and lane-9 with abc pdr on the same model. Both ran one
+thread each beside other jobs. The times are wall times of the proof or of the eleven
 bench runs, without the build.
 
 =======  ==============================  ============================  ================  ========  ========
@@ -259,6 +264,8 @@ Mutant   Scope                           Tool                          Verdict  
 5        twiddle unit, W^512 pairs       SymbiYosys, abc pdr           holds             lane-1    11
 5        lane 0 with its twiddle unit    SymbiYosys, smtbmc z3         undecided         lane-2    1800
 5        lane 0 with its twiddle unit    SymbiYosys, smtbmc z3         undecided         lane-7    1502
+5        lane 0 with its twiddle unit    SymbiYosys, smtbmc yices      undecided         lane-8    10000
+5        lane 0 with its twiddle unit    SymbiYosys, abc pdr           undecided         lane-9    10000
 12       macro, bench with gating check  Verilator                     killed, 11 of 11  bench-1   0
 29       twiddle unit                    SymbiYosys, abc pdr           equivalent        unit-1    19
 95       macro, bench with gating check  Verilator                     killed, 11 of 11  bench-1   1
@@ -289,6 +296,22 @@ In lane-7, make mutants-equiv failed with the lines below, because mutant
     decided | 103 | equivalent | metrics unit QUIET_CYCLES=16 HARMONIC_LEMMAS=1 | exit 0 | 58 s | DONE (PASS, rc=0)
     decided | 110 | equivalent | twiddle unit | exit 0 | 11 s | DONE (PASS, rc=0)
     FAIL mutants-equiv: 1 mutants open
+
+In lane-8 the base case passed in a second and the induction step was
+still waiting for Yices when the budget ran out. In lane-9 abc pdr had
+reached frame 7, with some outputs timed out in each frame, and returned no
+status. Neither log names the assertion that holds the solver up. The only
+obligation of task lane that needs arithmetic is the equality of the
+carry-save totals after a load with a W^512 pair, where the two sides'
+Booth rows differ in the two lowest digits and only their sums agree; that
+reading is not proved.
+
+::
+
+    SBY  0:45:28 [lane_lane] summary: engine_0 (smtbmc yices) returned pass for basecase
+    SBY  0:45:28 [lane_lane] DONE (TIMEOUT, rc=8)
+    SBY  0:45:29 [lane_lane] summary: engine_0 (abc pdr) did not return a status
+    SBY  0:45:29 [lane_lane] DONE (TIMEOUT, rc=8)
 
 7.3 Checks that fail
 --------------------

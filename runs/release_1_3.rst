@@ -83,7 +83,29 @@ The power targets, run apart:
     FAIL power_targets: standard cells in the workload at 1.5 GHz 34.625 mW, target 34.2 mW
     FAIL power_targets: whole macro in the workload 86.776 mW, target 80.7 mW (10% under 89.713), -3.3%
 
-4 What failed or stayed unchecked
+4 Rebuild after the release (rb-1)
+==================================
+
+Run rb-1 repeated ``make signoff THREADS=8`` in a fresh clone of bf3bf30,
+the last commit after the release that touches a script (section 1 of the
+README names them), beside the project with an empty build folder. It ran
+beside CI and two proofs of mutant 5 on the same machine, and exited 0
+after 9,439 s. Release 1.2 passed with 29 checks, ECO 1 and the grade with
+30, and every own check passed on the three layouts; the lines are those
+of sections 2 and 3. scripts/power_targets failed on the grade's two
+standard-cell targets, as in rel-1.3. The six final DEFs and netlists have
+the checksums of the table in section 1.
+
+::
+
+    SIGNOFF PASS smp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS smp_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS smp_1g6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS check-route-grade: the normal rounds left 123 tracks on 118 gcell edges, 2 edges short of tracks. (233 allowed), then 4 extra rounds
+    FAIL power_targets: standard cells in the workload at 1.6 GHz 36.830 mW, target 36.5 mW
+    FAIL power_targets: standard cells in the workload at 1.5 GHz 34.625 mW, target 34.2 mW
+
+5 What failed or stayed unchecked
 =================================
 
 - The grade's standard-cell targets and the whole-macro target are missed,
@@ -91,3 +113,6 @@ The power targets, run apart:
 - make mutants-equiv was not part of this run. Run meq-1 made it on the
   same RTL, and mutant 5 stays undecided.
 - The release run does not run CI; .ci/run ran apart on later commits.
+- Rb-1 ran neither make views on its own nor the equivalence targets
+  apart; make signoff builds the views and runs equiv-product on each
+  layout.

@@ -451,8 +451,9 @@ are its findings, and rows RR-18 to RR-20 were found in the runs.
 The 1.6 GHz grade lays the RTL of release 1.2 out again at 625 ps beside
 the release (the specification, section 11; runs/grade_1g6.rst). The RTL
 and the architecture are unchanged, so no new review of the plan was held.
-Rows RR-27 to RR-33 were found in the grade's runs, and rows RR-34 to RR-37
-answer the findings that release 1.2 left open.
+Rows RR-27 to RR-33 were found in the grade's runs, rows RR-34 to RR-37
+answer the findings that release 1.2 left open, and rows RR-38 and RR-39
+were found by reading the flow and CI after the release.
 
 .. list-table::
    :header-rows: 1
@@ -548,3 +549,21 @@ answer the findings that release 1.2 left open.
      - Release 1.2 stays as released. The grade meets 625 ps by 21.8 ps
        with 1,840 hold buffers.
      - the grade's sign-off (so-g7)
+   * - RR-38
+     - A make of build/smp_1g6 that did not go through a grade-* target,
+       such as ``make BUILD=build/smp_1g6 flow``, ran the grade's stages
+       again with the release's period, pins and spare plan, because the
+       stamps take a grade's settings only when they are set.
+     - low
+     - flow/smp_1g6.mk stops any make of the grade's folder whose period
+       and spare plan are not the grade's.
+     - ``make -n BUILD=build/smp_1g6 flow`` stops with the message, and
+       make grade-flow runs (rb-1 and CI)
+   * - RR-39
+     - CI ran the grade's lock, design and bench checks but built none of
+       its layout, so a change to a shared stage script could break the
+       grade unseen until a release run.
+     - low
+     - .ci/run builds the grade with make grade-flow and checks its flow
+       results, its routed floorplan and make check-route-grade.
+     - .ci/run

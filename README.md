@@ -36,7 +36,15 @@ records and documents, and three of them (c6db0d2, b15094e, a446d23) merge
 repeated code in scripts/path_classes.py, scripts/power_targets and
 flow/flow.mk: their outputs are unchanged on rel-1.3's reports and
 summaries, and the stage stamps of release 1.2 and the grade stayed the
-same, so make flow and make grade-flow ran no stage.
+same, so make flow and make grade-flow ran no stage. Run rb-1 then repeated
+`make signoff THREADS=8` in a clean checkout of bf3bf30: SIGNOFF PASS for
+all three again, every own check passed, and all six final DEFs and
+netlists came out byte for byte as in rel-1.3 (runs/release_1_3.rst,
+section 4). Two commits after it change no stage: a make of build/smp_1g6
+without the grade's settings now stops at once (seen stopping on `make -n
+BUILD=build/smp_1g6 flow`), and CI builds the grade's layout too. CI passed
+on 87cd940 at eight threads in 1,347 s, and its grade layout was g7's byte
+for byte.
 
 Closed in release 1.3:
 
@@ -63,9 +71,12 @@ Open in release 1.3, with signoff/pending:
   further attempts gained nothing (runs/grade_1g6.rst, section 5). make
   grade-power-targets fails on it.
 - The whole macro, the route margin and mutant 5, as listed for release
-  1.2 below. The grade's whole macro takes 92.770 mW at 1.6 GHz.
-- CI does not build the grade's layout; it runs the grade's lock, design
-  and bench checks.
+  1.2 below. The grade's whole macro takes 92.770 mW at 1.6 GHz. Mutant 5
+  also stayed undecided after 10,000 s with Yices in place of z3 (lane-8)
+  and with abc pdr (lane-9).
+- CI builds the grade's layout and checks its flow results, its routed
+  floorplan and its global route's margin, but runs no sign-off check on
+  the grade beyond lock, design and bench.
 
 ### Release 1.2
 
@@ -232,7 +243,8 @@ with its views (make views writes them too, beside the release's), `make eco1-ch
 `make eco1-signoff` both of these and the sign-off command with
 signoff/smp_eco1.toml. make signoff ends with make eco1-signoff. CI runs
 .ci/run, which includes make eco-test and ECO 1's lock, design and bench
-checks.
+checks, and the grade's lock, design and bench checks and its layout
+(make grade-flow) with its flow results and make check-route-grade.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools for synthesis, layout, simulation and

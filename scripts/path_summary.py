@@ -41,13 +41,12 @@ def parse(path):
         start = lines[0].split()[1]
         end_line = next((line for line in lines if line.startswith("Endpoint: ")), None)
         slack_line = next((line for line in lines if line.strip().endswith(("slack (MET)", "slack (VIOLATED)"))), None)
-        arrival_line = next((line for line in lines if line.strip().endswith("data arrival time")), None)
-        if end_line is None or slack_line is None or arrival_line is None:
+        split = next((i for i, line in enumerate(lines) if line.strip().endswith("data arrival time")), None)
+        if end_line is None or slack_line is None or split is None:
             raise ReportError("a path from %s has no endpoint, arrival or slack line" % start)
         end = end_line.split()[1]
         slack = float(slack_line.split()[0])
-        arrival = float(arrival_line.split()[0])
-        split = next(i for i, line in enumerate(lines) if line.strip().endswith("data arrival time"))
+        arrival = float(lines[split].split()[0])
         launch = clock_arrival(lines, 0)
         capture = clock_arrival(lines, split)
         if launch is not None and launch > arrival:

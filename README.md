@@ -45,6 +45,9 @@ without the grade's settings now stops at once (seen stopping on `make -n
 BUILD=build/smp_1g6 flow`), and CI builds the grade's layout too. CI passed
 on 87cd940 at eight threads in 1,347 s, and its grade layout was g7's byte
 for byte.
+Commit d5c4f09 finds a path's arrival line once in scripts/path_summary.py,
+which only make grade-analysis calls; its output is byte for byte the same
+on rb-1's sign-off setup reports of release 1.2 and the grade.
 
 Closed in release 1.3:
 

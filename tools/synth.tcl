@@ -53,7 +53,15 @@ set_keep_registers
 # --------------------------------------------------------------
 # Design
 # --------------------------------------------------------------
-read_rtl -top smp {*}$rtl_files
+# A derivative's defines (RTL_DEFINES, NAME=VALUE words), such as the
+# two-lane derivative's SMP_LANES=2, reach the reader here.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top smp {*}$defines {*}$rtl_files
 link_design smp
 read_sdc -read_dir /opt/signoff $sdc
 

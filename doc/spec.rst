@@ -305,7 +305,8 @@ first synthesis gave 55,947 cells, of which 9,683 are registers, against the
 therefore about 56,000 cells. Two lanes would remove about 10,000 cells of
 lanes and crossbars and move the count further from the estimate, so four
 lanes are kept. The lanes take about 21,000 cells, the power units 6,200 and
-the metrics unit 6,000.
+the metrics unit 6,000. A two-lane derivative for cards that take fewer
+records a second is specified in section 12.
 
 10.2 Outline
 ------------
@@ -605,3 +606,298 @@ The grade's standard cells are held to release 1.1's energy per cycle:
 ratios, the clock-gating share and the SRAM clock lead are those of
 release 1.2.
 
+12 Two-lane derivative
+======================
+
+The derivative smp_lanes2 is the macro of release 1.2 built with two
+butterfly lanes in place of four, for a card that takes fewer records a
+second. It is built in build/smp_lanes2 by flow/smp_lanes2.mk and signed off
+with signoff/smp_lanes2.toml. Its cycle counts come from the reference model
+and the phases of section 9, and its size, outline and power figures are
+estimates, marked as such, until the derivative's first synthesis and layout
+replace them.
+
+12.1 Scope
+----------
+
+The derivative differs from release 1.2 only in the lane count and in what
+follows from it. It is defined by the items below.
+
+==========================  ==================================================
+Item                        Derivative
+==========================  ==================================================
+Lanes                       2 (LANES = 2)
+SRAMs                       18: bank SRAMs A0 to A7 and B0 to B7, twiddle
+                            RAMs T0 and T1
+Function                    release 1.2, without ECO 1's OVERRANGE flag
+                            (bit 44 of result beat 0 reads zero)
+Identity word               bits 7:0 read 2, version (bits 15:8) reads 0x01
+Ports and pin sides         those of release 1.2 (agalega-smp interface,
+                            section 1)
+Clock                       clk, 666.6 ps in mode func, 10 ns in mode shift
+Scan                        16 chains
+Bank sets and maps          sets A and B under b and b' (section 4)
+==========================  ==================================================
+
+The lane count reaches the top module through the define SMP_LANES, which
+the derivative's design file sets to 2. Without the define the RTL builds
+four lanes. The RTL accepts 4 and 2 and must fail to elaborate for any other
+value. Built with four lanes, it must synthesize to release 1.2's netlist
+byte for byte, so that release 1.2, ECO 1 and the 1.6 GHz grade rebuild
+unchanged, and CI must compare the two netlists.
+
+The sections of this specification that apply to the derivative are listed
+below.
+
+=======  ==========================  =========================================
+Section  Title                       In the derivative
+=======  ==========================  =========================================
+1        Function                    kept, with two lanes in phase 2
+2        Clock, reset and modes      kept, with mode func at 666.6 ps only
+3        Number formats              kept
+4        Bank maps                   kept
+5.1      Schedule                    kept
+5.2      Lanes and cycles            replaced by section 12.2
+5.3      Timing                      kept, with C/4 read cycles a pass
+6        Twiddle table               kept, with the table in T0 and T1
+7        Split pass and powers       kept
+8        Metrics                     kept
+9        Throughput                  bound kept, budget in section 12.3
+10       Size and floorplan          replaced by sections 12.4 and 12.5,
+                                     which keep parts of it by name
+11       The 1.6 GHz grade           does not apply
+=======  ==========================  =========================================
+
+12.2 Lanes and cycles
+---------------------
+
+The passes follow section 5.1. In a pass with span bit s, let r = s mod 3 and
+let t1 < t2 be the two bits of {0, 1, 2} other than r. Each cycle takes the
+four words whose addresses share all bits except s and t1. Cycle c
+(0 to C/4 - 1) deposits c, low bit first, into the address bits other than s
+and t1 to give the base address, and address bit t2 now counts the cycle
+together with the other free bits. Because flipping address bit s flips bank
+bit r and flipping address bit t1 flips bank bit t1 (section 4), the four
+words lie in the four banks whose bit t2 equals bit t2 of b(base). These four
+banks are the cycle's side. In a regular pass the four outputs return to the
+same four banks of the other set, in place.
+
+Each of the two pairs of a cycle lies in two banks that differ in bank bit r
+only. Lane l takes the pair whose bank bit t1 equals l. As in section 5.2,
+the word u (address bit s zero) sits in the bank whose bit r equals bit r of
+b(base), and the lane swaps its operands when that bit is one, so operand
+port 0 reads the bank with bit r clear. Over the three residues of s, with
+either side, each operand port chooses among the banks of a set listed
+below, at most five where four lanes need at most three.
+
+=====  ===========================  ====================
+Lane   Operand port                 Banks of either set
+=====  ===========================  ====================
+0      0 (bank bit r clear)         0, 2, 4
+0      1 (bank bit r set)           1, 2, 4, 5, 6
+1      0 (bank bit r clear)         1, 2, 3, 5, 6
+1      1 (bank bit r set)           3, 5, 7
+=====  ===========================  ====================
+
+The reference model enumerates every bank access of a record at two lanes
+for N = 1,024, 2,048 and 4,096 (model/bank_check.py). It finds at most five
+banks for an operand port and no bank conflict in the load, the passes, the
+split pass, the power writes or READBACK.
+
+A pass issues C/4 read cycles. Lane latency and the drain of each pass are
+those of section 5.3, and a pass takes C/4 + 9 cycles (521 for N = 4,096).
+
+The last pass (s = 0) writes output word a to address bitrev_n(a) under b',
+as in section 5.2. Its write crossbar routes output h of lane l, coded
+2l + h, to any bank. The codes run from 0 to 3, where four lanes use 0 to 7.
+
+The split pass runs on lane 0 and the split read selects as in section 7.
+Lane 1 idles through it with its stage gates closed, so its multiplier
+operands hold their values and its twiddle RAM is not read.
+
+12.3 Throughput
+---------------
+
+With L = 2 the bound of section 9 is N/4 + (log2 N - 1) N/8 + N/4 + 150
+cycles, 7,830 for N = 4,096. The phases are those of section 9, with passes
+of C/4 + 9 cycles. The budget for N = 4,096 is listed below.
+
+=========================================  ========
+Phase                                      Cycles
+=========================================  ========
+Load, 1,024 beats, and last bank write     1,028
+11 passes of 512 cycles, drain and turn    5,731
+Split pass, 1,025 pairs, and its latency   1,037
+Metrics finish and two result beats        18
+Total                                      7,814
+=========================================  ========
+
+The first three phases add up to the model's count of cycles from the first
+sample beat to the last power write at two lanes. The planned record time of
+each size is that count plus the 18 cycles of the metrics finish and result
+beats, as listed below.
+
+======  =======================  ===========  ======  ======
+N       Model, last power write  Record time  Bound   Margin
+======  =======================  ===========  ======  ======
+1,024   1,762                    1,780        1,814   34
+2,048   3,691                    3,709        3,734   25
+4,096   7,796                    7,814        7,830   16
+======  =======================  ===========  ======  ======
+
+12.4 Size and outline
+---------------------
+
+The size is estimated from release 1.2's first synthesis (section 10.1). Two
+of the four lanes take about half of the lanes' 21,000 cells, and two of the
+four twiddle units about 1,200 cells. The crossbars are counted as
+unchanged, because an operand port still selects among up to five banks of
+either set (section 12.2), and the split selects, power units and metrics
+unit do not depend on the lane count. The estimate is listed below.
+
+=======================================  ===============
+Item                                     Cells
+=======================================  ===============
+Four-lane block, first synthesis         55,947
+Lanes 2 and 3                            -10,500
+Twiddle units 2 and 3                    -1,200
+Remainder                                44,247
+Derivative, estimate                     45,000
+=======================================  ===============
+
+The outline follows the rule of section 10.2, with 18 SRAMs in place of 20:
+
+    core area = (A_cells + 12,640.3 um2) / 0.63
+
+The core height is 42.12 um plus whole rows of 2.16 um, the die keeps the
+ratio of 1.25:1 with its long side east-west, and A_cells counts the scan
+twins. At release 1.2's area a cell, 45,000 cells give 7,130 um2, rounded up
+to 7,300 um2. The estimated outline is listed below.
+
+=====================================  ==================
+Item                                   Estimate
+=====================================  ==================
+A_cells                                7,300 um2
+SRAMs, 18 of 16.72 x 42.0 um           12,640.3 um2
+Core area at 63%                       31,650 um2
+Core, 55 rows above the SRAM height    196.7 x 160.9 um
+Die                                    206.6 x 165.2 um
+=====================================  ==================
+
+The derivative's first synthesis replaces these figures. The outline that
+the rule then gives is frozen with the RTL and entered in this section.
+
+12.5 Floorplan
+--------------
+
+The SRAMs stand in facing pairs around a shared pin channel of about 8 um,
+with the left SRAM mirrored (MY), the right one in R0 and no SRAM rotated,
+as in section 10.3. Their places are listed below, with positions estimated
+on the outline of section 12.4 and measured from the die's west edge.
+
+==================  ======================  ==================================
+SRAMs               Place                   Extent
+==================  ======================  ==================================
+A0/A1, A2/A3,       north row, from the     ends near x = 129 um, 37 um short
+A4/A5               core's west edge        of the keep-out at x = 166.6 um
+T0/A6               west edge, between the  above the s_axis pins
+                    rows
+A7/T1               east edge, between the  between the m_axis pins and the
+                    rows                    keep-out
+B0/B1, B2/B3,       south row               166 um
+B4/B5, B6/B7
+==================  ======================  ==================================
+
+A fourth pair in the north row would end near x = 171 um, inside the
+keep-out. A6 and A7 therefore stand at the edges with the twiddle RAMs. The
+band between the rows is about 77 um tall and takes both edge pairs (42 um).
+
+The west pair's pin channel lies at the same distance from the core's west
+edge as the A0/A1 channel, and A6 stands where the wires of the A0/A1 channel
+leave it for the core. The west pair must therefore stand low enough to
+leave those wires a clear band below the north row, or the north row moves
+east. A shift of about 25 um puts the A0/A1 channel east of A6 and leaves
+about 12 um before the keep-out, more than the 10 um of section 10.3.
+
+The lanes, crossbars and bank-port registers lie in the band between the
+rows, with lane 0 in the west near T0 and lane 1 in the east near T1, and the
+sample stream flows west to east. The pins stand on the sides of release
+1.2: s_axis on the west edge below the west pair and m_axis on the east edge
+below the east pair, both on M6, and clk, rst_n and the scan pins on the
+south edge at the ends of the pin channels. The 40 x 40 um keep-out at the
+north-east corner holds no cells and no routing on M1 to M7.
+
+Signals route on M2 to M7, and M8 and M9 carry the chip's grid. The power
+grid keeps release 1.2's layers, widths and pitches (agalega-smp
+integration notes, section 3), with its M9 straps as supply pins, and is
+checked for a static drop within 2% with 6 mW for each SRAM.
+
+The clock plan of sections 10.4 to 10.6 is kept. Every register group of 16
+flops or more and every SRAM is behind a clock gate, the SRAM clocks lead the
+registers' mean clock arrival by at least 50 ps at SS, and every pin of the
+clock tree switches within 60 ps at SS against the limit of 65 ps. The
+gating check of section 10.6 covers 16 bank SRAMs, 2 twiddle SRAMs, 4 gates
+of the power units and 8 gates of the lanes.
+
+Spare cells follow section 10.7, in clusters that hold 1% to 2% of the
+function cells. The cluster count is set from the derivative's first layout.
+
+12.6 Power
+----------
+
+The power targets of smp apply as ratios of the derivative's own sustained
+workload power. Each level's quarter-rate case starts a record once in four
+of that level's full-rate record times. For the derivative this is every
+31,256 cycles (4 x 7,814) at N = 4,096, where the four-lane case uses
+4 x 4,998 = 19,992. At the four-lane interval the derivative would be busy
+39% of the time, and with idle at about 11% its quarter ratio would come out
+near 46%, over the limit of 40%.
+
+The estimates below take the quarter ratio as the idle ratio plus the busy
+share of the rest. The targets and estimates are listed below.
+
+================================  ============  ==========
+Figure                            Target        Estimate
+================================  ============  ==========
+Idle, share of the workload       at most 15%   11%
+Quarter rate, share               at most 40%   33%
+Flops behind clock gates          at least 92%  97%
+================================  ============  ==========
+
+12.7 Test plan
+--------------
+
+The testbench assumes four lanes until it reads an identity word, and takes
+the record bound and the lane count from that word. The derivative's cases are
+therefore generated by the model at two lanes into tests/cases/lanes2, a
+folder that the derivative's design file names, and each case begins with an
+identity query. The quarter-rate case uses the interval of section 12.6. The
+four-lane cases in tests/cases stay as they are.
+
+12.8 Targets
+------------
+
+The derivative keeps every target of smp, with the record bound at two
+lanes and the power ratios taken against its workload. Its targets are
+listed below.
+
+==============================  ================================================
+Target                          Value
+==============================  ================================================
+Setup                           at SS with 5% OCV, clk at 666.6 ps, 20 ps
+                                uncertainty
+Hold                            at FF with 5% OCV, 8 ps uncertainty
+Port budgets                    300 ps outside the block on s_axis, 360 ps on
+                                m_axis
+Scan shift                      100 MHz, 16 chains
+SLVT cells                      at most 25% of cells
+Static IR drop                  within 2% per rail, with 6 mW per SRAM
+Signal layers                   M1 to M7
+Synthesized cells               at most 90,000
+Lanes                           2, read from the identity word
+Record time, N = 4,096          at most 7,830 cycles
+Idle power                      at most 15% of the derivative's workload
+Quarter-rate power              at most 40% of the derivative's workload
+Flops behind clock gates        at least 92%
+Outline                         by the rule of section 10.2, frozen with the RTL
+==============================  ================================================

@@ -567,3 +567,136 @@ were found by reading the flow and CI after the release.
      - .ci/run builds the grade with make grade-flow and checks its flow
        results, its routed floorplan and make check-route-grade.
      - .ci/run
+
+7 The two-lane derivative
+=========================
+
+The two-lane derivative (the specification, section 12) changes the
+architecture, so its section was reviewed twice before the RTL changes
+were committed. The first review of the plan gave DR-L1 and DR-L2. A second
+reviewer, who read only the requirements and section 12, recomputed the
+schedule under the bank map for every pass and cycle at C = 512, 1,024 and
+2,048, the record bounds, the outline and the power ratios, and found the
+faults DR-L3 to DR-L13. Section 12 was amended for each of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-L1
+     - The testbench assumes four lanes until it reads an identity word, and
+       the sizes, quarter and extremes cases never ask for one. A two-lane
+       N = 1,024 record takes about 1,780 cycles against the four-lane bound
+       of 1,238, and the commands and workload cases expect an identity beat
+       whose low byte is 4, so six of the twelve sign-off runs fail.
+     - medium
+     - The derivative's cases come from the model at two lanes, in
+       tests/cases/lanes2, which its design file names, and each begins with
+       an identity query. The four-lane cases stay unchanged.
+     - sign-off bench of smp_lanes2 with the locked testbench; the lanes
+       goal of its limits
+   * - DR-L2
+     - The quarter-rate case starts a record every 4 x 4,998 cycles. A
+       two-lane record takes about 7,814, so the derivative is busy 39% of
+       the time, and with idle at about 11% the quarter ratio comes out near
+       46% against 40%.
+     - medium
+     - Each level's quarter-rate case is built from its own full rate
+       (31,256 cycles for the derivative).
+     - own power check of smp_lanes2 (quarter ratio)
+   * - DR-L3
+     - Added lines and generate blocks in the shared RTL can rename the
+       four-lane netlist's instances, so that release 1.2, ECO 1 and the
+       grade no longer rebuild, and can stop ECO 1's RTL patches applying.
+     - medium
+     - The lane count enters through parameters whose four-lane values keep
+       every instance name. The four-lane netlist is compared with release
+       1.2's checksum, and ECO 1's patches are applied to the new RTL.
+     - make check-synth-netlist in CI; make eco-test
+   * - DR-L4
+     - A four-lane build whose identity word wrongly reads 2 would be held to
+       the two-lane bound of 7,830 cycles and pass with 2,800 cycles lost.
+       The section did not say whether the count survives a reset.
+     - medium
+     - Section 12.7: the lanes goal of each level's limits pins the count,
+       and the testbench keeps the count across resets of the design.
+     - the lanes goal of signoff/smp_lanes2.limits.toml; the resets runs
+       of the sign-off bench
+   * - DR-L5
+     - Section 12.2 leaned on section 5.2 for the swap, the last pass's map
+       and the write-select codes, so the last pass's four writes could not
+       be checked for conflicts from the section alone.
+     - medium
+     - Section 12.2 states b', where a cycle's four outputs land, the
+       select code of every bank in a regular and in the last pass, and how
+       the nine cycles of a pass's drain arise.
+     - model/bank_check.py at two lanes; the sizes and workload runs of the
+       sign-off bench
+   * - DR-L6
+     - The idle estimate of 11% was not derived. A two-lane record takes
+       1.56 times as long for about the same energy, so the workload power
+       falls and the idle ratio could reach 15%.
+     - medium
+     - Section 12.6 marks the ratios as estimates and names the case in
+       which idle reaches its limit; the first power run replaces them.
+     - own power check of smp_lanes2 (idle ratio)
+   * - DR-L7
+     - The outline rule counts the keep-out (1,327 um2) in the core, so the
+       placeable core starts near 66%, and the row count, margins and the
+       rounding of A_cells were not stated.
+     - low
+     - Section 12.4 says that the keep-out is counted in the core, as in
+       section 10.2, and the outline from the first synthesis is entered
+       with its rows and margins when it is frozen.
+     - the derivative's floorplan record (runs/smp_lanes2.rst) and its
+       floorplan check
+   * - DR-L8
+     - With the east pair at the top of the band, A7/T1 stands 4.1 um below
+       the keep-out; with the north row moved 25 um east, A6 clears the
+       A0/A1 channel by 0.28 um only.
+     - medium
+     - Section 12.5: the east pair's top stands at least 10 um below the
+       keep-out, and the west pair and the north row are placed with their
+       halos counted.
+     - the derivative's floorplan check at placement and after routing
+   * - DR-L9
+     - The targets table lacked scan-shift timing, the keep-out, the pin
+       sides, the clock-tree limits, the lane latency and the bounds at
+       N = 1,024 and 2,048, and gave the signal layers two ways.
+     - low
+     - Section 12.8 gives one complete table.
+     - sign-off of smp_lanes2 and its own checks
+   * - DR-L10
+     - With two lanes a bank's enable changes from cycle to cycle as the
+       side moves, and reaches an SRAM clock gate whose clock leads by at
+       least 50 ps.
+     - medium
+     - The sequencer registers every bank enable before the bank port, as
+       for the split pass and READBACK, so the enable is an ordinary timed
+       path (section 12.2).
+     - setup and hold of smp_lanes2 in sign-off
+   * - DR-L11
+     - The size estimate said that an operand port "still" selects among up
+       to five banks, where four lanes need three.
+     - low
+     - Section 12.4 counts 16 port-to-bank connections a set for both lane
+       counts and notes the smaller last-pass write select.
+     - the derivative's first synthesis (runs/smp_lanes2.rst)
+   * - DR-L12
+     - The section set its own targets without naming the file that holds
+       the limits.
+     - low
+     - Section 12.8 names signoff/smp_lanes2.limits.toml.
+     - the sign-off's lock check
+   * - DR-L13
+     - Lane 1 stands east, near T1, but must read A6 on the west edge, 120
+       to 170 um away, through a select of up to ten inputs.
+     - low
+     - The read crossbar keeps its own register stage (section 5.3), and
+       the floorplan places the crossbar between the rows.
+     - setup of smp_lanes2 at SS in sign-off

@@ -683,10 +683,10 @@ banks are the cycle's side. In a regular pass the four outputs return to the
 same four banks of the other set, in place.
 
 Each of the two pairs of a cycle lies in two banks that differ in bank bit r
-only. Lane l takes the pair whose bank bit t1 equals l. As in section 5.2,
-the word u (address bit s zero) sits in the bank whose bit r equals bit r of
-b(base), and the lane swaps its operands when that bit is one, so operand
-port 0 reads the bank with bit r clear. Over the three residues of s, with
+only. Lane l takes the pair whose bank bit t1 equals l. The word u (address
+bit s zero) sits in the bank whose bit r equals bit r of b(base). Operand
+port 0 reads the bank with bit r clear, and the lane swaps its operands when
+that bit of b(base) is one, so that u enters as the first operand. Over the three residues of s, with
 either side, each operand port chooses among the banks of a set listed
 below, at most five where four lanes need at most three.
 
@@ -705,11 +705,28 @@ banks for an operand port and no bank conflict in the load, the passes, the
 split pass, the power writes or READBACK.
 
 A pass issues C/4 read cycles. Lane latency and the drain of each pass are
-those of section 5.3, and a pass takes C/4 + 9 cycles (521 for N = 4,096).
+those of section 5.3: the bank write register loads 8 cycles after the read
+address register and the SRAM writes at the next edge, a lane latency of 9
+cycles against the limit of 10, and the last write of a pass precedes the
+next pass's first read. A pass therefore takes C/4 + 9 cycles (521 for
+N = 4,096).
 
-The last pass (s = 0) writes output word a to address bitrev_n(a) under b',
-as in section 5.2. Its write crossbar routes output h of lane l, coded
-2l + h, to any bank. The codes run from 0 to 3, where four lanes use 0 to 7.
+A bank's enable now changes from cycle to cycle within a pass, as the side
+moves. The sequencer registers every bank enable and row before the bank
+port, as it already does for the split pass and READBACK, so the enables
+reach the SRAM clock gates from a register and are timed as any other path.
+
+The last pass (s = 0) writes output word a to address bitrev_n(a) under the
+modified map b'(a) = b(a) ^ (a[n-1] << ((n+1) mod 3)), n = log2 C. A cycle's
+four outputs differ in address bits 0 and 1, which the bit reversal moves to
+bits n-1 and n-2, so they land in four different banks (bank bits 2 and 1
+for n = 9, 0 and 2 for n = 10, 1 and 0 for n = 11). Output h of lane l is
+the word with address bit s equal to h, after the lane has undone its swap,
+and carries the write-select code 2l + h. A bank written in the last pass
+takes the code of the output whose natural address maps to it, and any
+code can reach any bank. The codes run from 0 to 3, where four lanes use 0
+to 7. In a regular pass a bank takes code 2l + h of the lane l whose bank
+bit t1 it shares, with h equal to its bit r xored with bit r of b(base).
 
 The split pass runs on lane 0 and the split read selects as in section 7.
 Lane 1 idles through it with its stage gates closed, so its multiplier
@@ -751,9 +768,11 @@ N       Model, last power write  Record time  Bound   Margin
 The size is estimated from release 1.2's first synthesis (section 10.1). Two
 of the four lanes take about half of the lanes' 21,000 cells, and two of the
 four twiddle units about 1,200 cells. The crossbars are counted as
-unchanged, because an operand port still selects among up to five banks of
-either set (section 12.2), and the split selects, power units and metrics
-unit do not depend on the lane count. The estimate is listed below.
+unchanged. Both lane counts give each set 16 connections from operand ports
+to banks: four lanes have eight ports of one to three banks, two lanes four
+ports of three to five (section 12.2). The last pass's write select shrinks
+from eight codes to four, so the estimate is conservative. The split
+selects, power units and metrics unit do not depend on the lane count. The estimate is listed below.
 
 =======================================  ===============
 Item                                     Cells
@@ -771,8 +790,10 @@ The outline follows the rule of section 10.2, with 18 SRAMs in place of 20:
 
 The core height is 42.12 um plus whole rows of 2.16 um, the die keeps the
 ratio of 1.25:1 with its long side east-west, and A_cells counts the scan
-twins. At release 1.2's area a cell, 45,000 cells give 7,130 um2, rounded up
-to 7,300 um2. The estimated outline is listed below.
+twins. The keep-out is counted in the core, as in section 10.2, so the
+placeable core is that much fuller than 63%. At release 1.2's area a cell,
+45,000 cells give 7,130 um2, taken as 7,300 um2 with a margin of 2.4%. The
+estimated outline is listed below.
 
 =====================================  ==================
 Item                                   Estimate
@@ -811,6 +832,9 @@ B4/B5, B6/B7
 A fourth pair in the north row would end near x = 171 um, inside the
 keep-out. A6 and A7 therefore stand at the edges with the twiddle RAMs. The
 band between the rows is about 77 um tall and takes both edge pairs (42 um).
+The keep-out reaches down into the band, so the east pair's top must stand
+at least 10 um below it, the clearance that the north row keeps from its
+west edge.
 
 The west pair's pin channel lies at the same distance from the core's west
 edge as the A0/A1 channel, and A6 stands where the wires of the A0/A1 channel
@@ -854,7 +878,12 @@ of that level's full-rate record times. For the derivative this is every
 near 46%, over the limit of 40%.
 
 The estimates below take the quarter ratio as the idle ratio plus the busy
-share of the rest. The targets and estimates are listed below.
+share of the rest. The idle estimate holds only if the derivative's idle
+power falls with its workload power. A record takes 1.56 times as long for
+about the same energy, so the workload power falls by about a third of its
+per-record part, and with most of the workload power in that part the idle
+ratio could reach 15%. The derivative's first power run replaces the
+estimates, which are listed below with the targets.
 
 ================================  ============  ==========
 Figure                            Target        Estimate
@@ -868,7 +897,11 @@ Flops behind clock gates          at least 92%  97%
 --------------
 
 The testbench assumes four lanes until it reads an identity word, and takes
-the record bound and the lane count from that word. The derivative's cases are
+the record bound and the lane count from that word. The count is kept across
+resets of the design. The limits of each level pin the count that the
+workload reads (2 for the derivative, in signoff/smp_lanes2.limits.toml), so
+a build whose identity word reports the wrong lane count fails sign-off
+rather than being timed against the other bound. The derivative's cases are
 therefore generated by the model at two lanes into tests/cases/lanes2, a
 folder that the derivative's design file names, and each case begins with an
 identity query. The quarter-rate case uses the interval of section 12.6. The
@@ -878,8 +911,9 @@ four-lane cases in tests/cases stay as they are.
 ------------
 
 The derivative keeps every target of smp, with the record bound at two
-lanes and the power ratios taken against its workload. Its targets are
-listed below.
+lanes and the power ratios taken against its workload. The limits that
+sign-off applies stand in signoff/smp_lanes2.limits.toml, and the project's
+own checks hold the rest. The targets are listed below.
 
 ==============================  ================================================
 Target                          Value
@@ -887,15 +921,24 @@ Target                          Value
 Setup                           at SS with 5% OCV, clk at 666.6 ps, 20 ps
                                 uncertainty
 Hold                            at FF with 5% OCV, 8 ps uncertainty
+Scan shift timing               setup and hold at 10 ns, port budgets of
+                                2.5 ns
 Port budgets                    300 ps outside the block on s_axis, 360 ps on
                                 m_axis
 Scan shift                      100 MHz, 16 chains
 SLVT cells                      at most 25% of cells
 Static IR drop                  within 2% per rail, with 6 mW per SRAM
-Signal layers                   M1 to M7
+Signal layers                   M2 to M7 routed, M1 to M7 clear in the
+                                40 x 40 um north-east keep-out, M8 and M9
+                                the chip's grid
+Pin sides                       those of release 1.2
+Clock tree                      every pin within 60 ps at SS (limit 65 ps),
+                                SRAM clock lead at least 50 ps
 Synthesized cells               at most 90,000
 Lanes                           2, read from the identity word
-Record time, N = 4,096          at most 7,830 cycles
+Record time                     at most 1,814, 3,734 and 7,830 cycles for
+                                N = 1,024, 2,048 and 4,096
+Lane latency                    at most 10 cycles
 Idle power                      at most 15% of the derivative's workload
 Quarter-rate power              at most 40% of the derivative's workload
 Flops behind clock gates        at least 92%

@@ -25,7 +25,13 @@ module smp (
     output wire [1:0]  m_axis_tuser
 );
 
+    // The lane count is 4, or 2 in the two-lane derivative, whose design
+    // file defines SMP_LANES; the engine refuses any other value
+`ifdef SMP_LANES
+    localparam LANES = `SMP_LANES;
+`else
     localparam LANES = 4;
+`endif
 
     // Scan chains are stitched after placement
     assign scan_out = 16'd0;

@@ -37,10 +37,11 @@ module smp_engine #(
     genvar bank;
     genvar lane;
 
-    // The bank map gives each of four lanes its own pair of banks
+    // The bank map gives each of four lanes its own pair of banks, or each
+    // of two lanes a pair of banks in one half of the set each cycle
     generate
-        if (LANES != 4) begin : lanes_check
-            smp_engine_supports_only_four_lanes u_unsupported ();
+        if ((LANES != 4) && (LANES != 2)) begin : lanes_check
+            smp_engine_supports_only_two_or_four_lanes u_unsupported ();
         end
     endgenerate
 
@@ -70,6 +71,7 @@ module smp_engine #(
     wire [2:0]   xbar_bank0;
     wire [2:0]   xbar_bank1;
     wire         xbar_rb;
+    wire         xbar_side;
     wire [191:0] lane_u;
     wire [191:0] lane_v;
 
@@ -86,7 +88,9 @@ module smp_engine #(
     // Sequencer and loader
     // ------------------------------------------------------------------------
 
-    smp_sequencer u_sequencer (
+    smp_sequencer #(
+        .LANES (LANES)
+    ) u_sequencer (
         .clk           (clk),
         .rst           (rst),
         .scan_en       (scan_en),
@@ -115,6 +119,7 @@ module smp_engine #(
         .xbar_bank0      (xbar_bank0),
         .xbar_bank1      (xbar_bank1),
         .xbar_rb         (xbar_rb),
+        .xbar_side       (xbar_side),
         .lane_valid    (lane_valid),
         .lane_split    (lane_split),
         .twiddle_valid      (twiddle_valid),
@@ -164,7 +169,9 @@ module smp_engine #(
     // Crossbars
     // ------------------------------------------------------------------------
 
-    smp_xbar_read u_xbar_read (
+    smp_xbar_read #(
+        .LANES (LANES)
+    ) u_xbar_read (
         .clk          (clk),
         .rst          (rst),
         .scan_en      (scan_en),
@@ -177,12 +184,15 @@ module smp_engine #(
         .select_bank0 (xbar_bank0),
         .select_bank1 (xbar_bank1),
         .rb_capture   (xbar_rb),
+        .pass_side    (xbar_side),
         .lane_u       (lane_u),
         .lane_v       (lane_v),
         .rb_power     (rbd_power)
     );
 
-    smp_xbar_write u_xbar_write (
+    smp_xbar_write #(
+        .LANES (LANES)
+    ) u_xbar_write (
         .clk          (clk),
         .rst          (rst),
         .scan_en      (scan_en),
@@ -201,7 +211,7 @@ module smp_engine #(
     // ------------------------------------------------------------------------
 
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : lanes
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : lanes
             smp_twiddle u_twiddle (
                 .clk       (clk),
                 .rst       (rst),
@@ -230,6 +240,13 @@ module smp_engine #(
                 .y0       (lane_y[100*lane+:50]),
                 .y1       (lane_y[100*lane+50+:50])
             );
+        end
+    endgenerate
+
+    // Outputs of lanes that are not built read as zero in the write crossbar
+    generate
+        for (lane = LANES; lane < 4; lane = lane + 1) begin : absent_lanes
+            assign lane_y[100*lane+:100] = 100'd0;
         end
     endgenerate
 

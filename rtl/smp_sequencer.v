@@ -3,7 +3,9 @@
 // Pass, split, load and readback schedule for the banks
 // ============================================================================
 
-module smp_sequencer (
+module smp_sequencer #(
+    parameter LANES = 4
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -32,6 +34,7 @@ module smp_sequencer (
     output reg  [2:0]   xbar_bank0,
     output reg  [2:0]   xbar_bank1,
     output reg          xbar_rb,
+    output wire         xbar_side,
     output reg  [3:0]   lane_valid,
     output reg          lane_split,
     output reg  [3:0]   twiddle_valid,
@@ -68,6 +71,9 @@ module smp_sequencer (
     localparam [3:0] FROM_HELD = 4'd10;
     localparam [3:0] FROM_LOAD_EVEN = 4'd11;
     localparam [3:0] FROM_LOAD_ODD = 4'd12;
+
+    // Lanes in use, one valid bit each
+    localparam [3:0] LANE_MASK = (4'd1 << LANES) - 4'd1;
 
     // ------------------------------------------------------------------------
     // Bank maps
@@ -153,7 +159,13 @@ module smp_sequencer (
     // ------------------------------------------------------------------------
 
     wire [1:0]  span_mod = mod3(span);
-    wire [2:0]  spread = 3'b111 & ~(3'b001 << span_mod);
+
+    // Bank bits other than r: t1 is the lower and t2 the upper. Four lanes
+    // spread a cycle over both, two lanes over t1 alone, and t2 then names
+    // the half of the set that the cycle reads, its side.
+    wire [1:0]  upper_bit = (span_mod == 2'd2) ? 2'd1 : 2'd2;
+    wire [2:0]  upper = 3'b001 << upper_bit;
+    wire [2:0]  spread = (LANES == 4) ? (3'b111 & ~(3'b001 << span_mod)) : (3'b111 & ~(3'b001 << span_mod) & ~upper);
     wire [10:0] span_bit = 11'd1 << span;
     wire [10:0] used = ~((11'd1 << n) - 11'd1);
     wire [10:0] fixed = span_bit | {8'd0, spread} | used;
@@ -320,6 +332,10 @@ module smp_sequencer (
     reg  [10:0]  natural;
     reg          read_stride;
     reg          write_stride;
+    reg          read_here;
+    reg          write_here;
+    reg  [2:0]   lane_bank;
+    reg          source_top;
 
     // Every part-select of next_row has a constant base, and the set is chosen
     // by a branch. Synthesis reads a base that depends on the set as a shift of
@@ -332,9 +348,12 @@ module smp_sequencer (
         next_select = 32'd0;
         row_value = 8'd0;
 
-        // The last pass writes lane l output h to bitrev(address) under the modified map
+        // The last pass writes lane l output h to bitrev(address) under the
+        // modified map. With two lanes address bit 2 counts the cycle, so
+        // the sources add nothing to it.
         for (source = 0; source < 8; source = source + 1) begin
-            address = write_base | {8'd0, source[2] ^ write_bank[2], source[1] ^ write_bank[1], source[0]};
+            source_top = (LANES == 4) ? source[2] : write_bank[2];
+            address = write_base | {8'd0, source_top ^ write_bank[2], source[1] ^ write_bank[1], source[0]};
             natural = bit_reverse(address, n);
             last_bank[source] = bank_last(natural, n);
             last_row[source] = natural[10:3];
@@ -343,9 +362,11 @@ module smp_sequencer (
         for (bank = 0; bank < 8; bank = bank + 1) begin
             bank_id = bank[2:0];
 
-            // Pass reads, every bank of the read set
+            // Pass reads, every bank of the read set with four lanes, the
+            // cycle's side with two
             read_stride = bank_id[span_mod] ^ read_bank[span_mod];
-            if (pass_read) begin
+            read_here = (LANES == 4) | ~|((bank_id ^ read_bank) & upper);
+            if (pass_read & read_here) begin
                 next_ce[8*read_set+bank] = 1'b1;
                 row_value = base[10:3] | (read_stride ? row_bit : 8'd0);
                 if (read_set) begin
@@ -355,13 +376,25 @@ module smp_sequencer (
                 end
             end
 
-            // Pass writes, in place or to natural order
+            // Pass writes, in place or to natural order. With two lanes a
+            // regular pass writes the cycle's side, and the last pass the
+            // banks that its four sources reach.
             write_stride = bank_id[span_mod] ^ write_bank[span_mod];
-            if (pass_write) begin
+            write_here = (LANES == 4) | ~|((bank_id ^ write_bank) & upper);
+            if (last_pass & (LANES != 4)) begin
+                write_here = 1'b0;
+                for (source = 0; source < 2 * LANES; source = source + 1) begin
+                    if (last_bank[source] == bank_id) begin
+                        write_here = 1'b1;
+                    end
+                end
+            end
+            lane_bank = (LANES == 4) ? bank_id : (bank_id & ~upper);
+            if (pass_write & write_here) begin
                 next_ce[8*write_set+bank] = 1'b1;
                 next_we[8*write_set+bank] = 1'b1;
                 if (last_pass) begin
-                    for (source = 0; source < 8; source = source + 1) begin
+                    for (source = 0; source < 2 * LANES; source = source + 1) begin
                         if (last_bank[source] == bank_id) begin
                             row_value = last_row[source];
                             if (write_set) begin
@@ -380,9 +413,9 @@ module smp_sequencer (
                         next_row[8*bank+:8] = row_value;
                     end
                     case (span_mod)
-                        2'd0:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[1], write_stride};
-                        2'd1:    next_select[4*bank+:4] = {1'b0, bank_id[2], bank_id[0], write_stride};
-                        default: next_select[4*bank+:4] = {1'b0, bank_id[1], bank_id[0], write_stride};
+                        2'd0:    next_select[4*bank+:4] = {1'b0, lane_bank[2], lane_bank[1], write_stride};
+                        2'd1:    next_select[4*bank+:4] = {1'b0, lane_bank[2], lane_bank[0], write_stride};
+                        default: next_select[4*bank+:4] = {1'b0, lane_bank[1], lane_bank[0], write_stride};
                     endcase
                 end
             end
@@ -540,6 +573,29 @@ module smp_sequencer (
         select_meta[2] <= select_meta[1];
     end
 
+    // With two lanes the read crossbar also takes the cycle's side, in step
+    // with the swap
+    generate
+        if (LANES == 2) begin : side_meta
+            reg [2:0] side;
+            reg       side_out;
+
+            always @(posedge meta_clk) begin
+                side[0] <= rb_valid ? 1'b0 : read_bank[upper_bit];
+                side[1] <= side[0];
+                side[2] <= side[1];
+            end
+
+            always @(posedge clk) begin
+                side_out <= side[2];
+            end
+
+            assign xbar_side = side_out;
+        end else begin : no_side
+            assign xbar_side = 1'b0;
+        end
+    endgenerate
+
     // The exponent of lane l is its u address below the span bit, scaled to 2^11
     wire [3:0]  shift = 4'd11 - span;
     wire [11:0] split_exponent = ({1'b0, issue_pair} << (4'd11 - n)) + 12'd1024;
@@ -548,9 +604,14 @@ module smp_sequencer (
     reg  [1:0]  lane_id;
     reg  [10:0] lane_address;
 
+    // With two lanes the upper bit comes from the cycle's base, so the
+    // lane's upper index equals the base bank's bit and adds nothing
     always @(*) begin
         for (lane = 0; lane < 4; lane = lane + 1) begin
             lane_id = lane[1:0];
+            if (LANES != 4) begin
+                lane_id[1] = (span_mod == 2'd2) ? issue_bank[1] : issue_bank[2];
+            end
             case (span_mod)
                 2'd0:    lane_address = issue_base | {8'd0, lane_id[1] ^ issue_bank[2], lane_id[0] ^ issue_bank[1], 1'b0};
                 2'd1:    lane_address = issue_base | {8'd0, lane_id[1] ^ issue_bank[2], 1'b0, lane_id[0] ^ issue_bank[0]};
@@ -591,8 +652,8 @@ module smp_sequencer (
             rb_stage <= 4'd0;
             rbd_valid <= 1'b0;
         end else begin
-            twiddle_valid <= issued[0] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
-            lane_valid <= issued[2] ? (split_mode ? 4'b0001 : 4'b1111) : 4'b0000;
+            twiddle_valid <= issued[0] ? (split_mode ? 4'b0001 : LANE_MASK) : 4'b0000;
+            lane_valid <= issued[2] ? (split_mode ? 4'b0001 : LANE_MASK) : 4'b0000;
             lane_split <= issued[2] & split_mode;
             xbar_rb <= rb_stage[2];
             power_valid <= {split_issued[LANE_OUTPUT-1] & ~last_pair[LANE_OUTPUT-1], split_issued[LANE_OUTPUT-1]};

@@ -3,7 +3,9 @@
 // Bank outputs to lane operands, split and readback selects
 // ============================================================================
 
-module smp_xbar_read (
+module smp_xbar_read #(
+    parameter LANES = 4
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -16,6 +18,7 @@ module smp_xbar_read (
     input  wire [2:0]   select_bank0,
     input  wire [2:0]   select_bank1,
     input  wire         rb_capture,
+    input  wire         pass_side,
     output wire [191:0] lane_u,
     output wire [191:0] lane_v,
     output reg  [47:0]  rb_power
@@ -63,10 +66,13 @@ module smp_xbar_read (
     // Lane operands
     // ------------------------------------------------------------------------
 
-    // Lane l takes the banks whose bits other than the span bit r equal l
+    // With four lanes, lane l takes the banks whose bits other than the span
+    // bit r equal l. With two, lane l takes the banks whose lower bit other
+    // than r equals l and whose upper one is the cycle's side bit.
     generate
-        for (lane = 0; lane < 4; lane = lane + 1) begin : operands
-            localparam [1:0] L = lane;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin : operands
+            localparam [1:0] INDEX = lane;
+            wire [1:0] L = (LANES == 4) ? INDEX : {pass_side, INDEX[0]};
 
             wire [47:0] low = (pass_span == 2'd0) ? word[{L[1], L[0], 1'b0}]
                             : (pass_span == 2'd1) ? word[{L[1], 1'b0, L[0]}]
@@ -84,6 +90,14 @@ module smp_xbar_read (
                 assign lane_u[48*lane+:48] = u;
                 assign lane_v[48*lane+:48] = v;
             end
+        end
+    endgenerate
+
+    // Operands of lanes that are not built read as zero
+    generate
+        for (lane = LANES; lane < 4; lane = lane + 1) begin : absent_operands
+            assign lane_u[48*lane+:48] = 48'd0;
+            assign lane_v[48*lane+:48] = 48'd0;
         end
     endgenerate
 

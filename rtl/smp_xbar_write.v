@@ -3,7 +3,9 @@
 // Lane, power and loader words to the bank write registers
 // ============================================================================
 
-module smp_xbar_write (
+module smp_xbar_write #(
+    parameter LANES = 4
+) (
     input  wire         clk,
     input  wire         rst,
     input  wire         scan_en,
@@ -23,6 +25,9 @@ module smp_xbar_write (
     localparam [3:0] FROM_HELD = 4'd10;
     localparam [3:0] FROM_LOAD_EVEN = 4'd11;
     localparam [3:0] FROM_LOAD_ODD = 4'd12;
+
+    // Lane codes in use: 0 to 7 with four lanes, 0 to 3 with two
+    localparam [2:0] LANE_CODES = 2 * LANES - 1;
 
     genvar source;
     genvar bank;
@@ -77,7 +82,7 @@ module smp_xbar_write (
                     FROM_HELD:      data = held;
                     FROM_LOAD_EVEN: data = load_even;
                     FROM_LOAD_ODD:  data = load_odd;
-                    default:        data = lane_word[code[2:0]];
+                    default:        data = lane_word[code[2:0] & LANE_CODES];
                 endcase
             end
 

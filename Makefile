@@ -32,6 +32,8 @@ model-check:
 	$(PYTHON) model/log2_table.py --check
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_case_rewrite.py --check
+	$(PYTHON) model/gen_cases.py --lanes 2 --check
+	$(PYTHON) model/gen_case_rewrite.py --lanes 2 --check
 	$(PYTHON) model/bank_check.py --bad-map split-b > build/model/bad_map.log 2>&1; \
 	    test $$? -eq 1 && grep -q "bank_check: FAIL (map split-b)" build/model/bad_map.log
 
@@ -115,6 +117,92 @@ bench-quiet-control: $(QUIET_CONTROL_DIR)/control
 	expect blind       0 +blind        "%Error: .*smp_metrics_quiet_control.u_blind: 1 results and no power checked" last; \
 	exit $$fail
 
+# --------------------------------------------------------------
+# Testbench at two lanes
+# --------------------------------------------------------------
+# The two-lane derivative builds the same RTL and bench with the defines of
+# its design file, and runs the plusargs of that file, which point every run
+# at the cases of tests/cases/lanes2.
+BENCH_LANES2_DESIGN  := design_lanes2.json
+BENCH_LANES2_DIR     := build/tb/lanes2
+GATING_LANES2_DIR    := build/tb/gating_lanes2
+BENCH_LANES2_RUNS    := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_LANES2_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_LANES2_FILES   := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_LANES2_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_LANES2_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D%s=%s" % item for item in json.load(open("$(BENCH_LANES2_DESIGN)"))["defines"].items()))')
+BENCH_MODELS         := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+
+.PHONY: bench-lanes2 bench-gating-lanes2 bench-gating-miscount
+
+# bench_build(folder, files, defines)
+define bench_build
+	mkdir -p $(1)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) $(3) \
+	    --top-module smp_tb -Mdir $(1) -o smp_tb $(BENCH_MODELS) $(2) \
+	    > $(1)/build.log 2>&1 || { tail -30 $(1)/build.log; exit 1; }
+endef
+
+# bench_runs(folder, runs): the loop of make bench. The slashes of
+# +cases= become underscores in the log names.
+define bench_runs
+	@rm -f $(1)/failed.txt; fail=0; for run in $(2); do \
+	    args=$$(echo $$run | tr ',' ' '); \
+	    log=$(1)/$$(echo $$run | tr ',=+/' '_-__').log; \
+	    start=$$(date +%s%N); \
+	    $(1)/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    end=$$(date +%s%N); \
+	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
+	    printf '%-64s %-12s %6d ms\n' "$$args" "$$last" $$(( (end - start) / 1000000 )); \
+	    grep -h '^FIGURE' $$log || true; \
+	    test "$$last" = "BENCH PASS" || { fail=1; echo "$$args" >> $(1)/failed.txt; }; \
+	done; exit $$fail
+endef
+
+$(BENCH_LANES2_DIR)/smp_tb: $(BENCH_LANES2_FILES) $(BENCH_MODELS)
+	$(call bench_build,$(@D),$(BENCH_LANES2_FILES),$(BENCH_LANES2_DEFINES))
+
+$(GATING_LANES2_DIR)/smp_tb: $(BENCH_LANES2_FILES) $(GATING_CHECKS) $(BENCH_MODELS)
+	$(call bench_build,$(@D),$(BENCH_LANES2_FILES) $(GATING_CHECKS),$(BENCH_LANES2_DEFINES))
+
+bench-lanes2: $(BENCH_LANES2_DIR)/smp_tb
+	$(call bench_runs,$(BENCH_LANES2_DIR),$(BENCH_LANES2_RUNS))
+
+bench-gating-lanes2: $(GATING_LANES2_DIR)/smp_tb
+	$(call bench_runs,$(GATING_LANES2_DIR),$(BENCH_LANES2_RUNS))
+
+# The gating check built with the SRAM and unit counts of the other lane
+# count must stop the run with both count errors and BENCH FAIL, on the
+# four-lane and on the two-lane design. A crash or a failed build fails the
+# target, because the lines are then missing.
+MISCOUNT_DIR := build/tb/gating_miscount
+
+$(MISCOUNT_DIR)/lanes4/smp_tb: $(BENCH_FILES) $(GATING_CHECKS) $(BENCH_MODELS)
+	$(call bench_build,$(@D),$(BENCH_FILES) $(GATING_CHECKS),-DSMP_GATING_SRAMS=18 -DSMP_GATING_UNITS=4)
+
+$(MISCOUNT_DIR)/lanes2/smp_tb: $(BENCH_LANES2_FILES) $(GATING_CHECKS) $(BENCH_MODELS)
+	$(call bench_build,$(@D),$(BENCH_LANES2_FILES) $(GATING_CHECKS),$(BENCH_LANES2_DEFINES) -DSMP_GATING_SRAMS=20 -DSMP_GATING_UNITS=6)
+
+# expect(lanes, plusargs, SRAM error, unit error)
+bench-gating-miscount: $(MISCOUNT_DIR)/lanes4/smp_tb $(MISCOUNT_DIR)/lanes2/smp_tb
+	@fail=0; \
+	expect() { \
+	    log=$(MISCOUNT_DIR)/$$1.log; \
+	    $(MISCOUNT_DIR)/$$1/smp_tb $$2 +period_ns=$(PERIOD_NS) > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH FAIL" ] \
+	        && grep -q "^GATING ERROR cycle [0-9]*: $$3" $$log && grep -q "^GATING ERROR cycle [0-9]*: $$4" $$log; then \
+	        printf '%-7s %s, %s\n' "$$1" "$$(grep -m 1 '^GATING error count' $$log)" "$$last"; \
+	        grep -h -e "^GATING ERROR cycle [0-9]*: $$3" -e "^GATING ERROR cycle [0-9]*: $$4" $$log | sed 's/^/        /'; \
+	    else \
+	        echo "FAIL bench-gating-miscount: $$1 exited $$status with \"$$last\", or a count error is missing"; fail=1; \
+	    fi; }; \
+	expect lanes4 "+test=idle" \
+	    "20 SRAM clock pins found, 18 expected" \
+	    "1 instances of u_engine.lanes\[2\].u_lane.u_stage1_gate.u_icg found, 0 expected"; \
+	expect lanes2 "+test=idle +cases=tests/cases/lanes2" \
+	    "18 SRAM clock pins found, 20 expected" \
+	    "0 instances of u_engine.lanes\[2\].u_lane.u_stage1_gate.u_icg found, 1 expected"; \
+	exit $$fail
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
 	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v \
@@ -181,6 +269,16 @@ check-sram-lead: $(BUILD)/6_final.gds
 # make checks.
 check-power-targets: check-power
 	scripts/power_targets --summary build/checks/power/power.txt
+
+# The four-lane netlist must stay release 1.2's, byte for byte, whatever
+# the lane-count changes in the RTL, so that the released layouts rebuild.
+SYNTH_CHECKSUM ?= flow/smp_synth.sha256
+
+.PHONY: check-synth-netlist
+check-synth-netlist: $(BUILD)/1_synth.v
+	@sha256sum --check --strict --quiet $(SYNTH_CHECKSUM) \
+	    && echo "PASS check-synth-netlist: $(BUILD)/1_synth.v matches $(SYNTH_CHECKSUM)" \
+	    || { echo "FAIL check-synth-netlist: $(BUILD)/1_synth.v differs from $(SYNTH_CHECKSUM)"; exit 1; }
 
 check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
 	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def

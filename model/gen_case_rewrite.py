@@ -9,7 +9,7 @@ import sys
 
 import gen_cases
 import smp_model as model
-from gen_cases import identity, readback, record, site_set, tone, twiddle_write
+from gen_cases import identity, opening, readback, record, site_set, tone, twiddle_write
 from smp_model import KIND_END
 
 NAME = "twiddle_rewrite"
@@ -49,7 +49,7 @@ def samples(tid, index):
 # Twiddle reads of a record
 # ------------------------------------------------------------------------------
 
-def table_reads(log2n):
+def table_reads(log2n, lanes=model.LANES):
     """(lane, table index) of every table entry that the model reads, in its order."""
     n = log2n - 1
     reads = []
@@ -61,7 +61,7 @@ def table_reads(log2n):
 
     for p in range(n):
         s = n - 1 - p
-        for _, _, pairs in model.pass_cycles(n, s):
+        for _, _, pairs in model.pass_cycles(n, s, lanes):
             for lane, u, _ in pairs:
                 add(lane, (u & ((1 << s) - 1)) << (11 - s))
 
@@ -89,8 +89,8 @@ class ReadSequence:
 
 class HeldEngine(model.Engine):
 
-    def __init__(self, sequence):
-        super().__init__()
+    def __init__(self, sequence, lanes=model.LANES):
+        super().__init__(lanes)
         self.sequence = sequence
 
     def table(self):
@@ -98,21 +98,22 @@ class HeldEngine(model.Engine):
 
 
 class HeldRows:
-    """Four twiddle units with the row hold, with or without the clear on a table write."""
+    """One twiddle unit per lane with the row hold, with or without the clear on a table write."""
 
-    def __init__(self, clear_on_write):
+    def __init__(self, clear_on_write, lanes=model.LANES):
         self.clear_on_write = clear_on_write
-        self.held = [None] * model.LANES
+        self.lanes = lanes
+        self.held = [None] * lanes
         self.table = None
 
     def write(self, table):
         self.table = table
         if self.clear_on_write:
-            self.held = [None] * model.LANES
+            self.held = [None] * self.lanes
 
     def run(self, beats, log2n):
         values, stale = [], 0
-        for lane, index in table_reads(log2n):
+        for lane, index in table_reads(log2n, self.lanes):
             row = index >> 1
             if self.held[lane] is None or self.held[lane][0] != row:
                 self.held[lane] = (row, (self.table[2 * row], self.table[2 * row + 1]))
@@ -121,7 +122,7 @@ class HeldRows:
             values.append((index, entry))
 
         sequence = ReadSequence(values)
-        stream, _ = HeldEngine(sequence).run(beats, log2n)
+        stream, _ = HeldEngine(sequence, self.lanes).run(beats, log2n)
         if sequence.position != len(values):
             raise model.ModelError("the engine read %d of %d scheduled entries" % (sequence.position, len(values)))
         return model.stream_powers(stream, 1 << log2n), stale
@@ -131,16 +132,17 @@ class HeldRows:
 # Case
 # ------------------------------------------------------------------------------
 
-def case():
-    items = []
+def case(lanes=model.LANES):
+    items = opening(lanes)
     count = {}
+    sites_set = False
     for kind, value in STEPS:
         if kind == "table":
-            first = not items
             items += twiddle_write(model.table_rows(TABLES[value]))
-            if first:
+            if not sites_set:
                 for entry in SITES:
                     items += site_set(*entry[:4])
+                sites_set = True
             items += identity(0)
         else:
             index = count.get(value, 0)
@@ -156,12 +158,12 @@ def case():
             "0 to N/2 of each record is read back. A twiddle unit that kept its held row across a "
             "table write would take row 2 of the old table for the first read of each record after "
             "a rewrite.")
-    return items, text, held_notes()
+    return items, text, held_notes(lanes)
 
 
-def held_notes():
+def held_notes(lanes=model.LANES):
     """Run each record with and without the clear, and require a new result after every rewrite."""
-    cleared, kept = HeldRows(True), HeldRows(False)
+    cleared, kept = HeldRows(True, lanes), HeldRows(False, lanes)
     notes, count, rewritten = [], {}, False
     for kind, value in STEPS:
         if kind == "table":
@@ -176,7 +178,7 @@ def held_notes():
         count[value] = index + 1
         beats = gen_cases.record_beats(samples(value, index))
 
-        reference = model.Engine()
+        reference = model.Engine(lanes)
         reference.twiddle_rows = model.table_rows(TABLES[current])
         stream, _ = reference.run(beats, log2n)
         expected = model.stream_powers(stream, 1 << log2n)
@@ -213,28 +215,31 @@ def held_notes():
 # Files
 # ------------------------------------------------------------------------------
 
-def build():
-    items, text, notes = case()
+def build(lanes=model.LANES):
+    items, text, notes = case(lanes)
+    gen_cases.check_opening(NAME, items, lanes)
     items = items + [(KIND_END, 0, 0, 0, 0)]
-    block = model.Block()
+    block = model.Block(lanes)
     output = block.run_items(items)
-    description = gen_cases.describe(NAME, items, output, block, text, notes)
+    description = gen_cases.describe(NAME, items, output, block, text, notes, lanes)
     description = description.replace("model/gen_cases.py", "model/gen_case_rewrite.py", 1)
     return {
         NAME + ".in.hex":  gen_cases.hex_text(items),
         NAME + ".out.hex": gen_cases.hex_text(output),
         NAME + ".txt":     description,
-    }, gen_cases.cycle_estimate(items)
+    }, gen_cases.cycle_estimate(items, lanes)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Write the twiddle rewrite case.")
-    parser.add_argument("--out", default=str(gen_cases.CASE_DIR), help="directory for the case files")
+    parser.add_argument("--lanes", type=int, choices=(4, 2), default=4, help="lane count of the design")
+    parser.add_argument("--out", help="directory for the case files (default %s, or %s with two lanes)"
+                        % (gen_cases.CASE_DIR, gen_cases.LANES2_DIR))
     parser.add_argument("--check", action="store_true", help="compare the directory with fresh vectors")
     args = parser.parse_args()
 
-    directory = pathlib.Path(args.out)
-    files, cycles = build()
+    directory = pathlib.Path(args.out or (gen_cases.CASE_DIR if args.lanes == 4 else gen_cases.LANES2_DIR))
+    files, cycles = build(args.lanes)
     different = gen_cases.write_files(directory, files, args.check)
     print("gen_case_rewrite: %s about %d cycles" % (NAME, cycles))
 

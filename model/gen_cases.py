@@ -18,6 +18,10 @@ CASE_DIR   = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
 FULL_RATE  = 4998
 RESET_WAKE = 8
 
+# Two-lane derivative: planned N = 4,096 record time and case folder
+FULL_RATE_LANES2 = 7814
+LANES2_DIR       = CASE_DIR / "lanes2"
+
 # ------------------------------------------------------------------------------
 # Packets
 # ------------------------------------------------------------------------------
@@ -66,6 +70,15 @@ def readback(first, count, tid=0):
 
 def identity(tid=0):
     return packet([OP_IDENTITY], tid, 1)
+
+
+def opening(lanes):
+    """The bench bounds record times by four lanes until it reads the identity word."""
+    return [] if lanes == 4 else identity(0)
+
+
+def full_rate(lanes):
+    return FULL_RATE if lanes == 4 else FULL_RATE_LANES2
 
 
 def record_beats(samples):
@@ -172,27 +185,27 @@ def workload_records(seed):
     return items, notes
 
 
-def case_workload():
+def case_workload(lanes):
     items, notes = workload_records(1)
     text = ("The twiddle table and sites 0 to 3 are set and the identity word is read, then four "
             "N = 4,096 records are sent back to back. Each record is a coherent tone with harmonics and "
             "Gaussian noise. The testbench takes the record cycles and the lane count from this case.")
-    return setup(WORKLOAD_SITES) + identity(0) + items, text, notes
+    return opening(lanes) + setup(WORKLOAD_SITES) + identity(0) + items, text, notes
 
 
-def case_quarter():
+def case_quarter(lanes):
     records, notes = workload_records(2)
-    gap = 4 * FULL_RATE - 1024
-    items = setup(WORKLOAD_SITES)
+    gap = 4 * full_rate(lanes) - 1024
+    items = opening(lanes) + setup(WORKLOAD_SITES)
     items += records[:1024] + [idle(gap)] + records[1024:2048] + [idle(gap)]
     text = ("The set-up of the workload case, then two N = 4,096 records (sites 0 and 1), each followed by "
             "%d idle cycles so that a record starts every %d cycles, a quarter of the full record rate."
-            % (gap, 4 * FULL_RATE))
+            % (gap, 4 * full_rate(lanes)))
     return items, text, notes[:2]
 
 
-def case_idle():
-    items = setup(WORKLOAD_SITES) + [drain(), idle(20000)]
+def case_idle(lanes):
+    items = opening(lanes) + setup(WORKLOAD_SITES) + [drain(), idle(20000)]
     text = ("The set-up of the workload case, a drain, then 20,000 idle cycles with both streams quiet.")
     return items, text, []
 
@@ -207,8 +220,8 @@ SIZES_SITES = [
 ]
 
 
-def case_sizes():
-    items = setup(SIZES_SITES)
+def case_sizes(lanes):
+    items = opening(lanes) + setup(SIZES_SITES)
     notes = []
     for tid, log2n, m, harm, amplitude, harmonics, noise in SIZES_SITES:
         size = 1 << log2n
@@ -222,11 +235,12 @@ def case_sizes():
     return items, text, notes
 
 
-def case_commands():
+def case_commands(lanes):
     tone_1024 = tone(1024, 511, 20000, 0.5, ((2, -60, 0.0),), 5.0, 300)
     other_1024 = tone(1024, 3, 15000, 1.0, ((3, -50, 0.0),), 8.0, 301)
     zeros = [0] * 1024
 
+    # IDENTITY comes first at every lane count
     items = []
     items += identity(0)
     items += readback(0, 1)
@@ -307,9 +321,9 @@ def case_commands():
     return items, text, []
 
 
-def case_backpressure():
+def case_backpressure(lanes):
     sites = [(0, 10, 101, 4), (1, 11, 333, 2)]
-    items = twiddle_write(gaps=random_gaps(500, 0.3, 3))
+    items = opening(lanes) + twiddle_write(gaps=random_gaps(500, 0.3, 3))
     for site in sites:
         items += site_set(*site)
     items += record(tone(1024, 101, 24000, 0.7, ((2, -55, 0.0),), 4.0, 501), 0, random_gaps(502, 0.2, 4))
@@ -322,12 +336,12 @@ def case_backpressure():
     return items, text, ["site 0: N = 1,024, M = 101, HARM = 4", "site 1: N = 2,048, M = 333, HARM = 2"]
 
 
-def case_resets():
+def case_resets(lanes):
     site = (0, 10, 77, 3)
     samples = tone(1024, 77, 26000, 0.4, ((2, -60, 0.5),), 3.0, 600)
     beats = record(samples, 0)
 
-    items = setup([site]) + identity(0)
+    items = opening(lanes) + setup([site]) + identity(0)
 
     # Reset inside a TWIDDLE_WRITE, later rows arrive after it
     cut = twiddle_write()
@@ -343,7 +357,7 @@ def case_resets():
     # Reset in the middle of a READBACK response
     items += setup([site]) + beats
     items += readback(0, 101)
-    received = model.Block().run_items(items)
+    received = model.Block(lanes).run_items(items)
     items += [reset_after(sum(1 for item in received if item[0] == KIND_BEAT) - 101 + 40, 20)]
     items += identity(0)
 
@@ -413,11 +427,11 @@ LOG_RECORDS = [
 ]
 
 
-def case_extremes():
+def case_extremes(lanes):
     sites = [(9, 10, 3, 2), (10, 10, 77, 0), (11, 10, 155, 1),
              (12, 10, 1, 1), (13, 11, 1, 1), (14, 12, 1, 1),
              (15, 12, 1023, 9), (0, 12, 1001, 5), LOG_SITE]
-    items = setup(sites)
+    items = opening(lanes) + setup(sites)
     pure, harmonic = clipped_thd_tone(10, 155)
 
     items += record([0] * 1024, 9)
@@ -465,9 +479,9 @@ CASES = {
 # Files
 # ------------------------------------------------------------------------------
 
-def cycle_estimate(items):
+def cycle_estimate(items, lanes=model.LANES):
     """Walk the input at one beat a cycle, with s_axis_tready low until each response has left."""
-    block = model.Block()
+    block = model.Block(lanes)
     now = ready = 0
     for item in items:
         kind, data = item[0], item[1]
@@ -479,7 +493,7 @@ def cycle_estimate(items):
                 ready = now + 6 + len(block.output) - sent
                 if len(block.records) > records:
                     n = block.records[-1]["log2n"] - 1
-                    ready += 4 + n * ((1 << n) // 8 + 9) + (1 << n) // 2 + 13 + 16
+                    ready += 4 + n * (model.pass_length(n, lanes) + 9) + (1 << n) // 2 + 13 + 16
         elif kind == KIND_IDLE:
             now += data & 0xFFFFFFFF
         elif kind == KIND_DRAIN:
@@ -495,9 +509,15 @@ def cycle_estimate(items):
     return max(now, ready)
 
 
-def describe(name, items, output, block, text, notes):
-    lines = [name, "=" * len(name), "",
-             "Generated by model/gen_cases.py from fixed seeds. Do not edit.", ""]
+def describe(name, items, output, block, text, notes, lanes=model.LANES):
+    lines = [name, "=" * len(name), ""]
+    if lanes == 4:
+        lines += ["Generated by model/gen_cases.py from fixed seeds. Do not edit.", ""]
+    else:
+        lines += ["Generated by model/gen_cases.py --lanes 2 from fixed seeds. Do not edit.", ""]
+        lines += wrap("Case of the two-lane derivative (SMP_LANES=2). The expected results come from the "
+                      "model at two lanes, and the case begins with IDENTITY, because the testbench bounds "
+                      "record times by four lanes until it reads the lane count.") + [""]
     lines += wrap(text) + [""]
     if notes:
         lines += ["Sites:", ""] + ["- " + note for note in notes] + [""]
@@ -514,7 +534,7 @@ def describe(name, items, output, block, text, notes):
     beats_in = sum(1 for item in items if item[0] == KIND_BEAT)
     beats_out = sum(1 for item in output if item[0] == KIND_BEAT)
     lines.append("Input beats %d, expected output beats %d, about %d cycles with m_axis_tready high."
-                 % (beats_in, beats_out, cycle_estimate(items)))
+                 % (beats_in, beats_out, cycle_estimate(items, lanes)))
     return "\n".join(lines) + "\n"
 
 
@@ -533,16 +553,22 @@ def hex_text(items):
     return "".join("%020x\n" % model.pack_item(item) for item in items)
 
 
-def build(name):
-    items, text, notes = CASES[name]()
+def check_opening(name, items, lanes):
+    if lanes != 4 and items[:1] != identity(0)[:1]:
+        raise model.ModelError("case %s does not begin with IDENTITY at %d lanes" % (name, lanes))
+
+
+def build(name, lanes=model.LANES):
+    items, text, notes = CASES[name](lanes)
+    check_opening(name, items, lanes)
     items = items + [(KIND_END, 0, 0, 0, 0)]
-    block = model.Block()
+    block = model.Block(lanes)
     output = block.run_items(items)
     return {
         name + ".in.hex":  hex_text(items),
         name + ".out.hex": hex_text(output),
-        name + ".txt":     describe(name, items, output, block, text, notes),
-    }, cycle_estimate(items)
+        name + ".txt":     describe(name, items, output, block, text, notes, lanes),
+    }, cycle_estimate(items, lanes)
 
 
 def write_files(directory, files, check):
@@ -561,7 +587,9 @@ def write_files(directory, files, check):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test vectors and expected results.")
-    parser.add_argument("--out", default=str(CASE_DIR), help="directory for the case files")
+    parser.add_argument("--lanes", type=int, choices=(4, 2), default=4, help="lane count of the design")
+    parser.add_argument("--out", help="directory for the case files (default %s, or %s with two lanes)"
+                        % (CASE_DIR, LANES2_DIR))
     parser.add_argument("--check", action="store_true", help="compare the directory with fresh vectors")
     parser.add_argument("cases", nargs="*", metavar="CASE", help="cases to build (default all)")
     args = parser.parse_args()
@@ -569,11 +597,11 @@ def main():
     if unknown:
         parser.error("unknown case %s (cases: %s)" % (", ".join(unknown), ", ".join(CASES)))
 
-    directory = pathlib.Path(args.out)
+    directory = pathlib.Path(args.out or (CASE_DIR if args.lanes == 4 else LANES2_DIR))
     different = []
     total = 0
     for name in args.cases or list(CASES):
-        files, cycles = build(name)
+        files, cycles = build(name, args.lanes)
         total += cycles
         different += write_files(directory, files, args.check)
         print("gen_cases: %-12s about %6d cycles" % (name, cycles))

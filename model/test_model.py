@@ -311,5 +311,25 @@ class ToolTest(unittest.TestCase):
         self.assertEqual(self.run_script("gen_cases.py", "--check"), 0)
 
 
+class LaneCountTest(unittest.TestCase):
+
+    def test_two_lane_cases(self):
+        output = model.expected_output(gen_cases.identity(0), lanes=2)
+        self.assertEqual(output[1][1], model.IDENTITY_TAG << 48 | model.SITES << 24 | model.VERSION << 8 | 2)
+
+        items = gen_cases.setup(gen_cases.WORKLOAD_SITES[:1])
+        gen_cases.check_opening("set-up", gen_cases.opening(2) + items, 2)
+        with self.assertRaises(model.ModelError):
+            gen_cases.check_opening("set-up", items, 2)
+
+        # Estimated time of one N = 4,096 record against the planned full rate and the bench bound
+        samples = gen_cases.tone(4096, 401, 20000, 0.1)
+        for lanes, full_rate in ((4, gen_cases.FULL_RATE), (2, gen_cases.FULL_RATE_LANES2)):
+            alone = gen_cases.cycle_estimate(items, lanes)
+            record = gen_cases.cycle_estimate(items + gen_cases.record(samples, 0), lanes) - alone
+            self.assertLessEqual(abs(record - full_rate), 16, "%d lanes" % lanes)
+            self.assertLessEqual(record, 1024 + 11 * 4096 // (4 * lanes) + 1024 + 150, "%d lanes" % lanes)
+
+
 if __name__ == "__main__":
     unittest.main(verbosity=2)

@@ -9,10 +9,32 @@
 
 package smp_gating_pkg;
 
-  localparam int UNITS       = 6;
+  // Lane count, from the define that the RTL reads
+`ifdef SMP_LANES
+  localparam int LANES = `SMP_LANES;
+`else
+  localparam int LANES = 4;
+`endif
+
+  // Expected counts: both power units and one unit per lane, and the 16 bank
+  // SRAMs with one twiddle SRAM per lane. The miscount builds replace them
+  // with SMP_GATING_UNITS and SMP_GATING_SRAMS.
+`ifdef SMP_GATING_UNITS
+  localparam int UNITS = `SMP_GATING_UNITS;
+`else
+  localparam int UNITS = 2 + LANES;
+`endif
+`ifdef SMP_GATING_SRAMS
+  localparam int SRAMS = `SMP_GATING_SRAMS;
+`else
+  localparam int SRAMS = 16 + LANES;
+`endif
+
+  // Gates are looked for in all six units that the RTL can build, so that
+  // a unit beyond the expected count is found as well as a missing one.
+  localparam int NAMED_UNITS = 6;
   localparam int STAGES      = 5;
-  localparam int SLOTS       = UNITS * STAGES;
-  localparam int SRAMS       = 20;
+  localparam int SLOTS       = NAMED_UNITS * STAGES;
   localparam int PRINT_LIMIT = 10;
 
   // Published at the falling edge for the rising edge that follows
@@ -53,7 +75,7 @@ package smp_gating_pkg;
   function automatic int slot_of(string path);
     string suffix;
 
-    for (int unit = 0; unit < UNITS; unit++)
+    for (int unit = 0; unit < NAMED_UNITS; unit++)
       for (int stage = 1; stage <= unit_stages(unit); stage++) begin
         suffix = {".", unit_name(unit), $sformatf(".u_stage%0d_gate.u_icg", stage)};
         if (path.len() > suffix.len() && path.substr(path.len() - suffix.len(), path.len() - 1) == suffix)
@@ -141,21 +163,27 @@ module smp_gating_monitor (
 
   function automatic void take_inventory();
     int groups = 0;
+    int expected;
 
     if (srams != SRAMS)
       report($sformatf("%0d SRAM clock pins found, %0d expected", srams, SRAMS));
+    if (UNITS < 1 || UNITS > NAMED_UNITS)
+      report($sformatf("%0d units expected, the check names 1 to %0d", UNITS, NAMED_UNITS));
     if (gates == 0) begin
       $display("GATING NOTE no clock gate cell is instantiated, so the register groups are not judged");
     end else begin
       for (int slot = 0; slot < SLOTS; slot++)
         if (slot % STAGES < unit_stages(slot / STAGES)) begin
-          if (instances[slot] != 1)
-            report($sformatf("%0d instances of %s.u_icg found, 1 expected", instances[slot], slot_name(slot)));
-          else if (slot % STAGES > 0)
+          expected = (slot / STAGES < UNITS) ? 1 : 0;
+          if (instances[slot] != expected)
+            report($sformatf("%0d instances of %s.u_icg found, %0d expected",
+                             instances[slot], slot_name(slot), expected));
+          else if (expected == 1 && slot % STAGES > 0)
             groups++;
         end
     end
-    $display("GATING armed at cycle %0d: %0d SRAM clock pins, %0d register groups", edges + 1, srams, groups);
+    $display("GATING armed at cycle %0d: %0d lanes, %0d SRAM clock pins, %0d units, %0d register groups",
+             edges + 1, LANES, srams, UNITS, groups);
   endfunction
 
   // rst_n as the synchronizer samples it

@@ -1,0 +1,63 @@
+# ==============================================================
+# smp_lanes2.toml  sign-off configuration of the two-lane derivative
+# ==============================================================
+
+include  = "signoff/smp_lanes2.limits.toml"
+name     = "smp_lanes2"
+design   = "design_lanes2.json"
+patience = 3
+
+[files]
+synth = "build/smp_lanes2/1_synth.v"
+def   = "build/smp_lanes2/6_final.def"
+gds   = "build/smp_lanes2/6_final.gds"
+
+# ----------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/smp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/smp_shift.sdc"]
+
+# ----------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# ----------------------------------------------------------------
+# Scan, added after synthesis
+# ----------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the reset is asynchronous to clk and enters through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1"]
+modes  = ["shift"]
+reason = "in scan shift the reset is still asynchronous to clk and enters through the same two-flop synchronizer"
+
+# ----------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------
+[power]
+mode     = "func"
+workload = "test=workload"

@@ -592,3 +592,47 @@ file, ended with the check's error that the unit's reset was never seen.
   because it does not read the unit miters.
 - make bench prints the FIGURE lines alone, so the QUIET lines are read from
   the run logs.
+
+9 Two-lane derivative
+=====================
+
+The sign-off's coverage and mutant checks were run on the two-lane
+derivative with its own cases (run l2-mut, `signoff run
+signoff/smp_lanes2.toml --only coverage,mutants`). Coverage reached 99.845%
+of lines (1,290 of 1,292) and 99.724% of branches (722 of 724). The mutant
+check passed in 225 s: 27 of 30 mutants over all modules were caught, two of
+them proved equivalent, and 17 of 20 in control logic, two proved equivalent
+and two set aside (92 and 111). The draw repeats the four-lane survivors in
+other numbers, as listed below with their four-lane numbers.
+
+======  =========  =====================================================  =========
+Number  Four-lane  Change                                                 State
+======  =========  =====================================================  =========
+1       5          lanes[0] twiddle: is_half stuck at 0 in the mirror     open
+                   decode
+12      12         banks[3] bank port: SRAM clock gate enable stuck at 1  see below
+27      29         lanes[0] twiddle: read_pending loads 1 out of reset    see below
+95      95         u_power1: stage 2 clock gate enable stuck at 1         see below
+103     103        u_metrics: harmonic_step bit 2 read inverted           see below
+105     105        u_sequencer: last_pass read inverted for base in GAP   see below
+======  =========  =====================================================  =========
+
+Scratch runs beside the project decided five of them in the same ways as at
+four lanes (section 7). The gating check at two lanes (make
+bench-gating-lanes2 on a patched copy of the RTL) failed all 12 runs on
+mutants 12 and 95. The twiddle unit's proof found mutant 27 equivalent in
+36 s, the metrics unit's proof with the 16-cycle quiet start found mutant
+103 equivalent in 107 s, and that start held in all 12 two-lane runs. A
+proof on the two-lane sequencer showed that base is zero whenever the phase
+is GAP (2 s), which makes mutant 105 equivalent; its control, an assertion
+that the phase is never GAP, failed at step 5. The sign-off's own proof of
+mutant 105 timed out at two lanes, where it had decided it at four.
+
+Mutant 1 changes only which of the two equal W^512 digit strings lane 0
+multiplies by, as mutant 5 does at four lanes. Its digit values were proved
+equal in 23 s, but the lane's product was not proved equal, and it stays
+open with mutant 5.
+
+These decisions are scratch runs, not project targets: make mutants-equiv
+reads the four-lane patches in tb/mutants alone, so nothing in the project
+repeats them at two lanes.

@@ -138,9 +138,10 @@ $(MUTANT_DIR)/ref/ref.v: $(RTL_FILES)
 
 .PRECIOUS: $(MUTANT_DIR)/%/net/1_synth.v $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict
 
-$(MUTANT_DIR)/%/net/1_synth.v: $(MUTANT_DIR)/%/src/files.txt tools/synth.tcl $(SDC_FUNC)
+# The synthesis script prices power with the release's port activity.
+$(MUTANT_DIR)/%/net/1_synth.v: $(MUTANT_DIR)/%/src/files.txt tools/synth.tcl $(SDC_FUNC) $(ACTIVITY)
 	mkdir -p $(@D)
-	THREADS=$(MUTANT_THREADS) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $$(cat $<) > $(@D)/1_synth.log 2>&1 \
+	THREADS=$(MUTANT_THREADS) ACTIVITY=$(ACTIVITY) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $$(cat $<) > $(@D)/1_synth.log 2>&1 \
 	    || { tail -20 $(@D)/1_synth.log; exit 1; }
 
 # scan_en held at 0, scan_out off both sides, SRAMs compared at their

@@ -203,6 +203,21 @@ bench-gating-miscount: $(MISCOUNT_DIR)/lanes4/smp_tb $(MISCOUNT_DIR)/lanes2/smp_
 	    "0 instances of u_engine.lanes\[2\].u_lane.u_stage1_gate.u_icg found, 1 expected"; \
 	exit $$fail
 
+# Four and two lanes elaborate, and any other count must stop at the
+# engine's missing module, which shows that the guard can fail.
+.PHONY: check-lanes
+check-lanes:
+	@fail=0; for lanes in 4 2 3 1 8; do \
+	    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DSMP_LANES=$$lanes --top-module $(DESIGN) \
+	        $(BENCH_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	        > build/lanes_$$lanes.log 2>&1; status=$$?; \
+	    refused=$$(grep -c "smp_engine_supports_only_two_or_four_lanes" build/lanes_$$lanes.log); \
+	    case $$lanes in 4|2) want=0 ;; *) want=1 ;; esac; \
+	    if [ $$want -eq 0 ] && [ $$status -eq 0 ] && [ $$refused -eq 0 ]; then echo "lanes $$lanes: elaborates"; \
+	    elif [ $$want -eq 1 ] && [ $$status -ne 0 ] && [ $$refused -gt 0 ]; then echo "lanes $$lanes: refused"; \
+	    else echo "FAIL check-lanes: lanes $$lanes exited $$status"; fail=1; fi; \
+	done; exit $$fail
+
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module $(DESIGN) \
 	    tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v \
@@ -211,7 +226,7 @@ lint:
 # --------------------------------------------------------------
 # Tests run at every landing
 # --------------------------------------------------------------
-test: model-check bench bench-quiet-control bench-gating
+test: model-check check-lanes bench bench-quiet-control bench-gating
 
 # --------------------------------------------------------------
 # Sign-off

@@ -33,21 +33,29 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 # run, which Poppy writes from the RTL. The run must end in BENCH PASS.
 ACTIVITY := $(BUILD)/workload_ports.vcd
 
-$(ACTIVITY): $(RTL_FILES) tb/smp_tb.sv tb/smp_tb.f $(wildcard tb/models/*.v) tests/cases/workload.in.hex \
-             tests/cases/workload.out.hex scripts/vcd_ports.py | $(BUILD)
-	$(POPPY) sim -f tb/smp_tb.f --top smp_tb --seed 1 -nospecify --threads 2 +test=workload +period_ns=0.6666 \
+# A derivative's defines (RTL_DEFINES, NAME=VALUE words) reach both Poppy
+# and gatesyn, and its bench reads its own cases (ACTIVITY_CASES).
+RTL_DEFINES    ?=
+ACTIVITY_CASES ?= tests/cases
+
+$(ACTIVITY): $(RTL_FILES) tb/smp_tb.sv tb/smp_tb.f $(wildcard tb/models/*.v) $(ACTIVITY_CASES)/workload.in.hex \
+             $(ACTIVITY_CASES)/workload.out.hex scripts/vcd_ports.py | $(BUILD)
+	$(POPPY) sim -f tb/smp_tb.f --top smp_tb --seed 1 -nospecify --threads 2 $(addprefix +define+,$(RTL_DEFINES)) \
+	    +test=workload $(if $(filter-out tests/cases,$(ACTIVITY_CASES)),+cases=$(ACTIVITY_CASES)) +period_ns=0.6666 \
 	    -vcd $@.all > $(BUILD)/workload_ports.log 2>&1; \
 	    test "$$(grep -v '^ *$$' $(BUILD)/workload_ports.log | tail -n 1)" = "BENCH PASS" \
 	    || { rm -f $@.all; tail -5 $(BUILD)/workload_ports.log; exit 1; }
 	python3 scripts/vcd_ports.py $@.all smp_tb.dut $@; status=$$?; rm -f $@.all; exit $$status
 
 # A speed grade's period (PERIOD_PS) reaches gatesyn through the
-# environment, as it reaches the router, and joins the stamp.
-synth_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
+# environment, as it reaches the router, and joins the stamp, as do a
+# derivative's defines.
+synth_SETTINGS = $(SYNTH_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(RTL_DEFINES),defines=$(RTL_DEFINES))
 $(BUILD)/synth.sha: $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) $(ACTIVITY)
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.sha
-	THREADS=$(THREADS) ACTIVITY=$(ACTIVITY) $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
+	THREADS=$(THREADS) ACTIVITY=$(ACTIVITY) $(if $(RTL_DEFINES),RTL_DEFINES='$(RTL_DEFINES)') \
+	    $(SYNTH) tools/synth.tcl $@ $(SDC_FUNC) $(RTL_FILES) > $(BUILD)/1_synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/1_synth.log; exit 1; }
 	grep -h "FLOW-040" $(BUILD)/1_synth.log
 

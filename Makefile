@@ -320,3 +320,4 @@ checks: check-layout check-cells check-scan check-reset check-power check-clock-
 include eco/eco.mk
 include eco/eco1/flow.mk
 include flow/smp_1g6.mk
+include flow/smp_lanes2.mk

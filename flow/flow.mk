@@ -46,26 +46,31 @@ ECO_MARGIN    ?= 0
 
 PLACE_GRADE_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR,$(if $($(name)),$(name)=$($(name))))
 
+# A derivative with its own geometry names its own floorplan and
+# placement scripts.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PLACE_SCRIPT     ?= flow/place.tcl
+
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
 
 floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_DEF),pins=$(PIN_DEF))
-$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl \
+$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl $(FLOORPLAN_SCRIPT) flow/pdn.tcl flow/scan_swap.tcl \
                         $(PIN_DEF)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
-	$(STAGE_ENV) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
+	$(STAGE_ENV) $(ROUTER) $(FLOORPLAN_SCRIPT) > $(BUILD)/2_floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan.def
 
 place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY) $(GRADE_SETTINGS) $(PLACE_GRADE_SETTINGS)
-$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
+$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl $(PLACE_SCRIPT) flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
-	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
+	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) $(PLACE_SCRIPT) > $(BUILD)/3_place.log 2>&1 \
 	    || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	cat $(BUILD)/3_place_summary.txt
 

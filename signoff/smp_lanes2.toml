@@ -60,4 +60,4 @@ reason = "in scan shift the reset is still asynchronous to clk and enters throug
 # ----------------------------------------------------------------
 [power]
 mode     = "func"
-workload = "test=workload"
+workload = "test=workload,cases=lanes2"

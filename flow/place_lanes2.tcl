@@ -1,0 +1,76 @@
+# ==============================================================
+# place_lanes2.tcl  two-lane placement, scan chains and repair
+# ==============================================================
+
+read_db $::env(RESULTS)/2_floorplan.odb
+source flow/kit.tcl
+read_sdc $::env(SDC)
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# --------------------------------------------------------------
+# Global placement
+# --------------------------------------------------------------
+# The swelling of crowded cells aims below the full routing capacity
+# (PLACE_ROUTE_AIM), and each OA332 gate of the crossbar keeps a free site
+# on either side (PLACE_PAD_CROSSBAR). The placer first looks at the routes
+# at a density overflow of 0.6 instead of 0.3, so that it swells the
+# crossbar while the cells can still move far.
+set place_args {}
+if {[info exists ::env(PLACE_ROUTE_AIM)]} {
+    lappend place_args -routability_target_rc_metric $::env(PLACE_ROUTE_AIM)
+}
+if {[info exists ::env(PLACE_PAD_CROSSBAR)]} {
+    set_placement_padding -masters [get_lib_cells OA332*] -left 1 -right 1
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -routability_check_overflow 0.6 {*}$place_args
+
+# --------------------------------------------------------------
+# Scan chains
+# --------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# --------------------------------------------------------------
+# Spare cells
+# --------------------------------------------------------------
+source flow/spares.tcl
+
+# --------------------------------------------------------------
+# Ports and electrical repair
+# --------------------------------------------------------------
+# Repair leaves alone the nets of ports under case analysis, so scan_en
+# is freed while repair builds its buffer tree.
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+# --------------------------------------------------------------
+# Legalization and timing repair
+# --------------------------------------------------------------
+# The south port buffers cannot stand at their pins, which lie below the
+# SRAM row, so timing is repaired once the cells are legal.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# --------------------------------------------------------------
+# Reports
+# --------------------------------------------------------------
+estimate_parasitics -placement
+set reports $::env(RESULTS)
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/3_place_setup.txt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_place_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+
+source flow/summary.tcl
+write_summary $reports/3_place_summary.txt
+
+write_db      $::env(RESULTS)/3_place.odb
+write_def     $::env(RESULTS)/3_place.def
+write_verilog $::env(RESULTS)/3_place.v

@@ -805,16 +805,34 @@ Core, 55 rows above the SRAM height    196.7 x 160.9 um
 Die                                    206.6 x 165.2 um
 =====================================  ==================
 
-The derivative's first synthesis replaces these figures. The outline that
-the rule then gives is frozen with the RTL and entered in this section.
+The derivative's first synthesis, priced with the ports' activity of its
+own workload run, replaced these figures. It gave 41,093 cells, of which
+7,983 are registers, about 4,000 fewer than estimated, and the outline of
+the rule is listed below. The outline is frozen with the RTL of commit
+ada3936, and the derivative's floorplan script stops on a netlist whose
+area would move it.
+
+=====================================  ==================
+Item                                   First synthesis
+=====================================  ==================
+Cells, of which registers              41,093, 7,983
+Standard cells                         6,119.9 um2
+Growth by scan flops                   582.0 um2
+A_cells                                6,701.9 um2
+Core area at 63%                       30,701.9 um2
+Core, 54 rows above the SRAM height    193.428 x 158.760 um
+Margins, x and y                       5.184 um, 2.160 um
+Die                                    203.850 x 163.080 um
+=====================================  ==================
 
 12.5 Floorplan
 --------------
 
 The SRAMs stand in facing pairs around a shared pin channel of about 8 um,
 with the left SRAM mirrored (MY), the right one in R0 and no SRAM rotated,
-as in section 10.3. Their places are listed below, with positions estimated
-on the outline of section 12.4 and measured from the die's west edge.
+as in section 10.3. Their places were first estimated on the outline of
+section 12.4, as listed below from the die's west edge. The places on the
+frozen outline follow the table.
 
 ==================  ======================  ==================================
 SRAMs               Place                   Extent
@@ -843,12 +861,28 @@ leave those wires a clear band below the north row, or the north row moves
 east. A shift of about 25 um puts the A0/A1 channel east of A6 and leaves
 about 12 um before the keep-out, more than the 10 um of section 10.3.
 
+On the frozen outline the SRAMs stand as listed below, measured from the
+core's west edge and foot. The edge pairs stand low, so the wires of the
+A0/A1 and T0/A6 channels share no strip below the north row. Moving the
+north row east instead gave no gain at the global route.
+
+================  ================================  ===================================
+SRAMs             Place                             Clearance
+================  ================================  ===================================
+A0/A1 to A4/A5    north row from the west edge      ends 34.2 um short of the keep-out
+T0/A6             west edge, foot at y = 49.68 um   27.1 um below the north row
+A7/T1             east edge, foot at y = 49.68 um   31.4 um below the keep-out
+B0/B1 to B6/B7    south row, centred                13.7 um from each edge
+================  ================================  ===================================
+
 The lanes, crossbars and bank-port registers lie in the band between the
 rows, with lane 0 in the west near T0 and lane 1 in the east near T1, and the
 sample stream flows west to east. The pins stand on the sides of release
 1.2: s_axis on the west edge below the west pair and m_axis on the east edge
-below the east pair, both on M6, and clk, rst_n and the scan pins on the
-south edge at the ends of the pin channels. The 40 x 40 um keep-out at the
+below the east pair, on M4 and M6, eight tracks apart, and clk, rst_n and
+the scan pins on the south edge at the ends of the pin channels. The south
+row stands clear of both edges, so the stream pins take M4 as well as M6.
+On M6 alone they left twice the global route's overflow. The 40 x 40 um keep-out at the
 north-east corner holds no cells and no routing on M1 to M7.
 
 Signals route on M2 to M7, and M8 and M9 carry the chip's grid. The power
@@ -864,7 +898,7 @@ gating check of section 10.6 covers 16 bank SRAMs, 2 twiddle SRAMs, 4 gates
 of the power units and 8 gates of the lanes.
 
 Spare cells follow section 10.7, in clusters that hold 1% to 2% of the
-function cells. The cluster count is set from the derivative's first layout.
+function cells (726 spares, 1.6%, in the derivative's layout).
 
 12.6 Power
 ----------

@@ -12,6 +12,7 @@ EQUIV_BUDGET_S  ?= 900
 EQUIV_CLOCKS    ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 EQUIV_CONSTANTS ?= {scan_en: 0}
 EQUIV_REMOVED   ?= scan_out
+EQUIV_DEFINES   ?= $(RTL_DEFINES)
 
 EQUIV_LIB_DIR   ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS      ?= $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_2*.lib*)) $(EQUIV_LIB_DIR)/fakeram_256x64.lib
@@ -27,7 +28,7 @@ equiv: $(BUILD)/1_synth.v
 	rm -rf $(EQUIV_DIR)/in
 	rm -f $(addprefix $(EQUIV_DIR)/,job.yaml run.log eqcheck.log report.json difference.vcd ref.log ref_findings.txt)
 	mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(THREADS) \
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(THREADS) $(addprefix -D ,$(EQUIV_DEFINES)) \
 	    $(addprefix --remove-port ,$(EQUIV_REMOVED)) --findings $(EQUIV_DIR)/ref_findings.txt \
 	    -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }

@@ -207,11 +207,11 @@ bench-gating-miscount: $(MISCOUNT_DIR)/lanes4/smp_tb $(MISCOUNT_DIR)/lanes2/smp_
 # engine's missing module, which shows that the guard can fail.
 .PHONY: check-lanes
 check-lanes:
-	@fail=0; for lanes in 4 2 3 1 8; do \
+	@mkdir -p build/check_lanes; fail=0; for lanes in 4 2 3 1 8; do \
 	    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DSMP_LANES=$$lanes --top-module $(DESIGN) \
 	        $(BENCH_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	        > build/lanes_$$lanes.log 2>&1; status=$$?; \
-	    refused=$$(grep -c "smp_engine_supports_only_two_or_four_lanes" build/lanes_$$lanes.log); \
+	        > build/check_lanes/$$lanes.log 2>&1; status=$$?; \
+	    refused=$$(grep -c "smp_engine_supports_only_two_or_four_lanes" build/check_lanes/$$lanes.log); \
 	    case $$lanes in 4|2) want=0 ;; *) want=1 ;; esac; \
 	    if [ $$want -eq 0 ] && [ $$status -eq 0 ] && [ $$refused -eq 0 ]; then echo "lanes $$lanes: elaborates"; \
 	    elif [ $$want -eq 1 ] && [ $$status -ne 0 ] && [ $$refused -gt 0 ]; then echo "lanes $$lanes: refused"; \
@@ -236,14 +236,16 @@ signoff-early: $(BUILD)/3_place.def
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
 # the sign-off command, then the project's own checks, for release 1.2, for
-# ECO 1 on its routed database and for the 1.6 GHz grade. Every part runs
-# even when one before it fails, and any failure fails the target.
+# ECO 1 on its routed database, for the 1.6 GHz grade and for the two-lane
+# derivative. Every part runs even when one before it fails, and any
+# failure fails the target.
 signoff: flow views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) lanes2-signoff || status=1; \
 	exit $$status
 
 # --------------------------------------------------------------
@@ -252,7 +254,7 @@ signoff: flow views
 # Each check covers a target that the sign-off command does not measure, and
 # fails with a FAIL line on a miss.
 .PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power \
-        check-clock-slew check-lef check-views check-sram-lead check-power-targets
+        check-clock-slew check-lef check-views check-sram-lead check-lane-latency check-power-targets
 
 check-floorplan: $(BUILD)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def
@@ -278,6 +280,10 @@ check-clock-slew: $(BUILD)/6_final.gds
 
 check-sram-lead: $(BUILD)/6_final.gds
 	$(PYTHON) scripts/check_sram_lead.py $(BUILD)/6_final_sram_clocks.txt
+
+# Lane latency of every pass of the bench runs on the RTL, limit 10 cycles
+check-lane-latency:
+	scripts/lane_latency --out build/checks/lane_latency
 
 # The release 1.1 power targets, judged on make check-power's summary. A
 # target that stays missed is on the pending list, so this runs apart from
@@ -314,10 +320,11 @@ check-views-no-derate: views
 	    test $$? -eq 1 && grep -q "^FAIL wrapper .* optimistic by" $(BUILD)/check_views_no_derate.log \
 	    && grep -e "^worst optimism" -e "^check_views:" $(BUILD)/check_views_no_derate.log
 
-checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-sram-lead check-lef check-views \
+checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-sram-lead check-lane-latency check-lef check-views \
         check-views-no-derate equiv-product equiv-product-control
 
 include eco/eco.mk
 include eco/eco1/flow.mk
 include flow/smp_1g6.mk
 include flow/smp_lanes2.mk
+include flow/smp_lanes2_checks.mk

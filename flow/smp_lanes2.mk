@@ -67,3 +67,20 @@ lanes2-views: lanes2-flow
 lanes2-picture: lanes2-flow
 	$(LANES2_MAKE) $(LANES2)/6_final.png
 	cp $(LANES2)/6_final.png runs/smp_lanes2.png
+
+# --------------------------------------------------------------
+# Sign-off
+# --------------------------------------------------------------
+.PHONY: lanes2-signoff
+
+lanes2-signoff: lanes2-views
+	status=0; \
+	signoff run signoff/smp_lanes2.toml -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory lanes2-checks || status=1; \
+	exit $$status
+
+# make views writes the derivative's views beside the release's. Its own
+# sub-makes set RTL_DEFINES and build their folder's views alone.
+ifeq ($(FINAL_GIVEN)$(PERIOD_PS)$(RTL_DEFINES),)
+views: lanes2-views
+endif

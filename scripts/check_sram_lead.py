@@ -15,6 +15,7 @@ def main():
     parser = argparse.ArgumentParser(description="Checks that every SRAM clock leads the registers' mean arrival.")
     parser.add_argument("report", help="the final stage's SRAM clock report (6_final_sram_clocks.txt)")
     parser.add_argument("--least", type=float, default=LEAD_MIN_PS, help="least lead in ps")
+    parser.add_argument("--srams", type=int, default=SRAMS, help="SRAMs that the report must list")
     args = parser.parse_args()
 
     leads = {}
@@ -35,9 +36,9 @@ def main():
         elif line.strip():
             print("FAIL check_sram_lead: cannot read the line %r of %s" % (line, args.report))
             return 1
-    if mean is None or len(leads) != SRAMS:
+    if mean is None or len(leads) != args.srams:
         print("FAIL check_sram_lead: %s holds %d SRAMs and %s register mean, expected %d and one"
-              % (args.report, len(leads), "a" if mean is not None else "no", SRAMS))
+              % (args.report, len(leads), "a" if mean is not None else "no", args.srams))
         return 1
 
     short = sorted((lead, name) for name, lead in leads.items() if lead < args.least)

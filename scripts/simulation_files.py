@@ -3,6 +3,7 @@
 # ==============================================================
 
 import glob
+import json
 import os
 import re
 import subprocess
@@ -118,6 +119,15 @@ def sram_models(macros):
                 raise ReadError("model %s of %s is missing" % (path, macro))
         files += paths
     return files
+
+
+def design_defines(path):
+    """The defines of a design description as NAME=VALUE words, in its order."""
+    with open(path) as handle:
+        defines = json.load(handle).get("defines") or {}
+    if isinstance(defines, dict):
+        return ["%s=%s" % item for item in defines.items()]
+    return [str(define) for define in defines]
 
 
 def simulate(file_list, top, seed, log, extra=None):

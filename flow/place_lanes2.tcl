@@ -41,6 +41,30 @@ source flow/spares.tcl
 # is freed while repair builds its buffer tree.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The stream ports keep their port buffers and the short nets to them.
+# Timing repair had replaced some input buffers with inverter pairs at the
+# far end of port nets up to 100 um long, and the Liberty view then read
+# those ports' hold up to 8.4 ps optimistic against flat timing.
+# Each buffer is moved to the core edge beside its pin, as release 1.2's
+# placement leaves them, and legalization takes it from there.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    if {![string match {[sm]_axis_*} [$bterm getName]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+        set inst  [$iterm getInst]
+        set width [[$inst getMaster] getWidth]
+        set x [expr {[$box xMin] < [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
+        $inst setLocation $x $y
+        $inst setDoNotTouch 1
+    }
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -571,7 +571,7 @@ of the RTL, so the RTL of release 1.2 is kept.
 11.3 Layout settings
 --------------------
 
-The grade changes three settings of the flow and keeps every other one,
+The grade changes four settings of the flow and keeps every other one,
 each for a reason found in the grade's own trials (runs/grade_1g6.rst).
 
 - The pins are copied from release 1.2's routed layout, with their layers,
@@ -585,6 +585,13 @@ each for a reason found in the grade's own trials (runs/grade_1g6.rst).
 - The SRAM clock drivers that share a tap are judged together. With seven
   drivers on one tap, the last ones left the first driver's input at
   60.2 ps once routed.
+- After the global route, each flop that repair sized up to drive 2 to 4
+  goes back to drive 1 (or from drive 3 or 4 to drive 2), and each SLVT
+  flop to LVT, wherever the flop keeps 15 ps of setup and 5 ps of hold at
+  its output and its input keeps its slack, and the design's worst slacks
+  and electrical limits hold. At the shorter clock repair had left 838
+  flops of drive 2 and 224 of drive 4, against 623 and 93 in release 1.2,
+  and their registers took 0.47 mW more at 1.5 GHz.
 
 The power grid is release 1.2's. With 6.4 mW for each SRAM the static drop
 is 1.90% of the supply, under the 2% limit, so the M5 straps and their via

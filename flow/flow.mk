@@ -92,11 +92,16 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 
 cts: $(BUILD)/4_cts.def
 
+# A grade may run its own script for the stage, which sources the
+# stage's script and goes on from its result.
+GRT_SCRIPT ?= flow/global_route.tcl
+
 grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
-$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/shift_hold.tcl flow/summary.tcl
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/shift_hold.tcl flow/summary.tcl \
+                  $(GRT_SCRIPT)
 
 $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
-	$(STAGE_ENV) $(ROUTER) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
+	$(STAGE_ENV) $(ROUTER) $(GRT_SCRIPT) > $(BUILD)/5_1_grt.log 2>&1 \
 	    || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }
 	cat $(BUILD)/5_1_grt_summary.txt
 

@@ -13,7 +13,7 @@ GRADE_PERIOD := 625.0
 # --------------------------------------------------------------
 GRADE_PINS := $(BUILD)/6_final.def
 GRADE_SETTINGS_BY_STAGE := PIN_DEF=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
-                           CTS_TAP_SLEW=all
+                           CTS_TAP_SLEW=all GRT_SCRIPT=flow/global_route_grade.tcl
 
 # A make of the grade's folder without the grade's settings would build its
 # stages again with the release's, so it stops here.

@@ -225,3 +225,170 @@ its final DEF and netlist came out byte for byte those of release 1.2
 - Each trial is one placement draw, and the power of t7 at four threads
   is not comparable with the others'.
 - The views and own checks ran on g7 alone.
+
+8 Power attempt at the named cause (gp-1 to gp-7)
+=================================================
+
+The grade was first rebuilt with make grade-flow at eight threads, and
+came out as released (6_final.def md5 38eb30e7, 6_final.v 5cf47e74, 36.830
+and 34.625 mW). scripts/power_breakdown on its 1.5 GHz run and on release
+1.2's own run splits the standard cells as the table shows, in mW at TT in
+the workload. Register counts exclude the spare flops.
+
+==============================  =============  =============
+Cells                           Release 1.2    Grade (g7)
+==============================  =============  =============
+Clock buffers                   4.969          4.987
+Clock gates                     0.646          0.655
+Registers                       12.342         12.812
+Registers of drive 1            10.663         10.235
+Registers of drive 2 (count)    1.349 (623)    1.665 (838)
+Registers of drive 4 (count)    0.305 (93)     0.882 (224)
+SLVT registers                  591            1,485
+Hold buffers (count)            0.411 (1,843)  0.451 (1,840)
+Logic                           15.730         15.718
+Sum                             34.099         34.624
+==============================  =============  =============
+
+On the rebuilt layout the tree takes only 0.027 mW more than release
+1.2's, against the 0.23 mW of g2 in section 5, and the registers take
+0.470 mW more. A flop of drive 4 takes 3.9 uW, one of drive 1 1.1 uW. The
+gates do sit one level deeper: 85 of the 147 register gates hang at level
+7 and 17 at level 8, where release 1.2 has 117 at level 6, and 152 tree
+buffers stand above the gates against 113.
+
+The flops come from repair. Placement's setup repair, on ideal clocks,
+leaves 177 flops of drive 4 where release 1.2's leaves 72, and the later
+stages take few of them back (169 after the tree, 224 in the final
+layout). The SLVT flops grow the same way. The deeper gates come from the
+tree builder's timing-driven choices at the shorter clock rather than
+from the placement: built from release 1.2's placement at 625 ps, the
+tree hung 89 gates at level 7 and 16 at level 8, with 204 buffers above
+them.
+
+8.1 Changes tried
+-----------------
+
+Two changes were tried, each in the grade's settings alone.
+
+- Flops back to drive 1 and LVT (GRT_SCRIPT, a stage script of the grade
+  that runs the global route's script and then this step). On the global
+  route's wires each flop of drive 2 to 4 goes to drive 1 (or from drive 3
+  or 4 to drive 2), and then each SLVT flop to LVT. A change is kept only
+  where the flop's output keeps 15 ps of setup and 5 ps of hold, its input
+  keeps its slack (15 ps after a swap to LVT), the design's worst setup
+  and hold do not fall, and no slew or load limit is newly missed. The
+  smaller flops keep their origins, so only the guides of their nets are
+  routed again.
+- Leaf clusters of up to 70 um in place of 60 um (CTS_ARGS). On the
+  grade's placement this put the gates at levels 5 and 6, as in release
+  1.2, with a latency of 257 to 286 ps against 273 to 301 ps.
+
+The runs are listed below, each from the grade's synthesis and placement,
+which came out the same at four and eight threads. Setup and hold are the
+flow's final figures, the power columns the standard cells in the
+workload.
+
+====  ======================================  =======  =====  =====  =======  =====  =======  =======
+Run   Settings                                Threads  Setup  Hold   Hold     SLVT   1.6 GHz  1.5 GHz
+                                                       (ps)   (ps)   buffers  (%)    (mW)     (mW)
+====  ======================================  =======  =====  =====  =======  =====  =======  =======
+g7    Released grade, rebuilt                 8        +17.5  +7.3   1,840    16.6   36.830   34.625
+gp-1  Leaf clusters 70 um, flop drives        4        +13.7  +7.8   2,453    16.4   36.464   34.281
+gp-2  Flop drives                             4        +16.1  +5.0   1,840    16.6   36.542   34.354
+gp-3  As gp-1, SLVT flops to LVT              4        +12.9  +8.0   2,453    14.8   36.282   34.108
+gp-4  As gp-3                                 8        +12.9  +8.0   2,453    14.8   36.282   34.108
+gp-6  Flop drives, SLVT flops to LVT          4        +16.3  +9.1   1,840    14.8   36.346   34.168
+gp-7  As gp-6, in build/smp_1g6_power         8        +16.3  +9.1   1,840    14.8   36.346   34.168
+====  ======================================  =======  =====  =====  =======  =====  =======  =======
+
+Gp-3 and gp-4 gave the same layout (6_final.def md5 b67abab4), as did gp-6
+and gp-7 (5fd28b75, netlist fe4c128d). Gp-5 was gp-3's settings at eight
+threads in the trial folder, stopped in its power check once gp-4 had
+given the same layout.
+
+The leaf clusters of 70 um lowered the tree by 0.064 mW, but hold repair
+added 613 buffers (0.077 mW) across the lanes, power units, twiddle units
+and metrics, and the SRAM clock taps found no tap early enough for three
+SRAMs. Routed, the twiddle RAM of lane 0 led the register mean by 36.7 ps
+and bank 9 by 42.4 ps, under the 50 ps of specification section 10.4:
+
+::
+
+    FAIL check_sram_lead: 20 SRAMs lead the register mean of 278.4 ps by 36.7 to 155.7 ps
+         (least u_engine.lanes[0].u_twiddle.u_sram.u_ram), at least 50 ps
+
+The tree setting was therefore dropped, and the grade keeps release 1.2's
+tree settings and its tree.
+
+8.2 Result
+----------
+
+Gp-7 meets both standard-cell targets, 36.346 mW against 36.5 at 1.6 GHz
+and 34.168 mW against 34.2 at 1.5 GHz. The step took 945 flops to drive 1
+and 66 to drive 2, kept 62 at their size, and took 1,145 of 1,485 SLVT
+flops to LVT:
+
+::
+
+    flop drives: 1073 flops of drive 2 to 4, 945 to drive 1, 66 to drive 2, 62 kept
+    flop drives: 1145 of 1485 SLVT flops to LVT
+    PASS power_targets: standard cells in the workload at 1.6 GHz 36.346 mW, target 36.5 mW
+    PASS power_targets: standard cells in the workload at 1.5 GHz 34.168 mW, target 34.2 mW
+
+The breakdown at 1.5 GHz compares gp-7 with release 1.2 and the grade, in
+mW at TT in the workload.
+
+==============================  =============  =============  =============
+Cells                           Release 1.2    Grade (g7)     gp-7
+==============================  =============  =============  =============
+Clock buffers                   4.969          4.987          4.975
+Clock gates                     0.646          0.655          0.655
+Registers                       12.342         12.812         12.305
+Registers of drive 2 (count)    1.349 (623)    1.665 (838)    0.243 (81)
+Registers of drive 4 (count)    0.305 (93)     0.882 (224)    0.179 (47)
+SLVT registers                  591            1,485          340
+Hold buffers                    0.411          0.451          0.452
+Logic                           15.730         15.718         15.779
+Sum                             34.099         34.624         34.167
+==============================  =============  =============  =============
+
+The registers take 0.507 mW less than g7's, 0.037 mW under release 1.2's.
+The tree takes 0.012 mW less, from the lighter clock pins of the smaller
+flops, and its gates stay one level deeper than release 1.2's. Logic
+takes 0.061 mW more than g7's, which was not traced.
+
+Timing holds. Sign-off's timing groups on gp-7 (run so-gp7, a copy of the
+grade's configuration pointed at the trial folder) passed all eight, with
++22.2 ps of setup at SS and +9.0 ps of hold at FF, against +21.8 ps and
++6.9 ps for g7:
+
+::
+
+    PASS  slack        36 of 36 items passed, 232 s
+    figures: period_ns=0.625 setup_slack_ns=0.022154 hold_slack_ns=0.008954 timed_endpoints=52405
+    SIGNOFF PARTIAL smp_1g6_power (not signed off): 8 passed
+
+On the same layout check_floorplan (both stages), check_cells, scan_flush,
+clock_slew (54.3 ps at SS against 60.0), check_sram_lead (55.7 ps) and
+check-route-grade (123 tracks on 118 edges) passed. Gp-1's and gp-4's
+timing groups passed too, with +15.7 and +15.9 ps of setup.
+
+The settings are GRADE_POWER_SETTINGS in the grade's make file,
+GRT_SCRIPT=flow/global_route_grade.tcl, reached through make
+grade-power-trial. The released grade's build and release 1.2's stages
+keep their scripts and stamps, since GRT_SCRIPT defaults to the global
+route's own script.
+
+8.3 Not checked
+---------------
+
+- The 1.5 GHz target is met by 0.032 mW, less than the spread between
+  placement draws in section 3. The layout came out the same at four and
+  eight threads.
+- Only the timing groups of the sign-off ran on gp-7. The whole sign-off,
+  the views, reset_x, the equivalence of the netlist with the RTL and the
+  frozen table were not run on it; the step changes only the masters of
+  flops, to the same function.
+- The leaf clusters of 70 um might serve if the SRAM clock taps were
+  searched again on that tree; this was not tried.

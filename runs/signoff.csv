@@ -25,20 +25,20 @@ smp_1g6,bench_lanes,4
 smp_1g6,bench_record_cycles,4992
 smp_1g6,bench_records_from_ns,196.251
 smp_1g6,bench_records_to_ns,12700
-smp_1g6,cell_area_um2,9821.89
+smp_1g6,cell_area_um2,9795.05
 smp_1g6,core_area_um2,36563
 smp_1g6,die_area_um2,38737.6
 smp_1g6,excepted_endpoints,4
 smp_1g6,exceptions,5
-smp_1g6,hold_slack_ns,0.006864
+smp_1g6,hold_slack_ns,0.008954
 smp_1g6,max_delays_ns,0.5
 smp_1g6,period_ns,0.625
-smp_1g6,power_mw,216.561
+smp_1g6,power_mw,215.948
 smp_1g6,record_cycles_over_bound,-22
-smp_1g6,setup_slack_ns,0.021779
+smp_1g6,setup_slack_ns,0.022154
 smp_1g6,synth_cells,57388
 smp_1g6,timed_endpoints,52405
-smp_1g6,wire_length_um,540709
+smp_1g6,wire_length_um,542109
 smp_eco1,bench_idle_from_ns,885.78
 smp_eco1,bench_idle_to_ns,13529.8
 smp_eco1,bench_lanes,4
@@ -59,3 +59,24 @@ smp_eco1,setup_slack_ns,0.026393
 smp_eco1,synth_cells,55653
 smp_eco1,timed_endpoints,52420
 smp_eco1,wire_length_um,539315
+smp_lanes2,bench_idle_from_ns,890.442
+smp_lanes2,bench_idle_to_ns,21043.1
+smp_lanes2,bench_lanes,2
+smp_lanes2,bench_record_cycles,7808
+smp_lanes2,bench_records_from_ns,213.453
+smp_lanes2,bench_records_to_ns,21018
+smp_lanes2,cell_area_um2,7304.93
+smp_lanes2,core_area_um2,30708.6
+smp_lanes2,die_area_um2,33243.9
+smp_lanes2,excepted_endpoints,4
+smp_lanes2,exceptions,5
+smp_lanes2,hold_slack_ns,0.007104
+smp_lanes2,lanes_built,2
+smp_lanes2,max_delays_ns,0.5
+smp_lanes2,period_ns,0.6666
+smp_lanes2,power_mw,166.074
+smp_lanes2,record_cycles_over_bound,-22
+smp_lanes2,setup_slack_ns,0.038913
+smp_lanes2,synth_cells,41075
+smp_lanes2,timed_endpoints,42138
+smp_lanes2,wire_length_um,486288

@@ -374,21 +374,40 @@ clock_slew (54.3 ps at SS against 60.0), check_sram_lead (55.7 ps) and
 check-route-grade (123 tracks on 118 edges) passed. Gp-1's and gp-4's
 timing groups passed too, with +15.7 and +15.9 ps of setup.
 
-The settings are GRADE_POWER_SETTINGS in the grade's make file,
-GRT_SCRIPT=flow/global_route_grade.tcl, reached through make
-grade-power-trial. The released grade's build and release 1.2's stages
-keep their scripts and stamps, since GRT_SCRIPT defaults to the global
-route's own script.
+The step joined the grade's settings (GRT_SCRIPT=flow/global_route_grade.tcl
+in flow/smp_1g6.mk), and the trial target was removed. Release 1.2's
+stages keep their scripts and stamps, since GRT_SCRIPT defaults to the
+global route's own script. Make grade-flow at eight threads then rebuilt
+build/smp_1g6 into gp-7's layout byte for byte (6_final.def md5 5fd28b75,
+6_final.v fe4c128d).
 
-8.3 Not checked
+8.3 Sign-off of the grade
+-------------------------
+
+The grade was signed off again on that layout with --record (so-g8), and
+its rows of runs/signoff.csv were renewed:
+
+::
+
+    figures: ... cell_area_um2=9795 power_mw=215.95 period_ns=0.625 setup_slack_ns=0.022154
+             hold_slack_ns=0.008954 timed_endpoints=52405 ... record_cycles_over_bound=-22
+    SIGNOFF PASS smp_1g6: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table passed (ports, pins, pin order and outline of release
+1.2), and the static drop is 1.90% with 6.4 mW for each SRAM. make
+grade-checks passed every own check: both floorplan stages, SLVT 14.6%,
+96.4% of flops gated, the scan flush (16 chains of 624 to 625 flops),
+reset_x, clock-tree pins within 54.3 ps at SS, SRAM lead 55.7 ps at
+least, idle 8.1% and quarter rate 31.6% at both clocks, the abstract, the
+views (+2.228 ps of optimism against 3.0), the equivalence of the product
+registers and check-route-grade (123 tracks on 118 edges). make
+grade-power-targets passed with the figures of section 8.2.
+
+8.4 Not checked
 ---------------
 
 - The 1.5 GHz target is met by 0.032 mW, less than the spread between
   placement draws in section 3. The layout came out the same at four and
   eight threads.
-- Only the timing groups of the sign-off ran on gp-7. The whole sign-off,
-  the views, reset_x, the equivalence of the netlist with the RTL and the
-  frozen table were not run on it; the step changes only the masters of
-  flops, to the same function.
 - The leaf clusters of 70 um might serve if the SRAM clock taps were
   searched again on that tree; this was not tried.

@@ -1,5 +1,5 @@
 =======================================================
-The two-lane derivative's layout (l2-syn, l2-1 to l2-6)
+The two-lane derivative's layout (l2-syn, l2-1 to l2-8)
 =======================================================
 
 1 Design
@@ -132,6 +132,8 @@ l2-4   Placement script of the             39 on 39     5      stopped      n/a 
        derivative, aim 0.55
 l2-5   Cells clear of the keep-out         84 on 81     4      +24.3/+7.4   +32.1/+7.4   45,790  10.6
 l2-6   Edge pairs low                      22 on 22     2      +21.3/+7.2   +29.3/+7.1   46,607  15.1
+l2-7   Stream port nets under dont_touch   31 on 31     3      n/a          +21.8/+8.5   46,551  11.5
+l2-8   Stream port buffers at their pins   26 on 26     2      +23.7/+7.1   +32.6/+7.2   46,395  13.4
 =====  ==================================  ===========  =====  ===========  ===========  ======  =====
 
 L2-1 ran the release's placement on the new floorplan. Its normal rounds
@@ -148,46 +150,86 @@ more kinds of crossbar gates left 86. On l2-6's floorplan an aim of 0.50
 left 49, two sites of padding on each OA332 gate 49 and a first look at
 0.7 136, against l2-6's 22. None of these was kept.
 
-L2-6 is the layout kept. Its flow summaries read as follows.
+L2-6 passed sign-off, but its views failed the project's own check
+(section 5), and l2-8 is the layout kept. The ECO stage repaired two slew
+misses in l2-6 with 0.1 ps of setup to spare, and the router left no DRC
+marker after the route or after the ECO stage's own route in any routed
+run.
+
+5 Port buffers and the views (l2-7, l2-8)
+=========================================
+
+The whole sign-off passed on l2-6 (so-l2-1, 28 checks), but
+scripts/check_views.py failed its Liberty views. Timed through the views,
+22 s_axis inputs showed more hold slack than flat timing of the routed
+netlist, by up to 8.4 ps against the bound of 3.0 ps:
 
 ::
 
-    6_final_summary.txt                 5_eco_summary.txt
-    setup WNS, slow (ps)   29.3         item              before   after
-    setup TNS, slow (ps)    0.0         setup WNS (ps)      29.2    29.3
-    hold WNS, all (ps)      7.1         hold WNS (ps)        7.1     7.1
-    cells                 46607         slew misses          2.0     0.0
-    spare cells             726         load misses          0.0     0.0
-    SLVT share (%)         15.1
+    FAIL wrapper slow hold s_axis_tdata[17]: view 94.858, flat 86.466, optimistic by 8.392 ps
+    worst optimism +8.392 ps (slow hold s_axis_tdata[17]), bound 3.0 ps
 
-The routed layout had two slew misses, which the ECO stage repaired with
-0.1 ps of setup to spare. The router left no DRC marker after the route
-or after the ECO stage's own route.
+The flat path showed the cause. Setup repair had taken the port buffers
+of those inputs away, so each port drove a net of up to 100 um to an
+inverter pair in the band (16.8 fF and a 96 ps transition on
+s_axis_tdata[17]), where release 1.2 keeps a buffer within 26 um of each
+pin. The views model such a port net less exactly than a buffer at the
+pin. L2-7 kept the stream port nets and buffers under dont_touch after
+buffer_ports, which left the buffers where global placement had put them,
+up to 98 um from their pins, with a worst optimism of +2.4 ps. L2-8 also
+moves each stream port buffer to the core edge beside its pin before
+legalization (flow/place_lanes2.tcl). Every stream port net is then
+within 6.5 um of its pin, the worst optimism is +0.68 ps, and setup gained
+3.3 ps over l2-6:
 
-5 Checks and sign-off
-=====================
+::
 
-The project's own checks on l2-6 are listed below.
+    worst optimism +0.679 ps (fast setup s_axis_tdata[35]), bound 3.0 ps
+    check_views: PASS
+
+6 Checks and sign-off of l2-8
+=============================
+
+The whole sign-off of l2-8 (so-l2-2, with --record) passed all 28 checks
+that apply, and wrote the derivative's rows of runs/signoff.csv:
+
+::
+
+    figures: bench_record_cycles=7808 bench_lanes=2 synth_cells=41075 die_area_um2=33244
+             core_area_um2=30709 cell_area_um2=7304.9 power_mw=166.07 period_ns=0.6666
+             setup_slack_ns=0.038913 hold_slack_ns=0.007104 lanes_built=2 record_cycles_over_bound=-22
+    SIGNOFF PASS smp_lanes2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup at SS meets 666.6 ps by 38.9 ps and hold at FF by 7.1 ps, and the
+static drop is 1.60% (11.2 mV) with 6 mW for each SRAM. The project's own
+checks (make lanes2-checks, run l2-checks) all passed, as listed below.
 
 =============================================  ====================================================
 Check                                          Result
 =============================================  ====================================================
-Floorplan, placed layout (make lanes2-place)   PASS, 11 checks
-Floorplan, routed layout (make lanes2-flow)    PASS, 11 checks, keep-out clear on M1 to M7
-Flow results (scripts/check_flow.py)           PASS, setup +29.3 ps, hold +7.1 ps, 0 markers
-Route margin (make check-route-margin)         FAIL, 2 extra rounds after 22 tracks on 22 edges
-Scan chains                                    16 chains of 498 to 499 flops
-Spare cells                                    22 clusters, 726 spares and 22 tie cells,
-                                               1.6% of 45,881 function cells
-SRAM clock lead at SS                          70.5 to 117.1 ps, register mean 297.4 ps
-Clock-tree pin slew at SS                      54.5 ps at worst in both modes, none over 65 ps
+Floorplan, placed and routed layout            PASS, 11 checks each, keep-out clear on M1 to M7
+SLVT share                                     13.3% of 46,947 cells (limit 25%)
+Flops behind clock gates                       96.3%, 7,689 of 7,983 (target 92%)
+Scan flush                                     16 chains of 498 to 499 flops
+reset_x, RTL at two lanes and netlist          PASS
+Lane latency                                   9 cycles in 91 passes (limit 10)
+Clock-tree pin slew at SS                      54.4 ps at worst in both modes (target 60 ps)
+SRAM clock lead at SS                          52.1 to 102.6 ps (least banks[12], target 50 ps)
+Power, standard cells in the workload          26.061 mW; idle 9.4%, quarter rate 32.7%
+Abstract (check_lef)                           PASS, 32 items
+Views (check_views)                            PASS, worst optimism +0.679 ps (bound 3.0 ps)
+Views without the macro derate                 found optimistic, as they must be
+Equivalence, routed netlist with the RTL       equivalent
+Decibel product registers and their control    equivalent, and the wrong multiply found
+Route margin (make check-route-margin)         FAIL, 26 tracks on 26 edges, 2 extra rounds
 =============================================  ====================================================
 
-The floorplan check reads the outline settings from the derivative's
-script (--floorplan-script floorplan_lanes2.tcl). It was seen to fail on a
-copy of the script with a utilization of 0.60 and a keep-out of 30 um, on a
-script name that does not exist, and on a routed DEF with one spare cell
-moved into the keep-out:
+Spares take 22 clusters of 726 spares and 22 tie cells, 1.6% of the
+function cells. The floorplan check reads the outline settings from the
+derivative's script (--floorplan-script floorplan_lanes2.tcl). It was seen
+to fail on a copy of the script with a utilization of 0.60 and a keep-out
+of 30 um, on a script name that does not exist, and on a routed DEF with
+one spare cell moved into the keep-out:
 
 ::
 
@@ -196,70 +238,28 @@ moved into the keep-out:
     FAIL  keep-out           (163.8 123.1) to (203.8 163.1) um, cells, blockages, supply and
                              signal wires: 1 cells in it (spare_c00_invx1_0)
 
-The early sign-off of the placed layout and the timing and layout groups
-of the routed one gave the following.
+An earlier sign-off of the timing and layout groups on l2-6 could not
+start its power and ir checks, because the configuration's workload,
+test=workload, named none of the design file's runs, which all carry
++cases=tests/cases/lanes2. The configuration now names
+test=workload,cases=lanes2.
 
-::
-
-    signoff run signoff/smp_lanes2.toml --early build/smp_lanes2/3_place.def
-    PASS  lock         3 of 3 items passed, 0 s
-    PASS  placement    2 of 2 items passed, 8 s
-    PASS  exceptions   3 of 3 items passed, 103 s
-    PASS  constrained  19 of 19 items passed, 103 s
-    PASS  sdc          20 of 20 items passed, 103 s
-    SIGNOFF PARTIAL smp_lanes2 (not signed off): 5 passed; ...
-
-    signoff run signoff/smp_lanes2.toml --only timing,layout
-    PASS  placement    4 of 4 items passed, 46 s
-    PASS  grid         7 of 7 items passed, 122 s
-    PASS  macros       7 of 7 items passed, 203 s
-    ERROR power        0 of 1 items passed, 424 s
-    ERROR ir           0 of 1 items passed, 424 s
-    PASS  electrical   13 of 13 items passed, 493 s
-    PASS  parasitics   3 of 3 items passed, 495 s
-    PASS  corners      11 of 11 items passed, 496 s
-    PASS  slack        36 of 36 items passed, 496 s
-    PASS  routing      5 of 5 items passed, 533 s
-    PASS  exceptions   3 of 3 items passed, 760 s
-    PASS  clocks       10 of 10 items passed, 760 s
-    PASS  constrained  19 of 19 items passed, 760 s
-    PASS  sdc          20 of 20 items passed, 760 s
-    figures: ... cell_area_um2=7324.8 wire_length_um=4.8288e+05 period_ns=0.6666
-             setup_slack_ns=0.029739 hold_slack_ns=0.00721 ...
-    SIGNOFF FAIL smp_lanes2 (not signed off): 12 passed; failed: power, ir; ...
-
-Setup at SS meets 666.6 ps by 29.7 ps and hold at FF by 7.2 ps on the sign-off's
-own extraction. The power and ir checks could not start: the configuration's
-workload, test=workload, names none of the design file's bench runs, which
-all carry +cases=tests/cases/lanes2. The two checks were therefore run
-once more from a scratch copy of the configuration whose workload reads
-test=workload,cases=lanes2, and nothing else changed:
-
-::
-
-    PASS  power        3 of 3 items passed, 316 s
-    PASS  ir           2 of 2 items passed, 522 s
-    figures: power_mw=166.36
-
-The workload takes 166.4 mW, of which 140.5 mW are the SRAMs' and 25.8 mW
-the standard cells', and the static drop is 1.60% (11.2 mV) against the
-limit of 2%. This run is not a sign-off of the committed configuration.
-
-6 Open
+7 Open
 ======
 
-- The global route's normal rounds leave 22 tracks on 22 edges, and two
-  extra rounds clear them, so make check-route-margin fails. The edges are
-  single tracks, scattered over the band between the rows, most at y = 90
-  to 96 um.
-- The configuration's power workload must name a bench run of the design
-  file (test=workload,cases=lanes2) before power and ir pass in a sign-off
-  of the committed configuration.
-- Only the timing and layout groups were run. The whole sign-off (design,
-  bench, gatesim, equivalence, drc, lvs and the rest) and the project's
-  other own checks (power ratios, scan flush, reset, views) are not part of
-  these runs.
+- The global route's normal rounds leave 26 tracks on 26 edges in l2-8
+  (22 on 22 at best, in l2-6), and two extra rounds clear them, so make
+  check-route-margin and make lanes2-grt fail. The edges are single
+  tracks, scattered over the band between the rows. The row stands in
+  signoff/pending.
+- The least SRAM clock lead, 52.1 ps at banks[12], is 2.1 ps over the
+  target.
 - Each trial is one placement draw. A second seed of l2-6's settings left
   38 edges after the tree, and a draw of l2-4's settings with seed 2
   stopped in the spare stage with two clusters overlapping, a flaw of the
-  spare placement that the kept draw does not meet.
+  released spare placement (flow/spares.tcl) that the kept draw does not
+  meet. The spare placement also assumes SRAMs at the core's edges, which
+  the derivative's floorplan meets by blocking each SRAM with its tap halo.
+- flow/place_lanes2.tcl repeats the released placement script with a
+  different first look at the routes and the port buffers, because a change
+  of the released script would change release 1.2's stamps.

@@ -369,7 +369,7 @@ feed.
 ========================
 
 The hand-off views are built by ``make views`` from the routed database into
-build/smp/views/, ECO 1's into build/smp_eco1/views/ (section 10) and the 1.6 GHz grade's into build/smp_1g6/views/ (section 11). The files and the targets that build and check them are
+build/smp/views/, ECO 1's into build/smp_eco1/views/ (section 10), the 1.6 GHz grade's into build/smp_1g6/views/ (section 11) and the two-lane derivative's into build/smp_lanes2/views/ (section 12). The files and the targets that build and check them are
 listed below.
 
 ==================================  ==========================================  ====================
@@ -448,6 +448,40 @@ release's. Its smp_func.sdc and smp_func_handoff.sdc name the period of
 625 ps, where the block constraints take it from PERIOD_PS. make
 grade-signoff signs the grade off and runs the project's own checks on it.
 The grade holds 1,042 spare cells in 32 clusters, two of them of four-input
-gates and buffers beside the loader's word registers. Its standard cells
-take 36.830 mW in the workload at TT at 1.6 GHz, 34.625 mW when clocked at
-1.5 GHz, and the whole macro 92.770 mW at 1.6 GHz (run g7).
+gates and buffers beside the loader's word registers. From release 1.4 its
+standard cells take 36.346 mW in the workload at TT at 1.6 GHz and
+34.168 mW when clocked at 1.5 GHz (run gp-7), where release 1.3 took
+36.830 and 34.625 mW.
+
+12 The two-lane derivative
+==========================
+
+The two-lane derivative smp_lanes2 (the specification, section 12) is a
+smaller macro with the function of release 1.2 at half the record rate. A
+record of N = 4,096 takes 7,808 cycles, and the identity word reports two
+lanes. Its ports, pin names, pin sides, clock, modes, reset, scan ports,
+port budgets and hand-off files are those of sections 2 to 9, and the
+items that differ are listed below.
+
+==============================  ===============================================
+Item                            Requirement or value
+==============================  ===============================================
+Outline                         203.85 x 163.08 um, long side east-west, R0
+Keep-out                        40 x 40 um at the north-east corner, as in
+                                section 2
+Stream pins                     west (s_axis) and east (m_axis) edges, on M4
+                                and M6, below the edge SRAM pairs
+Supply pins                     nine M9 straps each for VDD and VSS
+Insertion delay, SS             290 ps to the registers' mean (269 to 312 ps
+                                early to late)
+Insertion delay, FF             167 ps to the registers' mean (155 to 180 ps
+                                early to late)
+Scan chains                     16 chains of 498 (chain 0) or 499 flops
+Power, workload at TT           26.061 mW standard cells, 60.548 mW whole
+                                macro with 18 SRAMs
+==============================  ===============================================
+
+make lanes2-views writes the derivative's hand-off views into
+build/smp_lanes2/views/ under the names of section 9, and make views writes
+them beside the release's. make lanes2-signoff signs the derivative off and
+runs the project's own checks on it.

@@ -62,6 +62,10 @@ t8         cd27935   final           +17.5     0         +7.3      0         0  
 meq-1      cd27935   proofs          n/a       n/a       n/a       n/a       n/a         n/a
 rel-1.3    cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
 rb-1       cd27935   sign-off        +21.8     0         +6.9      0         0           9,822
+gp-7       cd27935   sign-off [#]_   +22.2     0         +9.0      0         0           9,795
+l2-6       ada3936   sign-off        +29.7     0         +7.2      0         0           7,325
+l2-8       ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
+rel-1.4    ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -126,6 +130,18 @@ rb-1       cd27935   sign-off        +21.8     0         +6.9      0         0  
    again (runs/release_1_3.rst, section 4). Lane-8 and lane-9 left mutant
    5 undecided after 10,000 s in Yices and in abc pdr
    (runs/mutant_survivors.rst, section 7.2).
+.. [#] Gp-7 is the grade with its flops returned to drive 1 and LVT after
+   the global route (runs/grade_1g6.rst, section 8); its row gives the
+   whole sign-off run so-g8 on that layout, rebuilt in build/smp_1g6. The
+   trials gp-1 to gp-6 are listed in that record. L2-6 and l2-8 are the
+   two-lane derivative's layouts (runs/smp_lanes2.rst) with their whole
+   sign-off runs so-l2-1 and so-l2-2; l2-6's views failed the project's
+   check, and l2-8 is the one kept. The trials l2-1 to l2-5 and l2-7 are
+   listed in that record, and the area is the standard cells' without the
+   18 SRAMs (12,640 um2). Rel-1.4, release 1.4 (6ecbd5f), rebuilt release
+   1.2, ECO 1's layout, the grade and the derivative from a clean checkout
+   byte for byte, and the grade and the derivative passed the whole
+   sign-off (runs/release_1_4.rst); its row gives the derivative's figures.
 
 2 Records
 =========
@@ -162,6 +178,10 @@ eco1.rst                   ECO 1 on the spares, three implementations
 release_1_2.rst            release 1.2 and ECO 1, rebuilt and signed off
 grade_1g6.rst              the 1.6 GHz grade: analysis, trials, pins, power
 release_1_3.rst            release 1.3 and the grade, rebuilt and signed off
+smp_lanes2.rst             the two-lane derivative: synthesis, outline,
+                           floorplan, closure, views and sign-off
+release_1_4.rst            release 1.4: the derivative and the grade,
+                           rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
@@ -173,4 +193,4 @@ power grid is left out of all three. smp_eco1.png shows ECO 1 on release
 1.2: the used spares as red squares, the new nets' routed wires in blue,
 the spare clusters in grey and the SRAMs outlined. smp_1g6.png shows the
 routed layout of the 1.6 GHz grade (g7), drawn the same way as
-smp_route.png.
+smp_route.png, and smp_lanes2.png that of the two-lane derivative (l2-8).

@@ -8,17 +8,91 @@ reports SNR, THD, SINAD and SFDR on a second stream. It holds twenty 256x64
 SRAMs and 60,700 standard cells after layout (55,700 after synthesis), and
 from release 1.2 on 990 spare cells for changes in the metal layers alone.
 From release 1.3 on, a 1.6 GHz grade of the same macro, for 6.4 GSa/s
-channels, is built beside it.
+channels, is built beside it, and from release 1.4 on a two-lane
+derivative (smp_lanes2) with 18 SRAMs on a smaller outline, for cards that
+take fewer records a second.
 
 <img src="runs/smp_route.png" alt="routed macro" width="360">
 
 The picture is the routed macro of release 1.2, drawn without its power
-grid. runs/smp_eco1.png shows ECO 1's spares and wires on it, and
-runs/smp_1g6.png the 1.6 GHz grade.
+grid. runs/smp_eco1.png shows ECO 1's spares and wires on it,
+runs/smp_1g6.png the 1.6 GHz grade and runs/smp_lanes2.png the two-lane
+derivative.
 
 ## State
 
-Release 1.3 is commit 5bb1640. It adds the 1.6 GHz grade (the
+Release 1.4 is commit 6ecbd5f. It adds the two-lane derivative smp_lanes2
+(the specification, section 12; runs/smp_lanes2.rst) and meets the 1.6 GHz
+grade's standard-cell power targets (runs/grade_1g6.rst, section 8). The
+RTL takes the lane count from the define SMP_LANES (4 by default, 2 in the
+derivative's design file design_lanes2.json) and refuses any other count
+(make check-lanes). At four lanes synthesis gives release 1.2's netlist
+byte for byte, which CI checks against flow/smp_synth.sha256 (make
+check-synth-netlist), so release 1.2 and ECO 1 rebuild unchanged: their
+final DEFs and netlists came out with release 1.2's checksums in this
+release's working builds. The derivative is laid out in build/smp_lanes2
+with its own configuration (signoff/smp_lanes2.toml, which includes the
+locked signoff/smp_lanes2.limits.toml), flow settings (flow/smp_lanes2.mk),
+floorplan and placement scripts, cases (tests/cases/lanes2) and own checks
+(flow/smp_lanes2_checks.mk). Its section 12 of the specification was
+reviewed before the RTL changed (doc/design_review.rst, section 7).
+Run rel-1.4, `make -k flow check-synth-netlist eco1-layout lanes2-signoff
+grade-signoff THREADS=8` in a clean checkout of 6ecbd5f with an empty home
+folder, exited 0 after 108 minutes (runs/release_1_4.rst). Release 1.2 and
+ECO 1's layout came out byte for byte as released and the four-lane
+netlist matched its checksum. The derivative came out as in its working
+build (l2-8) and the grade as gp-7, and both passed the whole sign-off
+(29 and 30 checks, record included) and every own check. Release 1.2's
+and ECO 1's sign-off runs were not repeated, because their layouts and
+configurations are unchanged, and a whole make signoff with the derivative
+takes about three hours. Later commits change records, documents and the
+pending list only. CI passed on 81a6256, whose build inputs are those of
+6ecbd5f, in 1,959 s at eight threads beside rel-1.4.
+
+Closed in release 1.4:
+
+- SIGNOFF PASS for the derivative (so-l2-2, 28 checks, its rows of
+  runs/signoff.csv written by it). Setup at SS meets 666.6 ps by 38.9 ps
+  and hold at FF by 7.1 ps, the static drop is 1.60% with 6 mW for each
+  SRAM, and a record of N = 4,096 takes 7,808 cycles against 7,830.
+- Every own check of the derivative passed (make lanes2-checks, run
+  l2-checks): SLVT 13.3%, 96.3% of flops gated, idle 9.4% and quarter
+  rate 32.7% of its own workload, lane latency 9 cycles, clock-tree pins
+  within 54.4 ps at SS, SRAM lead 52.1 ps at least, 16 chains, reset_x,
+  the keep-out clear on M1 to M7, the abstract, the views (+0.68 ps of
+  optimism against 3.0) and equivalence of the routed netlist with the RTL.
+- Its coverage (99.8% of lines, 99.7% of branches) and mutants (27 of 30,
+  17 of 20 in control) pass (run l2-mut, runs/mutant_survivors.rst,
+  section 9).
+- The 1.6 GHz grade's standard cells take 36.346 mW at 1.6 GHz and 34.168
+  mW at 1.5 GHz against 36.5 and 34.2 mW, after a step that returns flops
+  which repair sized up or moved to SLVT (run gp-7). The grade was signed
+  off again with --record (so-g8, SIGNOFF PASS, setup +22.2 ps, hold
+  +9.0 ps) and passed every own check (make grade-checks and make
+  grade-power-targets).
+- make mutants-control runs again: its synthesis lacked the port activity
+  that the synthesis script reads since release 1.1.
+
+Open in release 1.4, with signoff/pending:
+
+- The derivative's global route leaves 26 tracks on 26 edges after its
+  normal rounds, and two extra rounds clear them (make lanes2-grt fails).
+  Eight floorplan and placement trials reached 22 at best.
+- The derivative's least SRAM clock lead is 52.1 ps, and the grade's
+  1.5 GHz power is met by 0.032 mW, less than the spread between
+  placement draws.
+- Mutant 1 of the derivative, the two-lane form of mutant 5, is open, and
+  its other survivors were decided by scratch runs, not by project
+  targets.
+- The whole macro, the route margin and mutant 5 of release 1.2, as
+  listed below.
+
+The derivative's figures stand beside the four-lane macro's in the first
+table below.
+
+### Release 1.3
+
+Release 1.3 is commit 5bb1640. It added the 1.6 GHz grade (the
 specification, section 11; runs/grade_1g6.rst): release 1.2's RTL
 (cd27935), outline, pins and pin order, laid out again at 625 ps in
 build/smp_1g6 with its own configuration (signoff/smp_1g6.toml, which
@@ -150,22 +224,52 @@ The items below remain open or weak. signoff/pending lists the first three.
 
 ## Targets and results
 
-The 1.6 GHz grade's targets are listed first with its figures (so-g7, g7)
-beside release 1.2's.
+The two-lane derivative's targets are listed first, with its figures
+(sign-off so-l2-2, own checks l2-checks) beside those of the four-lane
+macro of release 1.2.
+
+| Target, two-lane derivative | Limit | Release 1.2 (four lanes) | smp_lanes2 | State |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with signoff/smp_lanes2.toml | 29 checks | 29 checks in rel-1.4, record included | closed |
+| Lanes, SRAMs | 2 lanes | 4 lanes, 20 SRAMs | 2 lanes, 18 SRAMs | closed |
+| Synthesized cells | 90,000 | 55,682 | 41,075 | closed |
+| Standard cells after layout (check_cells) | | 62,359 | 46,947 | |
+| Outline, die area | frozen with the RTL | 220.05 x 176.04 um, 38,738 um2 | 203.85 x 163.08 um, 33,244 um2 | closed, frozen |
+| Setup, SS, 5% OCV, 20 ps | 666.6 ps | +26.4 ps | +38.9 ps | closed |
+| Hold, FF, 8 ps | 0 ps | +7.9 ps | +7.1 ps | closed |
+| Record time, N = 4,096 | 5,014 and 7,830 cycles | 4,992 | 7,808 | closed |
+| Lane latency | 10 cycles | 9 | 9 | closed |
+| Standard cells, workload, TT | | 34.101 mW | 26.061 mW | |
+| Whole macro, workload, TT | | 86.776 mW | 60.548 mW | |
+| Idle and quarter rate / own workload | 15%, 40% | 7.7%, 31.4% | 9.4%, 32.7% | closed |
+| Flops behind clock gates | 92% | 96.4% | 96.3% | closed |
+| SLVT share (check_cells) | 25% | 10.3% | 13.3% | closed |
+| Clock-tree pin slew, SS | 60 ps | 58.5 ps | 54.4 ps | closed |
+| SRAM clock lead, SS | 50 ps | 50.6 ps | 52.1 ps | closed |
+| Static IR drop, 6 mW per SRAM | 2% | 1.79% | 1.60% | closed |
+| Scan shift, 100 MHz, 16 chains | within one flop | 624 to 625 | 498 to 499 | closed |
+| Spares | 1% to 2% of the cells | 990 (1.6%) | 726 (1.6%) | closed |
+| Keep-out, 40 x 40 um north-east | no cells, no M1 to M7 | clear | clear | closed |
+| Views against flat timing | 3.0 ps of optimism | | +0.68 ps | closed |
+| Global route, normal rounds | no extra rounds | 233 on 220, 4 extra | 26 on 26, 2 extra | open |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.8%, 99.7%; 27, 17 | 99.8%, 99.7%; 27, 17 | closed |
+
+The 1.6 GHz grade's targets follow, with its figures (so-g8, gp-7) beside
+release 1.2's.
 
 | Target, 1.6 GHz grade | Limit | Release 1.2 | 1.6 GHz grade | State |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS with signoff/smp_1g6.toml | 29 checks at 1.5 GHz | 30 checks, frozen and record included | closed |
-| Setup, SS, 5% OCV, 20 ps | 625 ps | -20.0 ps at 625 ps (flow's extraction) | +21.8 ps | closed |
-| Hold, FF, 8 ps | 0 ps | +7.9 ps | +6.9 ps | closed |
+| Sign-off | SIGNOFF PASS with signoff/smp_1g6.toml | 29 checks at 1.5 GHz | 30 checks in rel-1.4, frozen and record included | closed |
+| Setup, SS, 5% OCV, 20 ps | 625 ps | -20.0 ps at 625 ps (flow's extraction) | +22.2 ps | closed |
+| Hold, FF, 8 ps | 0 ps | +7.9 ps | +9.0 ps | closed |
 | Pins, pin order, outline | release 1.2's | | unchanged | closed |
-| Standard cells, workload, TT, at 1.6 GHz | 36.5 mW | | 36.830 mW | open |
-| The same netlist at 1.5 GHz | 34.2 mW | 34.101 mW | 34.625 mW | open |
-| Idle and quarter rate / workload | 15%, 40% | 7.7%, 31.4% | 8.1%, 31.7% | closed |
+| Standard cells, workload, TT, at 1.6 GHz | 36.5 mW | | 36.346 mW | closed |
+| The same netlist at 1.5 GHz | 34.2 mW | 34.101 mW | 34.168 mW | closed |
+| Idle and quarter rate / workload | 15%, 40% | 7.7%, 31.4% | 8.1%, 31.6% | closed |
 | Flops behind clock gates | 92% | 96.4% | 96.4% | closed |
-| SLVT share | 25% | 10.4% | 16.4% | closed |
-| Clock-tree pin slew, SS | 60 ps | 58.5 ps | 54.0 ps | closed |
-| SRAM clock lead, SS | 50 ps | 50.6 ps | 55.6 ps | closed |
+| SLVT share | 25% | 10.4% | 14.6% | closed |
+| Clock-tree pin slew, SS | 60 ps | 58.5 ps | 54.3 ps | closed |
+| SRAM clock lead, SS | 50 ps | 50.6 ps | 55.7 ps | closed |
 | Static IR drop | 2% with 6.4 mW per SRAM | 1.79% with 6 mW | 1.90% | closed |
 | Record time, lane latency | 5,014 cycles, 10 cycles | 4,992, 9 | 4,992, 9 | closed |
 | Scan shift, 100 MHz, 16 chains | within one flop | 624 to 625 | 624 to 625, setup +426.9 ps | closed |
@@ -213,7 +317,9 @@ The test command is
     make test
 
 which runs the reference model's checks (bit-exact tests, the bank conflict
-enumeration and its failure on a bad map, the generated files) and every
+enumeration at four and two lanes and its failure on a bad map, the
+generated files of both lane counts), the lane-count guard (make
+check-lanes) and every
 testbench run in Verilator, once as the sign-off runs it and once with the
 clock-gating and quiet-start checks bound in (make bench-gating), and the
 quiet-start check's own control (make bench-quiet-control). `make final`
@@ -234,8 +340,19 @@ release's). `make grade-checks` runs the project's own checks on it, with
 the standard cells measured at both clocks, `make grade-signoff` both of
 these and the sign-off command with signoff/smp_1g6.toml, and make signoff
 ends with it. `make grade-power-targets` judges the grade's standard-cell
-targets and fails today, and `make grade-analysis` times release 1.2's
+targets, which it passes from release 1.4 on, and `make grade-analysis` times release 1.2's
 layout at 625 ps by path class.
+
+The two-lane derivative is built by `make lanes2-flow` into
+build/smp_lanes2, with its views by `make lanes2-views` (make views writes
+them too). `make bench-lanes2` and `make bench-gating-lanes2` run the
+testbench on it with its cases, and `make bench-gating-miscount` shows the
+gating check failing with the other design's counts. `make lanes2-checks`
+runs its own checks, `make lanes2-power-compare` sets its power beside
+release 1.2's, and `make lanes2-signoff` runs the sign-off command with
+signoff/smp_lanes2.toml and those checks; make signoff ends with it.
+`make check-synth-netlist` compares the four-lane netlist with release
+1.2's checksum.
 
 ECO 1 has targets of its own (eco/README.rst). `make eco-test` applies its
 patches to a copy, writes its cases with the patched model and runs the
@@ -246,8 +363,11 @@ with its views (make views writes them too, beside the release's), `make eco1-ch
 `make eco1-signoff` both of these and the sign-off command with
 signoff/smp_eco1.toml. make signoff ends with make eco1-signoff. CI runs
 .ci/run, which includes make eco-test and ECO 1's lock, design and bench
-checks, and the grade's lock, design and bench checks and its layout
-(make grade-flow) with its flow results and make check-route-grade.
+checks, the grade's lock, design and bench checks and its layout
+(make grade-flow) with its flow results and make check-route-grade, and
+the derivative's lock, design and bench checks, its gating checks, its
+layout (make lanes2-flow) with its flow results and floorplan, its early
+sign-off and the four-lane netlist checksum.
 
 The project needs the installed sign-off command `signoff`, which is the
 project's sign-off, and the tools for synthesis, layout, simulation and

@@ -209,8 +209,7 @@ bench-gating-miscount: $(MISCOUNT_DIR)/lanes4/smp_tb $(MISCOUNT_DIR)/lanes2/smp_
 check-lanes:
 	@mkdir -p build/check_lanes; fail=0; for lanes in 4 2 3 1 8; do \
 	    verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -DSMP_LANES=$$lanes --top-module $(DESIGN) \
-	        $(BENCH_MODELS) $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	        > build/check_lanes/$$lanes.log 2>&1; status=$$?; \
+	        $(BENCH_MODELS) $(RTL_FILES) > build/check_lanes/$$lanes.log 2>&1; status=$$?; \
 	    refused=$$(grep -c "smp_engine_supports_only_two_or_four_lanes" build/check_lanes/$$lanes.log); \
 	    case $$lanes in 4|2) want=0 ;; *) want=1 ;; esac; \
 	    if [ $$want -eq 0 ] && [ $$status -eq 0 ] && [ $$refused -eq 0 ]; then echo "lanes $$lanes: elaborates"; \

@@ -225,8 +225,9 @@ The items below remain open or weak. signoff/pending lists the first three.
 ## Targets and results
 
 The two-lane derivative's targets are listed first, with its figures
-(sign-off so-l2-2, own checks l2-checks) beside those of the four-lane
-macro of release 1.2.
+(sign-off so-l2-2, own checks l2-checks, both on the layout of commit
+6ecbd5f that rel-1.4 rebuilt byte for byte) beside those of the four-lane
+macro of release 1.2 (rel-1.2, e99d45b).
 
 | Target, two-lane derivative | Limit | Release 1.2 (four lanes) | smp_lanes2 | State |
 |---|---|---|---|---|
@@ -254,7 +255,8 @@ macro of release 1.2.
 | Global route, normal rounds | no extra rounds | 233 on 220, 4 extra | 26 on 26, 2 extra | open |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.8%, 99.7%; 27, 17 | 99.8%, 99.7%; 27, 17 | closed |
 
-The 1.6 GHz grade's targets follow, with its figures (so-g8, gp-7) beside
+The 1.6 GHz grade's targets follow, with its figures (so-g8 and the own
+checks of gp-7, commit 6ecbd5f, rebuilt byte for byte in rel-1.4) beside
 release 1.2's.
 
 | Target, 1.6 GHz grade | Limit | Release 1.2 | 1.6 GHz grade | State |

@@ -78,3 +78,9 @@ max    = 2
 figure = "record_cycles_over_bound"
 value  = "bench_record_cycles - 7830"
 max    = 0
+
+# Outline frozen with the RTL: 203.850 x 163.080 um, 1.25:1, from 63% starting
+# utilization of standard cells and SRAMs
+[[goal]]
+figure = "die_area_um2"
+max    = 33244

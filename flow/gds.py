@@ -50,5 +50,9 @@ empty = [cell.name for cell in layout.each_cell()
 if empty:
     raise RuntimeError("cells without a layout: " + " ".join(sorted(empty)[:20]))
 
-layout.write(gds_file)
+# The library and cell headers carry no write time, so that the same DEF
+# always gives the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print("gds: %d cells under %s written to %s" % (layout.cells(), top_name, gds_file))

@@ -502,6 +502,44 @@ two BUFx4, two INVx1, an AND2x2 and an OR2x2 each. They double the
 four-input spares within reach of the words and put a buffer beside the
 gates that a compare there drives.
 
+10.8 Port buffers
+-----------------
+
+Each stream port net runs from its pin to one cell, the port buffer that
+placement inserts or the cell that timing repair has put in its place.
+That cell must stand within 34 um of the pin. A Liberty view lumps the wire
+between them into the pin capacitance, and a view may be more optimistic
+than flat timing by 3.0 ps (agalega-smp integration notes, section 7.2).
+Table interpolation takes 0.75 ps of this on delay arcs, which leaves
+2.25 ps to the pin wire.
+
+The limit holds the wire's Elmore delay, r c L^2 / 2, within that share.
+This delay is larger than the error of the lumped wire itself. The
+1,642 ohm and 12.4 fF wire of s_axis_tlast in release 1.0, about 10 ps by
+this measure, moved its arrival by 2.2 ps. The stream pins are on M6, and
+in the two-lane derivative on M4 as well, and their nets run most of their
+length on these two layers. M4 has the larger product of resistance and
+capacitance of the two in the kit's per-layer wire model, so its figures
+set the limit. M2 has 2.2 times M4's product but carries mostly the last
+few um before a cell. The figures are listed below.
+
+=====================================  ==================
+Item                                   Value
+=====================================  ==================
+Share of the bound, t                  2.25 ps
+M4 resistance, r                       20.3 ohm/um
+M4 capacitance, c                      0.189 fF/um
+Longest wire, sqrt(2 t / (r c))        34.2 um
+=====================================  ==================
+
+The distance is measured in the final DEF, from the pin's shape to the
+origin of the cell, in Manhattan metric. The origin is taken because the DEF
+holds it without the cell library. It lies in the cell's box, so the figure
+is never less than the distance to the box and exceeds it by at most the
+cell's width and one row height, under 1.5 um for the port buffers. A route
+can run longer than this distance, and the check of the views measures the
+routed wire.
+
 11 The 1.6 GHz grade
 ====================
 

@@ -233,6 +233,9 @@ test: model-check check-lanes bench bench-quiet-control bench-gating
 signoff-early: $(BUILD)/3_place.def
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.def
 
+# Every whole sign-off writes its figures to runs/signoff.csv.
+SIGNOFF_RECORD ?= --record
+
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
 # the sign-off command, then the project's own checks, for release 1.2, for
 # ECO 1 on its routed database, for the 1.6 GHz grade and for the two-lane
@@ -240,7 +243,7 @@ signoff-early: $(BUILD)/3_place.def
 # failure fails the target.
 signoff: flow views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
@@ -250,39 +253,98 @@ signoff: flow views
 # --------------------------------------------------------------
 # The project's own checks
 # --------------------------------------------------------------
-# Each check covers a target that the sign-off command does not measure, and
-# fails with a FAIL line on a miss.
-.PHONY: check-floorplan checks check-layout check-cells check-scan check-reset check-power \
-        check-clock-slew check-lef check-views check-sram-lead check-lane-latency check-power-targets
+# The commands and the list are flow/own_checks.mk's. Each check-* target
+# runs one of them on the release's layout.
+include flow/own_checks.mk
+include flow/port_buffers.mk
+
+SIGNOFF_DIR ?= build/signoff/$(DESIGN)
+
+SMP_NAME        := smp
+SMP_BUILD       := build/smp
+SMP_CHECKS      := build/checks
+SMP_DESIGN      := design.json
+SMP_LANES       := 4
+SMP_CASES       :=
+SMP_SRAMS       := 20
+SMP_PERIOD_PS   :=
+SMP_SIGNOFF_DIR := $(SIGNOFF_DIR)
+SMP_POWER       := scripts/power_check --instances 'hold*'
+SMP_EQUIV_MAKE  := $(MAKE) --no-print-directory
+SMP_ROUTE_CHECK := check-route-margin
+
+# route-margin and port-buffers: missed, on the pending list (make
+# check-route-margin, make port-buffers)
+SMP_LEFT_OUT    := route-margin port-buffers
+
+.PHONY: check-floorplan checks check-layout check-cells check-port-buffers check-scan check-reset check-power \
+        check-clock-slew check-lef check-views check-views-no-derate check-sram-lead check-lane-latency \
+        check-power-targets check-synth-netlist
+
+checks: flow views
+	$(call own_checks,SMP)
 
 check-floorplan: $(BUILD)/3_place.def
-	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(BUILD)/3_place.def
+	$(call own_check_floorplan-place,SMP)
 
 check-layout: $(BUILD)/6_final.gds
-	$(PYTHON) scripts/check_floorplan.py --stage route --flow flow $(BUILD)/6_final.def
+	$(call own_check_floorplan-route,SMP)
 
 check-cells: $(BUILD)/6_final.gds
-	$(PYTHON) scripts/check_cells.py $(BUILD)/6_final.v
+	$(call own_check_cells,SMP)
+
+check-port-buffers: $(BUILD)/6_final.gds
+	$(call own_check_port-buffers,SMP)
 
 check-scan: $(BUILD)/6_final.gds
-	scripts/scan_flush --netlist $(BUILD)/6_final.v
+	$(call own_check_scan,SMP)
 
 check-reset: $(BUILD)/6_final.gds
-	scripts/reset_x
-	scripts/reset_x --netlist $(BUILD)/6_final.v --out build/checks/reset_x/final
+	$(call own_check_reset-rtl,SMP)
+	$(call own_check_reset-netlist,SMP)
 
 check-power: $(BUILD)/6_final.gds
-	scripts/power_check --instances 'hold*'
+	$(call own_check_power,SMP)
 
 check-clock-slew: $(BUILD)/6_final.gds
-	scripts/clock_slew --build $(BUILD)
+	$(call own_check_clock-slew,SMP)
 
 check-sram-lead: $(BUILD)/6_final.gds
-	$(PYTHON) scripts/check_sram_lead.py $(BUILD)/6_final_sram_clocks.txt
+	$(call own_check_sram-lead,SMP)
 
 # Lane latency of every pass of the bench runs on the RTL, limit 10 cycles
 check-lane-latency:
-	scripts/lane_latency --out build/checks/lane_latency
+	$(call own_check_lane-latency,SMP)
+
+check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
+	$(call own_check_lef,SMP)
+
+check-views: views
+	@mkdir -p $(SMP_CHECKS)
+	$(call own_check_views,SMP)
+
+check-views-no-derate: views
+	@mkdir -p $(SMP_CHECKS)
+	$(call own_check_views-no-derate,SMP)
+
+# make checks at another thread count than the pinned one must stop at
+# the first stage stamp, before any stage runs, and leave every stamp of
+# the built release as it was.
+.PHONY: threads-guard-control
+threads-guard-control:
+	@mkdir -p $(SMP_CHECKS)
+	@ls $(BUILD)/*.sha > /dev/null || { echo "FAIL threads-guard-control: no stage stamps in $(BUILD)"; exit 1; }; \
+	before=$$(cat $(BUILD)/*.sha | sha256sum); \
+	$(MAKE) --no-print-directory checks THREADS=4 > $(SMP_CHECKS)/threads_guard.log 2>&1; status=$$?; \
+	after=$$(cat $(BUILD)/*.sha | sha256sum); \
+	if [ $$status -ne 0 ] && grep -q "^FAIL: THREADS=4; stage stamps" $(SMP_CHECKS)/threads_guard.log \
+	    && [ "$$before" = "$$after" ]; then \
+	    echo "PASS threads-guard-control: make checks THREADS=4 exited $$status, stamps unchanged"; \
+	    grep -m 1 "^FAIL: THREADS=4" $(SMP_CHECKS)/threads_guard.log; \
+	else \
+	    echo "FAIL threads-guard-control: make checks THREADS=4 exited $$status without the guard's line, or a stamp changed"; \
+	    exit 1; \
+	fi
 
 # The release 1.1 power targets, judged on make check-power's summary. A
 # target that stays missed is on the pending list, so this runs apart from
@@ -294,36 +356,12 @@ check-power-targets: check-power
 # the lane-count changes in the RTL, so that the released layouts rebuild.
 SYNTH_CHECKSUM ?= flow/smp_synth.sha256
 
-.PHONY: check-synth-netlist
 check-synth-netlist: $(BUILD)/1_synth.v
 	@sha256sum --check --strict --quiet $(SYNTH_CHECKSUM) \
 	    && echo "PASS check-synth-netlist: $(BUILD)/1_synth.v matches $(SYNTH_CHECKSUM)" \
 	    || { echo "FAIL check-synth-netlist: $(BUILD)/1_synth.v differs from $(SYNTH_CHECKSUM)"; exit 1; }
 
-check-lef: $(BUILD)/views/smp.lef $(BUILD)/6_final.def
-	$(PYTHON) scripts/check_lef.py $(BUILD)/views/smp.lef $(BUILD)/6_final.def
-
-SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-
-check-views: views
-	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views \
-	    $(if $(wildcard $(SIGNOFF_DIR)/timing),--signoff $(SIGNOFF_DIR))
-
-# Timed without the macro derate that the integration notes require, the
-# views must come out optimistic and fail. A crash fails the target, because
-# the FAIL line of an optimistic port is then missing.
-.PHONY: check-views-no-derate
-check-views-no-derate: views
-	$(PYTHON) scripts/check_views.py --views $(BUILD)/views --out $(BUILD)/check_views_no_derate --no-derate \
-	    > $(BUILD)/check_views_no_derate.log 2>&1; \
-	    test $$? -eq 1 && grep -q "^FAIL wrapper .* optimistic by" $(BUILD)/check_views_no_derate.log \
-	    && grep -e "^worst optimism" -e "^check_views:" $(BUILD)/check_views_no_derate.log
-
-checks: check-layout check-cells check-scan check-reset check-power check-clock-slew check-sram-lead check-lane-latency check-lef check-views \
-        check-views-no-derate equiv-product equiv-product-control
-
 include eco/eco.mk
 include eco/eco1/flow.mk
 include flow/smp_1g6.mk
 include flow/smp_lanes2.mk
-include flow/smp_lanes2_checks.mk

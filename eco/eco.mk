@@ -19,8 +19,8 @@ ECO1_INPUTS    := $(ECO1_PATCHES) eco/eco1/flag_low.patch $(ECO1_GENERATOR) eco/
 # --------------------------------------------------------------
 $(ECO1)/source.sha: $(ECO1_INPUTS) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Every expected output is written again by the patched model from the
 # unchanged input, and the ECO cases come from the patched generator.

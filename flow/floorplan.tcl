@@ -1,5 +1,5 @@
 # ==============================================================
-# floorplan.tcl  outline, SRAM ring, pins, taps and grid
+# floorplan.tcl  outline, SRAM places, pins, taps and grid
 # ==============================================================
 
 set kit $::env(FLOW_HOME)/platforms/asap7
@@ -18,6 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
 
 # --------------------------------------------------------------
 # Areas
@@ -68,13 +69,13 @@ set core_width  [snap_up [expr {$core_target / $core_height}] $site_step]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 set die_width   [expr {round($aspect * $die_height * 1000) / 1000.0}]
 
-# The die and core were frozen with the RTL (431e921). A netlist whose area
-# would move the die stops here, because the outline may change only for a
-# written reason. The core keeps its frozen width, so that a netlist of a
-# few more cells, such as the 1.6 GHz grade's, keeps the rows and pins of
-# release 1.2 and fills the core a little more.
-set frozen_die  {220.050 176.040}
-set frozen_core_width 212.922
+# The level's plan (FLOORPLAN_PLAN) holds its frozen outline, its SRAM
+# places and its stream pin regions. A netlist whose area would move the
+# die stops here, because the outline may change only for a written
+# reason. The core keeps its frozen width, so that a netlist of a few more
+# cells, such as the 1.6 GHz grade's, keeps the level's rows and pins and
+# fills the core a little more.
+source $::env(FLOORPLAN_PLAN)
 if {abs($die_width - [lindex $frozen_die 0]) > 0.0005 || abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
     error "die [format %.3f $die_width] x [format %.3f $die_height] um differs from the frozen outline $frozen_die"
 }
@@ -108,19 +109,19 @@ foreach inst $srams {
         error "SRAM $name has no known role"
     }
 }
-if {[dict size $role] != 20} {
-    error "found [dict size $role] SRAM roles of 20"
+if {[dict size $role] != $sram_count} {
+    error "found [dict size $role] SRAM roles of $sram_count"
 }
 
 # --------------------------------------------------------------
-# SRAM rows
+# SRAM places
 # --------------------------------------------------------------
 # A pair faces one pin channel: the left SRAM is mirrored so that its pins
-# face east, the right one keeps them facing west. Pairs stand back to back.
+# face east, the right one keeps them facing west. Pairs stand back to
+# back at least 0.072 um apart, the wide-metal spacing that the SRAMs'
+# full-size obstructions need on M4 and M5.
 set channel    [expr {[snap_up [expr {$ram_width + 8.0}] $site_step] - $ram_width}]
 set pair_width [expr {2 * $ram_width + $channel}]
-# Back-to-back pairs stand at least 0.072 um apart, the wide-metal
-# spacing that the SRAMs' full-size obstructions need on M4 and M5.
 set pair_pitch [snap_up [expr {$pair_width + 0.072}] $site_step]
 
 proc place_ram {name x y orient} {
@@ -128,7 +129,7 @@ proc place_ram {name x y orient} {
     place_macro -macro_name [[dict get $role $name] getName] -location [list $x $y] -orientation $orient
 }
 
-# Returns the pin channels of the row as {x0 x1 y}.
+# Returns the pin channels of the pairs as {x0 x1 y}.
 proc place_pairs {names x y} {
     upvar #0 ram_width ram_width channel channel pair_pitch pair_pitch
     set mouths {}
@@ -149,60 +150,35 @@ proc row_width {pairs} {
 set keepout   40.0
 set keepout_x [expr {$die_width - $keepout}]
 set keepout_y [expr {$die_height - $keepout}]
+set north_y   [expr {$core_y1 - $ram_rows}]
 
-set north_y        [expr {$core_y1 - $ram_rows}]
-set north_channels [place_pairs {A0 A1 A2 A3 A4 A5 A6 A7} $core_x0 $north_y]
-set north_end      [expr {$core_x0 + [row_width 4]}]
-if {$north_end > $keepout_x} {
-    error "north row ends at $north_end um, inside the keep-out from $keepout_x um"
-}
-
-# The south row holds set B and two twiddle RAMs as five pairs, flush with
-# the east edge. With under 10 um left over, T1 and T3 go to the west and
-# east edges and set B alone is centred; the stream pins then stand beside
-# the edge SRAMs and take M6 alone, which passes over them.
-set east_x      [expr {$core_x0 + floor(($core_width - $ram_width) / $site_step) * $site_step}]
-set above_south [expr {$core_y0 + [snap_up $ram_height $row_step]}]
-set below_north [expr {$core_y0 + floor(($north_y - $core_y0 - $ram_height) / $row_step) * $row_step}]
-set south_spare [expr {$core_width - [row_width 5]}]
-
-if {$south_spare >= 10.0} {
-    set south_x        [expr {$core_x0 + floor($south_spare / $site_step) * $site_step}]
-    set south_channels [place_pairs {T1 B0 B1 B2 B3 B4 B5 B6 B7 T3} $south_x $core_y0]
-    place_ram T2 $east_x $above_south R0
-    set east_low      [expr {$above_south + $ram_height}]
-    set stream_layers {M4 M6}
-} else {
-    set south_x        [expr {$core_x0 + floor(($core_width - [row_width 4]) / 2 / $site_step) * $site_step}]
-    set south_channels [place_pairs {B0 B1 B2 B3 B4 B5 B6 B7} $south_x $core_y0]
-    set t2_y [expr {$above_south + [snap_up $ram_height $row_step]}]
-    place_ram T1 $core_x0 $above_south MY
-    place_ram T3 $east_x $above_south R0
-    place_ram T2 $east_x $t2_y R0
-    set east_low      $core_y0
-    set stream_layers {M6}
-}
-place_ram T0 $core_x0 $below_north MY
+# The plan places every SRAM and sets the channel mouths (channels, and
+# south_channels for the south row), the stream pin regions and layers,
+# and its own record rows.
+place_srams
 foreach inst $srams { $inst setPlacementStatus FIRM }
 
 # --------------------------------------------------------------
 # Keep-out and pin channels
 # --------------------------------------------------------------
-# No cell, wire or strap on M1 to M7 in the keep-out.
-create_blockage -region [list $keepout_x $keepout_y $die_width $die_height]
+# No cell, wire or strap on M1 to M7 in the keep-out. Cells stay
+# keepout_clear further from it where the plan asks for that.
+set cells_x [expr {$keepout_x - $keepout_clear}]
+set cells_y [expr {$keepout_y - $keepout_clear}]
+create_blockage -region [list $cells_x $cells_y $die_width $die_height]
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
         [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
         [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
-# Rows that reach into the keep-out end short of it.
+# Rows that reach into the keep-out or its clearance end short of them.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[um [$box yMax]] <= $keepout_y || [um [$box xMax]] <= $keepout_x} continue
+    if {[um [$box yMax]] <= $cells_y || [um [$box xMax]] <= $cells_x} continue
     set site [$row getSite]
     set origin [$row getOrigin]
-    set sites [expr {int(floor((round($keepout_x * $dbu) - [lindex $origin 0]) / double([$site getWidth])))}]
+    set sites [expr {int(floor((round($cells_x * $dbu) - [lindex $origin 0]) / double([$site getWidth])))}]
     set name [$row getName]
     set orient [$row getOrient]
     odb::dbRow_destroy $row
@@ -210,7 +186,7 @@ foreach row [$block getRows] {
 }
 
 # The channels carry the SRAM pins, so they hold no cells.
-foreach mouth [concat $north_channels $south_channels] {
+foreach mouth $channels {
     lassign $mouth x0 x1 y
     create_blockage -region [list $x0 $y $x1 [expr {$y + $ram_height}]]
 }
@@ -223,6 +199,18 @@ tapcell -distance 25 \
     -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x 4.0 \
     -halo_width_y 2.16
+
+# SRAMs that stand inside the core cut the rows 4 um either side of them
+# with the tap halo. The spare clusters look for room only outside the
+# SRAMs' 2 um halo and the blockages, so a plan with such SRAMs blocks
+# each SRAM and its tap halo too (sram_halo_blocked).
+if {$sram_halo_blocked} {
+    foreach inst $srams {
+        set box [$inst getBBox]
+        create_blockage -region [list [expr {[um [$box xMin]] - 4.0}] [expr {[um [$box yMin]] - 2.16}] \
+                                      [expr {[um [$box xMax]] + 4.0}] [expr {[um [$box yMax]] + 2.16}]]
+    }
+}
 
 # --------------------------------------------------------------
 # Pins
@@ -248,17 +236,12 @@ foreach mouth $south_channels names $by_channel {
     }
 }
 
-# Samples enter west below T0; results leave east below the keep-out,
-# above T2 where the south row holds T3.
+# The plan sets the stream pin regions, layers and spacing.
 set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-    -region left:[expr {$core_y0 + 2}]-[expr {$below_north - 2}]
+    -region left:[lindex $stream_west 0]-[lindex $stream_west 1]
 set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-    -region right:[expr {$east_low + 2}]-[expr {$keepout_y - 2}]
-# The stream pins stand four M6 tracks apart. At the default of two the
-# sample pins packed into 9 um of the west edge, and the horizontal wires
-# they fed overflowed the global route where the M5 straps' via stacks
-# cross the middle of the die.
-place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks
+    -region right:[lindex $stream_east 0]-[lindex $stream_east 1]
+place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance $stream_spacing -min_distance_in_tracks
 
 # The pin placer orders the stream pins by the netlist, so a speed grade
 # takes every signal pin's layer, shape and place from release 1.2's
@@ -310,26 +293,26 @@ source flow/scan_swap.tcl
 # Record
 # --------------------------------------------------------------
 set record [open $::env(RESULTS)/2_floorplan.txt w]
-puts $record [format "%-28s %12s" "item" "value"]
-foreach {label value} [list \
-    "cell area, synthesis (um2)"    [format %.1f [expr {$cell_area - $scan_growth}]] \
-    "scan growth (um2)"             [format %.1f $scan_growth] \
-    "cell area A_cells (um2)"       [format %.1f $cell_area] \
-    "SRAM area (um2)"               [format %.1f $sram_area] \
-    "core target (um2)"             [format %.1f $core_target] \
-    "core width (um)"               [format %.3f $core_width] \
-    "core height (um)"              [format %.3f $core_height] \
-    "core area (um2)"               [format %.1f [expr {$core_width * $core_height}]] \
-    "utilization (%)"               [format %.2f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] \
-    "margin x (um)"                 [format %.3f $margin_x] \
-    "margin y (um)"                 [format %.3f $margin_y] \
-    "die width (um)"                [format %.3f $die_width] \
-    "die height (um)"               [format %.3f $die_height] \
-    "die ratio"                     [format %.5f [expr {$die_width / $die_height}]] \
-    "pin channel (um)"              [format %.3f $channel] \
-    "south row spare (um)"          [format %.3f $south_spare] \
-    "north row end to keep-out (um)" [format %.3f [expr {$keepout_x - $north_end}]]] {
-    puts $record [format "%-28s %12s" $label $value]
+puts $record [format "%-32s %12s" "item" "value"]
+foreach {label value} [concat [list \
+    "cell area, synthesis (um2)"     [format %.1f [expr {$cell_area - $scan_growth}]] \
+    "scan growth (um2)"              [format %.1f $scan_growth] \
+    "cell area A_cells (um2)"        [format %.1f $cell_area] \
+    "SRAM area (um2)"                [format %.1f $sram_area] \
+    "core target (um2)"              [format %.1f $core_target] \
+    "core width (um)"                [format %.3f $core_width] \
+    "core height (um)"               [format %.3f $core_height] \
+    "core area (um2)"                [format %.1f [expr {$core_width * $core_height}]] \
+    "utilization (%)"                [format %.2f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] \
+    "margin x (um)"                  [format %.3f $margin_x] \
+    "margin y (um)"                  [format %.3f $margin_y] \
+    "die width (um)"                 [format %.3f $die_width] \
+    "die height (um)"                [format %.3f $die_height] \
+    "die ratio"                      [format %.5f [expr {$die_width / $die_height}]] \
+    "pin channel (um)"               [format %.3f $channel] \
+    "north row end to keep-out (um)" [format %.3f [expr {$keepout_x - $north_end}]]] \
+    $plan_record] {
+    puts $record [format "%-32s %12s" $label $value]
 }
 close $record
 puts [exec cat $::env(RESULTS)/2_floorplan.txt]

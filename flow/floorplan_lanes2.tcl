@@ -1,310 +1,73 @@
 # ==============================================================
-# floorplan_lanes2.tcl  two-lane outline, SRAM places, pins and grid
+# floorplan_lanes2.tcl  two-lane outline, SRAM places and pins
 # ==============================================================
 
-set kit $::env(FLOW_HOME)/platforms/asap7
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
-read_lef $kit/lef/fakeram_256x64.lef
-source flow/kit.tcl
-
-read_verilog $::env(NETLIST)
-link_design smp
-read_sdc $::env(SDC)
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-proc snap {value step} { return [expr {round($value / $step) * $step}] }
-proc snap_up {value step} { return [expr {ceil($value / $step - 1e-9) * $step}] }
-proc snap_down {value step} { return [expr {floor($value / $step + 1e-9) * $step}] }
-
 # --------------------------------------------------------------
-# Areas
+# Frozen outline
 # --------------------------------------------------------------
-# Every flop becomes its scan twin after the floorplan, so the cell area
-# counts the twin's area.
-set scan_twin {DFFHQN SDFH DFFLQN SDFL}
-set cell_area 0.0
-set scan_growth 0.0
-set sram_area 0.0
-set srams {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-    if {[$master isBlock]} {
-        set sram_area [expr {$sram_area + $area}]
-        lappend srams $inst
-        continue
-    }
-    set cell_area [expr {$cell_area + $area}]
-    if {[regexp {^(DFFHQN|DFFLQN)(x\d+_ASAP7_75t_\w+)$} [$master getName] -> kind rest]} {
-        set twin [[ord::get_db] findMaster "[dict get $scan_twin $kind]$rest"]
-        set growth [expr {[um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
-        set scan_growth [expr {$scan_growth + $growth}]
-    }
-}
-set cell_area [expr {$cell_area + $scan_growth}]
-
-# --------------------------------------------------------------
-# Outline
-# --------------------------------------------------------------
-# As for the four-lane macro: cells and SRAMs at 63% of the core, the die
-# 1.25 times as wide as tall, whole rows and sites, and the north SRAM
-# row on the row grid and the SRAM pins' M4 tracks.
-set ram_width   16.72
-set ram_height  42.0
-set ram_rows    42.12
-set row_step    2.16
-set site_step   0.054
-set utilization 0.63
-set aspect      1.25
-set margin_y    $row_step
-
-set core_target [expr {($cell_area + $sram_area) / $utilization}]
-set core_height [expr {$ram_rows + [snap_up [expr {sqrt($core_target / $aspect) - $ram_rows}] $row_step]}]
-set core_width  [snap_up [expr {$core_target / $core_height}] $site_step]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set die_width   [expr {round($aspect * $die_height * 1000) / 1000.0}]
-
-# The die and core were frozen at the derivative's first synthesis with
-# its own port activity (41,093 cells). A netlist whose area would move
-# the die stops here, and one of a few more cells keeps the frozen core
-# width and fills the core a little more.
-set frozen_die  {203.850 163.080}
+# Frozen at the derivative's first synthesis with its own port activity
+# (41,093 cells). Cells stay a row step clear of the keep-out: with cells
+# up to its edge, the gcell at its south-west corner stayed over capacity
+# after the global route's extra rounds. The edge pairs stand inside the
+# core, so every SRAM's tap halo is blocked for the spare clusters.
+set frozen_die        {203.850 163.080}
 set frozen_core_width 193.428
-if {abs($die_width - [lindex $frozen_die 0]) > 0.0005 || abs($die_height - [lindex $frozen_die 1]) > 0.0005} {
-    error "die [format %.3f $die_width] x [format %.3f $die_height] um differs from the frozen outline $frozen_die"
-}
-set core_width $frozen_core_width
-set margin_x   [snap [expr {($die_width - $core_width) / 2}] $site_step]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$core_x0 + $core_width}]
-set core_y1 [expr {$core_y0 + $core_height}]
-
-initialize_floorplan -site asap7sc7p5t \
-    -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
-source $kit/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set sram_count        18
+set keepout_clear     2.16
+set sram_halo_blocked 1
 
 # --------------------------------------------------------------
-# SRAM roles
+# SRAM places
 # --------------------------------------------------------------
-# Bank ports 0 to 7 hold set A and 8 to 15 set B; each of the two lanes
-# has one twiddle RAM.
-set role {}
-foreach inst $srams {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {u_engine\.banks\[(\d+)\]\.u_bank\.} $name -> index]} {
-        dict set role [expr {$index < 8 ? "A$index" : "B[expr {$index - 8}]"}] $inst
-    } elseif {[regexp {u_engine\.lanes\[(\d+)\]\.u_twiddle\.} $name -> index]} {
-        dict set role T$index $inst
-    } else {
-        error "SRAM $name has no known role"
+# Runs at the top level of flow/floorplan.tcl, with its outline, pair
+# procedures and keep-out.
+proc place_srams {} {
+    uplevel #0 {
+        # North row, A0 to A5 from the west edge
+        set north_x        $core_x0
+        set north_channels [place_pairs {A0 A1 A2 A3 A4 A5} $north_x $north_y]
+        set north_end      [expr {$north_x + [row_width 3]}]
+        if {$north_end > $keepout_x - 10.0} {
+            error "north row ends at $north_end um, within 10 um of the keep-out from $keepout_x um"
+        }
+
+        # South row, set B centred
+        set south_spare    [expr {$core_width - [row_width 4]}]
+        set south_x        [expr {$core_x0 + [snap_down [expr {$south_spare / 2}] $site_step]}]
+        set south_channels [place_pairs {B0 B1 B2 B3 B4 B5 B6 B7} $south_x $core_y0]
+
+        # Edge pairs: T0 and A6 face each other on the west edge, A7 and T1
+        # on the east edge, two row steps above the south row's halo. The
+        # west pair's channel lies under the A0/A1 channel, and standing low
+        # it leaves 27 um below the north row for the wires of both channels
+        # to turn. In the middle of the band (16 um) that strip crowded the
+        # global route.
+        set above_south [expr {$core_y0 + [snap_up $ram_height $row_step]}]
+        set west_gap    [expr {2 * $row_step}]
+        set west_y      [expr {$above_south + $west_gap}]
+        set east_x      [expr {$core_x0 + [snap_down [expr {$core_width - $ram_width}] $site_step]}]
+        set east_y      $west_y
+        if {$east_y + $ram_height > $keepout_y - 10.0} {
+            error "east pair reaches [expr {$east_y + $ram_height}] um, within 10 um of the keep-out from $keepout_y um"
+        }
+        set west_channels [place_pairs {T0 A6} $core_x0 $west_y]
+        set east_channels [place_pairs {A7 T1} [expr {$east_x - $ram_width - $channel}] $east_y]
+        set channels [concat $north_channels $south_channels $west_channels $east_channels]
+
+        # Samples enter west below the west pair, results leave east below
+        # the east pair. The stream pins stand eight tracks apart: at four
+        # they packed into the top 8 um of each region, and their wires
+        # crowded the gap between the edge pair and the south row.
+        set stream_west    [list [expr {$core_y0 + 2}] [expr {$west_y - 2}]]
+        set stream_east    [list [expr {$core_y0 + 2}] [expr {$east_y - 2}]]
+        set stream_layers  {M4 M6}
+        set stream_spacing 8
+
+        set plan_record [list \
+            "south row margin each side (um)" [format %.3f [expr {$south_x - $core_x0}]] \
+            "band between rows (um)"          [format %.3f [expr {$north_y - $above_south}]] \
+            "edge pairs, foot (um)"           [format %.3f $west_y] \
+            "west pair to north row (um)"     [format %.3f [expr {$north_y - $west_y - $ram_height}]] \
+            "east pair to keep-out (um)"      [format %.3f [expr {$keepout_y - $east_y - $ram_height}]]]
     }
 }
-if {[dict size $role] != 18} {
-    error "found [dict size $role] SRAM roles of 18"
-}
-
-# --------------------------------------------------------------
-# SRAM pairs
-# --------------------------------------------------------------
-# A pair faces one pin channel: the left SRAM is mirrored so that its pins
-# face east, the right one keeps them facing west.
-set channel    [expr {[snap_up [expr {$ram_width + 8.0}] $site_step] - $ram_width}]
-set pair_width [expr {2 * $ram_width + $channel}]
-set pair_pitch [snap_up [expr {$pair_width + 0.072}] $site_step]
-
-proc place_ram {name x y orient} {
-    upvar #0 role role
-    place_macro -macro_name [[dict get $role $name] getName] -location [list $x $y] -orientation $orient
-}
-
-# Returns the pin channels of the pairs as {x0 x1 y}.
-proc place_pairs {names x y} {
-    upvar #0 ram_width ram_width channel channel pair_pitch pair_pitch
-    set mouths {}
-    foreach {left right} $names {
-        place_ram $left $x $y MY
-        place_ram $right [expr {$x + $ram_width + $channel}] $y R0
-        lappend mouths [list [expr {$x + $ram_width}] [expr {$x + $ram_width + $channel}] $y]
-        set x [expr {$x + $pair_pitch}]
-    }
-    return $mouths
-}
-
-proc row_width {pairs} {
-    upvar #0 pair_pitch pair_pitch pair_width pair_width
-    return [expr {($pairs - 1) * $pair_pitch + $pair_width}]
-}
-
-set keepout   40.0
-set keepout_x [expr {$die_width - $keepout}]
-set keepout_y [expr {$die_height - $keepout}]
-
-# North row, A0 to A5 from the west edge
-set north_y        [expr {$core_y1 - $ram_rows}]
-set north_x        $core_x0
-set north_channels [place_pairs {A0 A1 A2 A3 A4 A5} $north_x $north_y]
-set north_end      [expr {$north_x + [row_width 3]}]
-if {$north_end > $keepout_x - 10.0} {
-    error "north row ends at $north_end um, within 10 um of the keep-out from $keepout_x um"
-}
-
-# South row, set B centred
-set south_spare    [expr {$core_width - [row_width 4]}]
-set south_x        [expr {$core_x0 + [snap_down [expr {$south_spare / 2}] $site_step]}]
-set south_channels [place_pairs {B0 B1 B2 B3 B4 B5 B6 B7} $south_x $core_y0]
-
-# Edge pairs: T0 and A6 face each other on the west edge, A7 and T1 on
-# the east edge, two row steps above the south row's halo. The west
-# pair's channel lies under the A0/A1 channel, and standing low it leaves
-# 27 um below the north row for the wires of both channels to turn. In
-# the middle of the band (16 um) that strip crowded the global route.
-set above_south [expr {$core_y0 + [snap_up $ram_height $row_step]}]
-set west_gap    [expr {2 * $row_step}]
-set west_y      [expr {$above_south + $west_gap}]
-set east_x      [expr {$core_x0 + [snap_down [expr {$core_width - $ram_width}] $site_step]}]
-set east_y      $west_y
-if {$east_y + $ram_height > $keepout_y - 10.0} {
-    error "east pair reaches [expr {$east_y + $ram_height}] um, within 10 um of the keep-out from $keepout_y um"
-}
-set west_channels [place_pairs {T0 A6} $core_x0 $west_y]
-set east_channels [place_pairs {A7 T1} [expr {$east_x - $ram_width - $channel}] $east_y]
-foreach inst $srams { $inst setPlacementStatus FIRM }
-
-# --------------------------------------------------------------
-# Keep-out and pin channels
-# --------------------------------------------------------------
-# No cell, wire or strap on M1 to M7 in the keep-out. Cells stay a row
-# step clear of it as well: with cells up to its edge, the gcell at its
-# south-west corner stayed over capacity after the global route's extra
-# rounds.
-set keepout_clear 2.16
-set cells_x [expr {$keepout_x - $keepout_clear}]
-set cells_y [expr {$keepout_y - $keepout_clear}]
-create_blockage -region [list $cells_x $cells_y $die_width $die_height]
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
-        [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
-}
-
-# Rows that reach into the keep-out or its clearance end short of them.
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[um [$box yMax]] <= $cells_y || [um [$box xMax]] <= $cells_x} continue
-    set site [$row getSite]
-    set origin [$row getOrigin]
-    set sites [expr {int(floor((round($cells_x * $dbu) - [lindex $origin 0]) / double([$site getWidth])))}]
-    set name [$row getName]
-    set orient [$row getOrient]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
-}
-
-# The channels carry the SRAM pins, so they hold no cells.
-foreach mouth [concat $north_channels $south_channels $west_channels $east_channels] {
-    lassign $mouth x0 x1 y
-    create_blockage -region [list $x0 $y $x1 [expr {$y + $ram_height}]]
-}
-
-# --------------------------------------------------------------
-# Taps
-# --------------------------------------------------------------
-tapcell -distance 25 \
-    -tapcell_master TAPCELL_ASAP7_75t_L \
-    -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 4.0 \
-    -halo_width_y 2.16
-
-# The edge pairs stand inside the core, and the tap halo cuts the rows
-# 4 um either side of them. The spare clusters look for room only
-# outside the SRAMs' 2 um halo and the blockages, so each SRAM and its
-# tap halo is blocked too.
-foreach inst $srams {
-    set box [$inst getBBox]
-    create_blockage -region [list [expr {[um [$box xMin]] - 4.0}] [expr {[um [$box yMin]] - 2.16}] \
-                                  [expr {[um [$box xMax]] + 4.0}] [expr {[um [$box yMax]] + 2.16}]]
-}
-
-# --------------------------------------------------------------
-# Pins
-# --------------------------------------------------------------
-# Clock, reset and scan pins stand at the south mouths of the pin
-# channels, spread west to east in chain order; clock and reset take
-# the middle channel.
-set count    [llength $south_channels]
-set by_channel [lrepeat $count {}]
-for {set index 0} {$index < 16} {incr index} {
-    set mouth [expr {$index * $count / 16}]
-    lset by_channel $mouth [concat [lindex $by_channel $mouth] scan_in\[$index\] scan_out\[$index\]]
-}
-set middle [expr {$count / 2}]
-lset by_channel $middle [concat clk rst_n scan_en [lindex $by_channel $middle]]
-foreach mouth $south_channels names $by_channel {
-    lassign $mouth x0 x1
-    set step [expr {($x1 - $x0) / ([llength $names] + 1)}]
-    set x [expr {$x0 + $step}]
-    foreach name $names {
-        place_pin -pin_name $name -layer M5 -location [list [snap $x 0.048] 0] -force_to_die_boundary
-        set x [expr {$x + $step}]
-    }
-}
-
-# Samples enter west below the west pair, results leave east below the
-# east pair. The south row stands clear of both edges. The stream pins
-# stand eight tracks apart: at four they packed into the top 8 um of
-# each region, and their wires crowded the gap between the edge pair and
-# the south row.
-set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-    -region left:[expr {$core_y0 + 2}]-[expr {$west_y - 2}]
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-    -region right:[expr {$core_y0 + 2}]-[expr {$east_y - 2}]
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 8 -min_distance_in_tracks
-
-# --------------------------------------------------------------
-# Power grid and scan flops
-# --------------------------------------------------------------
-source flow/pdn.tcl
-source flow/scan_swap.tcl
-
-# --------------------------------------------------------------
-# Record
-# --------------------------------------------------------------
-set record [open $::env(RESULTS)/2_floorplan.txt w]
-puts $record [format "%-32s %12s" "item" "value"]
-foreach {label value} [list \
-    "cell area, synthesis (um2)"     [format %.1f [expr {$cell_area - $scan_growth}]] \
-    "scan growth (um2)"              [format %.1f $scan_growth] \
-    "cell area A_cells (um2)"        [format %.1f $cell_area] \
-    "SRAM area (um2)"                [format %.1f $sram_area] \
-    "core target (um2)"              [format %.1f $core_target] \
-    "core width (um)"                [format %.3f $core_width] \
-    "core height (um)"               [format %.3f $core_height] \
-    "core area (um2)"                [format %.1f [expr {$core_width * $core_height}]] \
-    "utilization (%)"                [format %.2f [expr {100 * ($cell_area + $sram_area) / ($core_width * $core_height)}]] \
-    "margin x (um)"                  [format %.3f $margin_x] \
-    "margin y (um)"                  [format %.3f $margin_y] \
-    "die width (um)"                 [format %.3f $die_width] \
-    "die height (um)"                [format %.3f $die_height] \
-    "die ratio"                      [format %.5f [expr {$die_width / $die_height}]] \
-    "pin channel (um)"               [format %.3f $channel] \
-    "north row end to keep-out (um)" [format %.3f [expr {$keepout_x - $north_end}]] \
-    "south row margin each side (um)" [format %.3f [expr {$south_x - $core_x0}]] \
-    "band between rows (um)"         [format %.3f [expr {$north_y - $above_south}]] \
-    "edge pairs, foot (um)"          [format %.3f $west_y] \
-    "west pair to north row (um)"    [format %.3f [expr {$north_y - $west_y - $ram_height}]] \
-    "east pair to keep-out (um)"     [format %.3f [expr {$keepout_y - $east_y - $ram_height}]]] {
-    puts $record [format "%-32s %12s" $label $value]
-}
-close $record
-puts [exec cat $::env(RESULTS)/2_floorplan.txt]
-
-write_db  $::env(RESULTS)/2_floorplan.odb
-write_def $::env(RESULTS)/2_floorplan.def

@@ -19,21 +19,35 @@ $(BUILD):
 # --------------------------------------------------------------
 # A stage's stamp holds the hashes of its inputs and its settings, and is
 # rewritten only when these change, so that stages follow content and not
-# file dates.
+# file dates. The router's and synthesis's results follow the thread
+# count, which every stamp holds, so a make at another count than the
+# pinned one would mark each stage out of date. It stops at the first
+# stamp instead, before any stage runs. Each make writes its own
+# temporary file, so that two makes can look at one folder's stamps at
+# once.
+PINNED_THREADS := 8
+define threads_guard
+	@test "$(THREADS)" = "$(PINNED_THREADS)" \
+	    || { echo "FAIL: THREADS=$(THREADS); stage stamps such as $@ are written at THREADS=$(PINNED_THREADS) alone"; exit 1; }
+endef
+
 $(BUILD)/%.sha: FORCE | $(BUILD)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $($*_SETTINGS))'; } > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	$(threads_guard)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $($*_SETTINGS))'; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 include tools/tools.mk
 
-# A speed grade's settings reach the stage scripts through the
-# environment when they are set: its period (PERIOD_PS), which the
-# functional constraints read and every stage's stamp takes, its pins
-# (PIN_DEF, flow/floorplan.tcl), its placement and spares (flow/place.tcl,
-# flow/spares.tcl) and its SRAM clock taps (flow/cts.tcl), each in the
-# stamp of the stage that reads it.
-GRADE_VARS := PERIOD_PS PIN_DEF SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR CTS_TAP_SLEW
-$(foreach name,$(GRADE_VARS),$(if $($(name)),$(eval export $(name))))
+# A level's settings reach the stage scripts through the environment
+# when they are set: its period (PERIOD_PS), which the functional
+# constraints read and every stage's stamp takes, its pins (PIN_DEF,
+# flow/floorplan.tcl), its placement and spares (flow/place.tcl,
+# flow/spares.tcl), its SRAM clock taps (flow/cts.tcl) and its flop step
+# (flow/global_route.tcl), each in the stamp of the stage that reads it.
+# Its floorplan plan is FLOORPLAN_PLAN.
+LEVEL_VARS := PERIOD_PS PIN_DEF SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS \
+              CTS_TAP_SLEW GRT_FLOPS
+$(foreach name,$(LEVEL_VARS),$(if $($(name)),$(eval export $(name))))
 GRADE_SETTINGS = $(if $(PERIOD_PS),period=$(PERIOD_PS))
 
 STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
@@ -44,12 +58,9 @@ STAGE_ENV = NETLIST=$(BUILD)/1_synth.v SDC=$(SDC_FUNC) RESULTS=$(BUILD)
 PLACE_DENSITY ?= 0.65
 ECO_MARGIN    ?= 0
 
-PLACE_GRADE_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR,$(if $($(name)),$(name)=$($(name))))
+FLOORPLAN_PLAN ?= flow/floorplan_smp.tcl
 
-# A derivative with its own geometry names its own floorplan and
-# placement scripts.
-FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-PLACE_SCRIPT     ?= flow/place.tcl
+PLACE_LEVEL_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS,$(if $($(name)),$(name)=$($(name))))
 
 # --------------------------------------------------------------
 # Stages
@@ -57,20 +68,20 @@ PLACE_SCRIPT     ?= flow/place.tcl
 synth: $(BUILD)/1_synth.v
 
 floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_DEF),pins=$(PIN_DEF))
-$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl $(FLOORPLAN_SCRIPT) flow/pdn.tcl flow/scan_swap.tcl \
-                        $(PIN_DEF)
+$(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl $(FLOORPLAN_PLAN) \
+                        flow/pdn.tcl flow/scan_swap.tcl $(PIN_DEF)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
-	$(STAGE_ENV) $(ROUTER) $(FLOORPLAN_SCRIPT) > $(BUILD)/2_floorplan.log 2>&1 \
+	$(STAGE_ENV) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan.def
 
-place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY) $(GRADE_SETTINGS) $(PLACE_GRADE_SETTINGS)
-$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl $(PLACE_SCRIPT) flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
+place_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) density=$(PLACE_DENSITY) $(GRADE_SETTINGS) $(PLACE_LEVEL_SETTINGS)
+$(BUILD)/place.sha: $(BUILD)/2_floorplan.odb $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/summary.tcl
 
 $(BUILD)/3_place.odb $(BUILD)/3_place.def &: $(BUILD)/place.sha
-	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) $(PLACE_SCRIPT) > $(BUILD)/3_place.log 2>&1 \
+	$(STAGE_ENV) PLACE_DENSITY=$(PLACE_DENSITY) $(ROUTER) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
 	    || { tail -20 $(BUILD)/3_place.log; exit 1; }
 	cat $(BUILD)/3_place_summary.txt
 
@@ -92,16 +103,12 @@ $(BUILD)/4_cts.odb $(BUILD)/4_cts.def &: $(BUILD)/cts.sha
 
 cts: $(BUILD)/4_cts.def
 
-# A grade may run its own script for the stage, which sources the
-# stage's script and goes on from its result.
-GRT_SCRIPT ?= flow/global_route.tcl
-
-grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
-$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/shift_hold.tcl flow/summary.tcl \
-                  $(GRT_SCRIPT)
+grt_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(GRT_FLOPS),GRT_FLOPS=$(GRT_FLOPS))
+$(BUILD)/grt.sha: $(BUILD)/4_cts.odb $(SDC_FUNC) flow/corners.tcl flow/barred.tcl flow/global_route.tcl flow/global_route_flops.tcl \
+                  flow/shift_hold.tcl flow/summary.tcl
 
 $(BUILD)/5_1_grt.odb $(BUILD)/5_1_grt.def &: $(BUILD)/grt.sha
-	$(STAGE_ENV) $(ROUTER) $(GRT_SCRIPT) > $(BUILD)/5_1_grt.log 2>&1 \
+	$(STAGE_ENV) $(ROUTER) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
 	    || { tail -20 $(BUILD)/5_1_grt.log; exit 1; }
 	cat $(BUILD)/5_1_grt_summary.txt
 

@@ -49,6 +49,12 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 overflow_stop $reports/5_1_grt_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# A level may size its flops back on these wires (GRT_FLOPS).
+set grt_summary_extra {}
+if {[info exists ::env(GRT_FLOPS)]} {
+    source flow/global_route_flops.tcl
+}
+
 # --------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------
@@ -57,7 +63,7 @@ report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $rep
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
 
 source flow/summary.tcl
-write_summary $reports/5_1_grt_summary.txt
+write_summary $reports/5_1_grt_summary.txt $grt_summary_extra
 
 write_db  $reports/5_1_grt.odb
 write_def $reports/5_1_grt.def

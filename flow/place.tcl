@@ -21,7 +21,15 @@ if {[info exists ::env(PLACE_ROUTE_AIM)]} {
 if {[info exists ::env(PLACE_PAD_CROSSBAR)]} {
     set_placement_padding -masters [get_lib_cells OA332*] -left 1 -right 1
 }
-global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$place_args
+
+# A level may have the placer first look at the routes at a higher density
+# overflow than 0.3 (PLACE_ROUTE_LOOK), so that it swells the crowded cells
+# while they can still move far.
+set look_args {}
+if {[info exists ::env(PLACE_ROUTE_LOOK)]} {
+    set look_args [list -routability_check_overflow $::env(PLACE_ROUTE_LOOK)]
+}
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$look_args {*}$place_args
 
 # --------------------------------------------------------------
 # Scan chains
@@ -36,10 +44,36 @@ source flow/spares.tcl
 # --------------------------------------------------------------
 # Ports and electrical repair
 # --------------------------------------------------------------
-# Repair leaves alone the nets of ports under case analysis, so scan_en
-# is freed while repair builds its buffer tree.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# A level may keep the stream ports' buffers and their short nets at the
+# pins (PLACE_PORT_BUFFERS). Timing repair had replaced some input buffers
+# with inverter pairs at the far end of port nets up to 100 um long, and
+# the Liberty view then read those ports' hold up to 8.4 ps optimistic.
+# Each buffer moves to the core edge beside its pin, and legalization
+# takes it from there.
+if {[info exists ::env(PLACE_PORT_BUFFERS)]} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        if {![string match {[sm]_axis_*} [$bterm getName]]} continue
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+        set net [$bterm getNet]
+        $net setDoNotTouch 1
+        foreach iterm [$net getITerms] {
+            set inst  [$iterm getInst]
+            set width [[$inst getMaster] getWidth]
+            set x [expr {[$box xMin] < [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
+            $inst setLocation $x $y
+            $inst setDoNotTouch 1
+        }
+    }
+}
+
+# Repair leaves alone the nets of ports under case analysis, so scan_en
+# is freed while repair builds its buffer tree.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]

@@ -13,7 +13,7 @@ GRADE_PERIOD := 625.0
 # --------------------------------------------------------------
 GRADE_PINS := $(BUILD)/6_final.def
 GRADE_SETTINGS_BY_STAGE := PIN_DEF=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
-                           CTS_TAP_SLEW=all GRT_SCRIPT=flow/global_route_grade.tcl
+                           CTS_TAP_SLEW=all GRT_FLOPS=1
 
 # A make of the grade's folder without the grade's settings would build its
 # stages again with the release's, so it stops here.
@@ -67,7 +67,7 @@ grade-picture: grade-flow
 # the grade's routed netlist at 1.6 GHz and again at 1.5 GHz, since one
 # ASIC may serve both cards.
 GRADE_CHECKS := build/checks/smp_1g6
-GRADE_CHECK_MAKE = $(GRADE_MAKE) SIGNOFF_DIR=build/signoff/smp_1g6 PRODUCT_ROOT=build/equiv_product_1g6
+GRADE_CHECK_MAKE = $(GRADE_MAKE) EQUIV_DIR=$(GRADE_CHECKS)/equiv PRODUCT_ROOT=build/equiv_product_1g6
 
 .PHONY: grade-checks grade-power grade-power-targets grade-signoff
 
@@ -77,33 +77,34 @@ grade-power: grade-flow
 	scripts/power_check --build $(GRADE) --config signoff/smp.toml --period-ns 0.6666 \
 	    --out $(GRADE_CHECKS)/power_1g5
 
-# The grade's standard-cell targets stay missed and on the pending list,
-# so this runs apart from make grade-checks, as make check-power-targets
-# does for the release.
+# The grade's standard-cell targets are judged apart from make
+# grade-checks, as make check-power-targets judges the release's.
 grade-power-targets: grade-power
 	status=0; \
 	scripts/power_targets --summary $(GRADE_CHECKS)/power/power.txt --standard-cells-max 36.5 --clock "1.6 GHz" || status=1; \
 	scripts/power_targets --summary $(GRADE_CHECKS)/power_1g5/power.txt --standard-cells-max 34.2 --clock "1.5 GHz" || status=1; \
 	exit $$status
 
+GRADE_NAME        := smp_1g6
+GRADE_BUILD       := $(GRADE)
+GRADE_SRAMS       := 20
+GRADE_PERIOD_PS   := $(GRADE_PERIOD)
+GRADE_SIGNOFF_DIR := build/signoff/smp_1g6
+GRADE_POWER        = $(MAKE) --no-print-directory grade-power
+GRADE_EQUIV_MAKE   = $(GRADE_CHECK_MAKE)
+GRADE_ROUTE_CHECK := check-route-grade
+
+# reset-rtl and lane-latency: the grade's RTL is release 1.2's, which make
+# checks covers. port-buffers: missed, on the pending list (make
+# port-buffers)
+GRADE_LEFT_OUT    := reset-rtl lane-latency port-buffers
+
 grade-checks: grade-views
-	status=0; \
-	$(PYTHON) scripts/check_floorplan.py --stage place --flow flow $(GRADE)/3_place.def || status=1; \
-	$(PYTHON) scripts/check_floorplan.py --stage route --flow flow $(GRADE)/6_final.def || status=1; \
-	$(PYTHON) scripts/check_cells.py $(GRADE)/6_final.v || status=1; \
-	scripts/scan_flush --netlist $(GRADE)/6_final.v --out $(GRADE_CHECKS)/scan_flush || status=1; \
-	scripts/reset_x --netlist $(GRADE)/6_final.v --out $(GRADE_CHECKS)/reset_x/final || status=1; \
-	PERIOD_PS=$(GRADE_PERIOD) scripts/clock_slew --build $(GRADE) --out $(GRADE_CHECKS)/clock_slew || status=1; \
-	$(PYTHON) scripts/check_sram_lead.py $(GRADE)/6_final_sram_clocks.txt || status=1; \
-	$(MAKE) --no-print-directory grade-power || status=1; \
-	$(GRADE_CHECK_MAKE) check-lef check-views check-views-no-derate || status=1; \
-	$(GRADE_CHECK_MAKE) equiv-product equiv-product-control || status=1; \
-	$(MAKE) --no-print-directory ROUTE_LOG=$(GRADE)/5_1_grt.log check-route-grade || status=1; \
-	exit $$status
+	$(call own_checks,GRADE)
 
 grade-signoff: grade-views
 	status=0; \
-	signoff run signoff/smp_1g6.toml -j $(THREADS) || status=1; \
+	signoff run signoff/smp_1g6.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
 

@@ -12,16 +12,18 @@ LANES2_CASES   := tests/cases/lanes2
 # --------------------------------------------------------------
 # Settings of the derivative, by stage
 # --------------------------------------------------------------
-LANES2_FLOORPLAN := flow/floorplan_lanes2.tcl
-LANES2_PLACE     := flow/place_lanes2.tcl
+# The placer first looks at the routes at a density overflow of 0.6, so
+# that it swells the crossbar while the cells can still move far, and the
+# stream ports keep their buffers at the pins.
+LANES2_PLAN := flow/floorplan_lanes2.tcl
 LANES2_SETTINGS_BY_STAGE := RTL_DEFINES=$(LANES2_DEFINES) ACTIVITY_CASES=$(LANES2_CASES) \
-                            FLOORPLAN_SCRIPT=$(LANES2_FLOORPLAN) \
-                            PLACE_SCRIPT=$(LANES2_PLACE) PLACE_ROUTE_AIM=0.55 PLACE_PAD_CROSSBAR=1
+                            FLOORPLAN_PLAN=$(LANES2_PLAN) \
+                            PLACE_ROUTE_AIM=0.55 PLACE_PAD_CROSSBAR=1 PLACE_ROUTE_LOOK=0.6 PLACE_PORT_BUFFERS=1
 
 # A make of the derivative's folder without its settings would build its
 # stages with the four-lane RTL and outline, so it stops here.
 ifeq ($(BUILD),$(LANES2))
-ifneq ($(strip $(RTL_DEFINES) $(ACTIVITY_CASES) $(FLOORPLAN_SCRIPT) $(PLACE_SCRIPT)),$(LANES2_DEFINES) $(LANES2_CASES) $(LANES2_FLOORPLAN) $(LANES2_PLACE))
+ifneq ($(strip $(RTL_DEFINES) $(ACTIVITY_CASES) $(FLOORPLAN_PLAN) $(PLACE_ROUTE_LOOK) $(PLACE_PORT_BUFFERS)),$(LANES2_DEFINES) $(LANES2_CASES) $(LANES2_PLAN) 0.6 1)
 $(error $(LANES2) is built with the derivative's settings alone: use the lanes2-* targets)
 endif
 endif
@@ -33,7 +35,7 @@ LANES2_MAKE = $(MAKE) --no-print-directory BUILD=$(LANES2) $(LANES2_SETTINGS_BY_
 LANES2_VIEWS := $(addprefix $(LANES2)/views/,smp.gds smp_ss.lib smp_ff.lib smp.lef smp.v smp_slow.spef smp_fast.spef \
                   smp_func.sdc smp_shift.sdc smp_func_handoff.sdc smp_shift_handoff.sdc)
 
-LANES2_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --flow flow --floorplan-script $(notdir $(LANES2_FLOORPLAN))
+LANES2_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --flow flow
 
 .PHONY: lanes2-synth lanes2-floorplan lanes2-place lanes2-grt lanes2-flow lanes2-views lanes2-picture
 
@@ -69,13 +71,57 @@ lanes2-picture: lanes2-flow
 	cp $(LANES2)/6_final.png runs/smp_lanes2.png
 
 # --------------------------------------------------------------
-# Sign-off
+# Sign-off and own checks
 # --------------------------------------------------------------
-.PHONY: lanes2-signoff
+# The release's own checks on the derivative's layout, netlist and views,
+# with its lane count, SRAM count, cases and design file. None starts a
+# stage or a view of the derivative's folder.
+LANES2_CHECKS := build/checks/smp_lanes2
+
+# The quarter case of the derivative starts a record once in four of its
+# own full-rate record times, so the power ratios are taken on its own
+# cases.
+LANES2_POWER = scripts/power_check --build $(LANES2) --config signoff/smp_lanes2.toml --design design_lanes2.json \
+               --cases $(LANES2_CASES) --lanes 2 --srams 18 --out $(LANES2_CHECKS)/power --instances 'hold*'
+
+# The equivalence rules run in a make of the derivative's folder, with its
+# defines for the reference. The synthesized netlist is taken as it
+# stands, so that no stage of the folder is built again. Make does not
+# pass -o on to the sub-make of equiv-product-control, so the product
+# proofs read a copy of that netlist, which no rule names.
+LANES2_PRODUCT_NETLIST = $(LANES2_CHECKS)/1_synth.v
+LANES2_EQUIV_MAKE = $(LANES2_MAKE) -o $(LANES2)/1_synth.v EQUIV_NETLIST=$(LANES2)/6_final.v EQUIV_DIR=$(LANES2_CHECKS)/equiv \
+                    PRODUCT_NETLIST=$(LANES2_PRODUCT_NETLIST) PRODUCT_ROOT=$(LANES2_CHECKS)/equiv_product
+
+LANES2_NAME          := smp_lanes2
+LANES2_BUILD         := $(LANES2)
+LANES2_DESIGN        := design_lanes2.json
+LANES2_LANES         := 2
+LANES2_SRAMS         := 18
+LANES2_PERIOD_PS     :=
+LANES2_SIGNOFF_DIR   := build/signoff/smp_lanes2
+LANES2_EQUIV_PREPARE  = cp $(LANES2)/1_synth.v $(LANES2_PRODUCT_NETLIST) &&
+LANES2_ROUTE_CHECK   := check-route-margin
+
+# route-margin: missed, on the pending list (make lanes2-grt)
+LANES2_LEFT_OUT      := route-margin
+
+.PHONY: lanes2-checks lanes2-power lanes2-power-compare lanes2-signoff
+
+lanes2-checks:
+	$(call own_checks,LANES2)
+
+lanes2-power:
+	$(LANES2_POWER)
+
+# Release 1.2's figures come from make check-power's summary.
+lanes2-power-compare:
+	scripts/power_compare --base build/checks/power/power.txt --base-label "release 1.2" \
+	    --summary $(LANES2_CHECKS)/power/power.txt --label smp_lanes2 --out $(LANES2_CHECKS)/power_compare.txt
 
 lanes2-signoff: lanes2-views
 	status=0; \
-	signoff run signoff/smp_lanes2.toml -j $(THREADS) || status=1; \
+	signoff run signoff/smp_lanes2.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory lanes2-checks || status=1; \
 	exit $$status
 

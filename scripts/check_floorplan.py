@@ -669,12 +669,10 @@ def read_tcl_settings(path):
     return values
 
 
-def check_settings(report, folder, floorplan_script="floorplan.tcl"):
+def check_settings(report, folder):
     wrong = []
     found = []
     for name, variable, want in FLOW_SETTINGS:
-        if name == "floorplan.tcl":
-            name = floorplan_script
         path = os.path.join(folder, name)
         if not os.path.exists(path):
             wrong.append("%s is missing" % path)
@@ -721,9 +719,6 @@ def main():
                                             "(default: 2_floorplan.def beside the DEF)")
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"),
                         help="folder of the layout scripts whose settings are held to the targets")
-    parser.add_argument("--floorplan-script", default="floorplan.tcl",
-                        help="floorplan script in that folder whose outline settings are held to the targets "
-                             "(a derivative's own, such as floorplan_lanes2.tcl)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's technology, "
                                                        "cells and fakeram_256x64)")
     args = parser.parse_args()
@@ -752,7 +747,7 @@ def main():
         spares = SpareCells(layout, collector, lef)
         check_chains(report, layout, collector, lef, args.stage, spares)
         check_spares(report, layout, lef, spares, args.stage, args.flow)
-        check_settings(report, args.flow, args.floorplan_script)
+        check_settings(report, args.flow)
     except (ParseError, OSError, KeyError) as error:
         print("FAIL check_floorplan: cannot read the layout: %s" % error)
         return 1

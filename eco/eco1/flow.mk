@@ -24,9 +24,10 @@ eco1-synth: eco-source
 eco1_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS)
 $(ECO1)/eco1.sha: $(ECO1_START) $(SDC_FUNC) eco/eco1/patch.tcl flow/spare_eco.tcl flow/corners.tcl \
                   flow/barred.tcl flow/summary.tcl FORCE
+	$(threads_guard)
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(eco1_SETTINGS))'; } > $@.new; \
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(eco1_SETTINGS))'; } > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v &: $(ECO1)/eco1.sha
 	START=$(ECO1_START) PATCH=eco/eco1/patch.tcl ECO_NAME=eco1 SDC=$(SDC_FUNC) RESULTS=$(ECO1) \
@@ -89,7 +90,7 @@ eco1-power-targets:
 
 eco1-signoff: eco1-flow
 	status=0; \
-	signoff run signoff/smp_eco1.toml -j $(THREADS) || status=1; \
+	signoff run signoff/smp_eco1.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory eco1-checks || status=1; \
 	exit $$status
 

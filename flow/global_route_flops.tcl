@@ -1,8 +1,6 @@
 # ==============================================================
-# global_route_grade.tcl  global route, then flops to drive 1 and LVT
+# global_route_flops.tcl  flops back to drive 1 and LVT
 # ==============================================================
-
-source flow/global_route.tcl
 
 # --------------------------------------------------------------
 # Flop drives
@@ -92,18 +90,8 @@ global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestio
 overflow_stop $reports/5_1_grt_congestion_flops.rpt
 estimate_parasitics -global_routing
 
-# --------------------------------------------------------------
-# Reports
-# --------------------------------------------------------------
-report_checks -path_delay max -corner slow -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/5_1_grt_setup.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 1 > $reports/5_1_grt_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.txt
-
-write_summary $reports/5_1_grt_summary.txt [list \
+set grt_summary_extra [list \
     "flops to drive 1" [dict get $sized 1] \
     "flops to drive 2" [dict get $sized 2] \
     "flops to LVT" $swapped \
     "shift hold WNS (ps)" [format %.1f [shift_hold_slack]]]
-
-write_db  $reports/5_1_grt.odb
-write_def $reports/5_1_grt.def

@@ -182,6 +182,8 @@ smp_lanes2.rst             the two-lane derivative: synthesis, outline,
                            floorplan, closure, views and sign-off
 release_1_4.rst            release 1.4: the derivative and the grade,
                            rebuilt and signed off
+history.rst                releases 1.0 to 1.4, what each changed, its run
+                           and what it left open
 =========================  ===================================================
 
 3 Pictures

@@ -82,10 +82,10 @@ and the benches build under build/tb and build/model. make grade-design
 runs before the lanes start, since the grade's function sign-off reads its
 file and make grade-flow depends on it.
 
-The stamp rule of the flow writes a fixed NAME.sha.new in the build folder
-and then compares and moves it. Two makes that name stages of one build
-folder at once can therefore fail in the move, or re-stamp a stage and
-rebuild it. make grade-flow names the release's pins and port activity, so
+The stamp rule of the flow wrote a fixed NAME.sha.new in the build folder
+and then compared and moved it, so two makes that named stages of one build
+folder at once could fail in the move. Each make now writes a temporary
+file of its own (commit 1c3295c), and the ordering below stays as well. make grade-flow names the release's pins and port activity, so
 it runs with ``-o build/smp/6_final.def -o build/smp/workload_ports.vcd``
 and leaves build/smp alone while the release checks run their makes there.
 The release checks at CHECK_THREADS (clock slew with the abstract, and the
@@ -172,7 +172,25 @@ TERM to the script while it waits                  143   exit 143 while waiting 
                                                          function; both lanes stopped
 =================================================  ====  ==================================
 
-6 Open
+6 Run on release 1.5
+====================
+
+Run ci-17c was the whole .ci/run of commit b36904d (release 1.5), which
+adds the merged stage scripts, the thread-count guard and the controls of
+that guard and of the port cell check. It passed in 1,043 s beside the
+release run rel-1.5 and an own-checks run, at a one-minute load of 2.89 at
+the start and 7.28 at the end. Its final DEFs and netlists of release 1.2,
+the grade and the derivative equal release 1.4's, and its GDS files equal
+the working builds' byte for byte. The two new steps took 4 s and 10 s.
+
+::
+
+    PASS threads-guard-control: make checks THREADS=4 exited 2, stamps unchanged
+    FAIL: THREADS=4; stage stamps such as build/smp/synth.sha are written at THREADS=8 alone
+    PASS port-buffers-control: the copy fails on s_axis_tdata[0] alone and the original passes
+    CI PASS (10:05:10)
+
+7 Open
 ======
 
 - A lane's failure is reported when the main script waits for that lane,

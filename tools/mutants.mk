@@ -2,7 +2,7 @@
 # mutants.mk  decisions on the surviving mutants
 # ==============================================================
 
-.PHONY: mutants-equiv mutants-control
+.PHONY: mutants-equiv mutants-control mutants-equiv-lanes2
 
 # Survivors of the sign-off's mutant draw, by the sign-off's number
 MUTANTS          ?= 5 12 29 95 103 110
@@ -42,8 +42,11 @@ MUTANT_UNIT_FILES_twiddle = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v r
                             tests/proofs/sram_cut.v tests/proofs/proof_reset.v tests/proofs/twiddle_miter.v
 MUTANT_UNIT_FILES_metrics = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_log2_table.v \
                             rtl/smp_metrics.v tests/proofs/proof_reset.v tests/proofs/metrics_miter.v
+MUTANT_UNIT_FILES_sequencer = rtl/smp_clock_gate.v tb/models/ICGx2_ASAP7_75t_L.v rtl/smp_sequencer.v \
+                              tests/proofs/proof_reset.v tests/proofs/sequencer_miter.v
 MUTANT_STATE_BITS_twiddle = 1024
 MUTANT_STATE_BITS_metrics = 4096
+MUTANT_STATE_BITS_sequencer = 2048
 
 # Mutant 5 at lane scope: the twiddle unit and lane 0 on each side. Task
 # twiddle runs abc pdr and task lane k-induction in z3. The lemmas take
@@ -76,20 +79,22 @@ MUTANT_APART_103  ?= harmonic_bins,harmonic_sum,harmonic_step=harmonic_state
 
 MUTANT_UNIT_INPUTS = scripts/mutant_rtl.py tests/proofs/pair_state.py $(wildcard tests/proofs/*.ys tests/proofs/*.sby tests/proofs/*.v)
 
-# unit_proof(extra miter parameters)
-# SymbiYosys exits 0 on PASS and 2 on FAIL. Any other exit, a time-out
-# included, or a missing DONE line is no answer.
+# unit_proof(extra miter parameters, set)
+# The set is empty for the four-lane mutants and _LANES2 for the two-lane
+# derivative's, which take their folder, methods, settings and defines from
+# the MUTANT_LANES2_ variables. SymbiYosys exits 0 on PASS and 2 on FAIL.
+# Any other exit, a time-out included, or a missing DONE line is no answer.
 define unit_proof
-	@unit=$(MUTANT_METHOD_$*); module=$(or $(MUTANT_MODULE_$*),smp_$(MUTANT_METHOD_$*)_m$*); \
+	@unit=$(MUTANT$(2)_METHOD_$*); module=$(or $(MUTANT$(2)_MODULE_$*),smp_$(MUTANT$(2)_METHOD_$*)_m$*); \
 	rm -rf $(@D) && mkdir -p $(@D)/in && \
-	cp $(MUTANT_UNIT_FILES_$(MUTANT_METHOD_$*)) $(MUTANT_DIR)/$*/src/rtl/$$module.v tests/proofs/$$unit.ys $(@D)/in/ && \
+	cp $(MUTANT_UNIT_FILES_$(MUTANT$(2)_METHOD_$*)) $(MUTANT$(2)_DIR)/$*/src/rtl/$$module.v tests/proofs/$$unit.ys $(@D)/in/ && \
 	cp tests/proofs/$$unit.sby $(@D)/ && \
-	{ echo "read_verilog -sv -formal -D MUTANT=$$module $(addprefix in/,$(notdir $(MUTANT_UNIT_FILES_$(MUTANT_METHOD_$*)))) in/$$module.v"; \
-	  for param in $(MUTANT_PARAMS_$*) $(1); do echo "chparam -set $${param%%=*} $${param#*=} $${unit}_miter"; done; \
+	{ echo "read_verilog -sv -formal$(foreach name,$(MUTANT$(2)_DEFINES), -D $(name)) -D MUTANT=$$module $(addprefix in/,$(notdir $(MUTANT_UNIT_FILES_$(MUTANT$(2)_METHOD_$*)))) in/$$module.v"; \
+	  for param in $(MUTANT$(2)_PARAMS_$*) $(1); do echo "chparam -set $${param%%=*} $${param#*=} $${unit}_miter"; done; \
 	} > $(@D)/in/read.ys && \
 	printf 'script in/read.ys\nscript in/%s.ys\n' $$unit > $(@D)/prep.ys && \
 	cd $(@D) && python3 $(CURDIR)/tests/proofs/pair_state.py prep.ys in/state.ys --top $${unit}_miter \
-	    --bits $(MUTANT_STATE_BITS_$(MUTANT_METHOD_$*)) $(if $(MUTANT_APART_$*),--apart $(MUTANT_APART_$*)) \
+	    --bits $(MUTANT_STATE_BITS_$(MUTANT$(2)_METHOD_$*)) $(if $(MUTANT$(2)_APART_$*),--apart $(MUTANT$(2)_APART_$*)) \
 	    > pair.log 2>&1 || { cat pair.log; exit 1; }; \
 	start=$$(date +%s); \
 	timeout --kill-after=30 $(MUTANT_UNIT_BUDGET_S) sby -f $$unit.sby > sby.log 2>&1; \
@@ -101,7 +106,7 @@ define unit_proof
 	  2:"DONE (FAIL"*) verdict="not equal" ;; \
 	  *)               verdict="undecided" ;; \
 	esac; \
-	echo "$* | $$verdict | $$unit unit$(if $(strip $(MUTANT_PARAMS_$*) $(1)), $(strip $(MUTANT_PARAMS_$*) $(1))) | exit $$status | $$seconds s | $$line" > verdict; \
+	echo "$* | $$verdict | $$unit unit$(if $(strip $(MUTANT$(2)_PARAMS_$*) $(1)), $(strip $(MUTANT$(2)_PARAMS_$*) $(1))) | exit $$status | $$seconds s | $$line" > verdict; \
 	cat verdict
 endef
 
@@ -201,12 +206,14 @@ $(MUTANT_DIR)/%/$(MUTANT_PROOF)/verdict: $(MUTANT_DIR)/ref/ref.v $(MUTANT_DIR)/%
 MUTANT_BENCH_CHECKS ?= tb/smp_gating_check.sv
 MUTANT_BENCH_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') $(MUTANT_BENCH_CHECKS)
 
-.PRECIOUS: $(MUTANT_DIR)/%/bench/verdict
-
-$(MUTANT_DIR)/%/bench/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+# mutant_bench(bench target, its folder variable, its files variable, bench
+# files, its runs variable)
+# Lines that call make carry a plus, because make sees no $(MAKE) in a
+# line that takes it from a call.
+define mutant_bench
 	@rm -rf $(@D) && mkdir -p $(@D)
-	@$(MAKE) --no-print-directory bench BENCH_DIR=$(@D) THREADS=$(MUTANT_THREADS) \
-	    BENCH_FILES="$$(tr '\n' ' ' < $<) $(MUTANT_BENCH_FILES)" > $(@D)/bench.log 2>&1; \
+	+@$(MAKE) --no-print-directory $(1) $(2)=$(@D) THREADS=$(MUTANT_THREADS) \
+	    $(3)="$$(tr '\n' ' ' < $<) $(4)" > $(@D)/bench.log 2>&1; \
 	status=$$?; \
 	if [ ! -x $(@D)/smp_tb ]; then tail -30 $(@D)/bench.log; echo "$* | broken | bench | build failed" > $@; exit 1; fi; \
 	seconds=$$(( $$(date +%s) - $$(stat -c %Y $(@D)/smp_tb) )); \
@@ -215,8 +222,14 @@ $(MUTANT_DIR)/%/bench/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_BENCH_FILE
 	  *:failed) verdict="killed by $$(paste -sd' ' $(@D)/failed.txt)" ;; \
 	  *)        tail -30 $(@D)/bench.log; echo "$* | broken | bench | exit $$status" > $@; exit 1 ;; \
 	esac; \
-	echo "$* | $$verdict | bench, $(words $(BENCH_RUNS)) runs | $$seconds s" > $@; \
+	echo "$* | $$verdict | bench, $(words $($(5))) runs | $$seconds s" > $@; \
 	cat $@
+endef
+
+.PRECIOUS: $(MUTANT_DIR)/%/bench/verdict
+
+$(MUTANT_DIR)/%/bench/verdict: $(MUTANT_DIR)/%/src/files.txt $(MUTANT_BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+	$(call mutant_bench,bench,BENCH_DIR,BENCH_FILES,$(MUTANT_BENCH_FILES),BENCH_RUNS)
 
 # --------------------------------------------------------------
 # Decisions
@@ -228,17 +241,22 @@ mutant_step = $(if $(filter bench,$(MUTANT_METHOD_$(1))),bench,$(if $(filter top
 
 $(foreach mutant,$(MUTANTS),$(eval $(MUTANT_DIR)/$(mutant)/decision: $(MUTANT_DIR)/$(mutant)/$(call mutant_step,$(mutant))/verdict))
 
-$(MUTANT_DIR)/%/decision:
-	@line=$$(cat $(firstword $^)); \
+# mutant_decision(mutant folder)
+define mutant_decision
+	+@line=$$(cat $(firstword $^)); \
 	case "$$line" in \
 	  *"| not equal |"*) \
-	    $(MAKE) --no-print-directory $(MUTANT_DIR)/$*/bench/verdict > /dev/null || true; \
-	    line="$$line || $$(cut -d'|' -f2- $(MUTANT_DIR)/$*/bench/verdict 2>/dev/null || echo ' bench broken')" ;; \
+	    $(MAKE) --no-print-directory $(1)/$*/bench/verdict > /dev/null || true; \
+	    line="$$line || $$(cut -d'|' -f2- $(1)/$*/bench/verdict 2>/dev/null || echo ' bench broken')" ;; \
 	esac; \
 	case "$$line" in \
 	  *"| equivalent |"*|*"| killed by"*) echo "decided | $$line" ;; \
 	  *)                                  echo "open | $$line" ;; \
 	esac > $@
+endef
+
+$(MUTANT_DIR)/%/decision:
+	$(call mutant_decision,$(MUTANT_DIR))
 
 # The proofs take one thread each and run one at a time, as do the bench
 # builds with MUTANT_THREADS.
@@ -262,3 +280,79 @@ MUTANT_MODULE_control ?= smp_twiddle_control
 mutants-control: $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict $(MUTANT_DIR)/control/unit/verdict
 	@grep -q "| not equal |" $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict || { echo "FAIL mutants-control: the control patch was not found to differ at the top"; exit 1; }
 	@grep -q "| not equal |" $(MUTANT_DIR)/control/unit/verdict || { echo "FAIL mutants-control: the control patch was not found to differ at unit scope"; exit 1; }
+
+# --------------------------------------------------------------
+# Two-lane derivative
+# --------------------------------------------------------------
+# Survivors of the derivative's own draw, by its numbers, with the design
+# file's defines in every proof and its bench and cases at the bench.
+# Mutant 1 is left out: like four-lane mutant 5 it stays undecided at lane
+# scope. The folder sits inside MUTANT_DIR, and its rules are explicit so
+# that the four-lane patterns never match its files.
+MUTANTS_LANES2        ?= 12 27 95 103 105
+MUTANT_LANES2_DIR     ?= $(MUTANT_DIR)/lanes2
+MUTANT_LANES2_DESIGN  ?= design_lanes2.json
+MUTANT_LANES2_DEFINES ?= $(shell python3 -c 'import json; print(" ".join("%s=%s" % item for item in json.load(open("$(MUTANT_LANES2_DESIGN)"))["defines"].items()))')
+
+# Four-lane patches where the change is the same line
+MUTANT_LANES2_PATCH_12  ?= tb/mutants/12.patch
+MUTANT_LANES2_PATCH_27  ?= tb/mutants/29.patch
+MUTANT_LANES2_PATCH_95  ?= tb/mutants/95.patch
+MUTANT_LANES2_PATCH_103 ?= tb/mutants/103.patch
+MUTANT_LANES2_PATCH_105 ?= tb/mutants_lanes2/105.patch
+
+MUTANT_LANES2_METHOD_12  ?= bench
+MUTANT_LANES2_METHOD_27  ?= twiddle
+MUTANT_LANES2_METHOD_95  ?= bench
+MUTANT_LANES2_METHOD_103 ?= metrics
+MUTANT_LANES2_METHOD_105 ?= sequencer
+
+MUTANT_LANES2_MODULE_27  ?= smp_twiddle_m29
+MUTANT_LANES2_PARAMS_103 ?= $(MUTANT_PARAMS_103)
+MUTANT_LANES2_APART_103  ?= $(MUTANT_APART_103)
+
+# Mutant 105 changes base only at the end of a gap, where base is zero.
+# Its control claims that no run reaches the gap, and must fail.
+MUTANT_LANES2_CONTROLS       ?= 105
+MUTANT_LANES2_CONTROL_PARAMS ?= CONTROL=1
+
+MUTANT_LANES2_BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(MUTANT_LANES2_DESIGN)"))["bench"]["files"]))') $(MUTANT_BENCH_CHECKS)
+
+# Mutant RTL
+MUTANT_LANES2_ALL = $(sort $(MUTANTS_LANES2) $(MUTANT_LANES2_CONTROLS))
+
+$(MUTANT_LANES2_ALL:%=$(MUTANT_LANES2_DIR)/%/src/files.txt): $(MUTANT_LANES2_DIR)/%/src/files.txt: scripts/mutant_rtl.py $(RTL_FILES)
+	python3 scripts/mutant_rtl.py $(MUTANT_LANES2_PATCH_$*) $(@D)
+
+$(foreach mutant,$(MUTANT_LANES2_ALL),$(eval $(MUTANT_LANES2_DIR)/$(mutant)/src/files.txt: $(MUTANT_LANES2_PATCH_$(mutant))))
+
+# Unit proofs and controls
+$(MUTANTS_LANES2:%=$(MUTANT_LANES2_DIR)/%/unit/verdict): $(MUTANT_LANES2_DIR)/%/unit/verdict: $(MUTANT_LANES2_DIR)/%/src/files.txt $(MUTANT_UNIT_INPUTS)
+	$(call unit_proof,,_LANES2)
+
+$(MUTANT_LANES2_CONTROLS:%=$(MUTANT_LANES2_DIR)/%/control/verdict): $(MUTANT_LANES2_DIR)/%/control/verdict: $(MUTANT_LANES2_DIR)/%/src/files.txt $(MUTANT_UNIT_INPUTS)
+	$(call unit_proof,$(MUTANT_LANES2_CONTROL_PARAMS),_LANES2)
+
+# The two-lane bench with the gating check, as for four lanes
+$(MUTANTS_LANES2:%=$(MUTANT_LANES2_DIR)/%/bench/verdict): $(MUTANT_LANES2_DIR)/%/bench/verdict: $(MUTANT_LANES2_DIR)/%/src/files.txt $(MUTANT_LANES2_BENCH_FILES) tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
+	$(call mutant_bench,bench-lanes2,BENCH_LANES2_DIR,BENCH_LANES2_FILES,$(MUTANT_LANES2_BENCH_FILES),BENCH_LANES2_RUNS)
+
+# Decisions
+$(foreach mutant,$(MUTANTS_LANES2),$(eval $(MUTANT_LANES2_DIR)/$(mutant)/decision: $(MUTANT_LANES2_DIR)/$(mutant)/$(if $(filter bench,$(MUTANT_LANES2_METHOD_$(mutant))),bench,unit)/verdict))
+
+$(MUTANTS_LANES2:%=$(MUTANT_LANES2_DIR)/%/decision): $(MUTANT_LANES2_DIR)/%/decision:
+	$(call mutant_decision,$(MUTANT_LANES2_DIR))
+
+.NOTPARALLEL: mutants-equiv-lanes2
+
+mutants-equiv-lanes2: $(MUTANTS_LANES2:%=$(MUTANT_LANES2_DIR)/%/decision) $(MUTANT_LANES2_CONTROLS:%=$(MUTANT_LANES2_DIR)/%/control/verdict)
+	@cat $(filter %/decision,$^) > $(MUTANT_LANES2_DIR)/decisions.txt
+	@echo "mutants-equiv-lanes2: decisions in $(MUTANT_LANES2_DIR)/decisions.txt"
+	@cat $(MUTANT_LANES2_DIR)/decisions.txt
+	@status=0; \
+	for verdict in $(filter %/control/verdict,$^); do \
+	    echo "control | $$(cat $$verdict)"; \
+	    grep -q "| not equal |" $$verdict || { echo "FAIL mutants-equiv-lanes2: the control of mutant $$(cut -d' ' -f1 $$verdict) did not fail"; status=1; }; \
+	done; \
+	! grep -q "^open" $(MUTANT_LANES2_DIR)/decisions.txt || { echo "FAIL mutants-equiv-lanes2: $$(grep -c '^open' $(MUTANT_LANES2_DIR)/decisions.txt) mutants open"; status=1; }; \
+	exit $$status

@@ -633,6 +633,102 @@ multiplies by, as mutant 5 does at four lanes. Its digit values were proved
 equal in 23 s, but the lane's product was not proved equal, and it stays
 open with mutant 5.
 
-These decisions are scratch runs, not project targets: make mutants-equiv
-reads the four-lane patches in tb/mutants alone, so nothing in the project
-repeats them at two lanes.
+These decisions were made in scratch runs. make mutants-equiv reads the
+four-lane patches alone, and section 9.1 gives the target that repeats them
+at two lanes.
+
+9.1 Project target
+------------------
+
+make mutants-equiv-lanes2 applies each two-lane mutant to a copy of the RTL
+in MUTANT_DIR/lanes2, decides it with the design file's defines
+(SMP_LANES=2) and writes build/mutants/lanes2/decisions.txt by default. It
+fails on an open mutant, on a proof that gives no answer and on a control
+that does not fail. Mutants 12, 95 and 103 take the four-lane patches and
+mutant 27 the patch of four-lane mutant 29, because each changes the same
+line. Mutant 105 has its own patch, tb/mutants_lanes2/105.patch. Mutant 1
+is left out and stays open with mutant 5.
+
+Mutants 12 and 95 are decided as the four-lane target decides them: the
+two-lane bench (make bench-lanes2) is built from the mutated RTL with the
+clock-gating check and runs the 12 runs of the design file. Mutants 27 and
+103 take the twiddle and metrics proofs of section 7.1. Neither unit has a
+lane-count parameter, so the define leaves both models as they are at four
+lanes.
+
+Mutant 105 is proved at sequencer scope (tests/proofs/sequencer_miter.v),
+with both sequencers from one power-up state, a reset of at least two
+cycles, scan_en at 0 and every other input free. The miter claims that every
+output agrees in every cycle. Its lemmas are that every register agrees
+with its twin and that base is zero whenever the phase is GAP, after the
+first reset. All claims form one assertion, which abc pdr proved in 158 s
+in a scratch run, against 600 s with one assertion for each claim. The
+control (CONTROL=1) adds the claim that the phase is never GAP. The define
+reaches the model: the miter pairs 504 register bits at two lanes and 499
+without it.
+
+The runs took the working tree on 68aba42, and ml2-2 ended on b36904d. The
+RTL, the bench and both design files are the same in both commits, and the
+runs touch no layout. Run ml2-1 is the target and ml2-2 the four-lane
+target, one after the other, in the same MUTANT_DIR. The proofs ran one at
+a time with one thread each, in Yosys 0.69, SymbiYosys 0.68 and z3 4.13.3,
+and the bench builds in Verilator 5.046 with four threads::
+
+    make mutants-equiv-lanes2 MUTANT_DIR=build/mutants_lanes2
+    make mutants-equiv MUTANT_DIR=build/mutants_lanes2
+
+The table gives each decision of ml2-1. The times are wall times of the
+proof or of the 12 bench runs, without the build.
+
+=======  =========  ======================================  ========  ============================
+Mutant   Four-lane  Method                                  Time (s)  Decision
+=======  =========  ======================================  ========  ============================
+12       12         two-lane bench with gating check        1         killed, 12 of 12
+27       29         twiddle unit, abc pdr                   19        equivalent
+95       95         two-lane bench with gating check        0         killed, 12 of 12
+103      103        metrics unit, quiet start 16, z3        83        equivalent
+105      none       sequencer, abc pdr                      172       equivalent
+105      none       sequencer, control, phase never GAP     60        fails at step 5, as required
+=======  =========  ======================================  ========  ============================
+
+ml2-1 exited 0 after 392 s. Every bench run of mutants 12 and 95 ends in
+BENCH FAIL after the lines of section 7.2, for example in +test=idle::
+
+    GATING ERROR cycle 20: smp_tb.dut.u_engine.banks[3].u_bank.u_sram.u_ram clocked with ce_in 0 outside reset
+    GATING ERROR cycle 20: u_engine.u_power1.u_stage2_gate clocked outside reset with no load, u_engine.u_power1.u_stage1_gate did not load at the edge before
+
+The control's trace reaches GAP at step 5, after a reset of two cycles, an
+idle cycle, a start and a pass of one cycle, with every other claim still
+true. ml2-2 gave the decisions of lane-7 (section 7.2) and failed with
+mutant 5 open, after 1,677 s::
+
+    open | 5 | undecided | lane unit | exit 8 | 1501 s | DONE (TIMEOUT, rc=8)
+    decided | 29 | equivalent | twiddle unit | exit 0 | 22 s | DONE (PASS, rc=0)
+    decided | 103 | equivalent | metrics unit QUIET_CYCLES=16 HARMONIC_LEMMAS=1 | exit 0 | 76 s | DONE (PASS, rc=0)
+    decided | 110 | equivalent | twiddle unit | exit 0 | 15 s | DONE (PASS, rc=0)
+    FAIL mutants-equiv: 1 mutants open
+
+Mutants 12 and 95 were killed in all 12 four-lane runs, one more than in
+lane-7 because the design file has since gained +test=twiddle_rewrite.
+
+Two scratch runs show that the checks can fail. In ml2-n1 a patch of
+mutant 105 that loads base with 1 in place of 0 at the end of a gap was
+found not equal in 63 s. In ml2-n2, ``make mutants-equiv-lanes2
+MUTANTS_LANES2=27 MUTANT_UNIT_BUDGET_S=5`` in a scratch folder left both
+proofs without an answer and failed with::
+
+    FAIL mutants-equiv-lanes2: the control of mutant 105 did not fail
+    FAIL mutants-equiv-lanes2: 1 mutants open
+
+In ml2-b, also in a scratch folder, the unchanged RTL passed all 12 runs of
+the two-lane bench with the gating check, built with three threads beside
+ml2-2.
+
+The following were not checked by these runs:
+
+- The input assumption of mutant 103 at two lanes. make bench-gating-lanes2
+  binds the quiet-start check, and the target's bench does not.
+- The sequencer proof reads the bench model of the clock gate, takes a free
+  value for every undefined bit and lowers the bit selects by span_mod,
+  whose index 3 reads x. It covers scan_en at 0 only.
+- A proof of mutant 1, which keeps the open state of section 9.

@@ -17,6 +17,10 @@ OWN_CHECKS := floorplan-place floorplan-route cells port-buffers scan reset-rtl 
 # --------------------------------------------------------------
 # Checks
 # --------------------------------------------------------------
+# The block constraints read a grade's period from PERIOD_PS, so the
+# checks that time the layout against them take it too.
+own_check_period = $(if $($(1)_PERIOD_PS),PERIOD_PS=$($(1)_PERIOD_PS))
+
 own_check_floorplan-place = $(PYTHON) scripts/check_floorplan.py --stage place --flow flow $($(1)_BUILD)/3_place.def
 own_check_floorplan-route = $(PYTHON) scripts/check_floorplan.py --stage route --flow flow $($(1)_BUILD)/6_final.def
 own_check_cells           = $(PYTHON) scripts/check_cells.py $($(1)_BUILD)/6_final.v
@@ -26,12 +30,11 @@ own_check_reset-rtl       = scripts/reset_x --design $($(1)_DESIGN) --out $($(1)
 own_check_reset-netlist   = scripts/reset_x --netlist $($(1)_BUILD)/6_final.v --out $($(1)_CHECKS)/reset_x/final
 own_check_lane-latency    = scripts/lane_latency --design $($(1)_DESIGN) --lanes $($(1)_LANES) \
                             $(if $($(1)_CASES),--cases $($(1)_CASES)) --out $($(1)_CHECKS)/lane_latency
-own_check_clock-slew      = $(if $($(1)_PERIOD_PS),PERIOD_PS=$($(1)_PERIOD_PS)) \
-                            scripts/clock_slew --build $($(1)_BUILD) --out $($(1)_CHECKS)/clock_slew
+own_check_clock-slew      = $(call own_check_period,$(1)) scripts/clock_slew --build $($(1)_BUILD) --out $($(1)_CHECKS)/clock_slew
 own_check_sram-lead       = $(PYTHON) scripts/check_sram_lead.py --srams $($(1)_SRAMS) $($(1)_BUILD)/6_final_sram_clocks.txt
 own_check_power           = $($(1)_POWER)
 own_check_lef             = $(PYTHON) scripts/check_lef.py $($(1)_BUILD)/views/smp.lef $($(1)_BUILD)/6_final.def
-own_check_views           = $(PYTHON) scripts/check_views.py --views $($(1)_BUILD)/views --out $($(1)_CHECKS)/check_views \
+own_check_views           = $(call own_check_period,$(1)) $(PYTHON) scripts/check_views.py --views $($(1)_BUILD)/views --out $($(1)_CHECKS)/check_views \
                             $(if $(wildcard $($(1)_SIGNOFF_DIR)/timing),--signoff $($(1)_SIGNOFF_DIR))
 own_check_equiv           = $($(1)_EQUIV_MAKE) equiv
 own_check_equiv-product   = $($(1)_EQUIV_PREPARE) $($(1)_EQUIV_MAKE) equiv-product
@@ -41,7 +44,7 @@ own_check_route-margin    = $(MAKE) --no-print-directory ROUTE_LOG=$($(1)_BUILD)
 # Timed without the macro derate that the integration notes require, the
 # views must come out optimistic and fail. A crash fails the check,
 # because the FAIL line of an optimistic port is then missing.
-own_check_views-no-derate = $(PYTHON) scripts/check_views.py --views $($(1)_BUILD)/views \
+own_check_views-no-derate = $(call own_check_period,$(1)) $(PYTHON) scripts/check_views.py --views $($(1)_BUILD)/views \
                                 --out $($(1)_CHECKS)/check_views_no_derate --no-derate \
                                 > $($(1)_CHECKS)/check_views_no_derate.log 2>&1; \
                             test $$? -eq 1 && grep -q "^FAIL wrapper .* optimistic by" $($(1)_CHECKS)/check_views_no_derate.log \

@@ -87,8 +87,8 @@ The power targets, run apart:
 ==================================
 
 Run rb-1 repeated ``make signoff THREADS=8`` in a fresh clone of bf3bf30,
-the last commit after the release that touches a script (section 1 of the
-README names them), beside the project with an empty build folder. It ran
+the last commit after the release that touches a script (runs/history.rst,
+section 6, names them), beside the project with an empty build folder. It ran
 beside CI and two proofs of mutant 5 on the same machine, and exited 0
 after 9,439 s. Release 1.2 passed with 29 checks, ECO 1 and the grade with
 30, and every own check passed on the three layouts; the lines are those

@@ -190,6 +190,11 @@ the working builds' byte for byte. The two new steps took 4 s and 10 s.
     PASS port-buffers-control: the copy fails on s_axis_tdata[0] alone and the original passes
     CI PASS (10:05:10)
 
+Run ci-17d was the whole .ci/run of commit fb58433, after release 1.5,
+with CHECK_THREADS=4 beside the release run. It passed in 1,145 s, at a
+one-minute load of 8.00 at the start and 5.21 at the end, with the same
+final DEFs.
+
 7 Open
 ======
 

@@ -66,6 +66,7 @@ gp-7       cd27935   sign-off [#]_   +22.2     0         +9.0      0         0  
 l2-6       ada3936   sign-off        +29.7     0         +7.2      0         0           7,325
 l2-8       ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
 rel-1.4    ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
+rel-1.5    ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -142,6 +143,10 @@ rel-1.4    ada3936   sign-off        +38.9     0         +7.1      0         0  
    1.2, ECO 1's layout, the grade and the derivative from a clean checkout
    byte for byte, and the grade and the derivative passed the whole
    sign-off (runs/release_1_4.rst); its row gives the derivative's figures.
+   Rel-1.5, release 1.5 (13272fe), rebuilt all four layouts byte for byte
+   with one set of stage scripts (run mg-1 had shown each merge a no-op in
+   the working folders), and all four passed the whole sign-off and every
+   own check (runs/release_1_5.rst); its row gives the derivative's figures.
 
 2 Records
 =========
@@ -184,6 +189,10 @@ release_1_4.rst            release 1.4: the derivative and the grade,
                            rebuilt and signed off
 history.rst                releases 1.0 to 1.4, what each changed, its run
                            and what it left open
+port_buffers.rst           the stream port cell distance and its check
+ci_time.rst                where CI's time goes, and its lanes
+release_1_5.rst            release 1.5: one set of stage scripts, all four
+                           levels rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures

@@ -21,12 +21,13 @@ runs/smp_eco1.png, runs/smp_1g6.png and runs/smp_lanes2.png the others.
 
 ## Targets
 
-The table gives each level's targets. Release 1.5's run rel-1.5 rebuilt
-all four layouts byte for byte as release 1.4's and repeated their
-sign-off and own checks with the same figures, so a letter after a figure
-names the run that first made it, as listed below the table. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV
-and 20 ps and 8 ps of uncertainty, and power is the workload's at TT.
-Slacks that rest on the SRAM's typical-only model are estimates.
+The table gives each level's targets. Release 1.5's run rel-1.5 rebuilt all
+four layouts byte for byte as release 1.4's and repeated their sign-off and
+own checks with the same figures, so a letter after a figure names the run
+that first made it, as listed below the table. Setup is timed at SS (0.63 V,
+100 C) and hold at FF, with 5% OCV and 20 ps and 8 ps of uncertainty, and
+power is the workload's at TT. Slacks that rest on the SRAM's typical-only
+model are estimates.
 
 | Target | Limit | Release 1.2 (smp) | ECO 1 (smp_eco1) | 1.6 GHz grade (smp_1g6) | Two lanes (smp_lanes2) |
 |---|---|---|---|---|---|

@@ -195,6 +195,9 @@ with CHECK_THREADS=4 beside the release run. It passed in 1,145 s, at a
 one-minute load of 8.00 at the start and 5.21 at the end, with the same
 final DEFs.
 
+Run ci-17e was the whole .ci/run of commit eca88bd with nothing else on
+the machine (one-minute load 0.33 at the start). It passed in 927 s.
+
 7 Open
 ======
 
@@ -208,4 +211,3 @@ final DEFs.
   CHECK_THREADS is.
 - A script killed with KILL leaves its lanes running, because they hold
   process groups of their own.
-- No run of the new script was made with nothing else on the machine.

@@ -237,15 +237,13 @@ signoff-early: $(BUILD)/3_place.def
 SIGNOFF_RECORD ?= --record
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
-# the sign-off command, then the project's own checks, for release 1.2, for
-# ECO 1 on its routed database, for the 1.6 GHz grade and for the two-lane
-# derivative. Every part runs even when one before it fails, and any
-# failure fails the target.
+# the sign-off command, then the project's own checks, for the base, the
+# 1.6 GHz grade and the two-lane derivative. Every part runs even when one
+# before it fails, and any failure fails the target.
 signoff: flow views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) eco1-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) lanes2-signoff || status=1; \
 	exit $$status
@@ -361,7 +359,6 @@ check-synth-netlist: $(BUILD)/1_synth.v
 	    && echo "PASS check-synth-netlist: $(BUILD)/1_synth.v matches $(SYNTH_CHECKSUM)" \
 	    || { echo "FAIL check-synth-netlist: $(BUILD)/1_synth.v differs from $(SYNTH_CHECKSUM)"; exit 1; }
 
-include eco/eco.mk
-include eco/eco1/flow.mk
+include flow/metal_eco.mk
 include flow/smp_1g6.mk
 include flow/smp_lanes2.mk

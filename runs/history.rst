@@ -1,5 +1,5 @@
 ==============================================
-Releases 1.0 to 1.4
+Releases 1.0 to 1.5
 ==============================================
 
 1 Releases
@@ -21,6 +21,8 @@ Release  Commit   RTL      Run                Time     Signed off (checks)      
 1.3      5bb1640  cd27935  rel-1.3, and rb-1  121 min  smp (29), smp_eco1 (30),           release_1_3.rst
                            on bf3bf30                  smp_1g6 (30)
 1.4      6ecbd5f  ada3936  rel-1.4            108 min  smp_lanes2 (29), smp_1g6 (30)      release_1_4.rst
+1.5      13272fe  ada3936  rel-1.5            203 min  smp (28), smp_eco1 (29),           release_1_5.rst
+                                                       smp_1g6 (29), smp_lanes2 (28)
 =======  =======  =======  =================  =======  =================================  ==================
 
 The rebuilds rel-1 to rel-3, which came before release 1.0, are described
@@ -455,3 +457,22 @@ The items below were open at release 1.4, with signoff/pending.
   targets.
 - The whole macro, the route margin and mutant 5 of release 1.2, as listed
   in section 5.3.
+
+8 Release 1.5 and the end of ECO 1
+==================================
+
+Release 1.5 (commit 13272fe) is the last commit that builds release 1.2
+(smp), ECO 1 (smp_eco1), the 1.6 GHz grade and the two-lane derivative of
+the first base. ``make signoff THREADS=8`` in a checkout of that commit
+rebuilds all four layouts byte for byte as released and signs them off, as
+run rel-1.5 showed (runs/release_1_5.rst). ECO 1 was a metal-only change on
+release 1.2's spare cells, held as patches of the RTL, model and cases
+under eco/ and laid out by the metal-only stage.
+
+Release 2.0 takes ECO 1's function into the RTL, so signoff/smp_eco1.toml,
+eco/ and the make targets eco-* and eco1-* left the project after release
+1.5, with their CI steps. The rows of smp_eco1 in runs/signoff.csv are
+release 1.5's. The spare cells and the metal-only stage (flow/spare_eco.tcl,
+flow/metal_eco.mk) stay in the flow for the next change, but no run
+exercises the stage on the second base.
+

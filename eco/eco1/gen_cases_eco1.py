@@ -1,351 +1,0 @@
-#!/usr/bin/env python3
-# ==============================================================================
-# gen_cases_eco1.py    Test cases of the ECO 1 overrange flag
-# ==============================================================================
-
-import argparse
-import pathlib
-import sys
-
-# ------------------------------------------------------------------------------
-# Records
-# ------------------------------------------------------------------------------
-
-# Clean records stay within +-32,000, so that no sample is full scale by chance
-CLEAN_LIMIT = 32000
-SAMPLE_SITES = [
-    # site, LOG2N, M, HARM
-    (0, 10, 77, 3),
-    (1, 11, 333, 2),
-    (2, 12, 401, 5),
-]
-NEAR_CODES = (0x7FFE, 0x8001, 0xFFFF, 0x0000)
-
-
-def site_of(log2n):
-    return next(site for site in SAMPLE_SITES if site[1] == log2n)
-
-
-def clean(log2n, seed, amplitude=24000):
-    _, _, m, _ = site_of(log2n)
-    size = 1 << log2n
-    samples = cases.tone(size, m, amplitude, 0.1 * seed, ((2, -60, 0.3),), 4.0, 900 + seed)
-    return [max(-CLEAN_LIMIT, min(CLEAN_LIMIT, value)) for value in samples]
-
-
-def beat_index(log2n, position):
-    beats = 1 << (log2n - 2)
-    return {"first": 0, "middle": beats // 2, "last": beats - 1}[position]
-
-
-def with_code(samples, log2n, position, lane, code):
-    samples = list(samples)
-    samples[4 * beat_index(log2n, position) + lane] = model.signed(code, 16)
-    return samples
-
-
-def flagged(log2n, seed, position="middle", lane=1, code=0x7FFF):
-    return with_code(clean(log2n, seed), log2n, position, lane, code)
-
-
-def setup():
-    items = cases.twiddle_write()
-    for site in SAMPLE_SITES:
-        items += cases.site_set(*site)
-    return items
-
-
-# ------------------------------------------------------------------------------
-# Cases
-# ------------------------------------------------------------------------------
-# Each case gives its items, its text and the OVERRANGE bit of every result
-# packet in order, which the generator compares with the model.
-
-def lanes_case(code):
-    items = setup() + cases.identity(0)
-    flags = []
-    seed = 0
-    for position in ("first", "middle", "last"):
-        for lane in range(4):
-            items += cases.record(flagged(10, seed, position, lane, code), 0)
-            flags.append(1)
-            seed += 1
-    items += cases.record(clean(10, seed), 0)
-    flags.append(0)
-    text = ("Twelve N = 1,024 records on site 0, each with one sample of code 0x%04X and all others "
-            "within +-%d. The sample is in lane 0, 1, 2 and 3 of the first beat, then of beat 128, "
-            "then of the last beat (255). Every result must carry OVERRANGE. A record without "
-            "full-scale samples follows and must not." % (code, CLEAN_LIMIT))
-    return items, text, flags
-
-
-def case_code_7fff():
-    return lanes_case(0x7FFF)
-
-
-def case_code_8000():
-    return lanes_case(0x8000)
-
-
-def case_sizes():
-    order = [(12, 1), (11, 0), (10, 1), (12, 0), (11, 1), (10, 0)]
-    items = setup() + cases.identity(0)
-    flags = []
-    for seed, (log2n, flag) in enumerate(order):
-        code = 0x8000 if seed % 4 == 0 else 0x7FFF
-        samples = flagged(log2n, seed, "last", 3 - seed % 4, code) if flag else clean(log2n, seed)
-        items += cases.record(samples, site_of(log2n)[0])
-        flags.append(flag)
-    text = ("Records of N = 4,096, 2,048 and 1,024, each once with a full-scale sample in the last "
-            "beat and once without, so that the passes end in both bank sets. The records are sent "
-            "back to back, each offered while the one before is computed and held off by "
-            "s_axis_tready until its result has left, and every change of size is also a change of "
-            "OVERRANGE in one direction or the other.")
-    return items, text, flags
-
-
-def case_clear():
-    items = setup() + cases.identity(0)
-    items += cases.record(flagged(10, 30, "last", 0, 0x8000), 0)
-    items += cases.record(clean(10, 31), 0)
-    items += cases.record(flagged(10, 32, "first", 3, 0x7FFF), 0)
-    items += cases.readback(0, 4) + cases.identity(0)
-    items += cases.record(clean(10, 33), 0)
-    items += cases.record(flagged(12, 34, "last", 2, 0x7FFF), 2)
-    items += cases.record(clean(10, 35), 0)
-    flags = [1, 0, 1, 0, 1, 0]
-    text = ("N = 1,024 records on site 0 alternate between a full-scale sample and none. The first "
-            "has it in the last beat and the next record must clear the flag at its first beat. The "
-            "third has it in the first beat, where the set must win over the clear. A READBACK and "
-            "an IDENTITY come between two records, and an N = 4,096 record with the flag is followed "
-            "by a clean N = 1,024 record.")
-    return items, text, flags
-
-
-def case_long():
-    items = setup() + cases.identity(0)
-    items += cases.record(flagged(12, 70, "first", 0, 0x7FFF), 2)
-    items += cases.record(clean(12, 71), 2)
-    samples = with_code(clean(11, 72), 11, "first", 2, 0x0000)
-    samples[4 * 100 + 2] = model.signed(0x8000, 16)
-    items += cases.record(samples, 1)
-    items += cases.record(clean(11, 73), 1)
-    items += cases.record(flagged(12, 74, "middle", 3, 0x8000), 2)
-    flags = [1, 0, 1, 0, 1]
-    text = ("Long records with one full-scale sample early or in the middle: N = 4,096 with 0x7FFF in "
-            "lane 0 of beat 0, N = 2,048 with 0x8000 in lane 2 of beat 100, and N = 4,096 with 0x8000 "
-            "in lane 3 of beat 512, each but the last followed by a clean record of the same length. "
-            "A flag that is cleared again at a later multiple of 256 beats, where a beat count of "
-            "eight bits wraps, misses the first two.")
-    return items, text, flags
-
-
-def case_rejected():
-    full = [32767 if index % 2 else -32768 for index in range(1024)]
-    full_beats = cases.record_beats(full)
-    items = cases.site_set(1, 10, 3, 2)
-    items += cases.record(full, 1)
-    items += setup() + cases.site_set(1, 10, 3, 2)
-    items += cases.record(flagged(10, 40, "middle", 2, 0x8000), 0)
-    items += cases.record(full, 5)
-    items += cases.packet(full_beats[:100], 1, 0)
-    items += cases.record(clean(10, 41), 0)
-    items += cases.packet(full_beats + full_beats[:5], 1, 0)
-    items += cases.record(clean(10, 42), 0)
-    items += cases.record(full, 1)[:60] + cases.identity(0) + cases.identity(0)
-    items += cases.record(clean(10, 43), 0)
-    flags = [0, 1, 0, 0, 0, 0, 0, 0, 0]
-    text = ("Records full of 0x7FFF and 0x8000 that are rejected: against an EMPTY twiddle table "
-            "(TWIDDLE_INCOMPLETE), on the unset site 5 (SITE_UNSET) right after an accepted record "
-            "with a full-scale sample, which leaves the flag register set, a record of 100 beats and "
-            "one of 261 beats (LENGTH, both partly or wholly loaded), and one cut after 60 beats by "
-            "the first beat of an IDENTITY (FRAMING). Every rejected result must have OVERRANGE "
-            "zero, and the clean record after each must have it zero too.")
-    return items, text, flags
-
-
-def case_reset():
-    items = setup() + cases.identity(0)
-    items += cases.record(clean(10, 50), 0)
-    beats = cases.record(flagged(10, 51, "first", 0, 0x7FFF), 0)
-    items += beats[:100] + [cases.reset(16)]
-    items += setup()
-    items += cases.record(clean(10, 52), 0)
-    items += cases.record(flagged(11, 53, "middle", 1, 0x8000), 1)
-    items += cases.record(flagged(10, 54, "last", 3, 0x7FFF), 0) + [cases.reset(40)]
-    items += setup() + cases.identity(0)
-    items += cases.record(clean(10, 55), 0)
-    flags = [0, 0, 1, 1, 0]
-    text = ("The first record after the power-on reset has no full-scale sample, so a random start "
-            "state of the flag must not show. A record with 0x7FFF in its first beat is cut by a "
-            "reset after 100 beats, and after a new set-up a clean record must have OVERRANGE zero. "
-            "A record with the flag completes, then one with a full-scale sample is cut by a reset "
-            "while it is computed, and the clean record after the next set-up must have it zero.")
-    return items, text, flags
-
-
-def case_near():
-    codes = list(NEAR_CODES)
-    for bit in range(16):
-        for code in (0x7FFF, 0x8000):
-            if code ^ (1 << bit) not in codes:
-                codes.append(code ^ (1 << bit))
-
-    items = setup() + cases.identity(0)
-    items += cases.record(flagged(10, 60, "middle", 0, 0x7FFF), 0)
-    flags = [1]
-
-    # Near codes at the start, middle and end of a record
-    for position in ("first", "middle", "last"):
-        samples = clean(10, 61)
-        step = -1 if position == "last" else 1
-        for offset in range(len(codes)):
-            beat = beat_index(10, position) + step * offset
-            for lane in range(4):
-                samples[4 * beat + lane] = model.signed(codes[(offset + lane) % len(codes)], 16)
-        items += cases.record(samples, 0)
-        flags.append(0)
-
-    # Tone clipped one code inside full scale, all -1 and all zero
-    tone = cases.tone(1024, 77, 40000, 0.2)
-    items += cases.record([max(-32767, min(32766, value)) for value in tone], 0)
-    items += cases.record([-1] * 1024, 0)
-    items += cases.record([0] * 1024, 0)
-    flags += [0, 0, 0]
-    text = ("After a record with a full-scale sample, N = 1,024 records hold codes next to full scale "
-            "that must not set OVERRANGE: 0x7FFE, 0x8001, 0xFFFF, 0x0000 and every code one bit "
-            "away from 0x7FFF or 0x8000, each in every lane, in the first 32 beats, in beats 128 to 159 "
-            "and in the last 32 beats, then a tone of amplitude 40,000 clipped to -32,767 and 32,766, a "
-            "record of -1 and a record of zero.")
-    return items, text, flags
-
-
-def case_all():
-    items, flags = [], []
-    for name, case in PARTS.items():
-        part_items, _, part_flags = case()
-        if items:
-            items.append(cases.reset(16))
-        items += part_items
-        flags += part_flags
-    text = ("The eight cases above in one run, in the order %s, each after a reset of 16 cycles but "
-            "the first, so that each starts as it does alone. The sign-off's bench takes at most 12 "
-            "runs, and this run carries the ECO cases there." % ", ".join(PARTS))
-    return items, text, flags
-
-
-PARTS = {
-    "eco1_code_7fff": case_code_7fff,
-    "eco1_code_8000": case_code_8000,
-    "eco1_sizes":     case_sizes,
-    "eco1_clear":     case_clear,
-    "eco1_rejected":  case_rejected,
-    "eco1_reset":     case_reset,
-    "eco1_near":      case_near,
-    "eco1_long":      case_long,
-}
-CASES = dict(PARTS, eco1_all=case_all)
-
-# Extra runs of the testbench beside one plain run per case
-EXTRA_RUNS = [
-    "+test=eco1_sizes +stall +seed=4",
-    "+test=eco1_reset +verilator+rand+reset+2",
-    "+test=eco1_all +stall +seed=4",
-]
-
-# The sign-off's bench takes at most 12 runs. It gets the ECO cases in two
-# runs, and leaves out the two stalled runs of the release whose packets
-# the backpressure run and the stalled ECO run also stall.
-SIGNOFF_RUNS = [
-    "+test=eco1_all +stall +seed=4",
-    "+test=eco1_reset +verilator+rand+reset+2",
-]
-SIGNOFF_DROPPED = [
-    "+test=commands +stall +seed=2",
-    "+test=resets +stall +seed=3",
-]
-
-
-# ------------------------------------------------------------------------------
-# Files
-# ------------------------------------------------------------------------------
-
-def result_flags(output):
-    return [data >> 44 & 1 for kind, data, _, _, user in output
-            if kind == model.KIND_BEAT and user == 2]
-
-
-def build(name):
-    items, text, flags = CASES[name]()
-    items = items + [(model.KIND_END, 0, 0, 0, 0)]
-    block = model.Block()
-    output = block.run_items(items)
-    got = result_flags(output)
-    if got != flags:
-        raise model.ModelError("%s: OVERRANGE of the results is %s, the case intends %s" % (name, got, flags))
-    if 1 not in got:
-        raise model.ModelError("%s: no result carries OVERRANGE, so the flag's control would pass" % name)
-
-    notes = ["site %d: N = {:,}, M = %d, HARM = %d".format(1 << log2n) % (tid, m, harm) for tid, log2n, m, harm in SAMPLE_SITES]
-    description = cases.describe(name, items, output, block, text, notes)
-    description = description.replace("model/gen_cases.py", "eco/eco1/gen_cases_eco1.py", 1)
-    description += "OVERRANGE of the result packets in order: %s.\n" % " ".join(str(flag) for flag in got)
-    return {
-        name + ".in.hex":  cases.hex_text(items),
-        name + ".out.hex": cases.hex_text(output),
-        name + ".txt":     description,
-    }, cases.cycle_estimate(items)
-
-
-def main():
-    parser = argparse.ArgumentParser(description="Write the ECO 1 test cases with the patched model.")
-    parser.add_argument("--source", help="copy of the repository files with the ECO patches applied")
-    parser.add_argument("--out", help="directory for the case files")
-    parser.add_argument("--check", action="store_true", help="compare the directory with fresh vectors")
-    parser.add_argument("--list", action="store_true", help="print the case names and stop")
-    parser.add_argument("--runs", action="store_true", help="print the plusargs of every run and stop")
-    parser.add_argument("--signoff-runs", action="store_true", help="print the ECO runs of the sign-off's bench and stop")
-    parser.add_argument("--signoff-dropped", action="store_true",
-                        help="print the release runs that the sign-off's bench leaves out and stop")
-    args = parser.parse_args()
-
-    if args.list:
-        print("\n".join(CASES))
-        return 0
-    if args.runs:
-        print("\n".join(["+test=" + name for name in CASES] + EXTRA_RUNS))
-        return 0
-    if args.signoff_runs:
-        print("\n".join(SIGNOFF_RUNS))
-        return 0
-    if args.signoff_dropped:
-        print("\n".join(SIGNOFF_DROPPED))
-        return 0
-    if not args.source or not args.out:
-        parser.error("--source and --out are required")
-
-    global cases, model
-    sys.path.insert(0, str(pathlib.Path(args.source).resolve() / "model"))
-    import gen_cases as cases
-    import smp_model as model
-    if model.VERSION != 0x02:
-        print("gen_cases_eco1: the model in %s is not patched (version 0x%02X)" % (args.source, model.VERSION))
-        return 1
-
-    directory = pathlib.Path(args.out)
-    different = []
-    for name in CASES:
-        files, cycles = build(name)
-        different += cases.write_files(directory, files, args.check)
-        print("gen_cases_eco1: %-15s about %6d cycles" % (name, cycles))
-
-    if args.check:
-        if different:
-            print("gen_cases_eco1: out of date in %s: %s" % (directory, ", ".join(different)))
-            return 1
-        print("gen_cases_eco1: %s matches the generator" % directory)
-    return 0
-
-
-if __name__ == "__main__":
-    sys.exit(main())

@@ -237,10 +237,11 @@ signoff-early: $(BUILD)/3_place.def
 SIGNOFF_RECORD ?= --record
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
-# the sign-off command, then the project's own checks, for the base, the
+# release 1.5's floorplans for the frozen checks, the sign-off command, then
+# the project's own checks, for the base, the
 # 1.6 GHz grade and the two-lane derivative. Every part runs even when one
 # before it fails, and any failure fails the target.
-signoff: flow views
+signoff: flow views release-1.5-floorplans
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
@@ -283,7 +284,7 @@ checks: flow views
 	$(call own_checks,SMP)
 
 check-floorplan: $(BUILD)/3_place.def
-	$(call own_check_floorplan-place,SMP)
+	$(call own_check_floorplan-place,SMP) --pins $(PIN_LIST)
 
 check-layout: $(BUILD)/6_final.gds
 	$(call own_check_floorplan-route,SMP)
@@ -362,3 +363,4 @@ check-synth-netlist: $(BUILD)/1_synth.v
 include flow/metal_eco.mk
 include flow/smp_1g6.mk
 include flow/smp_lanes2.mk
+include flow/release_1_5.mk

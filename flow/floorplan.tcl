@@ -215,72 +215,76 @@ if {$sram_halo_blocked} {
 # --------------------------------------------------------------
 # Pins
 # --------------------------------------------------------------
-# Clock, reset and scan pins stand at the south mouths of the pin
-# channels, spread west to east in chain order; clock and reset take
-# the middle channel.
-set count    [llength $south_channels]
-set by_channel [lrepeat $count {}]
-for {set index 0} {$index < 16} {incr index} {
-    set mouth [expr {$index * $count / 16}]
-    lset by_channel $mouth [concat [lindex $by_channel $mouth] scan_in\[$index\] scan_out\[$index\]]
-}
-set middle [expr {$count / 2}]
-lset by_channel $middle [concat clk rst_n scan_en [lindex $by_channel $middle]]
-foreach mouth $south_channels names $by_channel {
-    lassign $mouth x0 x1
-    set step [expr {($x1 - $x0) / ([llength $names] + 1)}]
-    set x [expr {$x0 + $step}]
-    foreach name $names {
-        place_pin -pin_name $name -layer M5 -location [list [snap $x 0.048] 0] -force_to_die_boundary
-        set x [expr {$x + $step}]
-    }
-}
-
-# The plan sets the stream pin regions, layers and spacing.
-set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
-    -region left:[lindex $stream_west 0]-[lindex $stream_west 1]
-set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
-    -region right:[lindex $stream_east 0]-[lindex $stream_east 1]
-place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance $stream_spacing -min_distance_in_tracks
-
-# The pin placer orders the stream pins by the netlist, so a speed grade
-# takes every signal pin's layer, shape and place from release 1.2's
-# layout (PIN_DEF) instead, to drop into the same slot.
-proc copy_pins {def_file} {
+# The pin placer orders the stream pins by the netlist, so a new netlist
+# would move them. A level that drops into a released slot therefore takes
+# every signal pin's layer, shape, place and status from its pin list
+# (PIN_LIST), which scripts/gen_pin_list.py wrote from the release's
+# floorplan. Shapes and places are in DEF units of 1000 per um.
+proc read_pin_list {list_file} {
     set block [ord::get_db_block]
     set tech  [[ord::get_db] getTech]
-    set file  [open $def_file]
-    set text  [read $file]
-    close $file
-    set first [string first "\nPINS " $text]
-    set last  [string first "\nEND PINS" $text]
-    if {$first < 0 || $last < 0} { error "floorplan: no PINS section in $def_file" }
-    set copied 0
-    foreach entry [regexp -all -inline -- {- \S+ \+ NET [^;]*;} [string range $text $first $last]] {
-        if {[string match "*+ SPECIAL*" $entry]} continue
-        regexp {^- (\S+) } $entry -> name
-        if {![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1]
-            || ![regexp {(PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} $entry -> status x y]} {
-            error "floorplan: pin $name of $def_file is not one shape placed N"
-        }
+    if {[$block getDbUnitsPerMicron] != 1000} {
+        error "floorplan: $list_file is in units of 1000 per um, the database in [$block getDbUnitsPerMicron]"
+    }
+    set file [open $list_file]
+    set placed {}
+    while {[gets $file line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[llength $words] == 0 || [string index [lindex $words 0] 0] eq "#"} continue
+        if {[llength $words] != 10} { error "floorplan: $list_file: [llength $words] columns in \"$line\"" }
+        lassign $words name layer x0 y0 x1 y1 x y orient status
         set bterm [$block findBTerm $name]
-        if {$bterm eq "NULL"} { error "floorplan: $def_file has pin $name, which the netlist lacks" }
-        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        if {$bterm eq "NULL"} { error "floorplan: $list_file has pin $name, which the netlist lacks" }
+        if {[dict exists $placed $name]} { error "floorplan: $list_file lists pin $name twice" }
+        if {$orient ne "N" || $status ni {PLACED FIXED}} {
+            error "floorplan: pin $name of $list_file is $orient $status, not N and PLACED or FIXED"
+        }
+        set metal [$tech findLayer $layer]
+        if {$metal eq "NULL"} { error "floorplan: pin $name of $list_file is on $layer, which the kit lacks" }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin [$tech findLayer $layer] \
-            [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+        odb::dbBox_create $bpin $metal [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
         # The database keeps a DEF pin that is FIXED as FIRM.
         $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
-        incr copied
+        dict set placed $name 1
     }
-    set signals [llength [lmap bterm [$block getBTerms] {
-        expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
-    }]]
-    if {$copied != $signals} { error "floorplan: $copied pins copied from $def_file for $signals signal ports" }
-    puts "floorplan: $copied pins copied from $def_file"
+    close $file
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} { error "floorplan: $list_file lacks signal pin [$bterm getName]" }
+    }
+    puts "floorplan: [dict size $placed] signal pins placed from $list_file"
 }
-if {[info exists ::env(PIN_DEF)]} {
-    copy_pins $::env(PIN_DEF)
+
+if {[info exists ::env(PIN_LIST)]} {
+    read_pin_list $::env(PIN_LIST)
+} else {
+    # A level without a list has its pins placed here. Clock, reset and
+    # scan pins stand at the south mouths of the pin channels, spread west
+    # to east in chain order; clock and reset take the middle channel.
+    set count    [llength $south_channels]
+    set by_channel [lrepeat $count {}]
+    for {set index 0} {$index < 16} {incr index} {
+        set mouth [expr {$index * $count / 16}]
+        lset by_channel $mouth [concat [lindex $by_channel $mouth] scan_in\[$index\] scan_out\[$index\]]
+    }
+    set middle [expr {$count / 2}]
+    lset by_channel $middle [concat clk rst_n scan_en [lindex $by_channel $middle]]
+    foreach mouth $south_channels names $by_channel {
+        lassign $mouth x0 x1
+        set step [expr {($x1 - $x0) / ([llength $names] + 1)}]
+        set x [expr {$x0 + $step}]
+        foreach name $names {
+            place_pin -pin_name $name -layer M5 -location [list [snap $x 0.048] 0] -force_to_die_boundary
+            set x [expr {$x + $step}]
+        }
+    }
+
+    # The plan sets the stream pin regions, layers and spacing.
+    set_io_pin_constraint -pin_names [get_ports {s_axis_*}] \
+        -region left:[lindex $stream_west 0]-[lindex $stream_west 1]
+    set_io_pin_constraint -pin_names [get_ports {m_axis_*}] \
+        -region right:[lindex $stream_east 0]-[lindex $stream_east 1]
+    place_pins -hor_layers $stream_layers -ver_layers {M5 M7} -min_distance $stream_spacing -min_distance_in_tracks
 }
 
 # --------------------------------------------------------------

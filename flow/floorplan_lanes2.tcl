@@ -58,6 +58,8 @@ proc place_srams {} {
         # the east pair. The stream pins stand eight tracks apart: at four
         # they packed into the top 8 um of each region, and their wires
         # crowded the gap between the edge pair and the south row.
+        # flow/pins_lanes2.txt holds the pins that these settings placed in
+        # release 1.5, and the floorplan takes them from there.
         set stream_west    [list [expr {$core_y0 + 2}] [expr {$west_y - 2}]]
         set stream_east    [list [expr {$core_y0 + 2}] [expr {$east_y - 2}]]
         set stream_layers  {M4 M6}

@@ -59,7 +59,8 @@ proc place_srams {} {
         # tracks apart. At the default of two the sample pins packed into 9 um
         # of the west edge, and the horizontal wires they fed overflowed the
         # global route where the M5 straps' via stacks cross the middle of the
-        # die.
+        # die. flow/pins_smp.txt holds the pins that these settings placed in
+        # release 1.5, and the floorplan takes them from there.
         set stream_west    [list [expr {$core_y0 + 2}] [expr {$below_north - 2}]]
         set stream_east    [list [expr {$east_low + 2}] [expr {$keepout_y - 2}]]
         set stream_spacing 4

@@ -40,12 +40,12 @@ include tools/tools.mk
 
 # A level's settings reach the stage scripts through the environment
 # when they are set: its period (PERIOD_PS), which the functional
-# constraints read and every stage's stamp takes, its pins (PIN_DEF,
-# flow/floorplan.tcl), its placement and spares (flow/place.tcl,
-# flow/spares.tcl), its SRAM clock taps (flow/cts.tcl) and its flop step
-# (flow/global_route.tcl), each in the stamp of the stage that reads it.
-# Its floorplan plan is FLOORPLAN_PLAN.
-LEVEL_VARS := PERIOD_PS PIN_DEF SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS \
+# constraints read and every stage's stamp takes, its placement and spares
+# (flow/place.tcl, flow/spares.tcl), its SRAM clock taps (flow/cts.tcl)
+# and its flop step (flow/global_route.tcl), each in the stamp of the
+# stage that reads it. Its floorplan plan is FLOORPLAN_PLAN and its pin
+# list PIN_LIST (flow/floorplan.tcl).
+LEVEL_VARS := PERIOD_PS SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS \
               CTS_TAP_SLEW GRT_FLOPS
 $(foreach name,$(LEVEL_VARS),$(if $($(name)),$(eval export $(name))))
 GRADE_SETTINGS = $(if $(PERIOD_PS),period=$(PERIOD_PS))
@@ -59,6 +59,7 @@ PLACE_DENSITY ?= 0.65
 ECO_MARGIN    ?= 0
 
 FLOORPLAN_PLAN ?= flow/floorplan_smp.tcl
+PIN_LIST       ?= flow/pins_smp.txt
 
 PLACE_LEVEL_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS,$(if $($(name)),$(name)=$($(name))))
 
@@ -67,12 +68,12 @@ PLACE_LEVEL_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSS
 # --------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
 
-floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_DEF),pins=$(PIN_DEF))
+floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_LIST),pins=$(PIN_LIST))
 $(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl $(FLOORPLAN_PLAN) \
-                        flow/pdn.tcl flow/scan_swap.tcl $(PIN_DEF)
+                        flow/pdn.tcl flow/scan_swap.tcl $(PIN_LIST)
 
 $(BUILD)/2_floorplan.odb $(BUILD)/2_floorplan.def &: $(BUILD)/floorplan.sha
-	$(STAGE_ENV) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
+	$(STAGE_ENV) FLOORPLAN_PLAN=$(FLOORPLAN_PLAN) $(if $(PIN_LIST),PIN_LIST=$(PIN_LIST)) $(ROUTER) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
 	    || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
 
 floorplan: $(BUILD)/2_floorplan.def

@@ -5,14 +5,15 @@
 # The grade is release 1.2's RTL, outline, pins and spare plan, laid out
 # again at 625 ps in build/smp_1g6. Synthesis prices power with the
 # release's port activity, since the ports and the workload are the same.
+# Every signal pin comes from the base's pin list.
 GRADE        := build/smp_1g6
 GRADE_PERIOD := 625.0
 
 # --------------------------------------------------------------
 # Settings of the grade, by stage
 # --------------------------------------------------------------
-GRADE_PINS := $(BUILD)/6_final.def
-GRADE_SETTINGS_BY_STAGE := PIN_DEF=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
+GRADE_PINS := flow/pins_smp.txt
+GRADE_SETTINGS_BY_STAGE := PIN_LIST=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
                            CTS_TAP_SLEW=all GRT_FLOPS=1
 
 # A make of the grade's folder without the grade's settings would build its
@@ -50,8 +51,12 @@ grade-place: $(BUILD)/workload_ports.vcd $(GRADE_PINS)
 grade-grt: $(BUILD)/workload_ports.vcd $(GRADE_PINS)
 	$(GRADE_MAKE) grt
 
+GRADE_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --flow flow --pins $(GRADE_PINS)
+
 grade-flow: $(BUILD)/workload_ports.vcd $(GRADE_PINS) grade-design
 	$(GRADE_MAKE) flow
+	$(GRADE_CHECK_FLOORPLAN) --stage place $(GRADE)/3_place.def
+	$(GRADE_CHECK_FLOORPLAN) --stage route $(GRADE)/6_final.def
 
 grade-views: grade-flow
 	$(GRADE_MAKE) views
@@ -130,3 +135,10 @@ grade-analysis: $(BUILD)/6_final.def
 ifeq ($(FINAL_GIVEN)$(PERIOD_PS),)
 views: grade-views
 endif
+
+# --------------------------------------------------------------
+# Equivalence alone, for CI
+# --------------------------------------------------------------
+.PHONY: grade-equiv
+grade-equiv:
+	$(call own_check_equiv,GRADE)

@@ -14,16 +14,18 @@ LANES2_CASES   := tests/cases/lanes2
 # --------------------------------------------------------------
 # The placer first looks at the routes at a density overflow of 0.6, so
 # that it swells the crossbar while the cells can still move far, and the
-# stream ports keep their buffers at the pins.
+# stream ports keep their buffers at the pins. Every signal pin comes
+# from the derivative's pin list of release 1.5.
 LANES2_PLAN := flow/floorplan_lanes2.tcl
+LANES2_PINS := flow/pins_lanes2.txt
 LANES2_SETTINGS_BY_STAGE := RTL_DEFINES=$(LANES2_DEFINES) ACTIVITY_CASES=$(LANES2_CASES) \
-                            FLOORPLAN_PLAN=$(LANES2_PLAN) \
+                            FLOORPLAN_PLAN=$(LANES2_PLAN) PIN_LIST=$(LANES2_PINS) \
                             PLACE_ROUTE_AIM=0.55 PLACE_PAD_CROSSBAR=1 PLACE_ROUTE_LOOK=0.6 PLACE_PORT_BUFFERS=1
 
 # A make of the derivative's folder without its settings would build its
-# stages with the four-lane RTL and outline, so it stops here.
+# stages with the four-lane RTL, outline and pins, so it stops here.
 ifeq ($(BUILD),$(LANES2))
-ifneq ($(strip $(RTL_DEFINES) $(ACTIVITY_CASES) $(FLOORPLAN_PLAN) $(PLACE_ROUTE_LOOK) $(PLACE_PORT_BUFFERS)),$(LANES2_DEFINES) $(LANES2_CASES) $(LANES2_PLAN) 0.6 1)
+ifneq ($(strip $(RTL_DEFINES) $(ACTIVITY_CASES) $(FLOORPLAN_PLAN) $(PIN_LIST) $(PLACE_ROUTE_LOOK) $(PLACE_PORT_BUFFERS)),$(LANES2_DEFINES) $(LANES2_CASES) $(LANES2_PLAN) $(LANES2_PINS) 0.6 1)
 $(error $(LANES2) is built with the derivative's settings alone: use the lanes2-* targets)
 endif
 endif
@@ -35,7 +37,7 @@ LANES2_MAKE = $(MAKE) --no-print-directory BUILD=$(LANES2) $(LANES2_SETTINGS_BY_
 LANES2_VIEWS := $(addprefix $(LANES2)/views/,smp.gds smp_ss.lib smp_ff.lib smp.lef smp.v smp_slow.spef smp_fast.spef \
                   smp_func.sdc smp_shift.sdc smp_func_handoff.sdc smp_shift_handoff.sdc)
 
-LANES2_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --flow flow
+LANES2_CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --flow flow --pins $(LANES2_PINS)
 
 .PHONY: lanes2-synth lanes2-floorplan lanes2-place lanes2-grt lanes2-flow lanes2-views lanes2-picture
 
@@ -119,7 +121,7 @@ lanes2-power-compare:
 	scripts/power_compare --base build/checks/power/power.txt --base-label "release 1.2" \
 	    --summary $(LANES2_CHECKS)/power/power.txt --label smp_lanes2 --out $(LANES2_CHECKS)/power_compare.txt
 
-lanes2-signoff: lanes2-views
+lanes2-signoff: lanes2-views release-1.5-floorplans
 	status=0; \
 	signoff run signoff/smp_lanes2.toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) --no-print-directory lanes2-checks || status=1; \
@@ -130,3 +132,10 @@ lanes2-signoff: lanes2-views
 ifeq ($(FINAL_GIVEN)$(PERIOD_PS)$(RTL_DEFINES),)
 views: lanes2-views
 endif
+
+# --------------------------------------------------------------
+# Equivalence alone, for CI
+# --------------------------------------------------------------
+.PHONY: lanes2-equiv
+lanes2-equiv:
+	$(call own_check_equiv,LANES2)

@@ -12,6 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from layout_files import Def, Lef, ParseError, Report, covered, overlaps  # noqa: E402
+from gen_pin_list import COLUMNS, read_pin_list, signal_pins  # noqa: E402
 
 # ---------------------------------------------------------------
 # Targets
@@ -327,6 +328,30 @@ def check_pins(report, layout):
             wrong.append("no %s pin" % use.lower())
     report.add("supply pins", not wrong, "%s%s" % (", ".join(found) or "none",
                                                    ("; " + "; ".join(wrong)) if wrong else ""))
+
+
+def check_pin_list(report, layout, path):
+    try:
+        placed = {row[0]: row for row in signal_pins(layout)}
+        listed = {row[0]: row for row in read_pin_list(path)}
+    except (ParseError, OSError) as error:
+        report.add("pin list", False, "%s: %s" % (path, error))
+        return
+    wrong = []
+    for name in sorted(set(listed) - set(placed)):
+        wrong.append("%s is listed but not placed" % name)
+    for name in sorted(set(placed) - set(listed)):
+        wrong.append("%s is placed but not listed" % name)
+    for name in sorted(set(placed) & set(listed)):
+        fields = [column for column, here, there in zip(COLUMNS, placed[name], listed[name]) if here != there]
+        if fields:
+            wrong.append("%s differs in %s (placed %s, listed %s)" % (
+                name, " ".join(fields), " ".join(str(value) for value in placed[name][1:]),
+                " ".join(str(value) for value in listed[name][1:])))
+    report.add("pin list", not wrong, "%d signal pins against %d in %s%s" % (
+        len(placed), len(listed), os.path.relpath(path, ROOT) if path.startswith(ROOT) else path,
+        (": " + "; ".join(wrong[:4]) + ("; %d more" % (len(wrong) - 4) if len(wrong) > 4 else "")) if wrong
+        else ", each equal in layer, shape, place, orientation and status"))
 
 
 def check_macros(report, layout, lef):
@@ -719,6 +744,7 @@ def main():
                                             "(default: 2_floorplan.def beside the DEF)")
     parser.add_argument("--flow", default=os.path.join(ROOT, "flow"),
                         help="folder of the layout scripts whose settings are held to the targets")
+    parser.add_argument("--pins", help="pin list that every signal pin must equal (flow/pins_*.txt)")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's technology, "
                                                        "cells and fakeram_256x64)")
     args = parser.parse_args()
@@ -741,6 +767,8 @@ def main():
         check_outline(report, layout)
         check_keepout(report, layout, collector, args.stage)
         check_pins(report, layout)
+        if args.pins:
+            check_pin_list(report, layout, args.pins)
         check_macros(report, layout, lef)
         check_layers(report, collector, args.stage)
         check_placed(report, layout, args.stage)

@@ -12,6 +12,16 @@ def   = "build/smp/6_final.def"
 gds   = "build/smp/6_final.gds"
 
 # ----------------------------------------------------------------
+# Drop-in
+# ----------------------------------------------------------------
+# make release-1.5-floorplans builds the start from release 1.5's commit.
+[frozen]
+start  = "build/release_1_5/build/smp/2_floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "release 2.0 drops into the slot of release 1.5, with its outline, pin shapes, pin order and the M8 and M9 straps, which carry the supply pins"
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 [[mode]]

@@ -18,11 +18,12 @@ gds   = "build/smp_1g6/6_final.gds"
 # Drop-in
 # ----------------------------------------------------------------
 # The grade is placed and routed again, so only what the instrument ASIC
-# sees of the macro is held to release 1.2.
+# sees of the macro is held to the base.
 [frozen]
 start  = "build/smp/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "the 1.6 GHz grade drops into the slot of release 1.2, with its outline, pin shapes and pin order"
+layers = ["M8", "V8", "M9"]
+reason = "the 1.6 GHz grade drops into the slot of the base, with its outline, pin shapes, pin order and the M8 and M9 straps, which carry the supply pins"
 
 # ----------------------------------------------------------------
 # Modes

@@ -13,6 +13,16 @@ def   = "build/smp_lanes2/6_final.def"
 gds   = "build/smp_lanes2/6_final.gds"
 
 # ----------------------------------------------------------------
+# Drop-in
+# ----------------------------------------------------------------
+# make release-1.5-floorplans builds the start from release 1.5's commit.
+[frozen]
+start  = "build/release_1_5/build/smp_lanes2/2_floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+layers = ["M8", "V8", "M9"]
+reason = "the two-lane derivative of release 2.0 drops into the slot of release 1.5's, with its outline, pin shapes, pin order and the M8 and M9 straps, which carry the supply pins"
+
+# ----------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------
 [[mode]]

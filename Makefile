@@ -11,7 +11,8 @@ PYTHON  ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-.PHONY: all test model-check bench bench-gating bench-quiet-control lint signoff signoff-early
+.PHONY: all test model-check check-cases check-cases-control bench bench-gating bench-quiet-control \
+        bench-flag-low lint signoff signoff-early synth-checksum
 
 all: test
 
@@ -32,16 +33,75 @@ model-check:
 	$(PYTHON) model/log2_table.py --check
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_case_rewrite.py --check
+	$(PYTHON) model/gen_cases_overrange.py --check
 	$(PYTHON) model/gen_cases.py --lanes 2 --check
 	$(PYTHON) model/gen_case_rewrite.py --lanes 2 --check
+	$(PYTHON) model/gen_cases_overrange.py --lanes 2 --check
 	$(PYTHON) model/bank_check.py --bad-map split-b > build/model/bad_map.log 2>&1; \
 	    test $$? -eq 1 && grep -q "bank_check: FAIL (map split-b)" build/model/bad_map.log
 
 # --------------------------------------------------------------
+# Cases against release 1.5
+# --------------------------------------------------------------
+# Each case may differ from release 1.5's only in the identity word's
+# version, bit 44 of a result's first beat and the overrange records
+# appended after its own reset or identity query. The cases of release
+# 1.5 are taken from its commit unless CASES_BEFORE names a folder.
+CASES_RELEASE   := 13272fe
+CASES_EXTRACTED := build/cases_$(CASES_RELEASE)
+CASES_BEFORE    ?= $(CASES_EXTRACTED)
+CASES_CONTROL   := build/cases_control
+
+$(CASES_EXTRACTED)/extracted:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(CASES_RELEASE) tests/cases | tar -x -C $(@D) --strip-components=2
+	touch $@
+
+check-cases: $(if $(filter $(CASES_EXTRACTED),$(CASES_BEFORE)),$(CASES_EXTRACTED)/extracted)
+	$(PYTHON) scripts/compare_cases.py --before $(CASES_BEFORE) --after tests/cases
+	$(PYTHON) scripts/compare_cases.py --before $(CASES_BEFORE)/lanes2 --after tests/cases/lanes2
+
+# A copy of the cases with one digit of the first output line of sizes
+# changed must fail the comparison on that line.
+check-cases-control: $(CASES_EXTRACTED)/extracted
+	@rm -rf $(CASES_CONTROL); mkdir -p $(CASES_CONTROL); cp tests/cases/*.* $(CASES_CONTROL)/; \
+	awk 'NR == 1 { digit = substr($$0, 20, 1); $$0 = substr($$0, 1, 19) (digit == "0" ? "1" : "0") } 1' \
+	    tests/cases/sizes.out.hex > $(CASES_CONTROL)/sizes.out.hex; \
+	$(PYTHON) scripts/compare_cases.py --before $(CASES_EXTRACTED) --after $(CASES_CONTROL) \
+	    > $(CASES_CONTROL)/compare.log 2>&1; status=$$?; \
+	if [ $$status -eq 1 ] && grep -q "^  line 1: " $(CASES_CONTROL)/compare.log \
+	    && [ "$$(grep -c '^  line ' $(CASES_CONTROL)/compare.log)" -eq 1 ] \
+	    && tail -n 1 $(CASES_CONTROL)/compare.log | grep -q "^compare_cases: FAIL"; then \
+	    echo "PASS check-cases-control: compare_cases.py exited 1 on $$(grep '^  line 1: ' $(CASES_CONTROL)/compare.log)"; \
+	else \
+	    echo "FAIL check-cases-control: compare_cases.py exited $$status without the fault on line 1 alone"; exit 1; \
+	fi
+
+# --------------------------------------------------------------
 # Testbench in Verilator
 # --------------------------------------------------------------
+# make bench runs the sign-off's twelve runs of design.json and the runs
+# below, which take the overrange cases alone. The sign-off's bench takes
+# at most twelve runs, so the overrange records that it sees are appended
+# to six of its cases.
+BENCH_EXTRA_RUNS := \
+    +test=overrange_code_7fff \
+    +test=overrange_code_8000 \
+    +test=overrange_sizes \
+    +test=overrange_clear \
+    +test=overrange_rejected \
+    +test=overrange_reset \
+    +test=overrange_near \
+    +test=overrange_long \
+    +test=overrange_all \
+    +test=overrange_sizes,+stall,+seed=4 \
+    +test=overrange_reset,+verilator+rand+reset+2 \
+    +test=overrange_all,+stall,+seed=4
+
 BENCH_DIR   := build/tb/verilator
-BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS  := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))') \
+               $(BENCH_EXTRA_RUNS)
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 PERIOD_NS   := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
@@ -63,7 +123,7 @@ bench: $(BENCH_DIR)/smp_tb
 	    $(BENCH_DIR)/smp_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 	    end=$$(date +%s%N); \
 	    last=$$(grep -v -e '^ *$$' -e '^- ' $$log | tail -n 1); \
-	    printf '%-28s %-12s %6d ms\n' "$$args" "$$last" $$(( (end - start) / 1000000 )); \
+	    printf '%-44s %-12s %6d ms\n' "$$args" "$$last" $$(( (end - start) / 1000000 )); \
 	    grep -h '^FIGURE' $$log || true; \
 	    test "$$last" = "BENCH PASS" || { fail=1; echo "$$args" >> $(BENCH_DIR)/failed.txt; }; \
 	done; exit $$fail
@@ -121,12 +181,14 @@ bench-quiet-control: $(QUIET_CONTROL_DIR)/control
 # Testbench at two lanes
 # --------------------------------------------------------------
 # The two-lane derivative builds the same RTL and bench with the defines of
-# its design file, and runs the plusargs of that file, which point every run
-# at the cases of tests/cases/lanes2.
+# its design file, and runs the plusargs of that file and the overrange
+# runs of make bench, every run on the cases of tests/cases/lanes2.
 BENCH_LANES2_DESIGN  := design_lanes2.json
+BENCH_COMMA          := ,
 BENCH_LANES2_DIR     := build/tb/lanes2
 GATING_LANES2_DIR    := build/tb/gating_lanes2
-BENCH_LANES2_RUNS    := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_LANES2_DESIGN)"))["bench"]["plusargs"]))')
+BENCH_LANES2_RUNS    := $(shell $(PYTHON) -c 'import json; print("\n".join(a.replace(" ", ",") for a in json.load(open("$(BENCH_LANES2_DESIGN)"))["bench"]["plusargs"]))') \
+                        $(addsuffix $(BENCH_COMMA)+cases=tests/cases/lanes2,$(BENCH_EXTRA_RUNS))
 BENCH_LANES2_FILES   := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_LANES2_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 BENCH_LANES2_DEFINES := $(shell $(PYTHON) -c 'import json; print(" ".join("-D%s=%s" % item for item in json.load(open("$(BENCH_LANES2_DESIGN)"))["defines"].items()))')
 BENCH_MODELS         := tb/models/fakeram_256x64.v tb/models/ICGx2_ASAP7_75t_L.v
@@ -203,6 +265,33 @@ bench-gating-miscount: $(MISCOUNT_DIR)/lanes4/smp_tb $(MISCOUNT_DIR)/lanes2/smp_
 	    "0 instances of u_engine.lanes\[2\].u_lane.u_stage1_gate.u_icg found, 1 expected"; \
 	exit $$fail
 
+# --------------------------------------------------------------
+# Control with the flag held low
+# --------------------------------------------------------------
+# With bit 44 of the record head tied low, each overrange case and each
+# case with appended overrange records must fail: its log must hold a
+# BENCH MISMATCH, end with BENCH FAIL and show no mismatch outside bit 44.
+# A case that passes, a crash or a failed build fails the target, because
+# the mismatch or the last line is then missing.
+FLAG_LOW_DIR   := build/tb/flag_low
+FLAG_LOW_PATCH := tests/controls/flag_low.patch
+FLAG_LOW_CASES  = $$($(PYTHON) model/gen_cases_overrange.py --list) sizes commands backpressure resets extremes \
+                  twiddle_rewrite
+
+$(FLAG_LOW_DIR)/smp_tb: $(BENCH_FILES) $(FLAG_LOW_PATCH) $(BENCH_MODELS)
+	rm -rf $(@D)
+	mkdir -p $(@D)/rtl
+	cp $(RTL_FILES) $(@D)/rtl/
+	patch -p1 --forward --batch --quiet -d $(@D) < $(FLAG_LOW_PATCH)
+	$(call bench_build,$(@D),$(patsubst rtl/%,$(@D)/rtl/%,$(BENCH_FILES)),)
+
+bench-flag-low: $(FLAG_LOW_DIR)/smp_tb
+	@fail=0; for name in $(FLAG_LOW_CASES); do \
+	    log=$(FLAG_LOW_DIR)/$$name.log; \
+	    $(FLAG_LOW_DIR)/smp_tb +test=$$name +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+	    $(PYTHON) tests/controls/check_control.py $$log || fail=1; \
+	done; exit $$fail
+
 # Four and two lanes elaborate, and any other count must stop at the
 # engine's missing module, which shows that the guard can fail.
 .PHONY: check-lanes
@@ -225,7 +314,7 @@ lint:
 # --------------------------------------------------------------
 # Tests run at every landing
 # --------------------------------------------------------------
-test: model-check check-lanes bench bench-quiet-control bench-gating
+test: model-check check-lanes bench bench-quiet-control bench-gating bench-flag-low
 
 # --------------------------------------------------------------
 # Sign-off
@@ -237,12 +326,14 @@ signoff-early: $(BUILD)/3_place.def
 SIGNOFF_RECORD ?= --record
 
 # The whole sign-off: every stage from a clean checkout to GDS and the views,
-# release 1.5's floorplans for the frozen checks, the sign-off command, then
-# the project's own checks, for the base, the
-# 1.6 GHz grade and the two-lane derivative. Every part runs even when one
-# before it fails, and any failure fails the target.
+# release 1.5's floorplans for the frozen checks, the comparison of the
+# cases with release 1.5's, the sign-off command, then the project's own
+# checks, for the base, the 1.6 GHz grade and the two-lane derivative.
+# Every part runs even when one before it fails, and any failure fails the
+# target.
 signoff: flow views release-1.5-floorplans
 	status=0; \
+	$(MAKE) check-cases check-cases-control || status=1; \
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) grade-signoff || status=1; \
@@ -351,9 +442,13 @@ threads-guard-control:
 check-power-targets: check-power
 	scripts/power_targets --summary build/checks/power/power.txt
 
-# The four-lane netlist must stay release 1.2's, byte for byte, whatever
-# the lane-count changes in the RTL, so that the released layouts rebuild.
+# The four-lane netlist must stay release 2.0's, byte for byte, so that a
+# change of the lane-count define shows. make synth-checksum writes the sum
+# from a synthesis at THREADS=8.
 SYNTH_CHECKSUM ?= flow/smp_synth.sha256
+
+synth-checksum: $(BUILD)/1_synth.v
+	sha256sum $(BUILD)/1_synth.v > $(SYNTH_CHECKSUM)
 
 check-synth-netlist: $(BUILD)/1_synth.v
 	@sha256sum --check --strict --quiet $(SYNTH_CHECKSUM) \

@@ -7,6 +7,7 @@
     "rtl/smp_log2_table.v",
     "rtl/smp_ingress.v",
     "rtl/smp_config.v",
+    "rtl/smp_overrange.v",
     "rtl/smp_loader.v",
     "rtl/smp_sequencer.v",
     "rtl/smp_bank_port.v",

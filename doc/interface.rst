@@ -136,8 +136,11 @@ A rejected record gets the same two beats, with a nonzero status and the
 second beat zero. Its LOG2N and M come from the site, or are zero when the site
 is unset, and its FLAGS, SPUR and OVERRANGE are zero.
 
-OVERRANGE is added by the ECO 1 revision. It is set when any sample of the
-record is 0x7FFF or 0x8000. Release 1.2 leaves bit 44 zero.
+OVERRANGE is set when any sample of the record is 0x7FFF or 0x8000, the two
+full-scale codes. It reports the samples of its own record alone, so a record
+without such a sample reads zero whatever the records before it held. A reset
+clears the flag. A rejected record reads zero in bit 44 even when it held a
+full-scale sample.
 
 ==========  =======  ===========================================================
 Beat        Bits     Content
@@ -147,7 +150,7 @@ Beat        Bits     Content
 0           19:16    LOG2N of the record
 0           31:20    SPUR: bin of the largest spur (0 if rejected)
 0           43:32    M of the record
-0           44       OVERRANGE: a sample of the record is full scale (ECO 1)
+0           44       OVERRANGE: a sample of the record is 0x7FFF or 0x8000
 0           63:45    zero
 1           15:0     SNR, signed, 1/256 dB
 1           31:16    THD, signed, 1/256 dB
@@ -187,7 +190,7 @@ The IDENTITY data beat describes the block and its state.
 Bits        Content of the identity word
 ==========  ==========================================================
 7:0         LANES (4)
-15:8        version (0x01 in release 1.2, 0x02 with ECO 1)
+15:8        version (0x02)
 17:16       twiddle table state: 0 EMPTY, 1 PARTIAL, 2 COMPLETE
 18          powers valid
 23:19       zero
@@ -284,6 +287,7 @@ Sample stream after reset        beats are dropped until a beat with s_axis_tuse
 Site table                       every site unset
 Twiddle table state              EMPTY; the RAM contents are kept but unused
 Powers valid                     cleared; bank contents are kept but not readable
+Overrange flag                   cleared; a record cut by the reset gives no result
 ===============================  =========================================================
 
 A result or response that was partly sent when reset arrives is cut off. The

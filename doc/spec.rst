@@ -14,7 +14,8 @@ codes and ordering are given in the interface document (agalega-smp interface).
 
 A record is processed in five phases:
 
-1. The loader packs sample pairs into C = N/2 complex words in bank set A.
+1. The loader packs sample pairs into C = N/2 complex words in bank set A
+   and notes any full-scale sample for the record's OVERRANGE flag.
 2. Four butterfly lanes run n = log2 C radix-2 decimation-in-frequency passes,
    each reading one bank set and writing the other.
 3. The last pass writes the complex spectrum Z in natural order.
@@ -57,6 +58,7 @@ reset tree. The effect of a reset on each unit is as follows.
 Unit             State after reset
 ===============  ============================================================
 Ingress          not in a packet, dropping beats until a first beat
+Loader           beat count zero, OVERRANGE flag cleared
 Config           every site unset, twiddle table EMPTY, powers invalid
 Sequencer        idle, no pass or split in progress
 Lanes, power     pipeline valid bits cleared; data registers keep values
@@ -274,6 +276,48 @@ THD       dB(Ph, Ps)
 SINAD     dB(Ps, Pn + Ph)
 SFDR      dB(Ps, Pspur)
 ========  =======================
+
+8.4 Overrange
+-------------
+
+OVERRANGE, bit 44 of a record result's first beat, is set when any sample of
+the record is 0x7FFF or 0x8000. It is formed in u_engine.u_loader.u_overrange
+(smp_overrange) from the loader's word registers, which hold each loaded beat
+until the next one loads. The compares therefore sit behind the ingress and
+configuration registers of the samples and add nothing to the paths from the
+s_axis pins to their first registers. The registers of the flag are listed below.
+
+===============  ============  ==============================================
+Register         Clock         Content
+===============  ============  ==============================================
+word_first       word clock    the beat in the word registers is a record's
+                               first beat
+word_loaded      clk           a beat was loaded in the previous cycle
+overrange        flag clock    the flag
+===============  ============  ==============================================
+
+The word clock is the gated clock of the word registers, which runs in the
+cycles that load a beat. The flag clock has a gate of its own whose enable is
+word_loaded, ORed with the reset, so the flag register is clocked once in the
+cycle after each loaded beat, when the word registers and word_first hold
+that beat. Outside reset it then takes
+
+    overrange <= full_scale | (overrange & ~word_first)
+
+where full_scale is high when any of the four samples in the word registers
+is 0x7FFF or 0x8000. A record's first beat clears the flag unless it holds a
+full-scale sample itself. The flag is final in the cycle after the record's
+last beat is loaded, long before the result is formed, and the egress puts
+(STATUS == OK) & overrange into bit 44 of the record head without a register
+of its own.
+
+A reset clears the flag. A record rejected at its first beat (SITE_UNSET or
+TWIDDLE_INCOMPLETE) is not loaded and leaves the flag as the previous record
+set it. A record cut short (FRAMING, LENGTH) or too long (LENGTH) loads its
+beats up to beat N/4 and changes the flag. In every such case the status
+masks bit 44 to zero, and the next accepted record clears the flag at its
+first beat. The identity word of this function reads version 0x02 (the
+interface, section 3.2).
 
 9 Throughput
 ============
@@ -674,9 +718,10 @@ Item                        Derivative
 Lanes                       2 (LANES = 2)
 SRAMs                       18: bank SRAMs A0 to A7 and B0 to B7, twiddle
                             RAMs T0 and T1
-Function                    release 1.2, without ECO 1's OVERRANGE flag
-                            (bit 44 of result beat 0 reads zero)
-Identity word               bits 7:0 read 2, version (bits 15:8) reads 0x01
+Function                    that of the base, with the OVERRANGE flag from
+                            release 2.0 (section 8.4)
+Identity word               bits 7:0 read 2, version (bits 15:8) reads 0x02
+                            (0x01 up to release 1.5)
 Ports and pin sides         those of release 1.2 (agalega-smp interface,
                             section 1)
 Clock                       clk, 666.6 ps in mode func, 10 ns in mode shift
@@ -687,9 +732,10 @@ Bank sets and maps          sets A and B under b and b' (section 4)
 The lane count reaches the top module through the define SMP_LANES, which
 the derivative's design file sets to 2. Without the define the RTL builds
 four lanes. The RTL accepts 4 and 2 and must fail to elaborate for any other
-value. Built with four lanes, it must synthesize to release 1.2's netlist
-byte for byte, so that release 1.2, ECO 1 and the 1.6 GHz grade rebuild
-unchanged, and CI must compare the two netlists.
+value. Built with four lanes, it must synthesize to the base's netlist byte
+for byte, and CI compares that netlist with a checksum. Up to release 1.5
+the checksum was release 1.2's, and from release 2.0 it is that of release
+2.0's synthesis (section 13.4).
 
 The sections of this specification that apply to the derivative are listed
 below.
@@ -983,8 +1029,9 @@ a build whose identity word reports the wrong lane count fails sign-off
 rather than being timed against the other bound. The derivative's cases are
 therefore generated by the model at two lanes into tests/cases/lanes2, a
 folder that the derivative's design file names, and each case begins with an
-identity query. The quarter-rate case uses the interval of section 12.6. The
-four-lane cases in tests/cases stay as they are.
+identity query. The quarter-rate case uses the interval of section 12.6.
+From release 2.0 the flag's records are appended to its cases as to the
+four-lane ones (section 13.4).
 
 12.8 Targets
 ------------
@@ -1023,3 +1070,80 @@ Quarter-rate power              at most 40% of the derivative's workload
 Flops behind clock gates        at least 92%
 Outline                         by the rule of section 10.2, frozen with the RTL
 ==============================  ================================================
+
+13 Second base
+==============
+
+Release 2.0 is the second base layout of the macro, for the base smp, the
+1.6 GHz grade smp_1g6 and the two-lane derivative smp_lanes2. Its RTL takes
+in the function of ECO 1, so that every level reports version 0x02 and the
+OVERRANGE flag (section 8.4), and its layout fixes what only a new base can
+fix: the stream port cells stand beside their pins at every level, and the
+grid below M8 is drawn again to leave M4 free in the crossbar band. Clock,
+modes, constraints, scan plan, targets and limits are those of release 1.5.
+
+13.1 Drop-in
+------------
+
+Each level keeps the outline, pin shapes, pin order, SRAM places and M8 and
+M9 straps of release 1.5, so that the instrument ASIC takes release 2.0 in
+the slot of release 1.5 with no change to its floorplan or grid. The pin
+placer orders the stream pins by the netlist, so a new netlist would move
+them. The base and the derivative therefore take every signal pin from a
+pin list of their own, which a committed generator (scripts/gen_pin_list.py)
+wrote once from release 1.5's floorplans, and the grade takes the base's
+list.
+
+The sign-off of the base and the derivative holds ports, pins, pin order,
+outline and the M8, V8 and M9 shapes to the floorplan DEF that release
+1.5's commit builds, and the grade's holds the same to the base. The
+floorplan check holds the placed pins of every level to its list.
+
+13.2 Overrange flag
+-------------------
+
+The flag of section 8.4 is ordinary pipelined RTL built for the least
+switching. Its compares read the loader's word registers, which run on the
+load-gated word clock, word_first runs on that clock, and the flag register
+runs on a clock gate of its own that opens once after each loaded beat. The
+enable of that gate, word_loaded, is the one flop of the flag on the free
+clock, because a register on the word clock cannot fall after a record's
+last beat until the next record loads. One registered bit goes to the
+egress, and nothing of the flag lies between the s_axis pins and their
+first registers.
+
+ECO 1's flag cost 0.040 mW in the workload. The base had 0.059 mW left
+against 34.2 mW and the grade at 1.5 GHz 0.032 mW, so a flag of the same
+cost would put the grade over. The grade's power is therefore measured on
+the placed netlist of the new RTL before the grid changes, and the recovery
+is planned from that figure.
+
+13.3 Stream port cells
+----------------------
+
+Every level places the first cell of each stream port beside its pin by the
+port-buffer step of the derivative (section 12.5), within the 34 um of
+section 10.8.
+
+13.4 Tests
+----------
+
+The sign-off takes at most twelve bench runs, and the base and the
+derivative use twelve. The flag's records are therefore appended to
+existing cases of those runs, each after its own reset or identity query,
+so that no run is dropped, and the derivative's are written at two lanes.
+The power workloads (workload, quarter and idle) carry no appended record.
+ECO 1's own cases, named overrange_*, run as further runs of make test,
+and the expected outputs of each equal those that ECO 1's patched model
+wrote.
+
+From release 2.0 the four-lane netlist checksum is that of release 2.0's
+synthesis. It still guards the lane-count define, and release 1.2 and ECO
+1 rebuild from release 1.5's commit.
+
+13.5 Metal-only changes
+-----------------------
+
+The spare cells and the metal-only stage stay in the flow for the next
+change (section 10.7). No run exercises the metal-only stage on the second
+base.

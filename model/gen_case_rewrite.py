@@ -10,7 +10,6 @@ import sys
 import gen_cases
 import smp_model as model
 from gen_cases import identity, opening, readback, record, site_set, tone, twiddle_write
-from smp_model import KIND_END
 
 NAME = "twiddle_rewrite"
 
@@ -218,16 +217,7 @@ def held_notes(lanes=model.LANES):
 def build(lanes=model.LANES):
     items, text, notes = case(lanes)
     gen_cases.check_opening(NAME, items, lanes)
-    items = items + [(KIND_END, 0, 0, 0, 0)]
-    block = model.Block(lanes)
-    output = block.run_items(items)
-    description = gen_cases.describe(NAME, items, output, block, text, notes, lanes)
-    description = description.replace("model/gen_cases.py", "model/gen_case_rewrite.py", 1)
-    return {
-        NAME + ".in.hex":  gen_cases.hex_text(items),
-        NAME + ".out.hex": gen_cases.hex_text(output),
-        NAME + ".txt":     description,
-    }, gen_cases.cycle_estimate(items, lanes)
+    return gen_cases.case_files(NAME, items, text, notes, lanes, "model/gen_case_rewrite.py")
 
 
 def main():

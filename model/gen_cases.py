@@ -463,6 +463,184 @@ def case_extremes(lanes):
     return items, text, notes
 
 
+# ------------------------------------------------------------------------------
+# Overrange records
+# ------------------------------------------------------------------------------
+# A group of records is appended to six of the cases, each after an
+# IDENTITY of its own. Each group gives its items, its text, its site notes
+# and the (status, OVERRANGE) of each of its result packets, which the
+# generator checks against the model.
+
+# Records without a full-scale sample stay within +-32,000
+CLEAN_LIMIT = 32000
+FLAG_SITE   = (2, 10, 77, 3)
+
+
+def clean_tone(size, m, seed, amplitude=24000):
+    samples = tone(size, m, amplitude, 0.1 * seed, ((2, -60, 0.3),), 4.0, 900 + seed)
+    return [max(-CLEAN_LIMIT, min(CLEAN_LIMIT, value)) for value in samples]
+
+
+def with_code(samples, beat, lane, code):
+    samples = list(samples)
+    samples[4 * beat + lane] = model.signed(code, 16)
+    return samples
+
+
+def site_note(site):
+    tid, log2n, m, harm = site
+    return "site %d: N = {:,}, M = %d, HARM = %d".format(1 << log2n) % (tid, m, harm)
+
+
+def flag_positions(code, places, seed):
+    """One record on FLAG_SITE for each (beat, lane), then a clean record."""
+    tid, log2n, m, _ = FLAG_SITE
+    items = identity(0) + site_set(*FLAG_SITE)
+    for index, (beat, lane) in enumerate(places):
+        items += record(with_code(clean_tone(1 << log2n, m, seed + index), beat, lane, code), tid)
+    items += record(clean_tone(1 << log2n, m, seed + len(places)), tid)
+    results = [(model.OK, 1)] * len(places) + [(model.OK, 0)]
+    return items, [site_note(FLAG_SITE)], results
+
+
+def flag_sizes(lanes):
+    items, notes, results = flag_positions(0x7FFF, [(255, 3), (0, 0), (85, 1), (170, 2)], 100)
+    text = ("Overrange records: after an IDENTITY, four N = 1,024 records on site 2 each hold one sample "
+            "of code 0x7FFF, in lane 3 of the last beat, lane 0 of the first beat, lane 1 of beat 85 and "
+            "lane 2 of beat 170, and all other samples within +-%d. Each result must carry OVERRANGE, "
+            "the second one from its first beat alone. A clean record follows and must not." % CLEAN_LIMIT)
+    return items, text, notes, results
+
+
+def flag_extremes(lanes):
+    items, notes, results = flag_positions(0x8000, [(255, 0), (0, 1), (100, 2), (200, 3)], 110)
+    text = ("Overrange records: after an IDENTITY, four N = 1,024 records on site 2 each hold one sample "
+            "of code 0x8000, in lane 0 of the last beat, lane 1 of the first beat, lane 2 of beat 100 and "
+            "lane 3 of beat 200, and all other samples within +-%d. Each result must carry OVERRANGE, and "
+            "the clean record that follows must not." % CLEAN_LIMIT)
+    return items, text, notes, results
+
+
+def flag_commands(lanes):
+    tid, log2n, m, _ = FLAG_SITE
+    size = 1 << log2n
+    full = [32767 if index % 2 else -32768 for index in range(size)]
+    full_beats = record_beats(full)
+    items = identity(0) + site_set(*FLAG_SITE)
+    items += record(with_code(clean_tone(size, m, 120), 128, 2, 0x8000), tid)
+    items += record(full, 5)
+    items += packet(full_beats[:100], tid, 0)
+    items += record(clean_tone(size, m, 121), tid)
+    items += record(with_code(clean_tone(size, m, 122), 255, 1, 0x7FFF), tid)
+    items += record(with_code(clean_tone(size, m, 123), 10, 0, 0x7FFF), tid)[:60] + identity(0)
+    items += packet(record_beats(clean_tone(size, m, 124)) + full_beats[:5], tid, 0)
+    items += record(clean_tone(size, m, 125), tid)
+    results = [(model.OK, 1), (model.SITE_UNSET, 0), (model.LENGTH, 0), (model.OK, 0),
+               (model.OK, 1), (model.FRAMING, 0), (model.LENGTH, 0), (model.OK, 0)]
+    text = ("Overrange records: after an IDENTITY, an N = 1,024 record on site 2 with 0x8000 in lane 2 of "
+            "beat 128 sets OVERRANGE. A record full of 0x7FFF and 0x8000 on the unset site 5 follows while "
+            "the flag register is still set, then 100 such beats on site 2 (LENGTH) and a clean record. "
+            "A record with 0x7FFF in lane 1 of its last beat sets the flag again, one with 0x7FFF in beat "
+            "10 is cut after 60 beats by an IDENTITY (FRAMING), and a clean record with five full-scale "
+            "beats past its end (LENGTH) and a clean record close the group. No rejected result may carry "
+            "OVERRANGE, and neither may the clean records.")
+    return items, text, [site_note(FLAG_SITE)], results
+
+
+def flag_resets(lanes):
+    tid, log2n, m, _ = FLAG_SITE
+    size = 1 << log2n
+    setup_items = twiddle_write() + site_set(*FLAG_SITE)
+    items = identity(0) + setup_items
+    items += record(with_code(clean_tone(size, m, 130), 0, 0, 0x7FFF), tid)[:100] + [reset(16)]
+    items += setup_items
+    items += record(clean_tone(size, m, 131), tid)
+    items += record(with_code(clean_tone(size, m, 132), 255, 2, 0x8000), tid)
+    items += record(with_code(clean_tone(size, m, 133), 128, 3, 0x7FFF), tid) + [reset(40)]
+    items += setup_items + identity(0)
+    items += record(clean_tone(size, m, 134), tid)
+    results = [(model.OK, 0), (model.OK, 1), (model.OK, 1), (model.OK, 0)]
+    text = ("Overrange records: after an IDENTITY and a new set-up, an N = 1,024 record on site 2 with "
+            "0x7FFF in lane 0 of its first beat is cut by a reset after 100 beats, and the clean record "
+            "after the next set-up must have OVERRANGE zero. A record with 0x8000 in lane 2 of its last "
+            "beat completes with the flag, one with 0x7FFF in lane 3 of beat 128 is cut by a reset while "
+            "it is computed, and the clean record after the next set-up must have the flag zero.")
+    return items, text, [site_note(FLAG_SITE)], results
+
+
+def flag_backpressure(lanes):
+    tid, log2n, m, _ = FLAG_SITE
+    size = 1 << log2n
+    records = [((0, 0, 0x8000), 1), (None, 0), ((255, 3, 0x7FFF), 1), ((255, 1, 0x8000), 1), (None, 0)]
+    items = identity(0) + site_set(*FLAG_SITE)
+    results = []
+    for index, (place, flag) in enumerate(records):
+        samples = clean_tone(size, m, 140 + index)
+        if place:
+            samples = with_code(samples, *place)
+        items += record(samples, tid, random_gaps(540 + index, 0.2, 4))
+        results.append((model.OK, flag))
+    text = ("Overrange records: after an IDENTITY, five N = 1,024 records on site 2 with idle cycles "
+            "inside the packets. The first has 0x8000 in lane 0 of its first beat, the third 0x7FFF in "
+            "lane 3 of its last beat and the fourth 0x8000 in lane 1 of its last beat, and those three "
+            "must carry OVERRANGE. The second and the fifth are clean and must not.")
+    return items, text, [site_note(FLAG_SITE)], results
+
+
+REWRITE_FLAG_SITES = [(5, 12, 401, 5), (6, 11, 333, 2), (7, 10, 77, 3)]
+
+
+def flag_twiddle_rewrite(lanes):
+    items = identity(0)
+    for site in REWRITE_FLAG_SITES:
+        items += site_set(*site)
+    places = [(1023, 1, 0x7FFF), (0, 2, 0x8000), None]
+    for index, (site, place) in enumerate(zip(REWRITE_FLAG_SITES, places)):
+        tid, log2n, m, _ = site
+        samples = clean_tone(1 << log2n, m, 150 + index)
+        if place:
+            samples = with_code(samples, *place)
+        items += record(samples, tid)
+    results = [(model.OK, 1), (model.OK, 1), (model.OK, 0)]
+    text = ("Overrange records: after an IDENTITY, an N = 4,096 record with 0x7FFF in lane 1 of its last "
+            "beat and an N = 2,048 record with 0x8000 in lane 2 of its first beat must both carry "
+            "OVERRANGE, and a clean N = 1,024 record after them must not.")
+    return items, text, [site_note(site) for site in REWRITE_FLAG_SITES], results
+
+
+FLAG_GROUPS = {
+    "sizes":           flag_sizes,
+    "commands":        flag_commands,
+    "backpressure":    flag_backpressure,
+    "resets":          flag_resets,
+    "extremes":        flag_extremes,
+    "twiddle_rewrite": flag_twiddle_rewrite,
+}
+
+
+def record_results(output):
+    """(status, OVERRANGE) of every record result in the output."""
+    return [(data & 0xFF, data >> 44 & 1) for kind, data, _, _, user in output
+            if kind == KIND_BEAT and user == 2]
+
+
+def with_flag_group(name, items, text, notes, lanes):
+    """The case's items and notes with its overrange group, the group's text and its results."""
+    if name not in FLAG_GROUPS:
+        return items, notes, None, []
+    group_items, group_text, group_notes, results = FLAG_GROUPS[name](lanes)
+    return items + group_items, notes + group_notes, group_text, results
+
+
+def check_flag_group(name, output, results):
+    got = record_results(output)[len(record_results(output)) - len(results):]
+    if got != results:
+        raise model.ModelError("%s: the overrange records give (status, OVERRANGE) %s, the group intends %s"
+                               % (name, got, results))
+    if results and (model.OK, 1) not in results:
+        raise model.ModelError("%s: no overrange record carries the flag" % name)
+
+
 CASES = {
     "workload":     case_workload,
     "quarter":      case_quarter,
@@ -509,7 +687,7 @@ def cycle_estimate(items, lanes=model.LANES):
     return max(now, ready)
 
 
-def describe(name, items, output, block, text, notes, lanes=model.LANES):
+def describe(name, items, output, block, text, notes, lanes=model.LANES, flag_text=None):
     lines = [name, "=" * len(name), ""]
     if lanes == 4:
         lines += ["Generated by model/gen_cases.py from fixed seeds. Do not edit.", ""]
@@ -519,6 +697,8 @@ def describe(name, items, output, block, text, notes, lanes=model.LANES):
                       "model at two lanes, and the case begins with IDENTITY, because the testbench bounds "
                       "record times by four lanes until it reads the lane count.") + [""]
     lines += wrap(text) + [""]
+    if flag_text:
+        lines += wrap(flag_text) + [""]
     if notes:
         lines += ["Sites:", ""] + ["- " + note for note in notes] + [""]
     if block.records:
@@ -535,6 +715,9 @@ def describe(name, items, output, block, text, notes, lanes=model.LANES):
     beats_out = sum(1 for item in output if item[0] == KIND_BEAT)
     lines.append("Input beats %d, expected output beats %d, about %d cycles with m_axis_tready high."
                  % (beats_in, beats_out, cycle_estimate(items, lanes)))
+    if flag_text:
+        lines += wrap("OVERRANGE of the result packets in order: %s."
+                      % " ".join(str(flag) for _, flag in record_results(output)))
     return "\n".join(lines) + "\n"
 
 
@@ -561,13 +744,22 @@ def check_opening(name, items, lanes):
 def build(name, lanes=model.LANES):
     items, text, notes = CASES[name](lanes)
     check_opening(name, items, lanes)
+    return case_files(name, items, text, notes, lanes)
+
+
+def case_files(name, items, text, notes, lanes, generator="model/gen_cases.py"):
+    """The three files of a case, with its overrange group appended, and its cycle estimate."""
+    items, notes, flag_text, results = with_flag_group(name, items, text, notes, lanes)
     items = items + [(KIND_END, 0, 0, 0, 0)]
     block = model.Block(lanes)
     output = block.run_items(items)
+    check_flag_group(name, output, results)
+    description = describe(name, items, output, block, text, notes, lanes, flag_text)
+    description = description.replace("model/gen_cases.py", generator, 1)
     return {
         name + ".in.hex":  hex_text(items),
         name + ".out.hex": hex_text(output),
-        name + ".txt":     describe(name, items, output, block, text, notes, lanes),
+        name + ".txt":     description,
     }, cycle_estimate(items, lanes)
 
 

@@ -14,7 +14,7 @@ from log2_table import T2
 
 LANES        = 4
 SITES        = 16
-VERSION      = 0x01
+VERSION      = 0x02
 IDENTITY_TAG = 0x534D
 TWIDDLE_ROWS = 256
 SET_A, SET_B = 0, 1
@@ -47,6 +47,9 @@ SPLIT_LATENCY = 12
 
 # Vector file kinds
 KIND_BEAT, KIND_IDLE, KIND_RESET, KIND_DRAIN, KIND_RESET_AFTER, KIND_END = 0x00, 0x01, 0x02, 0x03, 0x04, 0xFF
+
+# Sample codes that set OVERRANGE
+FULL_SCALE = (0x7FFF, 0x8000)
 
 
 class ModelError(Exception):
@@ -431,8 +434,12 @@ def stream_powers(stream, size):
 # Packet level
 # ------------------------------------------------------------------------------
 
-def pack_result(status, log2n=0, m=0, spur=0, flags=0, values=(0, 0, 0, 0)):
-    beat0 = status | flags << 8 | log2n << 16 | spur << 20 | m << 32
+def full_scale(beats):
+    return any(((data >> (16 * lane)) & 0xFFFF) in FULL_SCALE for data in beats for lane in range(4))
+
+
+def pack_result(status, log2n=0, m=0, spur=0, flags=0, values=(0, 0, 0, 0), overrange=False):
+    beat0 = status | flags << 8 | log2n << 16 | spur << 20 | m << 32 | int(overrange) << 44
     beat1 = 0
     for index, value in enumerate(values):
         beat1 |= (value & 0xFFFF) << (16 * index)
@@ -527,12 +534,14 @@ class Block:
         size = 1 << log2n
         powers = stream_powers(stream, size)
         result = metrics(powers, size, m, harm)
+        overrange = full_scale(packet["beats"])
         self.records.append({"tid": tid, "log2n": log2n, "m": m, "harm": harm,
-                             "powers": powers, "metrics": result})
+                             "powers": powers, "metrics": result, "overrange": overrange})
         self.powers_valid = True
         self.powers_log2n = log2n
         self.send(tid, 0, pack_result(OK, log2n, m, result["SPUR"], result["FLAGS"],
-                                      (result["SNR"], result["THD"], result["SINAD"], result["SFDR"])))
+                                      (result["SNR"], result["THD"], result["SINAD"], result["SFDR"]),
+                                      overrange))
 
     def finish_command(self, packet, framing):
         tid, header, opcode = packet["tid"], packet["beats"][0], packet["opcode"]

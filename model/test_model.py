@@ -292,7 +292,41 @@ class PacketTest(unittest.TestCase):
 
     def test_identity(self):
         output = self.respond(gen_cases.identity(0))
-        self.assertEqual(output[1][1], 0x534D_0000_1000_0104)
+        self.assertEqual(output[1][1], 0x534D_0000_1000_0204)
+
+    def test_overrange(self):
+        site = gen_cases.site_set(2, 10, 3, 0)
+        table = gen_cases.twiddle_write()
+        for code, flag in ((0x7FFF, 1), (0x8000, 1), (0x7FFE, 0), (0x8001, 0), (0xFFFF, 0), (0x0000, 0)):
+            for position in (0, 513, 1022, 1023):
+                samples = [100] * 1024
+                samples[position] = model.signed(code, 16)
+                output = self.respond(table + site + gen_cases.record(samples, 2))
+                self.assertEqual(output[-2][1] >> 44, flag, "code 0x%04X at sample %d" % (code, position))
+
+    def test_overrange_rejected(self):
+        samples = [32767] * 1024
+        unset = self.respond(gen_cases.record(samples, 2))
+        short = self.respond(gen_cases.twiddle_write() + gen_cases.site_set(2, 10, 3, 0)
+                             + gen_cases.packet(gen_cases.record_beats(samples)[:10], 2, 0))
+        self.assertEqual(unset[0][1] & 0xFF, model.SITE_UNSET)
+        self.assertEqual(short[-2][1] & 0xFF, model.LENGTH)
+        self.assertEqual(unset[0][1] >> 44, 0)
+        self.assertEqual(short[-2][1] >> 44, 0)
+
+    def test_overrange_sequence(self):
+        clean = [100] * 1024
+        first = [-32768] + clean[1:]
+        last = clean[:-1] + [32767]
+        items = gen_cases.twiddle_write() + gen_cases.site_set(2, 10, 3, 0)
+        items += gen_cases.record(last, 2) + gen_cases.record(clean, 2) + gen_cases.record(last, 2)
+        items += gen_cases.record(first, 2) + gen_cases.record(first, 2)[:20] + gen_cases.identity(0)
+        items += gen_cases.record(clean, 2)
+        for lanes in (4, 2):
+            output = [item for item in model.expected_output(items, lanes) if item[0] == model.KIND_BEAT]
+            results = [(data & 0xFF, data >> 44) for _, data, _, _, user in output if user == 2]
+            self.assertEqual(results, [(model.OK, 1), (model.OK, 0), (model.OK, 1), (model.OK, 1),
+                                       (model.FRAMING, 0), (model.OK, 0)], "%d lanes" % lanes)
 
 
 class ToolTest(unittest.TestCase):
@@ -309,6 +343,7 @@ class ToolTest(unittest.TestCase):
     def test_generated_files(self):
         self.assertEqual(self.run_script("log2_table.py", "--check"), 0)
         self.assertEqual(self.run_script("gen_cases.py", "--check"), 0)
+        self.assertEqual(self.run_script("gen_cases_overrange.py", "--check"), 0)
 
 
 class LaneCountTest(unittest.TestCase):

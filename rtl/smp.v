@@ -194,6 +194,7 @@ module smp (
     wire        rbd_valid;
     wire [47:0] rbd_power;
     wire [11:0] rbd_bin;
+    wire        overrange;
 
     smp_engine #(
         .LANES (LANES)
@@ -223,7 +224,8 @@ module smp (
         .rb_log2n   (rb_log2n),
         .rbd_valid  (rbd_valid),
         .rbd_power  (rbd_power),
-        .rbd_bin    (rbd_bin)
+        .rbd_bin    (rbd_bin),
+        .overrange  (overrange)
     );
 
     // ------------------------------------------------------------------------
@@ -289,6 +291,7 @@ module smp (
         .identity       (identity),
         .record_log2n   (record_log2n),
         .record_m       (record_m),
+        .overrange      (overrange),
         .metrics_ready  (metrics_ready),
         .metrics_flags  (metrics_flags),
         .metrics_spur   (metrics_spur),

@@ -551,6 +551,6 @@ module smp_config #(
     // Identity word
     // ------------------------------------------------------------------------
 
-    assign identity = {16'h534D, 16'h0000, 8'd16, 5'd0, powers_valid, twiddle_state, 8'h01, LANE_COUNT};
+    assign identity = {16'h534D, 16'h0000, 8'd16, 5'd0, powers_valid, twiddle_state, 8'h02, LANE_COUNT};
 
 endmodule

@@ -28,6 +28,7 @@ module smp_egress (
     input  wire [63:0] identity,
     input  wire [3:0]  record_log2n,
     input  wire [11:0] record_m,
+    input  wire        overrange,
 
     input  wire        metrics_ready,
     input  wire [3:0]  metrics_flags,
@@ -114,7 +115,7 @@ module smp_egress (
 
     wire result_ok = (reply_status == ST_OK);
 
-    wire [63:0] record_head = {20'd0, record_m,
+    wire [63:0] record_head = {19'd0, result_ok & overrange, record_m,
                                result_ok ? metrics_spur : 12'd0,
                                record_log2n, 4'd0,
                                result_ok ? metrics_flags : 4'd0,

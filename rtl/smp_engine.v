@@ -31,7 +31,8 @@ module smp_engine #(
     input  wire [3:0]  rb_log2n,
     output wire        rbd_valid,
     output wire [47:0] rbd_power,
-    output wire [11:0] rbd_bin
+    output wire [11:0] rbd_bin,
+    output wire        overrange
 );
 
     genvar bank;
@@ -143,7 +144,8 @@ module smp_engine #(
         .write_row  (load_row),
         .write_bank (load_bank),
         .word_even  (load_even),
-        .word_odd   (load_odd)
+        .word_odd   (load_odd),
+        .overrange  (overrange)
     );
 
     // ------------------------------------------------------------------------

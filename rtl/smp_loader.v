@@ -14,7 +14,8 @@ module smp_loader (
     output wire [7:0]  write_row,
     output wire [2:0]  write_bank,
     output reg  [47:0] word_even,
-    output reg  [47:0] word_odd
+    output reg  [47:0] word_odd,
+    output wire        overrange
 );
 
     reg  [9:0]  beat;
@@ -57,5 +58,20 @@ module smp_loader (
         word_even <= {load_data[15], load_data[15:0], 7'd0, load_data[31], load_data[31:16], 7'd0};
         word_odd <= {load_data[47], load_data[47:32], 7'd0, load_data[63], load_data[63:48], 7'd0};
     end
+
+    // ------------------------------------------------------------------------
+    // Full-scale flag
+    // ------------------------------------------------------------------------
+
+    smp_overrange u_overrange (
+        .clk          (clk),
+        .rst          (rst),
+        .scan_en      (scan_en),
+        .word_clk     (word_clk),
+        .load_valid   (load_valid),
+        .load_first   (load_first),
+        .word_samples ({word_odd[22:7], word_odd[46:31], word_even[22:7], word_even[46:31]}),
+        .overrange    (overrange)
+    );
 
 endmodule

@@ -700,3 +700,81 @@ faults DR-L3 to DR-L13. Section 12 was amended for each of them.
      - The read crossbar keeps its own register stage (section 5.3), and
        the floorplan places the crossbar between the rows.
      - setup of smp_lanes2 at SS in sign-off
+
+8 The second base
+=================
+
+Release 2.0 is the second base layout (the specification, section 13). Its
+plan was reviewed before the first change by reading the requirements and
+the plan against the released specification, interface, ECO 1, grid and
+floorplan scripts, route-margin records and sign-off configurations, and by
+working the flag, the drop-in comparison, the bench and the power budgets
+through the release. The four faults below were found, and the plan was
+amended for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-B1
+     - The grade at 1.5 GHz measures 34.168 mW against 34.2 mW, and ECO 1's
+       flag cost 0.040 mW on the same workload, so the grade built from the
+       new RTL comes out near 34.208 mW before the new grid and the moved
+       port cells add their spread.
+     - high
+     - The flag is built for the least switching: its compare reads the
+       load-gated word registers, its registers run on gated clocks, and
+       one registered bit goes to the egress. The grade's power at 1.5 and
+       1.6 GHz is measured on the placed netlist before the grid lands, and
+       the recovery is planned from that figure.
+     - the grade's power targets at placement and on the routed netlist
+       (make grade-power-targets); the base's power targets
+   * - DR-B2
+     - The floorplan places the stream pins by the netlist, so a new
+       netlist moves them (the grade's first re-synthesis failed its frozen
+       check on 117 pins). The base and the derivative had no source for
+       release 1.5's pins, and the frozen check did not hold the M8 and M9
+       straps, which a new grid below them could change.
+     - high
+     - The base and the derivative take every signal pin from a pin list
+       written once from release 1.5's floorplan by a committed generator.
+       Their sign-off holds ports, pins, pin order, outline and the M8, V8
+       and M9 shapes to release 1.5's floorplan, and the grade's to the
+       base. The floorplan check holds the placed pins to the lists.
+     - the frozen check in the sign-off of smp and smp_lanes2 against
+       release 1.5 and of smp_1g6 against the base; the floorplan check in
+       CI and its control (make pin-list-control)
+   * - DR-B3
+     - The sign-off takes at most twelve runs and the base and the
+       derivative use twelve, so the flag's cases could not join as runs
+       without dropping two. Left outside, the gate simulation and the
+       mutant draw never see the flag cleared at a first beat, masked by a
+       status or held across a reset, and no flag case ran at two lanes.
+     - medium
+     - The flag's records are appended to existing cases of the sign-off
+       runs, each after its own reset or identity query, so that no run is
+       dropped. The derivative's are written at two lanes.
+     - the sign-off bench, coverage and mutants of smp and smp_lanes2;
+       make check-cases
+   * - DR-B4
+     - CI compared the four-lane synthesis with release 1.2's netlist
+       checksum, which the flag changes, so CI would fail on the first
+       landing of the flag.
+     - medium
+     - The rule retires with ECO 1. Release 1.2 and ECO 1 rebuild from
+       release 1.5's commit, and the checksum is renewed from release
+       2.0's synthesis, so that it still guards the lane-count define.
+     - make check-synth-netlist in CI
+
+Three lesser findings went into the specification without a row. The M7
+straps keep their pitch and offset, because an SRAM clock wire pushed under
+an M7 pair read 65.6 ps of slew against 65 ps. The new grid's drop is
+derived for the grade at 6.4 mW per SRAM as well, since the grade had
+0.10% left at an SRAM that M5 feeds. The spare clusters stand between M5
+strap columns, so they are derived again for the new grid, and once ECO 1
+retires no run exercises the metal-only stage on the new base.

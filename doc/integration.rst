@@ -11,8 +11,8 @@ divided by four, and it needs no other clock, supply or analog pin. Its
 interface is given in the interface document (agalega-smp interface) and its
 function in the specification (agalega-smp specification). The figures below
 come from release 1.2 (run rel-1.2, commit 6c5ea03) unless another run is
-named. ECO 1, the first change made on release 1.2's spare cells, is
-described in section 10.
+named. Section 10 describes the spare cells and the metal-only changes made
+on them.
 
 2 Placement and orientation
 ===========================
@@ -369,8 +369,9 @@ feed.
 ========================
 
 The hand-off views are built by ``make views`` from the routed database into
-build/smp/views/, ECO 1's into build/smp_eco1/views/ (section 10), the 1.6 GHz grade's into build/smp_1g6/views/ (section 11) and the two-lane derivative's into build/smp_lanes2/views/ (section 12). The files and the targets that build and check them are
-listed below.
+build/smp/views/, the 1.6 GHz grade's into build/smp_1g6/views/ (section
+11) and the two-lane derivative's into build/smp_lanes2/views/ (section 12).
+The files and the targets that build and check them are listed below.
 
 ==================================  ==========================================  ====================
 File                                Content                                     Built or checked by
@@ -391,36 +392,22 @@ make equiv proves the routed netlist equal to the RTL with scan_en held low,
 and make signoff rebuilds everything and runs the sign-off and the project's
 own checks.
 
-10 Spare cells and ECO 1
-========================
+10 Spare cells
+==============
 
-From release 1.2 the macro holds 990 spare cells in thirty clusters, each
-with its own tie cell, so that a late change of function can be made in the
-metal layers alone (the specification, section 10.7). Unused spares have
-every input tied low and draw leakage only, 0.001 mW at TT. A change is
-written as gates on spare kinds (eco/eco1/patch.tcl for ECO 1) and built on
-the routed database by flow/spare_eco.tcl, which adds, moves and removes no
-cell and keeps the base layers, the fill, the pins and the grid above M7.
+The macro holds spare cells in clusters, each with its own tie cell, so
+that a late change of function can be made in the metal layers alone (the
+specification, section 10.7). Unused spares have every input tied low and
+draw leakage only, 0.001 mW at TT. A change is written as gates on spare
+kinds and built on the routed database by flow/spare_eco.tcl (make
+metal-eco), which adds, moves and removes no cell and keeps the base
+layers, the fill, the pins and the grid above M7.
 
-ECO 1 is the first such change (eco/README.rst). Its result sets
-OVERRANGE in bit 44 of a record result's first beat and gives the identity
-word version 0x02. It is built from 92 spares and rerouted on M1 to M7 and
-V1 to V6. make eco1-flow builds it into build/smp_eco1, with its hand-off
-views in build/smp_eco1/views/ under the names of section 9, and make
-eco1-signoff signs it off and runs the project's own checks on it. The
-ports, pins, outline, abstract and timing budgets are those of release 1.2.
-Its three new flops lengthen three chains, whose lengths and parities
-change as listed below. The other chains are those of section 6.
-
-The changed chains are listed below.
-
-=====  ======  ======
-Chain  Flops   Parity
-=====  ======  ======
-6      625     1
-8      625     1
-9      625     1
-=====  ======  ======
+ECO 1, the first such change, added OVERRANGE and version 0x02 to release
+1.2 on its spares. Release 1.5 (commit 13272fe) is the last commit that
+builds it. From release 2.0 the flag is part of the RTL (agalega-smp
+interface, section 3), and no run exercises the metal-only stage on the
+second base.
 
 11 The 1.6 GHz grade
 ====================

@@ -19,6 +19,7 @@ all: test
 include flow/flow.mk
 include tools/sim.mk
 include tools/mutants.mk
+include tests/proofs/cone.mk
 
 # --------------------------------------------------------------
 # Reference model

@@ -4,8 +4,12 @@
 
 .PHONY: mutants-equiv mutants-control mutants-equiv-lanes2
 
-# Survivors of the sign-off's mutant draw, by the sign-off's number
-MUTANTS          ?= 5 12 29 95 103 110
+# Survivors of the sign-off's mutant draw, by the numbers of release 1.2's
+# draw, which name the patches. Release 2.0's draw numbers the same changes
+# 4, 12, 31, 95, 103 and 110, and the derivative's 1, 12, 28, 95, 103 and
+# 105. Mutant 5 and the derivative's mutant 1 are decided by make
+# mutants-cone (tests/proofs/cone.mk).
+MUTANTS          ?= 12 29 95 103 110
 MUTANT_PATCHES   ?= tb/mutants
 MUTANT_DIR       ?= $(dir $(BUILD))mutants
 MUTANT_THREADS   ?= 4
@@ -287,8 +291,9 @@ mutants-control: $(MUTANT_DIR)/control/$(MUTANT_PROOF)/verdict $(MUTANT_DIR)/con
 # Survivors of the derivative's own draw, by its numbers, with the design
 # file's defines in every proof and its bench and cases at the bench.
 # Mutant 1 is left out: like four-lane mutant 5 it stays undecided at lane
-# scope. The folder sits inside MUTANT_DIR, and its rules are explicit so
-# that the four-lane patterns never match its files.
+# scope, and make mutants-cone decides both. The folder sits inside
+# MUTANT_DIR, and its rules are explicit so that the four-lane patterns
+# never match its files.
 MUTANTS_LANES2        ?= 12 27 95 103 105
 MUTANT_LANES2_DIR     ?= $(MUTANT_DIR)/lanes2
 MUTANT_LANES2_DESIGN  ?= design_lanes2.json

@@ -364,9 +364,8 @@ SMP_POWER       := scripts/power_check --instances 'hold*'
 SMP_EQUIV_MAKE  := $(MAKE) --no-print-directory
 SMP_ROUTE_CHECK := check-route-margin
 
-# route-margin and port-buffers: missed, on the pending list (make
-# check-route-margin, make port-buffers)
-SMP_LEFT_OUT    := route-margin port-buffers
+# route-margin: missed, on the pending list (make check-route-margin)
+SMP_LEFT_OUT    := route-margin
 
 .PHONY: check-floorplan checks check-layout check-cells check-port-buffers check-scan check-reset check-power \
         check-clock-slew check-lef check-views check-views-no-derate check-sram-lead check-lane-latency \

@@ -511,11 +511,12 @@ free core, which puts every register within 31 um of a cluster. Two more stand b
 streams and their control (the ingress, loader, configuration unit,
 sequencer, metrics unit and egress), where a change of the packet or result
 format is most likely to land. Each cluster fills four rows of one gap
-between two M5 strap columns, 0.5 um clear of each, because the via stacks
-of the straps take the M4 tracks that limit the route margin. No cluster
-stands in the crossbar band, which the stage finds as the 30 um column with
-the most OA332 gates, widened by one strap pitch on each side, from the
-5th to the 95th percentile of their heights.
+between two M3 strap columns of the grid (section 10.9), 0.5 um clear of
+each, so that no spare's pins lie under a strap. At the 5.4 um pitch of
+the pairs, which are 0.252 um wide, the gap holds 4.15 um of each row. No
+cluster stands in the crossbar band, which the stage finds as the 30 um
+column with the most OA332 gates, widened by one strap pitch on each side,
+from the 5th to the 95th percentile of their heights.
 
 Every input of a spare, the clock pins of the flops and the clock gate
 included, is tied low by the cluster's own tie cell, and the outputs are
@@ -551,7 +552,10 @@ gates that a compare there drives.
 
 Each stream port net runs from its pin to one cell, the port buffer that
 placement inserts or the cell that timing repair has put in its place.
-That cell must stand within 34 um of the pin. A Liberty view lumps the wire
+That cell must stand within 34 um of the pin. At every level, placement
+moves each of these cells to the core edge beside its pin before timing
+repair, and holds the cell and its net from repair, so that only
+legalization moves them from there. A Liberty view lumps the wire
 between them into the pin capacitance, and a view may be more optimistic
 than flat timing by 3.0 ps (agalega-smp integration notes, section 7.2).
 Table interpolation takes 0.75 ps of this on delay arcs, which leaves
@@ -583,6 +587,103 @@ is never less than the distance to the box and exceeds it by at most the
 cell's width and one row height, under 1.5 um for the port buffers. A route
 can run longer than this distance, and the check of the views measures the
 routed wire.
+
+10.9 Power grid
+---------------
+
+The base and the grade share the grid below (GRID_PLAN m3), and the
+derivative keeps release 1.5's (section 12.5). Rails run on M1 and M2
+along the rows, and vertical M3 straps meet them at every rail. Horizontal M6 straps join the
+M3 straps, and the M7 straps and the chip's M8 and M9 straps carry the
+current on to the M9 supply pins. Over each SRAM, M5 straps of its own
+join its M4 supply pins to the M6 straps. No strap below M8 enters the
+keep-out, whose obstructions on M1 to M7 stop them.
+
+The straps are listed below, each as a VDD and VSS pair. Offsets are
+measured from the core's origin to the first strap's centre line, and for
+the SRAM straps from the SRAM's origin. All figures are in um.
+
+=====  =====  =======  =====  ======  ==========================================
+Layer  Width  Spacing  Pitch  Offset  Vias
+=====  =====  =======  =====  ======  ==========================================
+M1     0.018  rails    rows   rows    V1 to M2 along every rail
+M2     0.018  rails    rows   rows    V2 to every M3 strap it crosses
+M3     0.090  0.072    5.4    0.3     V3 to V5 where it crosses M6, one cut of
+                                      V3 and V4 on a minimum-width M4 landing
+M5     0.120  0.072    2.7    0.3     over each SRAM only, six pairs, V4 to the
+                                      SRAM's M4 pins and V5 to M6
+M6     0.288  0.096    5.7    0.783   V6 to M7, cut pitch 0.078
+M7     0.544  0.512    10.8   1.0     V7 to M8
+M8     1.6    1.6      21.6   2.0     V8 to M9, cut pitch 0.114
+M9     1.6    1.6      21.6   2.0     supply pins, out to the die's edge
+=====  =====  =======  =====  ======  ==========================================
+
+The M7 straps keep the pitch and offset of release 1.5, because the SRAM
+clock wires run between the M7 pairs, and a wire pushed under a pair read
+65.6 ps of slew against the limit of 65 ps (section 10.5). M8 and M9 are
+the chip's grid and are unchanged.
+
+The global route counts the tracks that the grid's shapes block in each
+gcell, which is 0.57 um square. In release 1.5 every rail met every M5
+strap through a stack of V2, V3 and V4, whose M4 pad (0.104 x 0.024 um)
+lies between two M4 tracks on seven rails of eight. A strap column
+therefore lost 15 of the 45 M4 tracks in every 2.16 um of height, and the
+crossbar band between the SRAM rows overflowed by one track at the strap
+columns. The candidates are compared below by the M4 tracks that the grid
+takes in a strap column of the base's crossbar band (x = 82 to 119 um,
+y = 51 to 94 um), counted from the floorplan against the M4 track grid and
+the 0.024 um spacing.
+
+====================================================  ====================
+Grid below M8                                         M4 tracks taken in
+                                                      2.16 um of a column
+====================================================  ====================
+Release 1.5, M5 straps, a stack at every rail         15.0 of 45 (33%)
+Fewer M5 straps at 10.8 um                            15.0, in half the
+                                                      columns
+A stack at every second rail                          7.5 (17%)
+M3 straps, M6 pairs at 5.4 um, full stacks            2.7 (6.1%)
+M3 straps, M6 pairs at 5.7 um, minimum-width landing  1.4 (3.2%)
+====================================================  ====================
+
+Fewer straps or fewer stacks keep the wall of blocked tracks in every
+column that remains, and stacks at every second rail double the length of
+rail that each stack feeds. With the rails on M3, M4 is crossed only
+where M3 meets M6, at two stacks a column in every 5.7 um, and each lands
+on M4 at the minimum width. The M3 pairs take about half of the 16 M3
+tracks of the gcell column that holds them, about as many vertical tracks
+as M5 gains back outside the SRAMs, where it no longer carries straps.
+
+An M6 pair is 0.672 um tall, more than a gcell, and takes the M6 tracks
+of the gcell rows that it covers. Its pitch is therefore ten gcells
+(5.7 um), and the offset centres every pair on a gcell row, since a pair
+across a gcell boundary takes the tracks of two rows. The core starts at
+y = 2.16 um at every level, so one offset serves all three.
+
+The static drop is computed as the sign-off's ir check computes it: the
+workload's power of every cell, each SRAM at its Liberty power plus
+6 mW (6.4 mW in the grade), the M9 straps as the sources, and the kit's
+sheet and via resistances. The figures below come from the new grid
+drawn over the routed layouts of release 1.5, before the new layouts
+existed. The limit is 2% of 0.7 V (14 mV) on each rail.
+
+==========  ======  ======  ========  ========  ============================
+Level       VDD     VSS     VDD, 1.5  VSS, 1.5  Worst place
+==========  ======  ======  ========  ========  ============================
+smp         1.62%   1.46%   1.79%     1.72%     north bank SRAM
+smp_1g6     1.73%   1.55%   1.90%     1.83%     north bank SRAM
+smp_lanes2  1.82%   1.66%   1.53%     1.60%     SRAM clock drivers, west [*]
+==========  ======  ======  ========  ========  ============================
+
+The SRAMs gain, since six M5 pairs instead of three feed each M4 pin, and
+each strap feeds half the length of pin. The standard cells lose, since
+their current rises through one stack in every 5.4 x 5.7 um tile instead
+of a stack at every rail. Their worst drop is 9.4 mV in the four-lane
+levels and 12.7 mV in the derivative, where its SRAM clock drivers stand
+close together.
+
+[*] The derivative keeps release 1.5's grid (section 12.5), whose drop its
+sign-off measures.
 
 11 The 1.6 GHz grade
 ====================
@@ -675,9 +776,9 @@ each for a reason found in the grade's own trials (runs/grade_1g6.rst).
   flops of drive 2 and 224 of drive 4, against 623 and 93 in release 1.2,
   and their registers took 0.47 mW more at 1.5 GHz.
 
-The power grid is release 1.2's. With 6.4 mW for each SRAM the static drop
-is 1.90% of the supply, under the 2% limit, so the M5 straps and their via
-stacks stay, and the route margin is won by the placement instead.
+The power grid is that of section 10.9. With 6.4 mW for each SRAM its
+static drop is 1.73% of the supply on VDD and 1.55% on VSS, against 1.90%
+and 1.83% with the grid of release 1.5.
 
 11.4 Spare cells
 ----------------
@@ -735,7 +836,7 @@ four lanes. The RTL accepts 4 and 2 and must fail to elaborate for any other
 value. Built with four lanes, it must synthesize to the base's netlist byte
 for byte, and CI compares that netlist with a checksum. Up to release 1.5
 the checksum was release 1.2's, and from release 2.0 it is that of release
-2.0's synthesis (section 13.4).
+2.0's synthesis (section 13.5).
 
 The sections of this specification that apply to the derivative are listed
 below.
@@ -977,9 +1078,15 @@ On M6 alone they left twice the global route's overflow. The 40 x 40 um keep-out
 north-east corner holds no cells and no routing on M1 to M7.
 
 Signals route on M2 to M7, and M8 and M9 carry the chip's grid. The power
-grid keeps release 1.2's layers, widths and pitches (agalega-smp
-integration notes, section 3), with its M9 straps as supply pins, and is
-checked for a static drop within 2% with 6 mW for each SRAM.
+grid below M8 is release 1.5's (GRID_PLAN m5): M5 straps at 5.4 um meet
+every rail, M6 straps at 5.4 um join them, and the M5 straps cross the
+SRAMs' M4 supply pins. Laid out with the M3 straps of section 10.9, the
+derivative's detailed route left shorts on M2 beside the M3 straps three
+times over, where the pins of crowded cells beneath a strap pair can leave
+only on M2, so it keeps the grid that routes clean. Its M8 and M9 straps
+keep release 1.2's widths and pitches (agalega-smp integration notes,
+section 3), with its M9 straps as supply pins, and the grid is checked for
+a static drop within 2% with 6 mW for each SRAM.
 
 The clock plan of sections 10.4 to 10.6 is kept. Every register group of 16
 flops or more and every SRAM is behind a clock gate, the SRAM clocks lead the
@@ -1031,7 +1138,7 @@ therefore generated by the model at two lanes into tests/cases/lanes2, a
 folder that the derivative's design file names, and each case begins with an
 identity query. The quarter-rate case uses the interval of section 12.6.
 From release 2.0 the flag's records are appended to its cases as to the
-four-lane ones (section 13.4).
+four-lane ones (section 13.5).
 
 12.8 Targets
 ------------
@@ -1123,9 +1230,35 @@ is planned from that figure.
 
 Every level places the first cell of each stream port beside its pin by the
 port-buffer step of the derivative (section 12.5), within the 34 um of
-section 10.8.
+section 10.8. Once placement has made them legal, the port cells are held
+(FIRM), because the legalization of the clock tree had moved three of the
+base's 41 um from their pins.
 
-13.4 Tests
+13.4 Power grid
+---------------
+
+The base and the grade take the grid of section 10.9. The rails meet M3
+straps, so that stacks through M4 stand only where M3 crosses M6, and the
+SRAMs' M4 supply pins are joined by M5 straps of their own. The derivative
+keeps release 1.5's grid (section 12.5), because with the M3 straps its
+detailed route left shorts beside them. The target is a global route whose
+normal rounds leave no track over the adjusted capacity at every level,
+judged with make check-route-margin at the base and the derivative (make
+lanes2-grt) and make grade-route-margin at the grade. The new grid takes a
+tenth of the M4 tracks that release 1.5's took in the strap columns, but
+the normal rounds still leave tracks over, away from the strap columns
+(runs/grid_2_0.rst).
+
+Every level keeps a free site beside each OA332 gate of the crossbar
+(PLACE_PAD_CROSSBAR), which the grade and the derivative did before. With
+the new RTL and grid the base's global route did not close without it:
+after the normal rounds 206 tracks were left, and the extra rounds ended
+with one edge over. With it fewer were left and the extra rounds cleared
+them (runs/release_2_0_layout.rst). A detailed route that ends with markers runs once more from its
+wires and then mends what is left where it stands (finish_route), and
+markers that remain stop the flow.
+
+13.5 Tests
 ----------
 
 The sign-off takes at most twelve bench runs, and the base and the
@@ -1141,7 +1274,7 @@ From release 2.0 the four-lane netlist checksum is that of release 2.0's
 synthesis. It still guards the lane-count define, and release 1.2 and ECO
 1 rebuild from release 1.5's commit.
 
-13.5 Metal-only changes
+13.6 Metal-only changes
 -----------------------
 
 The spare cells and the metal-only stage stay in the flow for the next

@@ -45,7 +45,14 @@ include tools/tools.mk
 # and its flop step (flow/global_route.tcl), each in the stamp of the
 # stage that reads it. Its floorplan plan is FLOORPLAN_PLAN and its pin
 # list PIN_LIST (flow/floorplan.tcl).
-LEVEL_VARS := PERIOD_PS SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS \
+#
+# Every level places its stream port cells at their pins and keeps a free
+# site beside each crossbar gate. The defaults are set here, ahead of the
+# export below, which reads them.
+PLACE_PORT_BUFFERS ?= 1
+PLACE_PAD_CROSSBAR ?= 1
+
+LEVEL_VARS := PERIOD_PS GRID_PLAN SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS \
               CTS_TAP_SLEW GRT_FLOPS
 $(foreach name,$(LEVEL_VARS),$(if $($(name)),$(eval export $(name))))
 GRADE_SETTINGS = $(if $(PERIOD_PS),period=$(PERIOD_PS))
@@ -61,14 +68,14 @@ ECO_MARGIN    ?= 0
 FLOORPLAN_PLAN ?= flow/floorplan_smp.tcl
 PIN_LIST       ?= flow/pins_smp.txt
 
-PLACE_LEVEL_SETTINGS = $(foreach name,SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS,$(if $($(name)),$(name)=$($(name))))
+PLACE_LEVEL_SETTINGS = $(foreach name,GRID_PLAN SPARE_PLAN PLACE_ROUTE_AIM PLACE_PAD_CROSSBAR PLACE_ROUTE_LOOK PLACE_PORT_BUFFERS,$(if $($(name)),$(name)=$($(name))))
 
 # --------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------
 synth: $(BUILD)/1_synth.v
 
-floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_LIST),pins=$(PIN_LIST))
+floorplan_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) $(GRADE_SETTINGS) $(if $(PIN_LIST),pins=$(PIN_LIST)) $(if $(GRID_PLAN),grid=$(GRID_PLAN))
 $(BUILD)/floorplan.sha: $(BUILD)/1_synth.v $(SDC_FUNC) flow/kit.tcl flow/barred.tcl flow/floorplan.tcl $(FLOORPLAN_PLAN) \
                         flow/pdn.tcl flow/scan_swap.tcl $(PIN_LIST)
 

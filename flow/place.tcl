@@ -88,6 +88,17 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 optimize_mirroring
+
+# The port cells are held where placement left them, beside their pins,
+# because the clock tree's legalization had moved some of them 40 um.
+if {[info exists ::env(PLACE_PORT_BUFFERS)]} {
+    foreach bterm [$block getBTerms] {
+        if {![string match {[sm]_axis_*} [$bterm getName]]} continue
+        foreach iterm [[$bterm getNet] getITerms] {
+            [$iterm getInst] setPlacementStatus FIRM
+        }
+    }
+}
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

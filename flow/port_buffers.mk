@@ -3,9 +3,7 @@
 # ==============================================================
 
 # The cell on each stream port net must stand within the specification's
-# distance of the pin, at every level. Release 1.2, ECO 1 and the grade
-# miss it and are on the pending list, so this runs apart from the
-# levels' own checks, which keep it where it passes.
+# distance of the pin, at every level. Each level's own checks run it too.
 PORT_BUFFER_LEVELS := smp smp_1g6 smp_lanes2
 
 .PHONY: port-buffers

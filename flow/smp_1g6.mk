@@ -1,8 +1,8 @@
 # ==============================================================
-# smp_1g6.mk  the 1.6 GHz speed grade beside release 1.2
+# smp_1g6.mk  the 1.6 GHz speed grade beside the base
 # ==============================================================
 
-# The grade is release 1.2's RTL, outline, pins and spare plan, laid out
+# The grade is the base's RTL, outline, pins and spare plan, laid out
 # again at 625 ps in build/smp_1g6. Synthesis prices power with the
 # release's port activity, since the ports and the workload are the same.
 # Every signal pin comes from the base's pin list.
@@ -14,7 +14,7 @@ GRADE_PERIOD := 625.0
 # --------------------------------------------------------------
 GRADE_PINS := flow/pins_smp.txt
 GRADE_SETTINGS_BY_STAGE := PIN_LIST=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
-                           CTS_TAP_SLEW=all GRT_FLOPS=1
+                           PLACE_PORT_BUFFERS=1 CTS_TAP_SLEW=all GRT_FLOPS=1
 
 # A make of the grade's folder without the grade's settings would build its
 # stages again with the release's, so it stops here.
@@ -97,12 +97,13 @@ GRADE_PERIOD_PS   := $(GRADE_PERIOD)
 GRADE_SIGNOFF_DIR := build/signoff/smp_1g6
 GRADE_POWER        = $(MAKE) --no-print-directory grade-power
 GRADE_EQUIV_MAKE   = $(GRADE_CHECK_MAKE)
-GRADE_ROUTE_CHECK := check-route-grade
+GRADE_ROUTE_CHECK := check-route-margin
 
-# reset-rtl and lane-latency: the grade's RTL is release 1.2's, which make
-# checks covers. port-buffers: missed, on the pending list (make
-# port-buffers)
-GRADE_LEFT_OUT    := reset-rtl lane-latency port-buffers
+# reset-rtl and lane-latency: the grade's RTL is the base's, which make
+# checks covers. route-margin: missed, on the pending list (make
+# grade-route-margin); CI holds the grade to release 1.5's 233 tracks with
+# make check-route-grade
+GRADE_LEFT_OUT    := reset-rtl lane-latency route-margin
 
 grade-checks: grade-views
 	$(call own_checks,GRADE)
@@ -142,3 +143,9 @@ endif
 .PHONY: grade-equiv
 grade-equiv:
 	$(call own_check_equiv,GRADE)
+
+# The route margin of the second base: no track over the adjusted capacity
+# after the normal rounds.
+.PHONY: grade-route-margin
+grade-route-margin:
+	$(call own_check_route-margin,GRADE)

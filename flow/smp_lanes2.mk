@@ -19,7 +19,7 @@ LANES2_CASES   := tests/cases/lanes2
 LANES2_PLAN := flow/floorplan_lanes2.tcl
 LANES2_PINS := flow/pins_lanes2.txt
 LANES2_SETTINGS_BY_STAGE := RTL_DEFINES=$(LANES2_DEFINES) ACTIVITY_CASES=$(LANES2_CASES) \
-                            FLOORPLAN_PLAN=$(LANES2_PLAN) PIN_LIST=$(LANES2_PINS) \
+                            FLOORPLAN_PLAN=$(LANES2_PLAN) PIN_LIST=$(LANES2_PINS) GRID_PLAN=m5 \
                             PLACE_ROUTE_AIM=0.55 PLACE_PAD_CROSSBAR=1 PLACE_ROUTE_LOOK=0.6 PLACE_PORT_BUFFERS=1
 
 # A make of the derivative's folder without its settings would build its

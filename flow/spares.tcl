@@ -3,7 +3,7 @@
 # ==============================================================
 
 # Sourced by place.tcl after global placement and scan stitching, so the
-# spares join no chain. Each cluster is a block of rows between two M5
+# spares join no chain. Each cluster is a block of rows between two M3
 # strap columns, fixed (FIRM) so that repair and legalization work around
 # it. Every input is tied low through the cluster's own tie cell, flops
 # and the clock gate included, so a spare switches nothing and costs no
@@ -58,13 +58,15 @@ foreach row [$block getRows] {
     if {$row_x0 eq "" || $x < $row_x0} { set row_x0 $x }
 }
 
-# M5 strap columns, from the core grid's special wires
+# Strap columns of the core grid, on M3 or with release 1.5's grid on M5,
+# from the special wires
+set strap_layer [expr {[info exists ::env(GRID_PLAN)] && $::env(GRID_PLAN) eq "m5" ? "M5" : "M3"}]
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} continue
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $strap_layer} continue
             if {[$box getDY] < 20 * $dbu} continue
             lappend straps [list [$box xMin] [$box xMax]]
         }
@@ -81,7 +83,7 @@ foreach strap [lsort -unique -integer -index 0 $straps] {
     }
 }
 set straps $columns
-if {[llength $straps] < 2} { error "spares: no M5 strap columns found" }
+if {[llength $straps] < 2} { error "spares: no $strap_layer strap columns found" }
 
 # Obstacles: SRAMs with their halo, the keep-out and placed fixed cells
 set halo [expr {round(2.0 * $dbu)}]

@@ -591,9 +591,9 @@ routed wire.
 10.9 Power grid
 ---------------
 
-The base and the grade share the grid below (GRID_PLAN m3), and the
-derivative keeps release 1.5's (section 12.5). Rails run on M1 and M2
-along the rows, and vertical M3 straps meet them at every rail. Horizontal M6 straps join the
+The base takes the grid below (GRID_PLAN m3), and the grade and the
+derivative keep release 1.5's (sections 11.3 and 12.5). Rails run on M1
+and M2 along the rows, and vertical M3 straps meet them at every rail. Horizontal M6 straps join the
 M3 straps, and the M7 straps and the chip's M8 and M9 straps carry the
 current on to the M9 supply pins. Over each SRAM, M5 straps of its own
 join its M4 supply pins to the M6 straps. No strap below M8 enters the
@@ -682,8 +682,8 @@ of a stack at every rail. Their worst drop is 9.4 mV in the four-lane
 levels and 12.7 mV in the derivative, where its SRAM clock drivers stand
 close together.
 
-[*] The derivative keeps release 1.5's grid (section 12.5), whose drop its
-sign-off measures.
+[*] The grade and the derivative keep release 1.5's grid (sections 11.3
+and 12.5), whose drop their sign-off measures.
 
 11 The 1.6 GHz grade
 ====================
@@ -776,9 +776,13 @@ each for a reason found in the grade's own trials (runs/grade_1g6.rst).
   flops of drive 2 and 224 of drive 4, against 623 and 93 in release 1.2,
   and their registers took 0.47 mW more at 1.5 GHz.
 
-The power grid is that of section 10.9. With 6.4 mW for each SRAM its
-static drop is 1.73% of the supply on VDD and 1.55% on VSS, against 1.90%
-and 1.83% with the grid of release 1.5.
+The power grid below M8 is release 1.5's (GRID_PLAN m5), whose static
+drop with 6.4 mW for each SRAM is 1.90% of the supply, under the 2% limit.
+Laid out with the M3 straps of section 10.9, the grade's normal rounds
+left fewer tracks over (106 against 140), but its standard cells took
+36.682 mW at 1.6 GHz and 34.483 mW at 1.5 GHz, against 36.458 and
+34.272 mW with release 1.5's grid, so the grade keeps the grid that comes
+nearer its power targets (runs/release_2_0_layout.rst).
 
 11.4 Spare cells
 ----------------
@@ -1237,11 +1241,14 @@ base's 41 um from their pins.
 13.4 Power grid
 ---------------
 
-The base and the grade take the grid of section 10.9. The rails meet M3
-straps, so that stacks through M4 stand only where M3 crosses M6, and the
-SRAMs' M4 supply pins are joined by M5 straps of their own. The derivative
-keeps release 1.5's grid (section 12.5), because with the M3 straps its
-detailed route left shorts beside them. The target is a global route whose
+The base takes the grid of section 10.9. The rails meet M3 straps, so
+that stacks through M4 stand only where M3 crosses M6, and the SRAMs' M4
+supply pins are joined by M5 straps of their own. With the new RTL the
+base's global route did not close on release 1.5's grid (275 tracks left
+after the normal rounds, and edges left after the extra rounds). The grade
+keeps release 1.5's grid, which costs it less power (section 11.3), and
+the derivative too, because with the M3 straps its detailed route left
+shorts beside them (section 12.5). The target is a global route whose
 normal rounds leave no track over the adjusted capacity at every level,
 judged with make check-route-margin at the base and the derivative (make
 lanes2-grt) and make grade-route-margin at the grade. The new grid takes a

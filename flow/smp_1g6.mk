@@ -13,7 +13,7 @@ GRADE_PERIOD := 625.0
 # Settings of the grade, by stage
 # --------------------------------------------------------------
 GRADE_PINS := flow/pins_smp.txt
-GRADE_SETTINGS_BY_STAGE := PIN_LIST=$(GRADE_PINS) SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
+GRADE_SETTINGS_BY_STAGE := PIN_LIST=$(GRADE_PINS) GRID_PLAN=m5 SPARE_PLAN=grade PLACE_ROUTE_AIM=0.85 PLACE_PAD_CROSSBAR=1 \
                            PLACE_PORT_BUFFERS=1 CTS_TAP_SLEW=all GRT_FLOPS=1
 
 # A make of the grade's folder without the grade's settings would build its

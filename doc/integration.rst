@@ -60,8 +60,10 @@ abstract. M8 and M9 cover the whole macro, the keep-out included, and the
 chip's grid continues on them. The static IR drop inside the macro, fed at
 its M9 straps, is 1.79% of the supply (12.5 mV) on VDD and 1.72% (12.0 mV) on
 VSS, both at the SRAM of bank 3, against a limit of 2%. These figures are the
-sign-off's IR check of run rel-1.2, and ECO 1 gives the same. The analysis takes each SRAM's power from
-the workload and its Liberty and adds the 6 mW for each SRAM that the grid was
+sign-off's IR check of run rel-1.2. Release 2.0's base, with the grid of
+the agalega-smp specification, section 10.9, below M8, read 1.62% on VDD
+and 1.46% on VSS in sign-off run so-b20. The analysis takes each SRAM's power from the
+workload and its Liberty and adds the 6 mW for each SRAM that the grid was
 sized for. The powers that the analysis was given are 7.47 to 7.88 mW for each
 twiddle SRAM and 8.59 to 8.82 mW for each bank SRAM, with 202.7 mW for the
 whole macro (section 8). The chip's own drop down to M9 adds to this figure,
@@ -444,7 +446,7 @@ standard cells take 36.346 mW in the workload at TT at 1.6 GHz and
 ==========================
 
 The two-lane derivative smp_lanes2 (the specification, section 12) is a
-smaller macro with the function of release 1.2 at half the record rate. A
+smaller macro with the function of the base at half the record rate. A
 record of N = 4,096 takes 7,808 cycles, and the identity word reports two
 lanes. Its ports, pin names, pin sides, clock, modes, reset, scan ports,
 port budgets and hand-off files are those of sections 2 to 9, and the

@@ -67,6 +67,9 @@ l2-6       ada3936   sign-off        +29.7     0         +7.2      0         0  
 l2-8       ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
 rel-1.4    ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
 rel-1.5    ada3936   sign-off        +38.9     0         +7.1      0         0           7,305
+b20-5      de63acd   sign-off        +18.9     0         +6.9      0         0           9,726
+l20-5      de63acd   sign-off        +26.6     0         +6.9      0         0           7,355
+g20-3      de63acd   sign-off        +21.0     0         +8.3      0         0           9,787
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -193,6 +196,12 @@ port_buffers.rst           the stream port cell distance and its check
 ci_time.rst                where CI's time goes, and its lanes
 release_1_5.rst            release 1.5: one set of stage scripts, all four
                            levels rebuilt and signed off
+release_2_0_function.rst   release 2.0's overrange flag in the RTL, the
+                           cases and their comparison with release 1.5's
+pin_lists.rst              pin lists from release 1.5's floorplans and the
+                           frozen checks against release 1.5
+grid_2_0.rst               the grid below M8 of the second base
+release_2_0_layout.rst     release 2.0's layouts, their power and sign-off
 =========================  ===================================================
 
 3 Pictures
@@ -205,3 +214,6 @@ power grid is left out of all three. smp_eco1.png shows ECO 1 on release
 the spare clusters in grey and the SRAMs outlined. smp_1g6.png shows the
 routed layout of the 1.6 GHz grade (g7), drawn the same way as
 smp_route.png, and smp_lanes2.png that of the two-lane derivative (l2-8).
+smp_2_0.png, smp_1g6_2_0.png and smp_lanes2_2_0.png show release 2.0's
+layouts b20-5, g20-3 and l20-5 in the same way, and grid_2_0_smp.png,
+grid_2_0_smp_1g6.png and grid_2_0_smp_lanes2.png the grid trials of gr-5.

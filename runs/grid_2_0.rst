@@ -251,3 +251,14 @@ stands, because it also reads ECO 1's layout, which these runs did not
 build. The metal-only stage was not run on the new grid, and the spares'
 places follow the M3 columns (30 clusters in the base, 32 in the grade, 22
 in the derivative, as before).
+
+9 What release 2.0 kept
+=======================
+
+These runs laid out release 1.5's RTL. On release 2.0's RTL the base kept
+this grid, and the grade and the derivative kept release 1.5's grid below
+M8 (GRID_PLAN m5), for the reasons and with the figures that
+runs/release_2_0_layout.rst gives: the derivative's detailed route left
+shorts beside the M3 straps, and the grade's standard cells took less
+power on release 1.5's grid. make port-buffers no longer reads ECO 1's
+layout.

@@ -59,23 +59,23 @@ The table gives the kept layouts. Setup is at SS and hold over all
 corners, from the flow, and the port cell is the largest distance of
 make port-buffers.
 
-==================================  ==============  ==============  ==============
-Figure                              smp (b20-5)     smp_1g6 (g20-3) smp_lanes2
-                                                                    (l20-5)
-==================================  ==============  ==============  ==============
-Grid below M8                       M3 straps       release 1.5's   release 1.5's
-Overflow after the normal rounds    155 on 153      140 on 139      49 on 47
-Extra rounds                        4               3               5
-Setup, global route (ps)            +13.5           +14.0           +18.7
-Setup and hold, final (ps)          +14.3, +7.3     +15.5, +8.7     +22.6, +6.8
-Cells, final                        62,068          63,124          46,972
-Router markers                      0               0               0
-Port cell, worst (um)               25.51           25.56           6.58
-Standard cells, workload (mW)       34.437          36.458 at 1.6   25.763
+==================================  ==============  ===============  ==============
+Figure                              smp (b20-5)     smp_1g6 (g20-3)  smp_lanes2
+                                                                     (l20-5)
+==================================  ==============  ===============  ==============
+Grid below M8                       M3 straps       release 1.5's    release 1.5's
+Overflow after the normal rounds    155 on 153      140 on 139       49 on 47
+Extra rounds                        4               3                5
+Setup, global route (ps)            +13.5           +14.0            +18.7
+Setup and hold, final (ps)          +14.3, +7.3     +15.5, +8.7      +22.6, +6.8
+Cells, final                        62,068          63,124           46,972
+Router markers                      0               0                0
+Port cell, worst (um)               25.51           25.56            6.58
+Standard cells, workload (mW)       34.437          36.458 at 1.6    25.763
                                                     GHz, 34.272 at
                                                     1.5 GHz
-Idle and quarter / workload         8.7%, 32.1%     n/a             9.1%, 32.4%
-==================================  ==============  ==============  ==============
+Idle and quarter / workload         8.7%, 32.1%     n/a              9.1%, 32.4%
+==================================  ==============  ===============  ==============
 
 The sign-off of the base's layout (run so-b20, ``signoff run
 signoff/smp.toml`` without --record on the build folder) gave SIGNOFF PASS
@@ -83,7 +83,7 @@ with 30 checks, the frozen check against release 1.5's floorplan included.
 Its worst setup slack is +18.9 ps at SS (lane 0's split rounding) and its
 worst hold slack +6.9 ps at FF, and its static drop is 1.62% on VDD and
 1.46% on VSS at banks[4]. The derivative's and the grade's sign-off runs
-are listed in section 4.
+are given in section 4.
 
 3 Power
 =======
@@ -156,7 +156,12 @@ setup slack is +26.6 ps at SS (metrics unit), its worst hold slack +6.9 ps,
 the frozen check against release 1.5's floorplan passed, and the drop is
 1.56% on VDD and 1.63% on VSS at lane 1's twiddle SRAM.
 
-Run so-g20 signed off the grade's layout g20-3 in the same way (section 6).
+Run so-g20 signed off the grade's layout g20-3 in the same way and gave
+SIGNOFF PASS with 30 checks, the record check and the frozen check against
+the base's final DEF (ports, pins, pin order, outline, M8, V8 and M9)
+included. Its worst setup slack is +21.0 ps at SS (lane 2's product), its
+worst hold slack +8.3 ps at FF, and its drop 1.91% on VDD and 1.83% on VSS
+at banks[3], with 6.4 mW for each SRAM.
 
 5 What failed or stayed unchecked
 =================================

@@ -1261,9 +1261,9 @@ Every level keeps a free site beside each OA332 gate of the crossbar
 the new RTL and grid the base's global route did not close without it:
 after the normal rounds 206 tracks were left, and the extra rounds ended
 with one edge over. With it fewer were left and the extra rounds cleared
-them (runs/release_2_0_layout.rst). A detailed route that ends with markers runs once more from its
-wires and then mends what is left where it stands (finish_route), and
-markers that remain stop the flow.
+them (runs/release_2_0_layout.rst). A detailed route that ends with markers
+runs once more from its wires, and markers that are still left stop the
+flow.
 
 13.5 Tests
 ----------

@@ -21,9 +21,8 @@ detailed_route \
     -droute_end_iter 64 \
     -verbose 1
 
-# A route that ends with markers goes on from its wires, once more in
-# full and then where the markers stand. Markers that are still left stop
-# the flow.
+# A route that ends with markers goes on from its wires once more, and
+# markers that are still left stop the flow.
 proc route_markers {report} {
     if {![file exists $report] || [file size $report] == 0} { return 0 }
     return [regexp -all -line {^violation type:} [exec cat $report]]
@@ -40,13 +39,7 @@ if {$markers > 0} {
         -verbose 1
     set markers [route_markers $reports/5_route_drc.rpt]
     puts "route: $markers markers after a second detailed_route"
-}
-if {$markers > 0} {
-    set markers [finish_route]
-    puts "route: $markers markers after finish_route"
     if {$markers > 0} { error "detailed route left $markers markers" }
-    file rename -force $reports/5_route_drc.rpt $reports/5_route_drc_before_finish.rpt
-    drt::check_drc -output_file $reports/5_route_drc.rpt
 }
 check_antennas -report_file $reports/5_route_antenna.rpt
 

@@ -22,11 +22,11 @@ b20-3     smp         as b20-2, free site beside each OA332         127 on 126  
 b20-4     smp         as b20-3, routed                              127 on 126    4       3 port cells 36 to 41 um away
 b20-5     smp         as b20-4, port cells held after placement     155 on 153    4       routed, 0 markers (kept)
 b20-6     smp         as b20-5 on release 1.5's grid                275 on 261    n/a     global route left edges over
-g20-1     smp_1g6     M3 grid, port cells at their pins             77 on 77      n/a     routed after finish_route
-g20-2     smp_1g6     as g20-1, port cells held                     106 on 106    2       routed after finish_route
+g20-1     smp_1g6     M3 grid, port cells at their pins             77 on 77      n/a     1 marker, mended by the router
+g20-2     smp_1g6     as g20-1, port cells held                     106 on 106    2       1 marker, mended by the router
 g20-3     smp_1g6     as g20-2 on release 1.5's grid                140 on 139    3       routed, 0 markers (kept)
 l20-1     smp_lanes2  M3 grid, port cells at their pins             27 on 27      n/a     2 shorts on M2 after routing
-l20-2     smp_lanes2  as l20-1, second route and finish_route       27 on 27      n/a     2 shorts on M2 left
+l20-2     smp_lanes2  as l20-1, second route and a mending pass     27 on 27      n/a     2 shorts on M2 left
 l20-3     smp_lanes2  as l20-2, free site beside 3-input groups     n/a           n/a     2 shorts on M2 left
 l20-4     smp_lanes2  as l20-2, placement kept off the M3 straps    27 on 27      n/a     global route left 4 edges over
 l20-5     smp_lanes2  release 1.5's grid, port cells held           49 on 47      5       routed, 0 markers (kept)
@@ -43,9 +43,11 @@ less power with it (section 3). The base needs the M3 grid: on release
 the layouts kept are in flow/place.tcl and flow/route.tcl: the port cells
 are held (FIRM) once placement has made them legal, since the clock tree's
 legalization had moved three of b20-4's 36 to 41 um from their pins, and
-the route stage runs a second detailed route and then finish_route on
-leftover markers (g20-1 and g20-2 ended with one, which finish_route
-mended).
+the route stage runs a second detailed route on leftover markers and
+stops on any that remain. In g20-1 and g20-2 the second route left one
+marker each, which a further mending pass of the router cleared. No kept
+layout ended its first detailed route with a marker, so that pass is not
+part of the flow.
 
 The layout scripts' last clean-up (settings that no level used taken out
 of flow/place.tcl) was rebuilt at the base and the derivative, and both

@@ -198,7 +198,30 @@ final DEFs.
 Run ci-17e was the whole .ci/run of commit eca88bd with nothing else on
 the machine (one-minute load 0.33 at the start). It passed in 927 s.
 
-7 Open
+7 Runs on release 2.0
+=====================
+
+Release 2.0 drops ECO 1's two steps and adds the grade's early sign-off,
+the grade's and the derivative's routed-netlist equivalence and the pin
+list control. The runs below are whole runs of .ci/run in a clean clone
+with an empty home folder.
+
+=======  ========  ======  ==================  =============================================
+Run      Commit    Time    Load at the start   Result
+=======  ========  ======  ==================  =============================================
+ci-18a   30a0e17   62 s    3.25                failed: the base's global route on release
+                                               1.5's grid left 4 edges over
+ci-18b   5beaaee   800 s   3.56                passed
+ci-18c   2dfd04f   642 s   0.45                passed
+=======  ========  ======  ==================  =============================================
+
+Commits 5beaaee and 2dfd04f hold the trees of bb719e2 and df28fd6, whose
+messages were reworded afterwards. In ci-18c the longest steps were the
+release layout (117 s), make test (106 s) and the clock checks of the base
+(120 s); the grade's early sign-off and equivalence added about two
+minutes to the layout lane.
+
+8 Open
 ======
 
 - A lane's failure is reported when the main script waits for that lane,

@@ -49,10 +49,11 @@ marker each, which a further mending pass of the router cleared. No kept
 layout ended its first detailed route with a marker, so that pass is not
 part of the flow.
 
-The layout scripts' last clean-up (settings that no level used taken out
-of flow/place.tcl) was rebuilt at the base and the derivative, and both
-final DEFs and netlists came out byte for byte as before (smp 54a3faaf and
-9ab14d7f, smp_lanes2 cf28fc90 and 6a7c9faa).
+The layout scripts' last clean-ups (settings that no level used taken out
+of flow/place.tcl, and the route stage's mending pass taken out of
+flow/route.tcl) were rebuilt at every level, and every final DEF and
+netlist came out byte for byte as before (smp 54a3faaf and 9ab14d7f,
+smp_1g6 fcf85fcb and ed7fd4a6, smp_lanes2 cf28fc90 and 6a7c9faa).
 
 2 Kept layouts
 ==============

@@ -166,7 +166,30 @@ included. Its worst setup slack is +21.0 ps at SS (lane 2's product), its
 worst hold slack +8.3 ps at FF, and its drop 1.91% on VDD and 1.83% on VSS
 at banks[3], with 6.4 mW for each SRAM.
 
-5 What failed or stayed unchecked
+5 Own checks
+============
+
+make checks ran every own check of the base on b20-5 and passed them all,
+with route-margin left out as its pending row says: the clock-tree pins
+within 55.8 ps at SS, the SRAMs 55.5 to 130.6 ps ahead of the register
+mean of 285.6 ps, the views, the scan flush and the equivalences included.
+
+make lanes2-checks passed every own check of the derivative on l20-5 with
+route-margin left out: the clock-tree pins within 52.0 ps at SS and the
+SRAMs 68.1 to 131.3 ps ahead of the register mean of 277.1 ps.
+
+make grade-checks on g20-3 passed every own check of the grade but the SRAM
+clock lead (clock-tree pins within 53.7 ps, the views within 0.657 ps of
+flat timing, the equivalences, the scan flush and both power runs with
+their ratios). The clock stage's
+estimate put the twiddle SRAMs of lanes 0 to 3 at 245.1 to 255.5 ps
+against its target of 200.9 ps (register mean 270.9 ps less the 70 ps
+aimed lead), on leaf taps 47.6 to 94.3 um away. Release 1.5's grade had
+them at 235.3 to 244.6 ps against 207.2 ps. Routed, lane 0's SRAM leads
+by 43.0 ps and lanes 1 and 2 by 49.8 and 49.9 ps, against 50 ps (pending
+row grade-sram-lead).
+
+6 What failed or stayed unchecked
 =================================
 
 - The global route of every level still needs extra rounds (pending rows
@@ -176,6 +199,6 @@ at banks[3], with 6.4 mW for each SRAM.
 - Each result rests on one placement draw. Any change of a setting moves
   the whole placement, and the grade's and the derivative's figures moved
   by tens of tracks between draws.
-- No whole make signoff ran on these layouts, and no release run: the
-  own checks of the three levels (views, clock slew, SRAM lead, scan,
-  equivalence of the product registers) were not run on them.
+- No whole make signoff ran on these layouts, and no release run, so
+  runs/signoff.csv still holds release 1.5's figures.
+- The grade's SRAM clock lead is missed (section 5).

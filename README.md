@@ -54,6 +54,8 @@ rest on the SRAM's typical-only model are estimates.
 | Standard cells, workload | 34.2 mW, 36.5 mW at 1.6 GHz | 34.437 mW, missed (d) | 36.458 mW at 1.6 GHz, 34.272 mW at 1.5 GHz, missed (e) | 25.763 mW (g) |
 | Whole macro, workload | 80.7 mW | 87.179 mW, missed (d) | n/a | n/a |
 | Idle and quarter rate / workload | 15%, 40% | 8.7%, 32.1% (d) | 8.9%, 32.3% at 1.5 GHz on g20-2 (e) | 9.1%, 32.4% (g) |
+| Clock-tree pin slew, SS | 60 ps (limit 65 ps) | 55.8 ps (i) | 53.7 ps (i) | 52.0 ps (i) |
+| SRAM clock lead, SS | 50 ps | 55.5 ps (i) | 43.0 ps at lane 0's twiddle SRAM, missed (i) | 68.1 ps (i) |
 | Static IR drop | 2% with 6 mW per SRAM, 6.4 mW for the grade | 1.62% (a) | 1.91% (c) | 1.63% (b) |
 | Stream port cell from its pin | 34 um | 25.51 um (d) | 25.56 um (e) | 6.58 um (g) |
 | Global route, normal rounds | no track over, with no extra rounds | 155 on 153 edges, 4 extra rounds, missed (d) | 140 on 139 edges, 3 extra rounds, missed (e) | 49 on 47 edges, 5 extra rounds, missed (g) |
@@ -65,11 +67,12 @@ The runs behind the letters are listed below.
 
 - (a) so-b20, the sign-off of the base's layout b20-5 on the build folder without --record (runs/release_2_0_layout.rst, section 2).
 - (b) so-l20, the same for the derivative's layout l20-5 (runs/release_2_0_layout.rst, section 4).
-- (c) so-g20, the same for the grade's layout g20-3 (runs/release_2_0_layout.rst, section 6).
+- (c) so-g20, the same for the grade's layout g20-3 (runs/release_2_0_layout.rst, section 4).
 - (d) b20-5, the base's layout of the M3 grid with its port cells held, and scripts/power_check on it.
 - (e) g20-3, the grade's layout on release 1.5's grid, with scripts/power_check at 1.6 and 1.5 GHz; the idle and quarter ratios are g20-2's.
 - (f) fn-synth, fn-synth2, so_fn4 and so_fn2, the synthesis and the sign-off's function checks of release 2.0's RTL (runs/release_2_0_function.rst).
 - (g) l20-5, the derivative's layout on release 1.5's grid, with scripts/power_check on it.
+- (i) make checks, make grade-checks and make lanes2-checks, every own check of each level, on b20-5, g20-3 and l20-5 (runs/release_2_0_layout.rst, section 5).
 - (h) meq-2, ml2-3 and cone-2: make mutants-equiv, make mutants-equiv-lanes2 and make mutants-cone on release 2.0's RTL (runs/mutant_survivors.rst, section 10).
 
 ## State
@@ -84,12 +87,13 @@ The work of release 2.0 that has landed is closed as follows.
 - Mutant 5 and the derivative's mutant 1 are proved equivalent by make mutants-cone, so every survivor is decided.
 - CI runs the early sign-off and the routed-netlist equivalence at every level.
 
-The items below are open. signoff/pending lists the first five, and each fails the make target named.
+The items below are open. signoff/pending lists the first six, and each fails the make target named.
 
 - Whole-macro power (power-targets). The base takes 87.179 mW in the workload against 80.7 mW, and its standard cells 34.437 mW against 34.2 mW, most of the rise over release 1.2's 34.101 mW in the clock tree (762 buffers against 653). make check-power-targets fails.
 - The grade's power (grade-power-targets): 34.272 mW at 1.5 GHz against 34.2 mW, with 36.458 mW at 1.6 GHz meeting 36.5 mW. make grade-power-targets fails.
 - Route margin at every level (route-margin, grade-route-margin, lanes2-route-margin): the normal rounds leave 155, 140 and 49 tracks over, and extra rounds clear them. The M3 grid is the third approach that did not clear it. make check-route-margin, make grade-route-margin and make lanes2-grt fail.
-- Release 2.0 has had no release run. The own checks of the three levels (views, clock slew, SRAM lead, scan flush, product equivalence) have not run on these layouts, and runs/signoff.csv still holds release 1.5's figures, which the derivative's record check compared against.
+- The grade's SRAM clock lead (grade-sram-lead): lane 0's twiddle SRAM leads its registers by 43.0 ps, and lanes 1 and 2 by 49.8 and 49.9 ps, against 50 ps, because the clock stage found no tap near them that arrives early enough. make grade-checks fails on it, and its other own checks pass.
+- Release 2.0 has had no release run, and runs/signoff.csv still holds release 1.5's figures, which the derivative's record check compared against.
 - Each layout rests on one placement draw, and the figures moved by tens of tracks and tenths of a milliwatt between draws.
 - The integration notes give release 1.2's figures where they name no other run.
 

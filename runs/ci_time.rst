@@ -213,6 +213,8 @@ ci-18a   30a0e17   62 s    3.25                failed: the base's global route o
                                                1.5's grid left 4 edges over
 ci-18b   5beaaee   800 s   3.56                passed
 ci-18c   2dfd04f   642 s   0.45                passed
+ci-18d   75b483b   715 s   1.41                passed
+ci-18e   3f1eca1   634 s   2.16                passed
 =======  ========  ======  ==================  =============================================
 
 Commits 5beaaee and 2dfd04f hold the trees of bb719e2 and df28fd6, whose

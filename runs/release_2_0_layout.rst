@@ -187,7 +187,14 @@ against its target of 200.9 ps (register mean 270.9 ps less the 70 ps
 aimed lead), on leaf taps 47.6 to 94.3 um away. Release 1.5's grade had
 them at 235.3 to 244.6 ps against 207.2 ps. Routed, lane 0's SRAM leads
 by 43.0 ps and lanes 1 and 2 by 49.8 and 49.9 ps, against 50 ps (pending
-row grade-sram-lead).
+row grade-sram-lead). The stage's log shows why for lane 0: the taps that
+came near the target, such as clknet_2_0__f_clk at 125.8 ps and 91.1 um
+(SRAM at 225.6 to 227.6 ps), and clknet_1_0_0_clk at 79.2 ps and 146.0 um
+(180.9 ps), left 58.9 to 89.8 ps of slew with the driver 30 um out or at
+the midpoint, over the 55 ps that the stage allows at its estimate, so a
+leaf tap 88.8 um away at 154.4 ps was taken. A driver that serves such a
+far tap with a second buffer on the way, or a stronger one, is the next
+step; it changes the clock stage of every level.
 
 6 What failed or stayed unchecked
 =================================

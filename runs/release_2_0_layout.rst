@@ -194,7 +194,12 @@ came near the target, such as clknet_2_0__f_clk at 125.8 ps and 91.1 um
 the midpoint, over the 55 ps that the stage allows at its estimate, so a
 leaf tap 88.8 um away at 154.4 ps was taken. A driver that serves such a
 far tap with a second buffer on the way, or a stronger one, is the next
-step; it changes the clock stage of every level.
+step; it changes the clock stage of every level. A trial of the grade
+alone (g20-rs60, in a scratch clone and not kept) allowed 60 ps at the
+estimate: lanes 2 and 3 then took clknet_2_2__f_clk at 123.2 ps, but lane
+0 stayed on its leaf tap (247.4 ps at the estimate), led by 48.3 ps once
+routed, and the clock-tree pins reached 62.2 ps at SS against the 60 ps
+target, so the allowance alone does not serve.
 
 6 What failed or stayed unchecked
 =================================

@@ -139,8 +139,11 @@ The clock tree of the base took 762 buffers against 653, and 633 leaf
 buffers against 567, for 9,993 sinks against 9,990. Release 1.5's RTL on
 the M3 grid (gr-5) already took 0.28 mW more in the tree than release
 1.5, so part of the rise comes with the grid, and the rest with the new
-placement. The cause inside the tree has not been found, and the
-recovery is open: the base misses 34.2 mW by 0.237 mW and the grade at
+placement. The clock gating did not change: in the synthesized netlists
+9,633 of 9,993 flops sit behind a clock gate against 9,631 of 9,990 in
+release 1.5, the one new free flop being the flag's word_loaded (counted by
+each flop's clock net against the gates' outputs). The cause inside the
+tree has not been found, and the recovery is open: the base misses 34.2 mW by 0.237 mW and the grade at
 1.5 GHz misses it by 0.072 mW. The grade's routability aim and crossbar
 padding were not dropped, because no grid cleared the band (runs/
 grid_2_0.rst, run gr-7).

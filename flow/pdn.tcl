@@ -66,11 +66,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # inside the SRAM's outline, which a seventh would overrun. With M5 straps
 # the core's straps cross them.
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
-if {$grid_plan eq "m3"} {
-    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -number_of_straps 6
-}
 add_pdn_connect -grid sram -layers {M4 M5}
 if {$grid_plan eq "m3"} {
+    add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3 -number_of_straps 6
     add_pdn_connect -grid sram -layers {M5 M6}
 }
 

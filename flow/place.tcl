@@ -56,6 +56,7 @@ buffer_ports -inputs -outputs
 if {[info exists ::env(PLACE_PORT_BUFFERS)]} {
     set block [ord::get_db_block]
     set core  [$block getCoreArea]
+    set port_cells {}
     foreach bterm [$block getBTerms] {
         if {![string match {[sm]_axis_*} [$bterm getName]]} continue
         set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -64,6 +65,7 @@ if {[info exists ::env(PLACE_PORT_BUFFERS)]} {
         $net setDoNotTouch 1
         foreach iterm [$net getITerms] {
             set inst  [$iterm getInst]
+            lappend port_cells $inst
             set width [[$inst getMaster] getWidth]
             set x [expr {[$box xMin] < [$core xMin] ? [$core xMin] : [$core xMax] - $width}]
             $inst setLocation $x $y
@@ -92,12 +94,7 @@ optimize_mirroring
 # The port cells are held where placement left them, beside their pins,
 # because the clock tree's legalization had moved some of them 40 um.
 if {[info exists ::env(PLACE_PORT_BUFFERS)]} {
-    foreach bterm [$block getBTerms] {
-        if {![string match {[sm]_axis_*} [$bterm getName]]} continue
-        foreach iterm [[$bterm getNet] getITerms] {
-            [$iterm getInst] setPlacementStatus FIRM
-        }
-    }
+    foreach inst $port_cells { $inst setPlacementStatus FIRM }
 }
 check_placement -verbose
 check_power_grid -net VDD

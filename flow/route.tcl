@@ -14,12 +14,15 @@ set reports $::env(RESULTS)
 # Detailed route
 # --------------------------------------------------------------
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -output_drc $reports/5_route_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+proc route_detail {report} {
+    detailed_route \
+        -bottom_routing_layer M2 \
+        -top_routing_layer M7 \
+        -output_drc $report \
+        -droute_end_iter 64 \
+        -verbose 1
+}
+route_detail $reports/5_route_drc.rpt
 
 # A route that ends with markers goes on from its wires once more, and
 # markers that are still left stop the flow.
@@ -31,12 +34,7 @@ set markers [route_markers $reports/5_route_drc.rpt]
 if {$markers > 0} {
     puts "route: $markers markers after detailed_route"
     file rename -force $reports/5_route_drc.rpt $reports/5_route_drc_first.rpt
-    detailed_route \
-        -bottom_routing_layer M2 \
-        -top_routing_layer M7 \
-        -output_drc $reports/5_route_drc.rpt \
-        -droute_end_iter 64 \
-        -verbose 1
+    route_detail $reports/5_route_drc.rpt
     set markers [route_markers $reports/5_route_drc.rpt]
     puts "route: $markers markers after a second detailed_route"
     if {$markers > 0} { error "detailed route left $markers markers" }

@@ -50,8 +50,9 @@ layout ended its first detailed route with a marker, so that pass is not
 part of the flow.
 
 The layout scripts' last clean-ups (settings that no level used taken out
-of flow/place.tcl, and the route stage's mending pass taken out of
-flow/route.tcl) were rebuilt at every level, and every final DEF and
+of flow/place.tcl, the route stage's mending pass taken out of
+flow/route.tcl, and a tidying of the grid, placement and route scripts in
+f9a6282) were rebuilt at every level, and every final DEF and
 netlist came out byte for byte as before (smp 54a3faaf and 9ab14d7f,
 smp_1g6 fcf85fcb and ed7fd4a6, smp_lanes2 cf28fc90 and 6a7c9faa).
 

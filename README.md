@@ -37,10 +37,10 @@ specification, section 13).
 ## Targets of release 2.0
 
 The table gives each level's targets and the figures of the working
-layouts of commit bb719e2. Commit 1f30285 changed the route stage's
-handling of leftover markers, and all three final DEFs and netlists came
-out byte for byte as before; the other later commits change records and
-documents. A letter after a figure names its run, as listed below the
+layouts of commit bb719e2. Commits 1f30285 and f9a6282 changed the route
+stage's handling of leftover markers and tidied the grid, placement and
+route scripts, and all three final DEFs and netlists came out byte for byte
+as before; the other later commits change records and documents. A letter after a figure names its run, as listed below the
 table. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and
 20 ps and 8 ps of uncertainty, and power is the workload's at TT. Slacks that
 rest on the SRAM's typical-only model are estimates.

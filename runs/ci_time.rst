@@ -215,9 +215,15 @@ ci-18b   5beaaee   800 s   3.56                passed
 ci-18c   2dfd04f   642 s   0.45                passed
 ci-18d   75b483b   715 s   1.41                passed
 ci-18e   3f1eca1   634 s   2.16                passed
+ci-18f   f9a6282   344 s   see below           failed: the machine's disk filled during the
+                                               sign-off's mutant check (OSError 28)
+ci-18g   3fb6d32   687 s   0.48                passed, after scratch builds were removed
 =======  ========  ======  ==================  =============================================
 
-Commits 5beaaee and 2dfd04f hold the trees of bb719e2 and df28fd6, whose
+Run ci-18f stopped when the disk of the machine ran full, which scratch
+build folders beside the project had filled; its tree differs from
+ci-18g's in records alone. Commits 5beaaee and 2dfd04f hold the trees of
+bb719e2 and df28fd6, whose
 messages were reworded afterwards. In ci-18c the longest steps were the
 release layout (117 s), make test (106 s) and the clock checks of the base
 (120 s); the grade's early sign-off and equivalence added about two

@@ -85,7 +85,7 @@ The work of release 2.0 that has landed is closed as follows.
 - The grid below M8 was drawn again with M3 straps, which cut the M4 tracks that the grid takes in the strap columns from 33% to 3% (runs/grid_2_0.rst). The base uses it, and the grade and the derivative keep release 1.5's grid (runs/release_2_0_layout.rst).
 - Every level places its stream port cells at their pins, and make port-buffers passes on all three layouts.
 - Mutant 5 and the derivative's mutant 1 are proved equivalent by make mutants-cone, so every survivor is decided.
-- CI runs the early sign-off and the routed-netlist equivalence at every level, and passed on 3f1eca1 in 634 s (run ci-18e, runs/ci_time.rst); later commits change records alone.
+- CI runs the early sign-off and the routed-netlist equivalence at every level, and passed on 3fb6d32 in 687 s (run ci-18g, runs/ci_time.rst); later commits change records alone.
 
 The items below are open. signoff/pending lists the first six, and each fails the make target named.
 

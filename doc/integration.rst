@@ -92,9 +92,9 @@ delay, as the hand-off constraints give it, so that the port registers on
 both sides of the boundary see the same edge.
 
 rst_n is asynchronous to clk and is synchronized inside the block. It must be
-held low for at least 16 cycles of a running clock. The ports are quiet from
-the 4th edge after rst_n is seen low, and s_axis_tready rises by the 8th edge
-after it is seen high.
+held low for at least 16 cycles of a running clock. The stream ports' timing
+in and after reset is given in the reset table of the interface document
+(agalega-smp interface, section 6).
 
 5 Port budgets
 ==============

@@ -274,14 +274,17 @@ s_axis_tuser[1] are dropped with no response.
 
 rst_n is sampled through a two-flop synchronizer and resets the whole block,
 which has one clock domain. rst_n must be held low for at least 16 rising
-edges of a running clk.
+edges of a running clk. The table below gives the state in and after reset.
+Its edges are rising edges of clk, counted from edge 0 as each row says.
 
 ===============================  =========================================================
 Item                             Behaviour
 ===============================  =========================================================
-s_axis_tready, m_axis_tvalid     low from the 4th rising edge after rst_n is low at an edge
-                                 until reset ends; a beat offered meanwhile is not accepted
-s_axis_tready after reset        high by the 8th rising edge after rst_n is high at an edge
+s_axis_tready, m_axis_tvalid     counting the rising edge at which rst_n is first sampled
+                                 low as edge 0, low at edge 3 and at every later edge until
+                                 reset ends, and a beat offered then is not accepted
+s_axis_tready after reset        counting the first edge at which rst_n is sampled high
+                                 again as edge 0, high by edge 8
 Packet in progress               dropped with no response, in either direction
 Sample stream after reset        beats are dropped until a beat with s_axis_tuser[1] high
 Site table                       every site unset

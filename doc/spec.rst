@@ -45,8 +45,10 @@ Capture runs at the functional clock with scan_en = 0, so mode func covers it.
 rst_n is sampled by a two-flop synchronizer (smp_reset_sync). Its output
 feeds a register tree of one level that gives each unit its own synchronous
 reset. Every control register has a synchronous reset. Datapath registers have
-none and are qualified by reset valid bits. The ports go quiet four edges
-after rst_n is sampled low. The minimum assertion of 16 cycles covers the
+none and are qualified by reset valid bits. s_axis_tready and the result
+stream's valid flags also clear on the synchronizer's output, one edge ahead
+of their unit's reset, so that no beat moves at the edge at which the units'
+resets first act (agalega-smp interface, section 6, gives the timing). The minimum assertion of 16 cycles covers the
 synchronizer (2), the tree (1), the clock-gate override (1), and the deepest
 pipeline whose valid bits must clear (the lane, 8), with margin.
 

@@ -51,7 +51,10 @@ module smp (
     );
 
     // One ungated register per unit, so that each clock-gate override
-    // starts from a flop that no gate can hold
+    // starts from a flop that no gate can hold. The two stream ports also
+    // take the synchronizer's output, one edge ahead of their unit's
+    // reset, so that they are quiet from the edge at which that reset
+    // first acts (interface, section 6).
     reg rst_ingress;
     reg rst_config;
     reg rst_engine;
@@ -82,6 +85,7 @@ module smp (
     smp_ingress u_ingress (
         .clk           (clk),
         .rst           (rst_ingress),
+        .rst_ahead     (rst_sync),
         .scan_en       (scan_en),
         .s_axis_tdata  (s_axis_tdata),
         .s_axis_tvalid (s_axis_tvalid),
@@ -271,6 +275,7 @@ module smp (
     smp_egress u_egress (
         .clk            (clk),
         .rst            (rst_egress),
+        .rst_ahead      (rst_sync),
         .scan_en        (scan_en),
         .m_axis_tdata   (m_axis_tdata),
         .m_axis_tvalid  (m_axis_tvalid),

@@ -6,6 +6,7 @@
 module smp_egress (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_ahead,
     input  wire        scan_en,
 
     output wire [63:0] m_axis_tdata,
@@ -184,8 +185,12 @@ module smp_egress (
     // stays small after the 360 ps spent outside the block.
     wire [70:0] next_beat = skid_valid ? skid_beat : in_beat;
 
-    wire ready_valid = ~rst & (skid_valid | in_fire);
-    wire stall_valid = ~rst & (out_valid | skid_valid | in_fire);
+    // The valid flags also fall at rst_ahead, one edge ahead of the unit's
+    // reset, so that no beat leaves at the edge at which that reset first
+    // acts.
+    wire quiet       = rst | rst_ahead;
+    wire ready_valid = ~quiet & (skid_valid | in_fire);
+    wire stall_valid = ~quiet & (out_valid | skid_valid | in_fire);
     wire skid_hold   = ~rst & out_valid & (skid_valid | in_fire);
     wire load_out    = (m_axis_tready | ~out_valid) & (skid_valid | in_valid);
 

@@ -6,6 +6,7 @@
 module smp_ingress (
     input  wire        clk,
     input  wire        rst,
+    input  wire        rst_ahead,
     input  wire        scan_en,
 
     input  wire [63:0] s_axis_tdata,
@@ -46,9 +47,8 @@ module smp_ingress (
     // response has left, so the next packet always finds the controller idle.
     always @(posedge clk) begin
         if (rst) begin
-            s_axis_tready <= 1'b0;
-            in_packet     <= 1'b0;
-            waiting       <= 1'b0;
+            in_packet <= 1'b0;
+            waiting   <= 1'b0;
         end else begin
             if (ends) begin
                 in_packet <= 1'b0;
@@ -57,16 +57,26 @@ module smp_ingress (
             end
 
             if (ends) begin
-                s_axis_tready <= 1'b0;
-                waiting       <= 1'b1;
-            end else if (waiting) begin
-                if (response_done) begin
-                    s_axis_tready <= 1'b1;
-                    waiting       <= 1'b0;
-                end
-            end else begin
+                waiting <= 1'b1;
+            end else if (waiting & response_done) begin
+                waiting <= 1'b0;
+            end
+        end
+    end
+
+    // Ready also falls at rst_ahead, one edge ahead of the unit's reset, so
+    // that no beat is accepted at the edge at which that reset first acts.
+    always @(posedge clk) begin
+        if (rst | rst_ahead) begin
+            s_axis_tready <= 1'b0;
+        end else if (ends) begin
+            s_axis_tready <= 1'b0;
+        end else if (waiting) begin
+            if (response_done) begin
                 s_axis_tready <= 1'b1;
             end
+        end else begin
+            s_axis_tready <= 1'b1;
         end
     end
 

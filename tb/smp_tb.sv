@@ -23,7 +23,7 @@ module smp_tb;
   localparam logic [7:0] KIND_UNREAD      = 8'hEE;
 
   localparam int         RESET_CYCLES     = 16;
-  localparam int         QUIET_EDGE       = 4;
+  localparam int         QUIET_EDGE       = 3;
   localparam int         READY_EDGE       = 8;
   localparam int         SETTLE_CYCLES    = 64;
   localparam int         PRINT_LIMIT      = 10;

@@ -159,7 +159,24 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
 	    || { tail -20 $(BUILD)/6_final_gds.log; exit 1; }
 	tail -1 $(BUILD)/6_final_gds.log
 
-final: $(BUILD)/6_final.gds
+# Mode shift at each corner that sign-off times it at, one session a
+# corner (flow/shift_timing.tcl); scripts/check_flow.py judges the figures.
+SHIFT_CORNERS := slow fast typical
+shift_SETTINGS = $(ROUTER_VERSION) threads=$(THREADS) corners=$(SHIFT_CORNERS)
+$(BUILD)/shift.sha: $(BUILD)/6_final.odb $(SDC_SHIFT) flow/corners.tcl flow/barred.tcl flow/shift_timing.tcl
+
+$(BUILD)/6_final_shift.txt: $(BUILD)/shift.sha
+	rm -f $@.part
+	for corner in $(SHIFT_CORNERS); do \
+	    RESULTS=$(BUILD) CORNER=$$corner SDC=$(SDC_SHIFT) $(ROUTER) flow/shift_timing.tcl \
+	        > $(BUILD)/6_final_shift_$$corner.log 2>&1 \
+	        || { tail -20 $(BUILD)/6_final_shift_$$corner.log; rm -f $@.part; exit 1; }; \
+	    cat $(BUILD)/6_final_shift_$$corner.txt >> $@.part; \
+	done
+	mv $@.part $@
+	cat $@
+
+final: $(BUILD)/6_final.gds $(BUILD)/6_final_shift.txt
 
 flow: final
 

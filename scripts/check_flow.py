@@ -16,6 +16,10 @@ class CheckError(Exception):
     pass
 
 
+# The corners at which sign-off times mode shift
+SHIFT_CORNERS = ("SS", "FF", "TT")
+
+
 # ---------------------------------------------------------------
 # Pending list
 # ---------------------------------------------------------------
@@ -107,6 +111,7 @@ def main():
     if not os.path.exists(drc):
         drc = os.path.join(args.build, "5_route_drc.rpt")
     layout = os.path.join(args.build, "6_final.def")
+    shift = os.path.join(args.build, "6_final_shift.txt")
 
     results = []
     try:
@@ -114,6 +119,12 @@ def main():
         hold = summary_value(summary, "hold WNS, all (ps)")
         results.append(("setup", setup >= 0, f"WNS {setup:+.1f} ps at the slow corner", "smp:slack"))
         results.append(("hold", hold >= 0, f"WNS {hold:+.1f} ps over all corners", "smp:slack"))
+        # Mode func holds scan_en at 0; mode shift is timed at each
+        # corner by the final stage (flow/shift_timing.tcl)
+        for tag in SHIFT_CORNERS:
+            for check in ("setup", "hold"):
+                value = summary_value(shift, f"shift {check} WNS, {tag} (ps)")
+                results.append((f"shift {check}", value >= 0, f"WNS {value:+.1f} ps in mode shift at {tag}", "smp:slack"))
         markers = drc_count(drc)
         results.append(("router DRC", markers == 0, f"{markers} markers in {os.path.basename(drc)}", "smp:routing"))
         missing = unrouted_nets(layout)

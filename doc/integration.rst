@@ -446,11 +446,12 @@ standard cells take 36.346 mW in the workload at TT at 1.6 GHz and
 ==========================
 
 The two-lane derivative smp_lanes2 (the specification, section 12) is a
-smaller macro with the function of the base at half the record rate. A
-record of N = 4,096 takes 7,808 cycles, and the identity word reports two
-lanes. Its ports, pin names, pin sides, clock, modes, reset, scan ports,
-port budgets and hand-off files are those of sections 2 to 9, and the
-items that differ are listed below.
+smaller macro with the function of the base at half the record rate. A record
+of N = 4,096 takes 7,808 cycles from its first sample beat accepted to its
+last result beat accepted, measured in the two-lane testbench's workload run,
+and the identity word reports two lanes. Its ports, pin names, pin sides,
+clock, modes, reset, scan ports, port budgets and hand-off files are those of
+sections 2 to 9, and the items that differ are listed below.
 
 ==============================  ===============================================
 Item                            Requirement or value

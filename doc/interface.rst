@@ -125,7 +125,8 @@ The IDENTITY header has only the opcode.
 ==============================
 
 Each packet on the sample stream is answered by exactly one packet on the
-result stream, in the order of arrival. m_axis_tid repeats the request's
+result stream, in the order of arrival, except a packet whose first beat ends
+the one before with FRAMING (section 5). m_axis_tid repeats the request's
 s_axis_tid. m_axis_tuser[1] marks the first beat and m_axis_tlast the last.
 
 3.1 Record result
@@ -147,8 +148,9 @@ Beat        Bits     Content
 ==========  =======  ===========================================================
 0           7:0      STATUS
 0           11:8     FLAGS: bit 0 SNR, 1 THD, 2 SINAD, 3 SFDR saturated
+0           15:12    zero
 0           19:16    LOG2N of the record
-0           31:20    SPUR: bin of the largest spur (0 if rejected)
+0           31:20    SPUR: bin that SFDR is measured against (0 if rejected)
 0           43:32    M of the record
 0           44       OVERRANGE: a sample of the record is 0x7FFF or 0x8000
 0           63:45    zero
@@ -170,9 +172,13 @@ Bits        Content of the response header
 7:0         OPCODE of the request (the received value, also if unknown)
 15:8        STATUS
 27:16       FIRST of a READBACK, else zero
+31:28       zero
 43:32       number of data beats that follow
 63:44       zero
 ==========  ==========================================================
+
+A response whose status is not OK has no data beats, and its count field
+reads zero.
 
 A READBACK data beat carries one bin power.
 
@@ -239,11 +245,17 @@ length; for a known opcode LENGTH wins over the field checks.
 
 Packets are served one at a time, in arrival order. Once the first beat of a
 packet is accepted, s_axis_tready stays high until its last beat is accepted,
-so that a live capture is never stalled inside a packet. s_axis_tready is low
-in the cycle after the last beat is accepted, and rises again only after the
-packet's response or result has left on m_axis (its last beat accepted). The
-capture logic must hold the next packet until s_axis_tready is high and may
-then send it at one beat per cycle to its end.
+so that a live capture is never stalled inside a packet. The one exception is
+a packet whose first beat ends the one before with FRAMING, described below.
+s_axis_tready is low in the cycle after the last beat is accepted, and rises
+again only after the packet's response or result has left on m_axis (its last
+beat accepted). s_axis_tready is high again by the second cycle after a
+response's last beat is accepted, a command's response header is offered by
+the fourth cycle after the request's last beat is accepted, and with
+m_axis_tready high the last data beat of a READBACK is accepted within
+COUNT + ceil(COUNT / 8) + 4 cycles after its header. The capture logic must
+hold the next packet until s_axis_tready is high and may then send it at one
+beat per cycle to its end.
 
 Because of this rule, requests never meet on one resource. The outcomes that
 follow from it are listed below.
@@ -264,10 +276,13 @@ record completes with status OK. The record's LOG2N is kept with it for
 READBACK.
 
 A beat with s_axis_tuser[1] high inside a packet ends that packet with
-FRAMING. The beat itself is dropped, and the sample stream then drops beats
-until the next beat with s_axis_tuser[1] high, which starts a new packet
-after the FRAMING response has left. Beats that arrive outside a packet without
-s_axis_tuser[1] are dropped with no response.
+FRAMING. s_axis_tready is low from the cycle after a framing beat until the
+FRAMING response has left, as after a last beat. A packet whose first beat
+ends the packet before with FRAMING is dropped whole and gets no response of
+its own. Its first beat does not start a packet. The sample stream then drops
+beats until the next beat with s_axis_tuser[1] high, which starts a new
+packet. Beats that arrive outside a packet without s_axis_tuser[1] are dropped
+with no response.
 
 6 Reset
 =======

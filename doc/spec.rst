@@ -183,7 +183,9 @@ If q = 1, W = -j W' = (W'.im, -W'.re); otherwise W = W'. The value e = 2,048
 does not occur. The table written by the model's vector generator has
 re = min(round(32,768 cos(2 pi k/4,096)), 32,767) and
 im = max(round(-32,768 sin(2 pi k/4,096)), -32,768), but the block uses
-whatever was written.
+whatever was written. A table entry of magnitude above 1 + 2^-15 is not
+supported, and the powers and metrics of a record that uses one are
+undefined.
 
 A lane reads its RAM only for a row other than the one it read last, because
 the entry register still holds that row. A table write and a reset clear the
@@ -241,9 +243,11 @@ Quantity          Definition (64-bit unsigned)
 Ps                Q[M]
 Ph                sum of Q[f_h] over the harmonics
 Pn                sum of Q[k], 1 <= k <= N/2, k not M and not a harmonic
-Pspur             max of Q[k], 1 <= k <= N/2, k not M (harmonics included)
-SPUR              the smallest k at which Pspur is reached, whatever the
-                  order in which the powers arrive
+Pspur             the larger of the largest Q over the harmonic bins and the
+                  largest Q over the other bins (1 <= k <= N/2, k not M)
+SPUR              the smallest k at which Pspur is reached, a harmonic bin
+                  when a harmonic is the larger, whatever the order in which
+                  the powers arrive
 ================  ============================================================
 
 8.2 Logarithm
@@ -952,13 +956,13 @@ sample beat to the last power write at two lanes. The planned record time of
 each size is that count plus the 18 cycles of the metrics finish and result
 beats, as listed below.
 
-======  =======================  ===========  ======  ======
-N       Model, last power write  Record time  Bound   Margin
-======  =======================  ===========  ======  ======
-1,024   1,762                    1,780        1,814   34
-2,048   3,691                    3,709        3,734   25
-4,096   7,796                    7,814        7,830   16
-======  =======================  ===========  ======  ======
+======  =======================  ===================  ======  ======
+N       Model, last power write  Planned record time  Bound   Margin
+======  =======================  ===================  ======  ======
+1,024   1,762                    1,780                1,814   34
+2,048   3,691                    3,709                3,734   25
+4,096   7,796                    7,814                7,830   16
+======  =======================  ===================  ======  ======
 
 12.4 Size and outline
 ---------------------

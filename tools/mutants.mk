@@ -5,8 +5,8 @@
 .PHONY: mutants-equiv mutants-control mutants-equiv-lanes2
 
 # Survivors of the sign-off's mutant draw, by the numbers of release 1.2's
-# draw, which name the patches. Release 2.0's draw numbers the same changes
-# 4, 12, 31, 95, 103 and 110, and the derivative's 1, 12, 28, 95, 103 and
+# draw, which name the patches. Release 2.1's draw numbers the same changes
+# 4, 12, 31, 95, 103 and 111, and the derivative's 1, 12, 28, 95, 103 and
 # 105. Mutant 5 and the derivative's mutant 1 are decided by make
 # mutants-cone (tests/proofs/cone.mk).
 MUTANTS          ?= 12 29 95 103 110

@@ -442,7 +442,7 @@ threads-guard-control:
 check-power-targets: check-power
 	scripts/power_targets --summary build/checks/power/power.txt
 
-# The four-lane netlist must stay release 2.0's, byte for byte, so that a
+# The four-lane netlist must stay the release's, byte for byte, so that a
 # change of the lane-count define shows. make synth-checksum writes the sum
 # from a synthesis at THREADS=8.
 SYNTH_CHECKSUM ?= flow/smp_synth.sha256

@@ -70,6 +70,8 @@ rel-1.5    ada3936   sign-off        +38.9     0         +7.1      0         0  
 b20-5      de63acd   sign-off        +18.9     0         +6.9      0         0           9,726
 l20-5      de63acd   sign-off        +26.6     0         +6.9      0         0           7,355
 g20-3      de63acd   sign-off        +21.0     0         +8.3      0         0           9,787
+g21        a745126   sign-off [#]_   +16.7     0         +2.8      0         0           9,740
+rel-2.1    a745126   sign-off        +30.2     0         +8.4      0         0           9,675
 =========  ========  ==============  ========  ========  ========  ========  ==========  =========
 
 .. [#] Synthesis' own estimate of the layout; its report on ideal clocks and
@@ -150,6 +152,11 @@ g20-3      de63acd   sign-off        +21.0     0         +8.3      0         0  
    with one set of stage scripts (run mg-1 had shown each merge a no-op in
    the working folders), and all four passed the whole sign-off and every
    own check (runs/release_1_5.rst); its row gives the derivative's figures.
+.. [#] G21 is the grade's working layout of release 2.1, with the whole
+   sign-off run so-g21 on it in the build folder. Rel-2.1, release 2.1
+   (a1448f1), rebuilt the working layouts b21, g21 and l21 byte for byte
+   from a clean checkout, and all three passed the whole sign-off; its row
+   gives the base's figures, and runs/release_2_1.rst the others.
 
 2 Records
 =========
@@ -202,6 +209,8 @@ pin_lists.rst              pin lists from release 1.5's floorplans and the
                            frozen checks against release 1.5
 grid_2_0.rst               the grid below M8 of the second base
 release_2_0_layout.rst     release 2.0's layouts, their power and sign-off
+release_2_1.rst            release 2.1: ports quiet in reset, mode shift in
+                           CI, the layouts rebuilt and signed off
 =========================  ===================================================
 
 3 Pictures
@@ -216,4 +225,6 @@ routed layout of the 1.6 GHz grade (g7), drawn the same way as
 smp_route.png, and smp_lanes2.png that of the two-lane derivative (l2-8).
 smp_2_0.png, smp_1g6_2_0.png and smp_lanes2_2_0.png show release 2.0's
 layouts b20-5, g20-3 and l20-5 in the same way, and grid_2_0_smp.png,
-grid_2_0_smp_1g6.png and grid_2_0_smp_lanes2.png the grid trials of gr-5.
+grid_2_0_smp_1g6.png and grid_2_0_smp_lanes2.png the grid trials of gr-5. smp_2_1.png,
+smp_1g6_2_1.png and smp_lanes2_2_1.png show release 2.1's layouts, which
+rel-2.1 rebuilt byte for byte from b21, g21 and l21.

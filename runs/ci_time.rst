@@ -229,7 +229,18 @@ release layout (117 s), make test (106 s) and the clock checks of the base
 (120 s); the grade's early sign-off and equivalence added about two
 minutes to the layout lane.
 
-8 Open
+8 Runs on release 2.1
+=====================
+
+Release 2.1 adds the mode shift timing to each level's final stage (three
+sessions of the router, about 5 s each in ci-19a) and the control of the flow
+check. Run ci-19a is a whole run of .ci/run on e83a326 in a clean clone
+with an empty home folder and CHECK_THREADS=4, started beside the release
+run rel-2.1 and the mutant proofs at a load of 8.8. It passed in 1,693 s;
+its time says little of the run alone, since the release run took eight
+cores throughout.
+
+9 Open
 ======
 
 - A lane's failure is reported when the main script waits for that lane,

@@ -1,5 +1,5 @@
 ==============================================
-Releases 1.0 to 1.5
+Releases
 ==============================================
 
 1 Releases
@@ -23,6 +23,11 @@ Release  Commit   RTL      Run                Time     Signed off (checks)      
 1.4      6ecbd5f  ada3936  rel-1.4            108 min  smp_lanes2 (29), smp_1g6 (30)      release_1_4.rst
 1.5      13272fe  ada3936  rel-1.5            203 min  smp (28), smp_eco1 (29),           release_1_5.rst
                                                        smp_1g6 (29), smp_lanes2 (28)
+2.0      15073ff  de63acd  none               n/a      none                               release_2_0_layout.rst
+2.1      a1448f1  a745126  rel-2.1            194 min  smp (29), smp_1g6 (29),            release_2_1.rst
+                                                       smp_lanes2 (29)
+2.1.1    e83a326  a745126  rel-2.1's build    n/a      as release 2.1                     release_2_1.rst
+                           inputs, ci-19a
 =======  =======  =======  =================  =======  =================================  ==================
 
 The rebuilds rel-1 to rel-3, which came before release 1.0, are described
@@ -475,4 +480,54 @@ eco/ and the make targets eco-* and eco1-* left the project after release
 release 1.5's. The spare cells and the metal-only stage (flow/spare_eco.tcl,
 flow/metal_eco.mk) stay in the flow for the next change, but no run
 exercises the stage on the second base.
+
+The RTL of release 1.5 moves a beat on each stream port at edge 3 of reset,
+the edge at which the units' resets first act: s_axis_tready and
+m_axis_tvalid still hold 1 there. Release 2.1 mends it (section 10).
+
+9 Release 2.0
+=============
+
+Release 2.0 (commit 15073ff) is the second base: the overrange flag in the
+RTL, pin lists from release 1.5's floorplans, the M3-strap grid at the base
+and the stream port cells held at their pins, with the grade and the
+derivative laid out again (runs/release_2_0_function.rst,
+runs/release_2_0_layout.rst). It had no release run. Its working layouts
+passed the sign-off without --record at all three levels but the
+derivative's record check, and its RTL kept release 1.5's port timing in
+reset.
+
+10 Release 2.1
+==============
+
+Release 2.1 (commit a1448f1, RTL a745126) clears s_axis_tready and the
+result stream's valid flags on the reset synchronizer's output, one edge
+ahead of their unit's reset, so both ports are low from edge 3 of reset,
+and it times every level in mode shift at SS, FF and TT in the final
+stage, where CI's flow check judges it. Run rel-2.1, ``make signoff
+THREADS=8`` in a clean checkout, exited 0 after 194 minutes: the base, the
+grade and the derivative each passed the whole sign-off with 29 checks
+(the record check wrote runs/signoff.csv) and every own check, and their
+final DEFs and netlists equal the working layouts b21, g21 and l21. The
+base's and the grade's standard cells met their power targets on this
+layout, and the grade's SRAM clock lead its 50 ps, so those two rows left
+signoff/pending. The items below were open.
+
+- The whole macro takes 86.821 mW in the workload against 80.7 mW.
+- The global route's normal rounds leave 434, 179 and 79 tracks over at
+  the three levels, and extra rounds clear them.
+- The power targets, the grade's SRAM clock lead and the grade's hold
+  (+2.8 ps) are met by small margins on one placement draw each.
+
+11 Release 2.1.1
+================
+
+Release 2.1.1 (commit e83a326) adds or corrects eight statements of the
+interface and the specification: tready after a framing beat, the packet
+that frames the one before, two zero fields, a failed command's empty
+response, SPUR and Pspur in the requirements' terms, twiddle entries above
+1 + 2^-15, the derivative's measured record time, and the time bounds of
+s_axis_tready, a command's header and a READBACK. It changes documents
+alone, so the build inputs and run rel-2.1 are those of release 2.1. CI
+passed on it (run ci-19a).
 

@@ -13,88 +13,87 @@ layers alone. The 1.6 GHz grade (smp_1g6) lays the same RTL out again at
 (smp_lanes2) holds 18 SRAMs on a die of 203.85 x 163.08 um for cards that
 take fewer records a second (the specification, sections 11 and 12).
 
-<img src="runs/smp_2_0.png" alt="routed layout of release 2.0's base" width="320">
+<img src="runs/smp_2_1.png" alt="routed layout of release 2.1's base" width="320">
 
-The picture shows the routed layout of release 2.0's base (run b20-5)
-without its power grid, and runs/smp_1g6_2_0.png and runs/smp_lanes2_2_0.png
-the grade's and the derivative's (g20-3, l20-5). runs/smp_route.png shows
-release 1.2's.
+The picture shows the routed layout of release 2.1's base (run rel-2.1)
+without its power grid, and runs/smp_1g6_2_1.png and runs/smp_lanes2_2_1.png
+the grade's and the derivative's. runs/smp_route.png shows release 1.2's.
 
 ## Releases
 
-Release 1.5 (commit 13272fe, run rel-1.5) is the last signed-off release. It
-builds release 1.2, ECO 1, the grade and the derivative of the first base,
-all four with SIGNOFF PASS (runs/release_1_5.rst), and stays buildable from
-its commit with `make signoff THREADS=8`. runs/history.rst lists every
-release with its commit and run.
+Release 2.1 (commit a1448f1, run rel-2.1) is the last signed-off release.
+It lays out the second base, the 1.6 GHz grade and the two-lane derivative
+from the RTL of release 2.0 with the stream ports quiet from edge 3 of
+reset (the interface, section 6), and CI judges slack in mode shift at
+every level. Run rel-2.1, `make signoff THREADS=8` in a clean checkout
+with an empty home folder, took 194 minutes: all three levels passed the
+whole sign-off (SIGNOFF PASS, 29 checks each) and every own check. The
+release stays buildable from its commit with `make signoff THREADS=8`
+(runs/release_2_1.rst).
 
-Main holds release 2.0, the second base, which has had no release run yet.
-Its RTL takes in ECO 1's function (bit 44, OVERRANGE, and version 0x02), so
-ECO 1 and its targets left main, and its layouts keep the outline, pins,
-pin order, SRAM places and M8 and M9 straps of release 1.5 (the
-specification, section 13).
+Release 2.1.1 (commit e83a326) corrects eight statements of the interface
+and the specification. It changes documents alone, so its build inputs are
+those of release 2.1 and run rel-2.1 stands for it; CI passed on it (run
+ci-19a).
 
-## Targets of release 2.0
+Release 2.0 (commit 15073ff), the second base with the overrange flag in
+the RTL, had no release run. Release 1.5 (commit 13272fe, run rel-1.5) is
+the last release of the first base: it builds release 1.2, ECO 1, the grade
+and the derivative, all four with SIGNOFF PASS (runs/release_1_5.rst), and
+stays buildable from its commit. The RTL of release 1.5 and of release 2.0
+moves a beat on each stream port at edge 3 of reset, the edge at which the
+units' resets first act, which release 2.1 mends. The metal-only stage
+(flow/spare_eco.tcl, flow/metal_eco.mk) stays in the tree for the next
+change, outside the build and CI; it runs, on ECO 1, at commit 13272fe.
+runs/history.rst lists every release with its commit and run.
 
-The table gives each level's targets and the figures of the working
-layouts of commit bb719e2. Commits 1f30285 and f9a6282 changed the route
-stage's handling of leftover markers and tidied the grid, placement and
-route scripts, and all three final DEFs and netlists came out byte for byte
-as before; the other later commits change records and documents. A letter after a figure names its run, as listed below the
-table. Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and
-20 ps and 8 ps of uncertainty, and power is the workload's at TT. Slacks that
-rest on the SRAM's typical-only model are estimates.
+## Targets of release 2.1
+
+The table gives each level's targets and the figures of run rel-2.1, the
+release run of commit a1448f1 in a clean checkout. Setup is
+timed at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and 20 ps and 8 ps
+of uncertainty, and power is the workload's at TT. Slacks that rest on the
+SRAM's typical-only model are estimates.
 
 | Target | Limit | Base (smp) | 1.6 GHz grade (smp_1g6) | Two lanes (smp_lanes2) |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 30 checks, frozen against release 1.5 included (a) | PASS, 30 checks, frozen against the base included (c) | record check failed on the wire length alone, every other check passed (b) |
-| Clock, lanes, SRAMs, die | outline of release 1.5 | 666.6 ps, 4, 20, 220.05 x 176.04 um (a) | 625 ps, 4, 20, the base's outline (c) | 666.6 ps, 2, 18, 203.85 x 163.08 um (b) |
-| Setup and hold slack at sign-off | 0 ps | +18.9 and +6.9 ps (a) | +21.0 and +8.3 ps (c) | +26.6 and +6.9 ps (b) |
-| Cells, synthesized and after layout | 90,000 synthesized at two lanes | 55,621 (f) and 62,068 (d) | 63,124 after layout (e) | 41,599 (f) and 46,972 (g) |
-| Standard cells, workload | 34.2 mW, 36.5 mW at 1.6 GHz | 34.437 mW, missed (d) | 36.458 mW at 1.6 GHz, 34.272 mW at 1.5 GHz, missed (e) | 25.763 mW (g) |
-| Whole macro, workload | 80.7 mW | 87.179 mW, missed (d) | n/a | n/a |
-| Idle and quarter rate / workload | 15%, 40% | 8.7%, 32.1% (d) | 8.9%, 32.3% at 1.5 GHz on g20-2 (e) | 9.1%, 32.4% (g) |
-| Clock-tree pin slew, SS | 60 ps (limit 65 ps) | 55.8 ps (i) | 53.7 ps (i) | 52.0 ps (i) |
-| SRAM clock lead, SS | 50 ps | 55.5 ps (i) | 43.0 ps at lane 0's twiddle SRAM, missed (i) | 68.1 ps (i) |
-| Static IR drop | 2% with 6 mW per SRAM, 6.4 mW for the grade | 1.62% (a) | 1.91% (c) | 1.63% (b) |
-| Stream port cell from its pin | 34 um | 25.51 um (d) | 25.56 um (e) | 6.58 um (g) |
-| Global route, normal rounds | no track over, with no extra rounds | 155 on 153 edges, 4 extra rounds, missed (d) | 140 on 139 edges, 3 extra rounds, missed (e) | 49 on 47 edges, 5 extra rounds, missed (g) |
-| Coverage of lines and branches, mutants caught | 90%, 26 of 30 and 14 of 20 | 99.8%, 99.7%, 27 and 17 (f) | same RTL as the base | 99.8%, 99.7%, 27 and 17 (f) |
-| Surviving mutants decided | each proved or killed | 6 of 6 (h) | same RTL as the base | 6 of 6 (h) |
-| Equivalence, routed netlist and RTL | proved | passed in sign-off (a) | passed in sign-off (c) | passed in sign-off (b) |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks, frozen against release 1.5 included | PASS, 29 checks, frozen against the base included | PASS, 29 checks, frozen against release 1.5 included |
+| Clock, lanes, SRAMs, die | outline of release 1.5 | 666.6 ps, 4, 20, 220.05 x 176.04 um | 625 ps, 4, 20, the base's outline | 666.6 ps, 2, 18, 203.85 x 163.08 um |
+| Setup and hold slack at sign-off, func and shift | 0 ps | +30.2 and +8.4 ps | +16.7 and +2.8 ps | +34.0 and +7.4 ps |
+| Setup and hold slack in mode shift, flow's final stage (CI) | 0 ps | +415.7 and +8.5 ps | +426.4 and +2.7 ps | +422.8 and +7.5 ps |
+| Cells, synthesized and after layout | 90,000 synthesized at two lanes | 55,643 and 62,216 | 56,574 and 63,336 | 41,212 and 47,187 |
+| Standard cells, workload | 34.2 mW, 36.5 mW at 1.6 GHz | 34.133 mW | 36.347 mW at 1.6 GHz, 34.169 mW at 1.5 GHz | 25.804 mW |
+| Whole macro, workload | 80.7 mW | 86.821 mW, missed | n/a | n/a |
+| Idle and quarter rate / workload | 15%, 40% | 8.2%, 31.8% | 8.6%, 32.0% | 9.0%, 32.4% |
+| Clock-tree pin slew, SS | 60 ps (limit 65 ps) | 53.4 ps | 53.0 ps | 52.2 ps |
+| SRAM clock lead, SS | 50 ps | 64.8 ps | 54.2 ps | 65.6 ps |
+| Static IR drop | 2% with 6 mW per SRAM, 6.4 mW for the grade | 1.62% | 1.91% | 1.63% |
+| Stream port cell from its pin | 34 um | 25.51 um | 25.68 um | 18.28 um |
+| Global route, normal rounds | no track over, with no extra rounds | 434 on 413 edges, 4 extra rounds, missed | 179 on 171 edges, 5 extra rounds, missed | 79 on 79 edges, 2 extra rounds, missed |
+| Coverage of lines and branches, mutants caught | 90%, 26 of 30 and 14 of 20 | 99.8%, 99.7%, 27 and 17 | 99.8%, 99.7%, 27 and 17 | 99.8%, 99.7%, 27 and 17 |
+| Surviving mutants decided | each proved or killed | 6 of 6 (meq-3, cone-3) | same RTL as the base | 6 of 6 (ml2-4, cone-3) |
+| Equivalence, routed netlist and RTL | proved | passed in sign-off and make checks | passed in sign-off and make grade-checks | passed in sign-off and make lanes2-checks |
 
-The runs behind the letters are listed below.
-
-- (a) so-b20, the sign-off of the base's layout b20-5 on the build folder without --record (runs/release_2_0_layout.rst, section 2).
-- (b) so-l20, the same for the derivative's layout l20-5 (runs/release_2_0_layout.rst, section 4).
-- (c) so-g20, the same for the grade's layout g20-3 (runs/release_2_0_layout.rst, section 4).
-- (d) b20-5, the base's layout of the M3 grid with its port cells held, and scripts/power_check on it.
-- (e) g20-3, the grade's layout on release 1.5's grid, with scripts/power_check at 1.6 and 1.5 GHz; the idle and quarter ratios are g20-2's.
-- (f) fn-synth, fn-synth2, so_fn4 and so_fn2, the synthesis and the sign-off's function checks of release 2.0's RTL (runs/release_2_0_function.rst).
-- (g) l20-5, the derivative's layout on release 1.5's grid, with scripts/power_check on it.
-- (i) make checks, make grade-checks and make lanes2-checks, every own check of each level, on b20-5, g20-3 and l20-5 (runs/release_2_0_layout.rst, section 5).
-- (h) meq-2, ml2-3 and cone-2: make mutants-equiv, make mutants-equiv-lanes2 and make mutants-cone on release 2.0's RTL (runs/mutant_survivors.rst, section 10).
+Every figure but those of the shift row and the last-but-one row comes from rel-2.1: the sign-off's report for the verdict, slack, cells, IR drop and coverage, and the own checks (make checks, make grade-checks, make lanes2-checks) for power, clock slew, SRAM lead and port cells. The shift row gives the final stage's own figures of the same layouts, which CI judges; the sign-off's shift figures are within 1 ps of them (runs/release_2_1.rst, section 4). The global route's figures are those of the layouts' route logs, which rel-2.1 rebuilt byte for byte. The mutant proofs ran on release 2.1's RTL in the build folder (runs/release_2_1.rst, section 5).
 
 ## State
 
-The work of release 2.0 that has landed is closed as follows.
+The items below are closed.
 
-- The flag is RTL of the design's own (rtl/smp_overrange.v), with its compares on the loader's load-gated word registers, its registers on gated clocks but one enable flop, and one registered bit to the egress. The model, every case at four and two lanes, and ECO 1's cases as overrange_* runs of make test carry it, and the overrange outputs equal ECO 1's patched model's byte for byte (runs/release_2_0_function.rst). make check-cases shows that the cases differ from release 1.5's only in the version, bit 44 and the appended records.
-- ECO 1 retired: signoff/smp_eco1.toml, eco/ and their targets and CI steps left main, and the metal-only stage stays as make metal-eco, which no run exercises on the second base.
-- The base and the derivative take every signal pin from pin lists written from release 1.5's floorplans, and their sign-off holds pins, pin order, outline and M8, V8 and M9 to release 1.5 (runs/pin_lists.rst).
-- The grid below M8 was drawn again with M3 straps, which cut the M4 tracks that the grid takes in the strap columns from 33% to 3% (runs/grid_2_0.rst). The base uses it, and the grade and the derivative keep release 1.5's grid (runs/release_2_0_layout.rst).
-- Every level places its stream port cells at their pins, and make port-buffers passes on all three layouts.
-- Mutant 5 and the derivative's mutant 1 are proved equivalent by make mutants-cone, so every survivor is decided.
-- CI runs the early sign-off and the routed-netlist equivalence at every level, and passed on 3fb6d32 in 687 s (run ci-18g, runs/ci_time.rst); later commits change records alone.
+- Both stream ports are low from edge 3 of reset (rtl/smp_ingress.v, rtl/smp_egress.v): s_axis_tready and the egress's valid flags also clear on the reset synchronizer's output, one edge ahead of their unit's reset. All 24 runs of make bench failed on release 2.0's RTL against the locked testbench, and pass on release 2.1's; with the egress's half taken out, three runs failed on m_axis_tvalid (runs/release_2_1.rst, section 1).
+- The final stage times every level in mode shift at SS, FF and TT (flow/shift_timing.tcl), and scripts/check_flow.py fails CI on a negative setup or hold figure there that signoff/pending does not list. Its control, tests/controls/check_flow_control.py, runs in CI (runs/release_2_1.rst, section 2).
+- The flag is RTL of the design's own (rtl/smp_overrange.v), and make check-cases shows that the cases differ from release 1.5's only in the version, bit 44 and the appended records (runs/release_2_0_function.rst).
+- The base and the derivative take every signal pin from pin lists written from release 1.5's floorplans, and their sign-off holds pins, pin order, outline and M8, V8 and M9 to release 1.5 (runs/pin_lists.rst). The base uses the M3-strap grid, and the grade and the derivative keep release 1.5's grid (runs/grid_2_0.rst).
+- Every survivor of the mutant draw is decided on release 2.1's RTL: make mutants-equiv (meq-3), make mutants-equiv-lanes2 (ml2-4) and make mutants-cone (cone-3) passed (runs/release_2_1.rst, section 5).
+- CI passed on e83a326 in 1,693 s beside the release run (ci-19a, runs/ci_time.rst). The later commits change records, comments, the texts of signoff/pending and documents alone.
 
-The items below are open. signoff/pending lists the first six, and each fails the make target named.
+The items below are open. signoff/pending lists the first two, and each fails the make target named.
 
-- Whole-macro power (power-targets). The base takes 87.179 mW in the workload against 80.7 mW, and its standard cells 34.437 mW against 34.2 mW, most of the rise over release 1.2's 34.101 mW in the clock tree (762 buffers against 653). make check-power-targets fails.
-- The grade's power (grade-power-targets): 34.272 mW at 1.5 GHz against 34.2 mW, with 36.458 mW at 1.6 GHz meeting 36.5 mW. make grade-power-targets fails.
-- Route margin at every level (route-margin, grade-route-margin, lanes2-route-margin): the normal rounds leave 155, 140 and 49 tracks over, and extra rounds clear them. The M3 grid is the third approach that did not clear it. make check-route-margin, make grade-route-margin and make lanes2-grt fail.
-- The grade's SRAM clock lead (grade-sram-lead): lane 0's twiddle SRAM leads its registers by 43.0 ps, and lanes 1 and 2 by 49.8 and 49.9 ps, against 50 ps, because the clock stage found no tap near them that arrives early enough. make grade-checks fails on it, and its other own checks pass.
-- Release 2.0 has had no release run, and runs/signoff.csv still holds release 1.5's figures, which the derivative's record check compared against.
-- Each layout rests on one placement draw, and the figures moved by tens of tracks and tenths of a milliwatt between draws.
+- Whole-macro power (power-targets): the base takes 86.821 mW in the workload against 80.7 mW, of which the SRAMs take 52.688 mW; its standard cells meet their 34.2 mW at 34.133 mW. make check-power-targets fails on the whole macro.
+- Route margin at every level (route-margin, grade-route-margin, lanes2-route-margin): the normal rounds of the global route leave 434, 179 and 79 tracks over, and extra rounds clear them. make check-route-margin, make grade-route-margin and make lanes2-grt fail.
+- Several targets are met by small margins that rest on one placement draw each: the base's standard cells by 0.067 mW, the grade's at 1.5 GHz by 0.031 mW, the grade's SRAM clock lead by 4.2 ps, and the grade's hold by 2.8 ps (from scan_in[12] to the first flop of its chain, at FF). Release 2.0's working layouts of the same function missed the two power targets and the grade's lead.
+- CI's shift check reads the final stage's timing, with the router's own extraction, not the sign-off's; on rel-2.1's layouts the two agreed within 1 ps.
+- The testbench does not check that s_axis_tready stays low after a framing beat, nor the time bounds of the interface, section 5; those statements rest on the RTL and on probe runs (runs/release_2_1.rst, section 6).
 - The integration notes give release 1.2's figures where they name no other run.
 
 ## Building and testing
@@ -134,7 +133,8 @@ cases with release 1.5's, runs the sign-off command with --record and the
 own checks on the base, and ends with the sign-off targets of the grade and
 the derivative; it needs the project's history back to 13272fe. CI runs
 .ci/run, which runs make test, the sign-off's lock, design and bench checks
-of every level, the layouts of every level with their flow results and
+of every level, the layouts of every level with their flow results
+(slack in modes func and shift, router markers, unrouted nets) and
 floorplan checks, their early sign-offs and routed-netlist equivalence, and
 the four-lane netlist checksum, with the layouts in a lane beside the rest.
 
@@ -151,6 +151,6 @@ The folder doc/ holds the agalega-smp specification, the agalega-smp
 interface (ports, packets, status codes and ordering), the agalega-smp
 integration notes and the agalega-smp design review. runs/README.rst lists
 every run and the record of each run that decided something, and
-runs/history.rst the releases 1.0 to 1.5. tools/README.rst names the tools
+runs/history.rst every release. tools/README.rst names the tools
 of synthesis, layout, simulation and equivalence, their versions and the
 step that each one runs.

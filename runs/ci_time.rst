@@ -240,6 +240,15 @@ run rel-2.1 and the mutant proofs at a load of 8.8. It passed in 1,693 s;
 its time says little of the run alone, since the release run took eight
 cores throughout.
 
+Run ci-19b is the same on eb62aad, with the default CHECK_THREADS of 6, on
+an idle machine (load 0.11 at the start). It passed in 1,281 s, against
+687 s for ci-18g on release 2.0's tree. The layouts took most of the rise:
+the base's flow 205 s, the grade's 402 s and the derivative's 223 s, with
+the grade's normal rounds of the global route leaving 179 tracks over
+against 140, and more extra rounds at the base and the grade. The
+sign-off's function checks took 370 s and make test 195 s. The shift
+timing took about 5 s a corner.
+
 9 Open
 ======
 

@@ -85,7 +85,7 @@ The items below are closed.
 - The flag is RTL of the design's own (rtl/smp_overrange.v), and make check-cases shows that the cases differ from release 1.5's only in the version, bit 44 and the appended records (runs/release_2_0_function.rst).
 - The base and the derivative take every signal pin from pin lists written from release 1.5's floorplans, and their sign-off holds pins, pin order, outline and M8, V8 and M9 to release 1.5 (runs/pin_lists.rst). The base uses the M3-strap grid, and the grade and the derivative keep release 1.5's grid (runs/grid_2_0.rst).
 - Every survivor of the mutant draw is decided on release 2.1's RTL: make mutants-equiv (meq-3), make mutants-equiv-lanes2 (ml2-4) and make mutants-cone (cone-3) passed (runs/release_2_1.rst, section 5).
-- CI passed on e83a326 in 1,693 s beside the release run (ci-19a, runs/ci_time.rst). The later commits change records, comments, the texts of signoff/pending and documents alone.
+- CI passed on e83a326 in 1,693 s beside the release run (ci-19a) and on eb62aad in 1,281 s on an idle machine (ci-19b, runs/ci_time.rst). The later commits change records, comments, the texts of signoff/pending and documents alone.
 
 The items below are open. signoff/pending lists the first two, and each fails the make target named.
 
